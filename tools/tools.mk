@@ -24,6 +24,14 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) $(4)
 SIM_UNKNOWN := bash tools/simulate.sh unknown
 SIM_RANDOM := bash tools/simulate.sh random
 
+# Gate-level runs of a netlist: FILELIST TOP SEED [PLUSARGS], and with a
+# second top that dumps activity: FILELIST TOP SEED DUMP_TOP [PLUSARGS]
+SIM_GATES := bash tools/simulate.sh gates
+SIM_GATES_DUMP := bash tools/simulate.sh gates-dump
+
+# Four-state gate-level runs without timing: FILELIST TOP SEED
+SIM_NETLIST := bash tools/simulate.sh netlist
+
 # Version lines for the run records
 tool_versions = $(SYNTH) --version; $(ROUTER) -version; $(SIMULATOR) --version; $(EQUIV) --version
 
