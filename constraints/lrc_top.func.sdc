@@ -43,8 +43,10 @@ set_output_delay {*}$core -max 560 [get_ports {trig_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {trig_out[*]}]
 
 # scan chains at speed
-set scan_in [get_ports {scan_a*_in[*] scan_b*_in[*] scan_top_in[*]}]
-set scan_out [get_ports {scan_a*_out[*] scan_b*_out[*] scan_top_out[*]}]
+# Chain 7 holds the reg_clk flops alone, so its ports are timed on reg_clk
+# with the register port.
+set scan_in [get_ports {scan_a*_in[*] scan_b*_in[*] scan_top_in[0] scan_top_in[1] scan_top_in[2] scan_top_in[3] scan_top_in[4] scan_top_in[5] scan_top_in[6]}]
+set scan_out [get_ports {scan_a*_out[*] scan_b*_out[*] scan_top_out[0] scan_top_out[1] scan_top_out[2] scan_top_out[3] scan_top_out[4] scan_top_out[5] scan_top_out[6]}]
 set_input_delay {*}$core -max 625 $scan_in
 set_input_delay {*}$core -min 0 $scan_in
 set_output_delay {*}$core -max 625 $scan_out
@@ -52,11 +54,12 @@ set_output_delay {*}$core -min 0 $scan_out
 
 # register port, 4 ns each way on reg_clk
 set reg [at_mean_arrival reg_clk]
-set reg_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_top_in[7]}]
+set reg_out [get_ports {reg_ack reg_rdata[*] scan_top_out[7]}]
 set_input_delay {*}$reg -max 4000 $reg_in
 set_input_delay {*}$reg -min 0 $reg_in
-set_output_delay {*}$reg -max 4000 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$reg -min 0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg -max 4000 $reg_out
+set_output_delay {*}$reg -min 0 $reg_out
 
 # resets
 # Both resets assert asynchronously and reach only the reset synchronizers,

@@ -45,6 +45,26 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
+# Write the mean late clock arrival at the flops, which the top's clock
+# tree is balanced against; the memories' own clock buffers are left out.
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        error "views: no clock arrival at [get_full_name $pin]"
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+}
+set fp [open $views/lrc_dir_$corner.latency w]
+puts $fp [format "%.1f" [expr {$total / $count}]]
+close $fp
+puts [format "views: mean clock arrival %.1f ps at %d flops" [expr {$total / $count}] $count]
+
 write_timing_model -library_name lrc_dir_$corner -cell_name lrc_dir $views/lrc_dir_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/lrc_dir.lef
