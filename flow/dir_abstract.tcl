@@ -68,4 +68,65 @@ puts [format "views: mean clock arrival %.1f ps at %d flops" [expr {$total / $co
 write_timing_model -library_name lrc_dir_$corner -cell_name lrc_dir $views/lrc_dir_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/lrc_dir.lef
+
+    # Stop if a signal or clock wire uses M6 in the band along the spine
+    # edge that the floorplan keeps for the top
+    set top_band 43.2
+    if {$routed} {
+        set fp [open $results/6_final.def]
+        set inside 0
+        set found 0
+        set units 0
+        while {[gets $fp line] >= 0} {
+            regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+            if {[regexp {^NETS } $line]} {
+                set inside 1
+                continue
+            } elseif {[regexp {^END NETS} $line]} {
+                break
+            } elseif {!$inside} {
+                continue
+            }
+            set on_m6 [regexp {(NEW|ROUTED) M6 } $line]
+            if {!$on_m6 && ![regexp {VIA56} $line]} {
+                continue
+            }
+            regsub -all {RECT \( [^)]* \)} $line {} points
+            set heights [lmap {all y} [regexp -all -inline {\( \S+ ([-\d]+)(?: [-\d]+)? \)} $points] {set y}]
+            if {!$on_m6} {
+                set heights [lrange $heights end end]
+            }
+            foreach y $heights {
+                if {$y < $top_band * $units} {
+                    incr found
+                }
+            }
+        }
+        close $fp
+        if {!$units} {
+            error "views: no distance units in $results/6_final.def"
+        }
+        if {$found} {
+            error "views: $found points of the routed nets lie on M6 within $top_band um of the spine edge"
+        }
+    }
+
+    # Open the band to the top's wires
+    # The writer blocks the whole outline on every layer that the partition
+    # uses. On M6 the blockage now starts at the band's edge, and the supply
+    # straps in the band stand in the abstract as pin shapes.
+    set fp [open $views/lrc_dir.lef]
+    set lines [split [read $fp] "\n"]
+    close $fp
+    set start [lsearch -exact $lines "  OBS"]
+    set at [lsearch -start $start -regexp $lines {^\s*LAYER M6 ;}]
+    if {$start < 0 || $at < 0
+        || ![regexp {^(\s*RECT\s+)0 0 (\S+) (\S+) ;$} [lindex $lines $at+1] -> indent width height]
+        || [regexp {^\s*RECT } [lindex $lines $at+2]]} {
+        error "views: no single M6 blockage over the outline in the abstract"
+    }
+    set lines [lreplace $lines $at+1 $at+1 "${indent}0 $top_band $width $height ;"]
+    set fp [open $views/lrc_dir.lef w]
+    puts -nonewline $fp [join $lines "\n"]
+    close $fp
 }

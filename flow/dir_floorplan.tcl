@@ -275,6 +275,15 @@ swap_scan_flops scan_en
 
 source flow/dir_pdn.tcl
 
+# Keep M6 free of signal wires along the spine edge
+# The top runs its horizontal wires over this band between the supply
+# straps, since the spine alone has too few horizontal tracks. A partition
+# without M6 signals anywhere missed setup by 240 ps at global route.
+set top_band 43.2
+set die [$block getDieArea]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] [$die xMin] [$die yMin] [$die xMax] \
+    [expr {[$die yMin] + [ord::microns_to_dbu $top_band]}]
+
 # Report and save
 report_design_area
 write_db $results/2_floorplan.odb
