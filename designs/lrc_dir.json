@@ -35,7 +35,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=idle", "+test=errors", "+test=registers", "+test=capture",
-                 "+test=resets", "+test=retry", "+test=violations"]
+                 "+test=resets", "+test=retry", "+test=violations", "+test=breaks", "+test=shares"]
   },
   "spec": "doc/interface.rst",
   "model": "model/lrc_model/partition.py",

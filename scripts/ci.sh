@@ -34,6 +34,14 @@ signoff_only() {
     signoff run "$config" --only "$checks" --out "$out" || return 1
 }
 
+# Coverage at both levels, each run even when the other fails
+coverage_both() {
+    local status=0
+    signoff_only signoff/lrc_dir.toml coverage build/signoff/coverage_dir || status=1
+    signoff_only signoff/lrc_top.toml coverage build/signoff/coverage_top || status=1
+    return $status
+}
+
 steps=("$@")
 run_step() {
     local name=$1
@@ -57,6 +65,7 @@ run_step xcheck make xcheck
 run_step xcheck-case make xcheck-case
 run_step signoff-dir signoff_only signoff/lrc_dir.toml lock,design,bench,mutants build/signoff/ci_dir
 run_step signoff-top signoff_only signoff/lrc_top.toml lock,design,bench,mutants build/signoff/ci_top
+run_step coverage coverage_both
 run_step flow make ci-flow
 
 echo "ci: $(( $(date +%s) - start )) s in all"

@@ -831,6 +831,8 @@ module lrc_dir_tb;
       "resets": test_resets();
       "retry": test_retry();
       "violations": test_violations();
+      "breaks": test_breaks();
+      "shares": test_shares();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run({"lrc_dir_tb ", test});
@@ -915,6 +917,20 @@ module lrc_dir_tb;
     watchdog_cycles = 40000;
     start_case("dir_violations");
     run_segments("violations");
+  endtask
+
+  // Early starts in bursts, a disarm and re-arm between two of them, and runts
+  task automatic test_breaks();
+    watchdog_cycles = 20000;
+    start_case("dir_breaks");
+    run_segments("breaks");
+  endtask
+
+  // Share sizes above 9 taken as 9
+  task automatic test_shares();
+    watchdog_cycles = 20000;
+    start_case("dir_shares");
+    run_segments("shares");
   endtask
 
 endmodule

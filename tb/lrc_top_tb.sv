@@ -812,6 +812,8 @@ module lrc_top_tb;
       "resets": test_resets();
       "arm": test_arm();
       "readout": test_readout();
+      "breaks": test_breaks();
+      "shares": test_shares();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run({"lrc_top_tb ", test});
@@ -884,6 +886,9 @@ module lrc_top_tb;
     run_segment("retry", AGE_LIMIT + 400);
   endtask
 
+  // Partition addresses that hold no register
+  localparam logic [7:0] UNUSED_DIR_ADDRESSES [4] = '{8'h04, 8'h07, 8'h20, 8'hFF};
+
   // Register address decode and the top's read-write registers
   task automatic check_register_map();
     logic [31:0] value;
@@ -891,6 +896,11 @@ module lrc_top_tb;
     for (int n = 0; n < PARTITIONS; n++) begin
       expect_reg(dir_address(n, DIR_INFO), CHIEN_POSITIONS | (DECODE_LATENCY << 8), $sformatf("DIR_INFO of %0d", n));
       expect_reg(dir_address(n, 12'h100 | DIR_INFO), 0, $sformatf("partition %0d with address bits 11:8 set", n));
+    end
+    foreach (UNUSED_DIR_ADDRESSES[i]) begin
+      write_reg(dir_address(i % PARTITIONS, UNUSED_DIR_ADDRESSES[i]), 32'hFFFFFFFF);
+      expect_reg(dir_address(i % PARTITIONS, UNUSED_DIR_ADDRESSES[i]), 0,
+                 $sformatf("unused address 0x%02h of partition %0d", UNUSED_DIR_ADDRESSES[i], i % PARTITIONS));
     end
     write_reg(dir_address(2, 12'h300 | CAPTURE_POST), 77);
     expect_reg(dir_address(2, CAPTURE_POST), 128, "CAPTURE_POST after a write with address bits 11:8 set");
@@ -1143,6 +1153,30 @@ module lrc_top_tb;
     wait_all_stopped();
     drain(600);
     check_no_false_errors("after arming again");
+  endtask
+
+  // Early starts in bursts on every partition
+  task automatic test_breaks();
+    watchdog_cycles = 20000;
+    for (int n = 0; n < PARTITIONS; n++) begin
+      stream_lines[n] = "top_breaks";
+      stream_overlays[n] = "top_breaks";
+    end
+    start_case("top_breaks");
+    run_segments("breaks");
+  endtask
+
+  // Share sizes above 9 on links 0 and 1; links 2 and 3 idle
+  task automatic test_shares();
+    watchdog_cycles = 20000;
+    use_streams("", "top_shares");
+    for (int n = 0; n < PARTITIONS; n++)
+      if (n % 4 >= 2) begin
+        stream_lines[n] = "top_shares_idle";
+        stream_overlays[n] = "top_shares_idle";
+      end
+    start_case("top_shares");
+    run_segments("shares");
   endtask
 
   // Readouts with axis_tready held, toggling and random, and a trig_in trigger

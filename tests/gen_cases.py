@@ -33,6 +33,10 @@ def main():
         "top_errors": lambda rng: top_cases.errors(args.out, rng),
         "top_readout": lambda rng: top_cases.readout(args.out, rng),
         "top_retry": lambda rng: top_cases.retry(args.out, rng),
+        "dir_breaks": lambda rng: dir_cases.breaks(args.out, rng),
+        "dir_shares": lambda rng: dir_cases.shares(args.out, rng),
+        "top_breaks": lambda rng: top_cases.breaks(args.out, rng),
+        "top_shares": lambda rng: top_cases.shares(args.out, rng),
     }
     chosen = args.names or list(cases)
     for number, name in enumerate(cases):

@@ -9,12 +9,12 @@ case "$bench" in
   top)
     top=lrc_top_tb
     design=design.json
-    default_runs="workload idle errors retry resets arm readout"
+    default_runs="workload idle errors retry resets arm readout breaks shares"
     ;;
   dir)
     top=lrc_dir_tb
     design=designs/lrc_dir.json
-    default_runs="workload idle errors registers capture resets retry violations"
+    default_runs="workload idle errors registers capture resets retry violations breaks shares"
     ;;
   *)
     echo "usage: $0 top|dir [RUN...]" >&2

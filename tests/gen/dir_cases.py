@@ -591,3 +591,150 @@ def protocol_errors(rng):
     script.idle(24, 0, 90)
     script.ack(25, 0, 0, 120)
     return script
+
+
+def abandoned(stream, slot, beats, quiet):
+    """Send the first beats of a slot's codeword and stay quiet, so that the next start abandons it."""
+    stream.codeword(slot.received, clean=slot.clean, stop_after=beats)
+    stream.idle(quiet)
+
+
+def break_bursts(stream, slots):
+    """Framing errors close together, each burst ended by whole codewords.
+
+    The first burst has an early start every 36 cycles, so that up to four
+    abandoned codewords wait for the codeword that follows them, and a fifth
+    start 12 cycles later. In the others, two early starts 110 cycles apart
+    are followed by a third within five cycles of the time at which the
+    oldest is given up on without a codeword behind it.
+    """
+    used = 0
+
+    def take():
+        nonlocal used
+        used += 1
+        return slots[used - 1]
+
+    for _ in range(4):
+        abandoned(stream, take(), 20, 16)
+    abandoned(stream, take(), 8, 4)
+    append_slots(stream, [take(), take()])
+    stream.idle(40)
+
+    # The parser stops waiting for a codeword behind an early start this many cycles after it
+    give_up = c.decode_latency() + 61
+    for third in range(give_up - 5, give_up + 6):
+        abandoned(stream, take(), 12, 8)
+        abandoned(stream, take(), 30, 80)
+        abandoned(stream, take(), 10, third - 120)
+        append_slots(stream, [take()])
+        stream.idle(200)
+    return used
+
+
+def runt_slots(rng, slots=6):
+    """Runts of 0 to 7 bytes whose start block stands at each position of a 257b block."""
+    traffic = LinkTraffic(rng, 1)
+    direction = traffic.directions[0]
+    for position in range(4):
+        for count in (0, 3, 7):
+            pad = (position - direction.block_base - direction.queued_blocks) % 4
+            runt = bytes(rng.randrange(256) for _ in range(count))
+            direction.queue_blocks([transcode.idle_block()] * pad +
+                                   [transcode.start_block(), transcode.terminate_block(runt)])
+        filler(traffic)
+    for _ in range(slots):
+        filler(traffic)
+        traffic.build_slot()
+    return direction.slots
+
+
+def breaks(out, rng):
+    """Frames cut short: bursts of abandoned codewords in mid-frame, the last
+    with an arm change among them, and runts at every block position."""
+    case = DirCase("dir_breaks")
+    case.setup.append((0, SETUP_ARM, 1))
+    slots = filler_slots(rng, 80, markers=(30,)).directions[0].slots
+    append_slots(case.stream, slots[:2])
+    used = 2 + break_bursts(case.stream, slots[2:])
+    case.stream.idle(8)
+    case.stream.hold()
+
+    # Segment 1: a disarm and a re-arm folded into two early starts
+    append_slots(case.stream, slots[used:used + 2])
+    abandoned(case.stream, slots[used + 2], 15, 5)
+    case.action(ACT_ARM, 0)
+    abandoned(case.stream, slots[used + 3], 6, 4)
+    case.action(ACT_ARM, 1)
+    append_slots(case.stream, slots[used + 4:used + 8])
+    case.stream.idle(8)
+    case.stream.hold()
+
+    # Segment 2: runts that begin and end in one 257b block
+    append_slots(case.stream, runt_slots(rng))
+    case.stream.idle(8)
+    return case.finish(out)
+
+
+def share_script(rng, direction=0, back=0, later=0):
+    """One lane with a share written as 2^15 entries, which counts as 512.
+
+    The receiver ACKs 1007 and the sender then has exactly one share out, up
+    to 1519. A repeated NAK(1007) lies one below the low edge and is
+    unverifiable, while its replay from 1008 matches throughout. Frame 1520
+    leaves the window, and after an ACK the lane goes on in order.
+    """
+    script = Script(rng, 1 if direction == back else 2)
+    script.data(0, direction, 5, 1000, count=8)
+    script.ack(3, back, 5, 1007)
+    script.data(3, direction, 5, 1008, count=512)
+    script.nak(85, back, 5, 1007)
+    script.replay(85 + later, direction, 5, 1008, count=512)
+    script.data(165 + later, direction, 5, 1520)
+    script.ack(168 + later, back, 5, 1520)
+    script.data(168 + 2 * later, direction, 5, 1521, count=4)
+    return script
+
+
+def wrap_script(rng, direction=0, back=0, later=0):
+    """Lanes with shares written as 2^10 and 2^13 entries, one wrapping past 4095."""
+    script = Script(rng, 1 if direction == back else 2)
+    script.data(0, direction, 2, 4080, count=32)
+    script.data(0, direction, 6, 200, count=32)
+    script.ack(12, back, 2, 4090)
+    script.nak(12, back, 6, 210)
+    script.replay(12 + later, direction, 6, 211, count=21)
+    script.nak(16 + later, back, 2, 5)
+    script.replay(16 + 2 * later, direction, 2, 6, count=10)
+    script.ack(22 + 2 * later, back, 2, 15)
+    script.ack(22 + 2 * later, back, 6, 231)
+    return script
+
+
+def shares(out, rng):
+    """LANE_SHARE sizes above 9, which the tracker takes as 9."""
+    case = DirCase("dir_shares")
+    spare = filler_slots(rng, 2).directions[0].slots
+    layouts = [
+        {5: (0, 15)},
+        {2: (128, 10), 6: (384, 13)},
+    ]
+    for segment, (layout, script) in enumerate(zip(layouts, (share_script(rng), wrap_script(rng)))):
+        for lane in range(8):
+            base, size = layout.get(lane, (64 * lane, 0))
+            case.setup.append((segment, c.LANE_SHARE + lane, base | (size << 9)))
+        if segment == 0:
+            case.setup.append((0, SETUP_ARM, 1))
+        else:
+            case.action(ACT_ARM, 0)
+            append_slots(case.stream, spare[:1])
+            case.action(ACT_ARM, 1)
+        append_slots(case.stream, script.build(0, symbol_errors=12).directions[0].slots)
+        case.stream.idle(8)
+        case.stream.hold()
+    case.stream.idle(4)
+    case.finish(out)
+    counts = {address: value for segment, address, value in case.run.expected if segment == 0}
+    if counts[c.COUNTER_ADDRESS["ORDER_ERRORS"]] != 1 or counts[c.COUNTER_ADDRESS["REPLAYS_MATCHED"]] != 512:
+        raise AssertionError("the share of 512 entries did not give one window error and 512 matched replays")
+    return case

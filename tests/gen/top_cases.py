@@ -4,7 +4,8 @@ from lrc_model import constants as c
 from lrc_model import frames, rs, transcode
 
 from . import casefile
-from .dir_cases import append_slots, filler, review_scripts, uncorrectable_words
+from .dir_cases import (append_slots, break_bursts, filler, filler_slots, review_scripts, share_script,
+                        uncorrectable_words, wrap_script)
 from .policy import RetryFlow
 from .runner import ACT_ARM, ACT_FREEZE, ACT_HOLD
 from .script import Script
@@ -443,3 +444,48 @@ def aged_naks(script, slot, direction, naks):
 
 def aged_lines(script):
     return [script.named[name].start_slot * 34 for name in sorted(script.named) if name.startswith("aged")]
+
+
+def breaks(out, rng):
+    """Bursts of abandoned codewords on every partition, with verdicts on trig_out."""
+    case = TopCase("top_breaks")
+    stream = casefile.Stream()
+    slots = filler_slots(rng, 70, markers=(30,)).directions[0].slots
+    append_slots(stream, slots[:2])
+    break_bursts(stream, slots[2:])
+    stream.idle(8)
+    case.streams = [stream] * 8
+    case.files = ["top_breaks"] * 8
+    case.lines_files = list(case.files)
+    case.setup += [(0, TOP | c.ARM, 0xF), (0, TOP | c.TRIG_OUT_SEL, 0x7430)]
+    return case.finish()
+
+
+def shares(out, rng):
+    """Share sizes above 9 on links 0 and 1, with the replies in the other direction."""
+    case = TopCase("top_shares")
+    built = [share_script(rng, 0, 1, later=1).build(0, symbol_errors=12),
+             wrap_script(rng, 0, 1, later=1).build(0, symbol_errors=12)]
+    for k, traffic in enumerate(built):
+        for side in range(2):
+            append_slots(case.streams[k + 4 * side], traffic.directions[side].slots)
+    case.align()
+    case.all("idle", 8)
+
+    # Links 2 and 3 see idle lines, from one file
+    for n in (2, 3, 6, 7):
+        case.streams[n] = case.streams[2]
+        case.files[n] = "top_shares_idle"
+        case.lines_files[n] = case.files[n]
+
+    layouts = {0: {5: (0, 15)}, 1: {2: (128, 10), 6: (384, 13)}}
+    for n, layout in layouts.items():
+        for lane in range(8):
+            base, size = layout.get(lane, (64 * lane, 0))
+            case.setup.append((0, (n << 12) | (c.LANE_SHARE + lane), base | (size << 9)))
+    case.setup += [(0, TOP | c.ARM, 0xF), (0, TOP | c.TRIG_OUT_SEL, 0xA921)]
+    case.finish()
+    counts = {address: value for _, address, value in case.run.expected}
+    if counts[c.COUNTER_ADDRESS["ORDER_ERRORS"]] != 1 or counts[c.COUNTER_ADDRESS["REPLAYS_MATCHED"]] != 512:
+        raise AssertionError("link 0's share of 512 entries did not give one window error and 512 matched replays")
+    return case
