@@ -23,8 +23,8 @@ set spine 11.88
 set channel 10.8
 set strip 4.32
 set margin 2.16
-set gap 2.16
-set west_width 19.872
+set gap 4.32
+set west_width 30.24
 
 proc microns {dbu} {
     return [ord::dbu_to_microns $dbu]
@@ -198,8 +198,44 @@ proc west_port_logic {} {
     return $found
 }
 set port_logic [west_port_logic]
+
+# Hold the west block's own registers beside the west edge during the trial
+# The readout packer (FIFO, carry, skid buffer and AXI outputs), the
+# register port and the reset synchronizers belong to the west block by the
+# plan. Left free, the trial drew the packer into the first spine cluster,
+# whose horizontal tracks it then overfilled. Registers that feed the
+# columns (resets, trigger and row-count stages) stay free, since they were
+# late when held here.
+set west_registers {
+    u_capture_readout.fifo_row* u_capture_readout.carry* u_capture_readout.skid_*
+    u_capture_readout.axis_* u_capture_readout.phase* u_capture_readout.tail*
+    u_capture_readout.write_pointer* u_capture_readout.read_pointer* u_capture_readout.fifo_count*
+    u_capture_readout.popped* u_capture_readout.received* u_reg_port.* u_*reset_sync.* core_reset_west_n*
+}
+set trial_region [odb::dbRegion_create $block west_trial]
+$trial_region setRegionType EXCLUSIVE
+odb::dbBox_create $trial_region [dbu $margin] [dbu $margin] [dbu [expr {$margin + $west_width}]] [dbu [expr {$margin + $core_height}]]
+set trial_group [odb::dbGroup_create $trial_region west_trial]
+set held 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $west_registers {
+        if {[string match $pattern $name]} {
+            $trial_group addInst $inst
+            incr held
+            break
+        }
+    }
+}
+puts "floorplan: $held registers held in the west block for the trial"
 global_placement -density 0.6 -random_seed 1
+odb::dbGroup_destroy $trial_group
+odb::dbRegion_destroy $trial_region
 set members {west {} 0 {} 1 {} 2 {} 3 {}}
+set fence_of {}
 set areas {west 0.0 0 0.0 1 0.0 2 0.0 3 0.0}
 foreach inst [$block getInsts] {
     set cell [$inst getMaster]
@@ -212,9 +248,74 @@ foreach inst [$block getInsts] {
         set column [expr {int(($x - $first_x + $channel / 2) / ($width + $channel))}]
         set fence [expr {min(3, max(0, $column))}]
     }
+    # Each column's reset register joins its column, where its loads are
+    if {[regexp {^column_reset_n\\?\[(\d)\\?\]} [$inst getName] -> column]} {
+        set fence $column
+    }
+    dict set fence_of $inst $fence
+    $inst setPlacementStatus NONE
+}
+
+# Pull into the west block each first-column cell that connects to it more
+# than to any column, partition pins included. The trial left the packer's logic and clock gates just east of the
+# west block, whose registers they serve, and 1,900 nets then crossed the
+# mouth of the spine.
+proc fence_neighbours {inst fence_of} {
+    set counts {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+
+        # A cell that drives a wide net, such as a column's reset register,
+        # stays where the trial put it
+        if {[llength [$net getITerms]] > 40} {
+            if {[$iterm isOutputSignal]} {
+                return {}
+            }
+            continue
+        }
+        # An input counts its driver alone, not the other loads of its net
+        set output [$iterm isOutputSignal]
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || (!$output && ![$other isOutputSignal])} {
+                continue
+            }
+            if {[dict exists $fence_of $neighbour]} {
+                dict incr counts [dict get $fence_of $neighbour]
+            } elseif {[regexp {^u_dir_[ab](\d)$} [$neighbour getName] -> column]} {
+                dict incr counts $column
+            }
+        }
+    }
+    return $counts
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+    set pulled 0
+    dict for {inst fence} $fence_of {
+        if {$fence ne "0"} {
+            continue
+        }
+        set counts [fence_neighbours $inst $fence_of]
+        set west [expr {[dict exists $counts west] ? [dict get $counts west] : 0}]
+        dict unset counts west
+        set others [expr {[dict size $counts] ? [tcl::mathfunc::max {*}[dict values $counts]] : 0}]
+        if {$west > $others} {
+            dict set fence_of $inst west
+            incr pulled
+        }
+    }
+    puts "floorplan: pass $pass pulled $pulled cells into the west block"
+    if {!$pulled} {
+        break
+    }
+}
+dict for {inst fence} $fence_of {
+    set cell [$inst getMaster]
     dict lappend members $fence $inst
     dict set areas $fence [expr {[dict get $areas $fence] + [microns [$cell getWidth]] * [microns [$cell getHeight]]}]
-    $inst setPlacementStatus NONE
 }
 
 # Hold each spine cluster to the utilization: from the east end on, a full
@@ -260,7 +361,11 @@ proc fence {name box insts} {
         $group addInst $inst
     }
 }
+# The west block spans at least the spine and the partitions' M6 bands
+# beside it, where its wires leave it. Sized for 58% alone, it was 63 um
+# tall, and its east side overflowed with vertical wires.
 set west_height [expr {ceil([dict get $areas west] / $utilization / $west_width / 2.16) * 2.16}]
+set west_height [expr {max($west_height, ceil(($spine + 2 * 43.2) / 2.16) * 2.16)}]
 set west_height [expr {min($west_height, $core_height)}]
 set west_y [expr {max($margin, round(($spine_y + $spine / 2 - $west_height / 2) / 0.27) * 0.27)}]
 fence west [list $margin $west_y [expr {$margin + $west_width}] [expr {$west_y + $west_height}]] [dict get $members west]

@@ -1,6 +1,7 @@
 # Routed DEF to GDS with the kit's cell layouts
 #   klayout -b -zz -r scripts/def_to_gds.py -rd design=IN.def -rd out=OUT.gds -rd layers=KIT.lyt
 #       -rd lefs="TECH.lef CELLS.lef ..." -rd gds="CELLS.gds ..." -rd allow_empty=REGEX
+#       [-rd blocks="PARTITION.gds ..."]
 
 import os
 import re
@@ -38,6 +39,15 @@ for name in used & library_cells:
 for path in gds.split():
     print(f"def_to_gds: merging {path}")
     layout.read(path)
+
+# Merge the hardened blocks last
+# A block's GDS holds its own copies of the kit's cells, which replace the
+# ones just read rather than adding a second set of shapes to them.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in globals().get("blocks", "").split():
+    print(f"def_to_gds: merging block {path}")
+    layout.read(path, block_options)
 
 # Stop on a cell with no layout, unless it is a memory without one
 allowed = re.compile(allow_empty)

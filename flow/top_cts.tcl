@@ -1,0 +1,141 @@
+# Top clock trees
+# The core clock tree reaches the eight partition clock pins and the top's
+# own registers in the spine clusters and the west block. The tree builder
+# reads each partition's insertion delay from its timing view
+# (max_clock_tree_path), so the partition pins are clocked early by that
+# much and the partitions' registers line up with the top's.
+
+source flow/top_corners.tcl
+source flow/checks.tcl
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+file mkdir $reports
+
+read_db $results/3_place.odb
+set block [ord::get_db_block]
+
+# Read the constraints with scan_en free, so that the shift paths get hold
+# repair as well as the functional ones. The later stages read the same file.
+set fp [open constraints/lrc_top.func.sdc]
+set lines [lsearch -all -inline -not -regexp [split [read $fp] "\n"] {^\s*set_case_analysis.*scan_en}]
+close $fp
+set sdc $results/lrc_top.flow.sdc
+set fp [open $sdc w]
+puts $fp [join $lines "\n"]
+close $fp
+read_sdc $sdc
+source $kit(rc)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+# Give each clock gate with a wide fan-out a stronger cell
+# An x1 gate that drives a whole unit's gates left 480 ps edges on its
+# output before the tree's first buffer.
+set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 9} {
+        $inst swapMaster $strong
+        incr upsized
+    }
+}
+puts "cts: $upsized clock gates upsized"
+
+# Lay the core clock trunk by hand
+source flow/top_trunk.tcl
+
+# Build the register trees below the trunk's roots, and the reg_clk tree
+# Each root gets a clock of its own while the trees are built, so that the
+# tree builder balances gated branches below it as it does below a port.
+# The trunk's own nets carry no clock then and stay as they are.
+set tree_sdc $results/lrc_top.trees.sdc
+set fp [open $tree_sdc w]
+puts $fp "create_clock -name reg_clk -period 10000 \[get_ports reg_clk\]"
+dict for {group inst} $register_roots {
+    puts $fp "create_clock -name tree_$group -period 1250 \[get_pins [$inst getName]/Y\]"
+}
+close $fp
+delete_clock -all
+read_sdc $tree_sdc
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -no_inverters \
+    -max_skew 30 -max_sink_slew 70
+delete_clock -all
+set ::clock_tree_built 1
+read_sdc $sdc
+source flow/top_balance.tcl
+detailed_placement
+
+# Read the constraints again, since the port budgets refer to a register
+# near the mean clock arrival, which the balance has moved
+read_sdc $sdc
+
+# Time against the built tree
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.txt
+report_clock_latency > $reports/cts_latency.txt
+puts [format "cts: before repair, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Repair slew and load, then setup and hold at both corners
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 8
+
+# Buffer every port that meets logic or a partition pin straight
+# This follows timing repair, which would take the buffers out again, and
+# the buffers are kept from later repairs.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk reg_clk}} {
+        continue
+    }
+
+    # Judge an input port by its loads, an output port by its driver
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set name [[[$iterm getInst] getMaster] getName]
+        if {[string match TIE* $name]} {
+            set logic 0
+            break
+        }
+        if {$input != [$iterm isOutputSignal] && ![string match BUF* $name] && ![string match INV* $name]} {
+            set logic 1
+        }
+    }
+    if {$logic} {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer -net_name port_net]
+        set_dont_touch $buffer
+        incr port_buffers
+    }
+}
+puts "cts: $port_buffers ports buffered"
+
+detailed_placement
+check_placement -verbose
+
+# Time the tree
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew_repaired.txt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/cts_ends.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/cts_hold_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $reports/cts_paths.txt
+foreach corner {SS FF} {
+    puts [format "cts: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+report_design_area
+check_supplies
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
+write_figures $reports/cts_figures.txt cts $wns $tns
