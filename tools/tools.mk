@@ -32,6 +32,12 @@ SIM_GATES_DUMP := bash tools/simulate.sh gates-dump
 # Four-state gate-level runs without timing: FILELIST TOP SEED
 SIM_NETLIST := bash tools/simulate.sh netlist
 
+# Power from gate-level activity: the script that reads one window of a
+# dump, and the router's warning that a dump's clock differs from the
+# constraints' clock
+POWER_ACTIVITY := tools/read_activity.tcl
+POWER_CLOCK_FAULT := STA-1452
+
 # Version lines for the run records
 tool_versions = $(SYNTH) --version; $(ROUTER) -version; $(SIMULATOR) --version; $(EQUIV) --version
 
