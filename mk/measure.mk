@@ -1,0 +1,121 @@
+# Layout measurements: utilization, channels, clock insertion and skew, flat timing
+
+.PHONY: measure measure-dir measure-top flat-timing measure-case top-estimated-spef
+
+MEASURE := build/measure
+MEASURE_CORNERS := SS FF
+MEASURE_MODES := func shift
+
+# Layouts to measure; any of them may be given on make's command line.
+# A DESIGN is a database (.odb) or a DEF, which reads the kit's LEFs and
+# the partition's abstract.
+DIR_DESIGN ?= $(DIR)/layout/6_final.odb
+DIR_NETLIST ?= $(DIR)/layout/6_final.v
+DIR_SPEF ?= $(DIR)/layout/6_final.spef
+DIR_VIEWS ?= $(DIR)/views
+TOP_DESIGN ?= $(TOP)/layout/6_final.odb
+TOP_NETLIST ?= $(TOP)/layout/6_final.v
+TOP_SPEF ?= $(TOP)/layout/6_final.spef
+
+# With TOP_PARASITICS=placement, measure-top times an unrouted top on wires
+# estimated from its placement, and needs no SPEF.
+TOP_PARASITICS ?=
+
+MEASURE_RUN = $(call route,$(1)) 2>&1 | tee $(MEASURE)/logs/$(2).log
+MEASURE_TOP_VIEWS = BLOCK_LEF=$(DIR_VIEWS)/lrc_dir.lef
+
+measure: measure-dir measure-top flat-timing
+
+$(MEASURE)/logs:
+	@mkdir -p $@
+
+# Partition: utilization, macro channels, clock at each corner
+measure-dir: | $(MEASURE)/logs
+	@status=0; \
+	LEVEL=lrc_dir DESIGN=$(DIR_DESIGN) FIGURES=$(MEASURE)/lrc_dir/utilization.txt \
+	    $(call MEASURE_RUN,flow/measure_utilization.tcl,dir_utilization) || status=1; \
+	LEVEL=lrc_dir DESIGN=$(DIR_DESIGN) FIGURES=$(MEASURE)/lrc_dir/channels.txt \
+	    $(call MEASURE_RUN,flow/measure_channels.tcl,dir_channels) || status=1; \
+	for corner in $(MEASURE_CORNERS); do \
+	    LEVEL=lrc_dir CORNER=$$corner DESIGN=$(DIR_DESIGN) SPEF=$(DIR_SPEF) FIGURES=$(MEASURE)/lrc_dir/clock_$$corner.txt \
+	        $(call MEASURE_RUN,flow/measure_clock.tcl,dir_clock_$$corner) || status=1; \
+	done; \
+	exit $$status
+
+# Top: fence utilization, channels and spine, clock at each corner. The
+# partition's own flop insertion comes from its clock figures where
+# measure-dir has written them, and from its timing view otherwise.
+measure-top: | $(MEASURE)/logs
+	@status=0; \
+	LEVEL=lrc_top DESIGN=$(TOP_DESIGN) $(MEASURE_TOP_VIEWS) FIGURES=$(MEASURE)/lrc_top/utilization.txt \
+	    $(call MEASURE_RUN,flow/measure_utilization.tcl,top_utilization) || status=1; \
+	LEVEL=lrc_top DESIGN=$(TOP_DESIGN) $(MEASURE_TOP_VIEWS) FIGURES=$(MEASURE)/lrc_top/channels.txt \
+	    $(call MEASURE_RUN,flow/measure_channels.tcl,top_channels) || status=1; \
+	for corner in $(MEASURE_CORNERS); do \
+	    inner=$(MEASURE)/lrc_dir/clock_$$corner.txt; \
+	    [ -f $$inner ] || inner=; \
+	    spef=$(TOP_SPEF); \
+	    [ "$(TOP_PARASITICS)" = placement ] && spef=; \
+	    LEVEL=lrc_top CORNER=$$corner DESIGN=$(TOP_DESIGN) SPEF=$$spef PARASITICS=$(TOP_PARASITICS) \
+	        BLOCK_LIB=$(DIR_VIEWS)/lrc_dir_$$corner.lib DIR_CLOCK=$$inner $(MEASURE_TOP_VIEWS) \
+	        FIGURES=$(MEASURE)/lrc_top/clock_$$corner.txt \
+	        $(call MEASURE_RUN,flow/measure_clock.tcl,top_clock_$$corner) || status=1; \
+	done; \
+	exit $$status
+
+# Both levels flat, each mode and corner in a session of its own
+flat-timing: | $(MEASURE)/logs
+	@status=0; \
+	for mode in $(MEASURE_MODES); do \
+	    for corner in $(MEASURE_CORNERS); do \
+	        MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP_NETLIST) DIR_NETLIST=$(DIR_NETLIST) \
+	            TOP_SPEF=$(TOP_SPEF) DIR_SPEF=$(DIR_SPEF) REPORTS=$(MEASURE)/flat/$${mode}_$$corner \
+	            $(call MEASURE_RUN,flow/flat_timing.tcl,flat_$${mode}_$$corner) || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+# Estimated parasitics and netlist of a top that is not routed yet, for
+# flat timing before the routed top exists:
+#   make top-estimated-spef ESTIMATE_FROM=...
+#   make flat-timing TOP_NETLIST=$(MEASURE)/estimated/lrc_top.v TOP_SPEF=$(MEASURE)/estimated/lrc_top.spef
+ESTIMATE_FROM ?= $(TOP)/layout/3_place.odb
+top-estimated-spef: | $(MEASURE)/logs
+	DESIGN=$(ESTIMATE_FROM) BLOCK_LIB=$(DIR_VIEWS)/lrc_dir_SS.lib $(MEASURE_TOP_VIEWS) \
+	    SPEF=$(MEASURE)/estimated/lrc_top.spef NETLIST=$(MEASURE)/estimated/lrc_top.v \
+	    $(call MEASURE_RUN,flow/measure_estimated_spef.tcl,top_estimated_spef)
+
+# Each measurement must fail on a faulty input, and for the fault's reason.
+# The faults are made from the layouts above: a halved partition core, a
+# memory moved into its pin channel, a spine cluster moved into its
+# neighbour's fence, a partition moved 5 um east, and a partition SPEF
+# with every tenth net left out.
+MEASURE_CASE := $(MEASURE)/case
+measure_expect_fail = \
+	if $(1) $(call route,$(2)) > $(MEASURE_CASE)/$(3).log 2>&1; then \
+	    echo "measure-case: FAIL, $(3) passed"; status=1; \
+	elif grep -q -- '$(4)' $(MEASURE_CASE)/$(3).log; then \
+	    echo "measure-case: ok, $(3) was refused: $$(grep -m1 -- '$(4)' $(MEASURE_CASE)/$(3).log)"; \
+	else \
+	    echo "measure-case: FAIL, $(3) failed for another reason, see $(MEASURE_CASE)/$(3).log"; status=1; \
+	fi
+measure-case:
+	@mkdir -p $(MEASURE_CASE); status=0; \
+	for fault in core macro; do \
+	    FAULT=$$fault DESIGN=$(DIR_DESIGN) OUTPUT=$(MEASURE_CASE)/dir_$$fault.odb \
+	        $(call route,flow/measure_faults.tcl) > $(MEASURE_CASE)/make_dir_$$fault.log 2>&1 || exit 1; \
+	done; \
+	for fault in fence channel; do \
+	    FAULT=$$fault DESIGN=$(TOP_DESIGN) $(MEASURE_TOP_VIEWS) OUTPUT=$(MEASURE_CASE)/top_$$fault.odb \
+	        $(call route,flow/measure_faults.tcl) > $(MEASURE_CASE)/make_top_$$fault.log 2>&1 || exit 1; \
+	done; \
+	awk '/^\*D_NET/ { count++; skip = (count % 10 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
+	    $(DIR_SPEF) > $(MEASURE_CASE)/dir_thinned.spef || exit 1; \
+	export FIGURES=$(MEASURE_CASE)/figures.txt; \
+	$(call measure_expect_fail,LEVEL=lrc_dir DESIGN=$(MEASURE_CASE)/dir_core.odb,flow/measure_utilization.tcl,dir_utilization,FAIL partition utilization); \
+	$(call measure_expect_fail,LEVEL=lrc_dir DESIGN=$(MEASURE_CASE)/dir_macro.odb,flow/measure_channels.tcl,dir_channels,FAIL columns); \
+	$(call measure_expect_fail,LEVEL=lrc_top DESIGN=$(MEASURE_CASE)/top_fence.odb,flow/measure_utilization.tcl,top_utilization,FAIL spine0); \
+	$(call measure_expect_fail,LEVEL=lrc_top DESIGN=$(MEASURE_CASE)/top_channel.odb,flow/measure_channels.tcl,top_channels,FAIL channel u_dir_a0 to u_dir_a1); \
+	$(call measure_expect_fail,LEVEL=lrc_dir CORNER=SS DESIGN=$(DIR_DESIGN) SPEF=$(MEASURE_CASE)/dir_thinned.spef,flow/measure_clock.tcl,dir_clock,FAIL [1-9][0-9]* loaded drivers without parasitics); \
+	$(call measure_expect_fail,MODE=func CORNER=SS TOP_NETLIST=$(TOP_NETLIST) DIR_NETLIST=$(DIR_NETLIST) TOP_SPEF=$(TOP_SPEF) DIR_SPEF=$(MEASURE_CASE)/dir_thinned.spef REPORTS=$(MEASURE_CASE)/flat,flow/flat_timing.tcl,flat_timing,FAIL [1-9][0-9]* loaded nets without parasitics); \
+	exit $$status
