@@ -113,7 +113,7 @@ proc strip_order {flops axis} {
 # Stitch the scan flops into chains, one strip each, balanced to within one
 # flop. groups is a list of {ports_in ports_out flops axis}; each group shares
 # its flops among its chains from west to east (axis x) or from south to
-# north (axis y).
+# north (axis y), or in the order given (axis given).
 proc stitch_chains {groups} {
     set block [ord::get_db_block]
     set report {}
@@ -121,14 +121,21 @@ proc stitch_chains {groups} {
         lassign $group inputs outputs flops axis
         set count [llength $inputs]
         set index [expr {$axis eq "x" ? 0 : 1}]
-        set sorted [lmap entry [lsort -integer -index 0 [lmap flop $flops {
-            list [lindex [$flop getLocation] $index] $flop
-        }]] {lindex $entry 1}]
+        if {$axis eq "given"} {
+            set sorted $flops
+        } else {
+            set sorted [lmap entry [lsort -integer -index 0 [lmap flop $flops {
+                list [lindex [$flop getLocation] $index] $flop
+            }]] {lindex $entry 1}]
+        }
         set total [llength $sorted]
         set start 0
         for {set chain 0} {$chain < $count} {incr chain} {
             set length [expr {$total / $count + ($chain < $total % $count)}]
-            set members [strip_order [lrange $sorted $start [expr {$start + $length - 1}]] $axis]
+            set members [lrange $sorted $start [expr {$start + $length - 1}]]
+            if {$axis ne "given"} {
+                set members [strip_order $members $axis]
+            }
             incr start $length
 
             # Feed the first flop from the scan input

@@ -269,8 +269,10 @@ proc fence_neighbours {inst fence_of} {
         }
 
         # A cell that drives a wide net, such as a column's reset register,
-        # stays where the trial put it
-        if {[llength [$net getITerms]] > 40} {
+        # stays where the trial put it, unless it is a clock gate, which
+        # goes with most of the registers and gates below it
+        set clock_gate [string match ICG* [[$inst getMaster] getName]]
+        if {[llength [$net getITerms]] > 40 && !($clock_gate && [$iterm isOutputSignal])} {
             if {[$iterm isOutputSignal]} {
                 return {}
             }

@@ -8,6 +8,19 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
+# Keep the die grid's M6 straps off the partitions
+# Each partition's abstract leaves M6 open along its spine edge for the
+# top's wires. Straps drawn there clipped the partition's own straps in the
+# mirrored row to 48 nm slivers, whose via arrays broke V6 spacing.
+set strap_guards {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "lrc_dir"} {
+        set box [$inst getBBox]
+        lappend strap_guards [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M6] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 # Standard-cell and die grid
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -30,3 +43,6 @@ define_pdn_grid -name partition -voltage_domains Core -macro -cells lrc_dir -hal
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+foreach guard $strap_guards {
+    odb::dbObstruction_destroy $guard
+}

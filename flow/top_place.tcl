@@ -18,8 +18,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICGx2* ICGx3* ICGx4* ICGx5* ICG
 # Place the top logic in its fences
 global_placement -timing_driven -density 0.65 -random_seed 1
 
-# Stitch seven core-clock chains and one chain of the reg_clk flops, in
-# horizontal bands that start and end at the west-edge scan ports
+# Stitch seven core-clock chains and one chain of the reg_clk flops, each
+# from and to the west-edge scan ports
+set block [ord::get_db_block]
 set reg_names [lsort -unique [lmap cell [all_registers -clock reg_clk -cells] {get_full_name $cell}]]
 set core_flops {}
 set reg_flops {}
@@ -36,8 +37,67 @@ for {set chain 0} {$chain < 7} {incr chain} {
     lappend core_in "scan_top_in\[$chain\]"
     lappend core_out "scan_top_out\[$chain\]"
 }
+
+# Order the core-clock flops chain by chain. Each chain takes a stretch of
+# the west block, down its rows in alternating directions, then a band of
+# the spine, east along the band's lower half and back along its upper
+# half, so that it starts and ends beside the west-edge scan ports.
+# Horizontal bands over the whole top left hops of 720 um where a band held
+# west-block flops and a few spine flops of one column only.
+set west_edge -1
+foreach region [$block getRegions] {
+    if {[$region getName] eq "west"} {
+        foreach box [$region getBoundaries] {
+            set west_edge [expr {max($west_edge, [$box xMax])}]
+        }
+    }
+}
+if {$west_edge < 0} {
+    error "place: no west fence"
+}
+set row_height [ord::microns_to_dbu 5.4]
+set west_flops {}
+set spine_flops {}
+foreach flop $core_flops {
+    lassign [$flop getLocation] x y
+    if {$x <= $west_edge} {
+        set row [expr {$y / $row_height}]
+        lappend west_flops [list [expr {-$row}] [expr {$row % 2 ? -$x : $x}] $flop]
+    } else {
+        lappend spine_flops [list $x $y $flop]
+    }
+}
+set west_flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $west_flops]] {lindex $entry 2}]
+set spine_flops [lsort -integer -index 1 $spine_flops]
+
+# Chain lengths as stitch_chains cuts them, and each chain's share of the
+# west block
+set chain_count [llength $core_in]
+set total [llength $core_flops]
+set west_total [llength $west_flops]
+set order {}
+set west_start 0
+set spine_start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+    set west_count [expr {$west_total / $chain_count + ($chain < $west_total % $chain_count)}]
+    set spine_count [expr {$length - $west_count}]
+    lappend order {*}[lrange $west_flops $west_start [expr {$west_start + $west_count - 1}]]
+    set band [lrange $spine_flops $spine_start [expr {$spine_start + $spine_count - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set out [lsort -integer -increasing -index 0 [lrange $band 0 [expr {$half - 1}]]]
+    set back [lsort -integer -decreasing -index 0 [lrange $band $half end]]
+    lappend order {*}[lmap entry [concat $out $back] {lindex $entry 2}]
+    incr west_start $west_count
+    incr spine_start $spine_count
+}
+if {[llength $order] != $total} {
+    error "place: [llength $order] flops ordered for $total"
+}
+set core_flops $order
+
 set chains [stitch_chains [list \
-    [list $core_in $core_out $core_flops y] \
+    [list $core_in $core_out $core_flops given] \
     [list {scan_top_in[7]} {scan_top_out[7]} $reg_flops y]]]
 set fp [open $reports/chains.txt w]
 foreach chain $chains {
