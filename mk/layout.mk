@@ -42,7 +42,7 @@ picture-dir: $(DIR)/layout/6_final.def
 
 # Whole sign-off run of the partition; it needs about 36 GB.
 signoff-dir: $(DIR)/layout/6_final.gds
-	signoff run signoff/lrc_dir.toml --out build/signoff/dir_full -j 8 2>&1 | tee $(DIR)/logs/8_signoff.log
+	signoff run signoff/lrc_dir.toml --out build/signoff/dir_full -j 8 --record 2>&1 | tee $(DIR)/logs/8_signoff.log
 
 # Top clock trees, routing, fill and GDS, on the routed partition's views
 TOP_CORNER_VIEWS := BLOCK_LEF=$(DIR)/views/lrc_dir.lef BLOCK_LIB_SS=$(DIR)/views/lrc_dir_SS.lib \
@@ -76,9 +76,10 @@ $(TOP)/layout/6_final.gds: $(TOP)/layout/6_final.def $(DIR)/layout/6_final.gds s
 
 picture-top: $(TOP)/layout/6_final.def
 	@mkdir -p build/pictures
-	DEF=$< PICTURE=build/pictures/lrc_top_route.png WIRES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl
+	DEF=$< PICTURE=build/pictures/lrc_top_route.png WIRES=1 BLOCK_LEF=$(DIR)/views/lrc_dir.lef QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) scripts/picture.tcl
 	magick build/pictures/lrc_top_route.png -resize 900x -colors 16 runs/lrc_top_route.png
 
 # Whole sign-off run of the top; the partition's run must have passed first.
 signoff-top: $(TOP)/layout/6_final.gds
-	signoff run signoff/lrc_top.toml --out build/signoff/top_full -j 8 2>&1 | tee $(TOP)/logs/8_signoff.log
+	signoff run signoff/lrc_top.toml --out build/signoff/top_full -j 8 --record 2>&1 | tee $(TOP)/logs/8_signoff.log

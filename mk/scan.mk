@@ -17,3 +17,10 @@ scan-shift-top: $(KIT)/kit.tcl
 # Both checks must refuse a partition copy with one chain link cut.
 scan-shift-case: $(KIT)/kit.tcl
 	$(SCAN_RUN) case $(SCAN_DIR_NETLIST)
+
+# In CI, the partition's chains on its placed netlist, and the cut chain
+.PHONY: scan-shift-ci
+scan-shift-ci: $(DIR)/layout/3_place.odb
+	$(SCAN_RUN) dir $(DIR)/layout/3_place.v
+	$(SCAN_RUN) case $(DIR)/layout/3_place.v
+CI_EXTRA += scan-shift-ci

@@ -199,6 +199,12 @@ sources.VDD = [
     ["M9", 879.160, 175.000],
     ["M9", 879.160, 225.000],
     ["M9", 879.160, 275.000],
+    ["M9", 929.160, 25.000],
+    ["M9", 929.160, 75.000],
+    ["M9", 929.160, 125.000],
+    ["M9", 929.160, 175.000],
+    ["M9", 929.160, 225.000],
+    ["M9", 929.160, 275.000],
 ]
 sources.VSS = [
     ["M9", 4.160, 50.000],
