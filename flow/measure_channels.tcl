@@ -92,7 +92,7 @@ if {$level eq "lrc_dir"} {
 set widest 12.0
 set strip 4.0
 set strip_slack 0.5
-set west_block 20.0
+set band 43.2
 set spine_signals 340
 set copies [partition_copies $block]
 set die [$block getDieArea]
@@ -170,8 +170,15 @@ if {$region eq "NULL"} {
     unreadable "no west fence in the top"
 }
 set box [lindex [$region getBoundaries] 0]
-verdict [expr {[microns [$box getDX]] <= $west_block}] [format "west block %.3f x %.3f um (at most %.0f um wide)" \
-    [microns [$box getDX]] [microns [$box getDY]] $west_block]
+# The west block is sized by its wires: it must face the whole spine and
+# the partitions' M6 bands beside it, through which its nets leave it.
+set spine_low [tcl::mathfunc::max {*}[lmap row {b0 b1 b2 b3} {top [dict get $copies $row]}]]
+set spine_high [tcl::mathfunc::min {*}[lmap row {a0 a1 a2 a3} {bottom [dict get $copies $row]}]]
+set west_low [microns [$box yMin]]
+set west_high [microns [$box yMax]]
+verdict [expr {$west_low <= $spine_low - $band && $west_high >= $spine_high + $band}] \
+    [format "west block %.3f x %.3f um, y %.3f to %.3f, faces the spine and bands from %.3f to %.3f" \
+    [microns [$box getDX]] [microns [$box getDY]] $west_low $west_high [expr {$spine_low - $band}] [expr {$spine_high + $band}]]
 dict set figures west_block_um [format %.3f [microns [$box getDX]]]
 note [format "die %.3f x %.3f um" [microns [$die getDX]] [microns [$die getDY]]]
 write_figures [setting FIGURES build/measure/lrc_top/channels.txt] $figures

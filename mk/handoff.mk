@@ -31,5 +31,5 @@ handoff: $(DIR)/layout/6_final.gds $(DIR)/views/lrc_dir_SS.lib $(TOP)/layout/6_f
 	for level in lrc_dir lrc_top; do \
 	    for mode in $(MODES); do cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/; done; \
 	done
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
