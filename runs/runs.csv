@@ -18,3 +18,13 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 17,lrc_dir,partition_clock_tree.rst,signoff,+105.6,0,+10.3,0,0,96030,14151,second whole sign-off: every layout check passes; flop clock slew 59.9 ps at TT against 60
 18,lrc_dir,partition_clock_tree.rst,final,+59.6,0,+10.9,0,0,94923,14018,memory clock buffers fed from the branch above the flops' leaves
 19,lrc_dir,partition_clock_tree.rst,signoff,+84.6,0,+10.6,0,0,94923,14018,third whole sign-off: every layout check passes; port-register skew 60.9 ps against 62.5
+20,lrc_dir,partition_band.rst,final,+81.2,0,+11.5,0,0,94505,13984,rebuilt from the RTL with the parser fix; M2 to M6
+21,lrc_dir,partition_band.rst,route,-238.5,-3061,,1703,,,,signals on M2 to M5 only; stopped at global route
+22,lrc_dir,partition_band.rst,final,+67.1,0,+11.3,0,0,94689,14059,M6 kept free of signals in a 43.2 um band along the spine edge
+23,lrc_dir,partition_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,whole sign-off of run 22: SIGNOFF PASS
+24,lrc_top,top_route.rst,route,,,,295000,,,,first global route; partitions block M1 to M6
+25,lrc_top,top_route.rst,route,-377.3,,-35.3,199,5120,,,M6 band; west block pulled and widened; trunk kept in its fences
+26,lrc_top,top_route.rst,final,-340.4,-55737,+7.9,,0,53548,7933,die grid kept off the bands; clock gates go with their registers
+27,lrc_top,top_route.rst,final,-280.5,-38928,+4.1,262,0,53470,7928,scan chains by west stretch and spine band
+28,lrc_top,top_route.rst,route,,,,,,,,west root fed from the first column's tap; reroute after repair overflowed in a channel
+29,lrc_top,top_route.rst,route,-536.5,-42567,+3.0,121,,,,as run 28 with a seventh of each layer kept back; stopped at global route

@@ -3,15 +3,15 @@ lrc_dir,bench_codeword_cycles,34
 lrc_dir,bench_decode_latency_cycles,72
 lrc_dir,bench_power_from_ns,18
 lrc_dir,bench_power_to_ns,7674
-lrc_dir,cell_area_um2,14018.4
-lrc_dir,core_area_um2,31009.4
-lrc_dir,die_area_um2,32579
+lrc_dir,cell_area_um2,14058.8
+lrc_dir,core_area_um2,30946.9
+lrc_dir,die_area_um2,32514.6
 lrc_dir,excepted_endpoints,0
 lrc_dir,exceptions,2
-lrc_dir,hold_slack_ns,0.010635
+lrc_dir,hold_slack_ns,0.01086
 lrc_dir,period_ns,1.25
-lrc_dir,power_mw,84.0142
-lrc_dir,setup_slack_ns,0.084599
-lrc_dir,synth_cells,79071
-lrc_dir,timed_endpoints,51208
-lrc_dir,wire_length_um,670463
+lrc_dir,power_mw,84.7153
+lrc_dir,setup_slack_ns,0.078065
+lrc_dir,synth_cells,78724
+lrc_dir,timed_endpoints,51262
+lrc_dir,wire_length_um,695401
