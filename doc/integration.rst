@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lrc_top`` is delivered as a hardened block of about 818 x 280 um on ASAP7 without SLVT cells. It holds
+``lrc_top`` is delivered as a hardened block of 943.920 x 322.920 um on ASAP7 without SLVT cells. It holds
 eight hardened ``lrc_dir`` partitions in two rows of four about a central spine, with the PCS ports on
 its north and south edges and everything else on its west edge. It has one supply pair, VDD and VSS,
 fed from a flip-chip bump array on M9. The outline is planned and is set again from the first synthesis
@@ -23,7 +23,8 @@ from the same routed database.
      - the partition alone
      - the top with the eight partitions merged in
    * - LEF
-     - abstract with pins and obstructions on M1 to M6, supply pins on M6
+     - abstract with pins, obstructions over the outline on M1 to M5, and on M6 except a 43.2 um band
+       along the spine edge, where the top may route between the supply straps; supply pins on M6
      - abstract of the outline, pins and obstructions
    * - Liberty
      - timing model at SS, TT and FF, each written in a session with only its own corner loaded
@@ -32,8 +33,8 @@ from the same routed database.
      - synthesized, and final with scan stitched
      - synthesized, and final with scan stitched, instantiating ``lrc_dir``
    * - SPEF
-     - one for each corner
-     - one for each corner, the top's own nets
+     - one, since the kit has one set of extraction rules for every corner
+     - one, the top's own nets
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
@@ -55,7 +56,7 @@ the layout each instance is the hardened block, placed R0 in the north row and M
    * - Partition ports
      - Connected to
    * - ``core_clk``
-     - the spine's clock trunk, at the centre of the partition's spine edge
+     - the spine's clock trunk, at the pin on the partition's spine edge 149.28 um from its west corner
    * - ``core_rst_n``
      - ``reset_sync``, through the same number of register stages for every partition
    * - ``pcs_valid``, ``pcs_start``, ``pcs_data``
@@ -149,8 +150,8 @@ Power and bumps
 ---------------
 
 The top's grid adds M7, M8 and M9 straps over the whole die to the partitions' M6 supply pins. Bumps for
-VDD and VSS sit on M9, interleaved, with each rail's bumps about 50 um apart (about 16 by 5 a rail over
-the die). The static drop is 2% per rail, of which 0.6% is inside the partitions and 1.4% in the top
+VDD and VSS sit on M9, interleaved, with each rail's bumps about 50 um apart (114 a rail over the
+die). The static drop is 2% per rail, of which 0.6% is inside the partitions and 1.4% in the top
 from the bumps down. Sign-off feeds the top's grid only at the planned bump positions, so the package
 must land every one of them.
 

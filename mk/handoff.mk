@@ -20,11 +20,13 @@ handoff: $(DIR)/layout/6_final.gds $(DIR)/views/lrc_dir_SS.lib $(TOP)/layout/6_f
 	@for level in lrc_dir lrc_top; do mkdir -p $(HANDOFF)/$$level; done
 	cp $(DIR)/layout/6_final.gds $(HANDOFF)/lrc_dir/lrc_dir.gds
 	cp $(DIR)/layout/6_final.v $(HANDOFF)/lrc_dir/lrc_dir.v
+	cp $(DIR)/synth/lrc_dir.v $(HANDOFF)/lrc_dir/lrc_dir.synth.v
 	cp $(DIR)/layout/6_final.spef $(HANDOFF)/lrc_dir/lrc_dir.spef
 	cp $(DIR)/views/lrc_dir.lef $(DIR)/views/lrc_dir_SS.lib $(DIR)/views/lrc_dir_TT.lib $(DIR)/views/lrc_dir_FF.lib \
 	    $(HANDOFF)/lrc_dir/
 	cp $(TOP)/layout/6_final.gds $(HANDOFF)/lrc_top/lrc_top.gds
 	cp $(TOP)/layout/6_final.v $(HANDOFF)/lrc_top/lrc_top.v
+	cp $(TOP)/synth/lrc_top.v $(HANDOFF)/lrc_top/lrc_top.synth.v
 	cp $(TOP)/layout/6_final.spef $(HANDOFF)/lrc_top/lrc_top.spef
 	cp $(TOP)/views/lrc_top.lef $(TOP)/views/lrc_top_SS.lib $(TOP)/views/lrc_top_TT.lib $(TOP)/views/lrc_top_FF.lib \
 	    $(HANDOFF)/lrc_top/
