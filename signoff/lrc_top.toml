@@ -35,6 +35,8 @@ name = "lrc_dir"
 lef = "build/lrc_dir/views/lrc_dir.lef"
 gds = "build/lrc_dir/layout/6_final.gds"
 lib = { slow = "build/lrc_dir/views/lrc_dir_SS.lib", typical = "build/lrc_dir/views/lrc_dir_TT.lib", fast = "build/lrc_dir/views/lrc_dir_FF.lib" }
+# the partition's own whole run, as make signoff-dir writes it
+report = "build/signoff/dir_full/report.json"
 
 # Memories inside the partition
 [[macro]]

@@ -8,42 +8,74 @@ beats for readout. The top level, `lrc_top`, pairs the two directions of each li
 window, combines triggers, reads captures out on 128-bit AXI4-Stream, and holds the register port.
 The target is ASAP7 without SLVT at 800 MHz.
 
-![Placed top level: eight partitions in two rows of four about the spine](runs/lrc_top_place.png)
+![Routed top level: eight partitions in two rows of four about the spine, the west block at the left](runs/lrc_top_route.png)
 
-The design is **not signed off**. The partition is routed and streamed to GDS, and its whole sign-off
-run (run 19, at 1e85f7f) passed every layout, timing and deck check. That run failed on one testbench
-run, `retry`, which found a fault in the frame parser (a disarm of one codeword never reached the
-tracker). The fault is fixed at 0f8b4eb and every bench run now passes, but the partition has not been
-laid out and signed off again since. The top is synthesized and placed only. Every miss stands in
-`signoff/pending` and in the table below.
+The design is **not signed off**. Both levels are routed and streamed to GDS with their hand-off views.
+The partition passed its whole sign-off run (run 23, ``SIGNOFF PASS lrc_dir``). The top routes with no
+router violation and meets hold at SS and FF, but it misses setup at SS by up to 280 ps in the flow's
+own timing, and its whole sign-off run (run 30) fails on the checks listed in `signoff/pending`. Every
+miss stands there and in the table below, and the known weaknesses follow the table.
 
 ## Targets and results
 
-Each figure names the run record under `runs/` and the commit whose files made it.
+Each figure names the run record under `runs/` (the table of runs is `runs/runs.csv`) and the commit
+whose files made it. Runs 22 and 23 come from the files of 555c24f, and runs 27 and 30 from those of
+d8ea32b, with the RTL of 0f8b4eb.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, partition, routed and extracted | 800 MHz, slack >= 0 | +84.6 ps | sign-off run 19, `partition_clock_tree.rst`, 1e85f7f |
-| hold at FF, partition | slack >= 0 | +10.6 ps; the layout predates the parser fix of 0f8b4eb (`partition_layout` in `signoff/pending`) | sign-off run 19, 1e85f7f |
-| setup at SS, top, placed | 800 MHz, slack >= 0 | -52.8 ps, estimate on placed partition views, before the spine register fixes of ba8cacf | run 10, `top_fences.rst`, 540a815 |
-| decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload` of both levels in CI, dee2822 |
-| codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload` of both levels in CI, dee2822 |
-| partition size | about 28,000 instances, 8 SRAMs | 79,079 cells at synthesis, 94,923 routed | `first_synthesis.rst` at 540a815, sign-off run 19 at 1e85f7f |
-| top size | about 14,000 instances, no SRAM | 22,009 cells at synthesis, 27,859 placed | `first_synthesis.rst` and run 10 (`top_fences.rst`), 540a815 |
-| partition utilization | 48% at the start | 48% at synthesis, 59.6% routed | sign-off run 19, 1e85f7f |
+| setup at SS, partition | 800 MHz, slack >= 0 | +78.1 ps | sign-off run 23, `partition_signoff.rst` |
+| hold at FF, partition | slack >= 0 | +10.9 ps | sign-off run 23 |
+| setup at SS, top | 800 MHz, slack >= 0 | -143.0 ps, 155 of 19,848 endpoints; readout outputs -190.9 ps | sign-off run 30, `top_signoff.rst` |
+| hold at FF, top | slack >= 0 | -46.1 ps at FF, 1,424 endpoints, nearly all input ports to partition pins and chain heads | sign-off run 30 |
+| flat timing across both levels, both modes | setup and hold met at SS and FF | func: setup -355.6 ps and hold -54.5 ps at SS, +181.5 and +2.0 ps at FF; shift: setup met, hold -54.5 ps at SS (scan input ports) | `make flat-timing` on run 27, `top_signoff.rst` |
+| decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload`, runs 23 and 30 |
+| codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload`, runs 23 and 30 |
+| partition size | about 28,000 instances, 8 SRAMs | 78,724 cells at synthesis, 94,689 routed | run 23 |
+| top size | about 14,000 instances, no SRAM | 22,057 cells at synthesis, 53,470 routed (clock tree, hold and port buffers) | run 27 |
+| partition utilization | 48% at the start | 53.3% of the core less the memories | `make measure-dir` on run 22 |
+| top utilization | 58% for top logic at the start | west block 53.6%, spine clusters 37.8%, 62.3%, 40.9% and 33.8% | `make measure-top` on run 27 |
+| channels and spine | at most 12 um | channels 10.8 um, spine 11.88 um | `make measure-top` on run 27 |
 | flops behind clock gates | at least 92% | partition 98.8%, top 93.6% | `first_synthesis.rst`, 540a815 |
-| SLVT instances | zero at every level | zero in every netlist and library list that a step read | `make check-slvt`, 540a815 |
-| static IR drop, partition | 0.6% per rail | 0.47% | sign-off run 19, 1e85f7f |
-| static IR drop, top | 1.4% per rail | not run: the top is not routed | open, `top_layout` in `signoff/pending` |
-| DRC, LVS, routing, antennas, partition | clean | clean (DRC on 66 of 330 windows, as sign-off samples) | sign-off run 19, 1e85f7f |
-| idle power, standard cells | at most 15% of full load | not measured | open, `idle_power_ratio` in `signoff/pending` |
-| testbench, partition | every run passes | 8 of 8 runs pass | sign-off's bench in CI, dee2822 |
-| testbench, top | every run passes | 7 of 7 runs pass | sign-off's bench in CI, dee2822 |
-| scan-shift simulation, flat timing across levels | chains shift, both modes met flat | not run | open, `scan_shift_simulation` and `flat_timing` in `signoff/pending` |
-| mutants caught | 85% of all, 70% in control | top 93% and 80%, partition 93% and 100% | sign-off's mutants in CI on a clean clone, dee2822 |
+| SLVT instances | zero at every level | zero in every netlist and library list that a step read | `make check-slvt` |
+| static IR drop, partition | 0.6% per rail | 0.46% VDD, 0.47% VSS | sign-off run 23 |
+| static IR drop, top | 1.4% per rail | 0.58% VDD, 0.45% VSS, from the 228 bump points | sign-off run 30 |
+| DRC, LVS, routing, partition | clean | clean (DRC on 66 of 330 windows, as sign-off samples) | sign-off run 23 |
+| DRC, LVS, routing, top | clean | clean (DRC on 627 of 3,135 windows, as sign-off samples) | sign-off run 30 |
+| idle power, standard cells | at most 15% of full load | partition 3.30% (1.259 of 38.118 mW); chip 4.70% (14.861 of 316.248 mW), routed netlists and parasitics | `make power-ratio`, `top_signoff.rst` |
+| testbench, partition and top | every run passes | 10 of 10 and 9 of 9 runs pass | sign-off's bench, runs 23 and 30 |
+| coverage, lines and branches | 90% each | partition 100% and 100%, top 99.88% and 99.85% | sign-off's coverage in CI, runs 23 and 30 |
+| mutants caught | 85% of all, 70% in control | partition 93.3% and 100%, top 93.3% (28 of 30) and 80% (16 of 20) | sign-off runs 23 and 30 |
+| scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 739 or 740 flops, top 7 of 1,186 or 1,187 and 83 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top scan-shift-case` |
 
 The 256x64 and 128x64 memories have typical timing views only, so every figure that includes them is an
 estimate, with the 10% derate that sign-off applies.
+
+## Known weaknesses
+
+- The top's west block is clocked through a chain of 26 delay cells from the trunk's root. Balanced at
+  SS, it is about 100 ps early at FF, and hold repair put up to 760 ps of buffers on paths from it, such
+  as the readout outputs `axis_tdata`. Feeding it from the first column's tap balanced the tree at both
+  corners but did not route (`top_route.rst`, runs 28 and 29).
+- The top's own flops spread from -99 to +169 ps about the partition flops' mean at SS (limit 62.5 ps
+  in `make measure-top`), and 81 logic cells that the repairs remapped stand outside the fences.
+- The top's own cells draw 45% of their full-load power when idle (4.871 of 10.815 mW on the routed
+  top, 2.950 mW of it in the clock trees), from the trunk and some 620 synthesized clock gates on the
+  free-running clock and the trigger combiner's 98 flops. The chip's ratio is within the bound.
+- The memories' clock pins arrive 24 to 73 ps after the partition's flops at FF; they are reported,
+  not bounded.
+- Two mutants survive in the partition's run (`rtl/pcs_transcode.v` line 103 and
+  `rtl/rs_chien_forney.v` line 403) and four in the top's: three clock-gate enables held on
+  (`rtl/dir_input.v` line 96, `rtl/clock_gate.v` line 15, `rtl/rs_chien_forney.v` line 129), which no
+  bench output can see, and `issue_beat[0]` stuck at 0 in `rtl/rs_delay_buffer.v` line 77. The benches
+  have no test for these yet. The top bench misses one branch (`rtl/frame_parser.v` line 879, a re-arm after a line
+  broken while disarmed), which only the partition bench reaches.
+
+## RTL freeze
+
+The RTL is frozen at 0f8b4eb, the last commit that changed `rtl/`. From here on an RTL change needs a
+reason from a report, a review or a failing test. The misses of sign-off run 30 come from the top's
+clock tree, its repairs and the port budgets, and none of them calls for an RTL change.
 
 ## Using the repository
 
@@ -53,11 +85,21 @@ and Python 3 are used as installed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it): model self-test, unit benches, four-state checks, sign-off's lock, design and bench checks at both levels with mutants at the top, and the partition flow through placement with its equivalence, early and floorplan checks |
+| `make ci` | the test command (CI runs it): model self-test, unit benches, four-state checks, sign-off's lock, design, bench and coverage checks at both levels with mutants, and the partition flow through placement with its equivalence, scan-shift, early and floorplan checks |
 | `make` | every result from the committed files: both levels synthesized and placed, views, equivalence and the project's checks |
+| `make signoff` | both levels from the committed files to GDS and hand-off views, the whole sign-off of each level one after the other (about 36 GB each), then the project's own checks |
 | `make gds-dir abstract-dir` | the partition routed, streamed to GDS, and its LEF and Liberty views at SS, TT and FF |
+| `make gds-top top-views` | the top's clock trunk and trees, routing, fill, GDS with the partition's layout in place, and its views |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode of both levels, in `build/handoff/` |
+| `make measure flat-timing` | utilization, channels and clock insertion of both levels, and flat timing of both modes at SS and FF |
+| `make power-ratio` | idle and full-load standard-cell power from gate-level activity on the final netlists |
+| `make scan-shift-dir scan-shift-top` | every scan chain traced and shifted in simulation, at each level |
+| `make coverage` | sign-off's line and branch coverage of both benches |
 | `make model` | the Murphi models of the retry protocol (outside CI) |
 | `make -C tests/decoder test-positions` | the decoder bench at every `CHIEN_POSITIONS` from 16 to 20 |
+
+Each own check is seen to fail on a bad input: `make measure-case`, `power-case`, `scan-shift-case`,
+`check-slvt-case`, `check-gating-case`, `check-log-case` and `check-floorplan-case`.
 
 `build/` holds every result and is never committed.
 
@@ -70,7 +112,7 @@ and Python 3 are used as installed.
 | `model/` | the bit-exact reference model and the Murphi models |
 | `tb/`, `tests/` | the testbenches, unit benches, case generators and the cases they wrote |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan and placement stages of both levels |
+| `flow/` | every layout stage of both levels, the views, and the measurement and power scripts |
 | `scripts/` | kit set-up and the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
