@@ -63,3 +63,9 @@ Two mutants survived, and the bench has no test for either yet:
 * ``rtl/pcs_transcode.v`` line 103, the value after ``if (emit)`` inverted in the logic of
   ``u_transcode.w_last``;
 * ``rtl/rs_chien_forney.v`` line 403, ``u_decoder.u_chien_forney.slot_valid`` stuck at 1.
+
+Run 31 repeated the whole run, with ``-j 12``, on the partition's GDS as the top's run 30 read it. The
+GDS had been streamed again from the same DEF after run 23, when the streaming script gained its
+``blocks`` option, so the top's ``levels`` check found no passing run of the partition on that file. Run
+31 ended in ``SIGNOFF PASS lrc_dir`` in 32 minutes with the same figures as run 23, and the top's
+``levels`` check, run alone afterwards, passes.

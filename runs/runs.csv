@@ -28,3 +28,5 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 27,lrc_top,top_route.rst,final,-280.5,-38928,+4.1,262,0,53470,7928,scan chains by west stretch and spine band
 28,lrc_top,top_route.rst,route,,,,,,,,west root fed from the first column's tap; reroute after repair overflowed in a channel
 29,lrc_top,top_route.rst,route,-536.5,-42567,+3.0,121,,,,as run 28 with a seventh of each layer kept back; stopped at global route
+30,lrc_top,top_signoff.rst,signoff,-190.9,,-46.1,,0,53470,7928,whole sign-off of run 27: SIGNOFF FAIL on slack, clocks, electrical and levels
+31,lrc_dir,partition_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,run 23 repeated on the GDS streamed again from the same DEF: SIGNOFF PASS; the top's levels check then passes

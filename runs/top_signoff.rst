@@ -8,7 +8,8 @@ function, structure, bench, coverage, mutant, equivalence, LVS, DRC, routing, su
 pass. Timing, slews and the skew of the port registers fail, as the flow's own timing foretold, and
 each failed item stands in ``signoff/pending``. The ``levels`` check failed too: the partition's GDS
 had been streamed again from the same DEF after its run 23 (the streaming script had gained its
-``blocks`` option), so no passing run of the partition had judged that file.
+``blocks`` option), so no passing run of the partition had judged that file. The partition's run 31
+judged it and passed, and ``signoff run signoff/lrc_top.toml --only levels`` then passes.
 
 .. code-block:: text
 

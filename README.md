@@ -13,8 +13,10 @@ The target is ASAP7 without SLVT at 800 MHz.
 The design is **not signed off**. Both levels are routed and streamed to GDS with their hand-off views.
 The partition passed its whole sign-off run (run 23, ``SIGNOFF PASS lrc_dir``). The top routes with no
 router violation and meets hold at SS and FF, but it misses setup at SS by up to 280 ps in the flow's
-own timing, and its whole sign-off run (run 30) fails on the checks listed in `signoff/pending`. Every
-miss stands there and in the table below, and the known weaknesses follow the table.
+own timing, and its whole sign-off run (run 30) fails on timing, slews and port skew, which stand in
+`signoff/pending`. That run also failed `levels`, since the partition's GDS had been streamed again
+after run 23; the partition's run 31 passed on that GDS, and `levels` passes since. Every miss stands
+in `signoff/pending` and in the table below, and the known weaknesses follow the table.
 
 ## Targets and results
 
@@ -24,7 +26,7 @@ d8ea32b, with the RTL of 0f8b4eb.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, partition | 800 MHz, slack >= 0 | +78.1 ps | sign-off run 23, `partition_signoff.rst` |
+| setup at SS, partition | 800 MHz, slack >= 0 | +78.1 ps | sign-off runs 23 and 31, `partition_signoff.rst` |
 | hold at FF, partition | slack >= 0 | +10.9 ps | sign-off run 23 |
 | setup at SS, top | 800 MHz, slack >= 0 | -143.0 ps, 155 of 19,848 endpoints; readout outputs -190.9 ps | sign-off run 30, `top_signoff.rst` |
 | hold at FF, top | slack >= 0 | -46.1 ps at FF, 1,424 endpoints, nearly all input ports to partition pins and chain heads | sign-off run 30 |
