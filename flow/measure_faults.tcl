@@ -50,6 +50,22 @@ switch -- $fault {
         $inst setLocation [expr {$x + [ord::microns_to_dbu 5.0]}] $y
         note "u_dir_a1 moved 5 um east"
     }
+    west {
+        # Shrink the west fence to 20 um of height about the spine
+        set region [$block findRegion west]
+        if {$region eq "NULL"} {
+            unreadable "no west fence"
+        }
+        set box [lindex [$region getBoundaries] 0]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        set half [ord::microns_to_dbu 10.0]
+        set x1 [$box xMin]
+        set x2 [$box xMax]
+        odb::dbRegion_destroy $region
+        set region [odb::dbRegion_create $block west]
+        odb::dbBox_create $region $x1 [expr {$middle - $half}] $x2 [expr {$middle + $half}]
+        note "west fence cut to 20 um of height"
+    }
     macro {
         # Move one memory of the inner east column 3 um east, into the pin channel
         set moved 0

@@ -88,8 +88,8 @@ top-estimated-spef: | $(MEASURE)/logs
 # Each measurement must fail on a faulty input, and for the fault's reason.
 # The faults are made from the layouts above: a halved partition core, a
 # memory moved into its pin channel, a spine cluster moved into its
-# neighbour's fence, a partition moved 5 um east, and a partition SPEF
-# with every tenth net left out.
+# neighbour's fence, a partition moved 5 um east, a west fence cut to 20 um
+# of height, and a partition SPEF with every tenth net left out.
 MEASURE_CASE := $(MEASURE)/case
 measure_expect_fail = \
 	if $(1) $(call route,$(2)) > $(MEASURE_CASE)/$(3).log 2>&1; then \
@@ -105,7 +105,7 @@ measure-case:
 	    FAULT=$$fault DESIGN=$(DIR_DESIGN) OUTPUT=$(MEASURE_CASE)/dir_$$fault.odb \
 	        $(call route,flow/measure_faults.tcl) > $(MEASURE_CASE)/make_dir_$$fault.log 2>&1 || exit 1; \
 	done; \
-	for fault in fence channel; do \
+	for fault in fence channel west; do \
 	    FAULT=$$fault DESIGN=$(TOP_DESIGN) $(MEASURE_TOP_VIEWS) OUTPUT=$(MEASURE_CASE)/top_$$fault.odb \
 	        $(call route,flow/measure_faults.tcl) > $(MEASURE_CASE)/make_top_$$fault.log 2>&1 || exit 1; \
 	done; \
@@ -116,6 +116,7 @@ measure-case:
 	$(call measure_expect_fail,LEVEL=lrc_dir DESIGN=$(MEASURE_CASE)/dir_macro.odb,flow/measure_channels.tcl,dir_channels,FAIL columns); \
 	$(call measure_expect_fail,LEVEL=lrc_top DESIGN=$(MEASURE_CASE)/top_fence.odb,flow/measure_utilization.tcl,top_utilization,FAIL spine0); \
 	$(call measure_expect_fail,LEVEL=lrc_top DESIGN=$(MEASURE_CASE)/top_channel.odb,flow/measure_channels.tcl,top_channels,FAIL channel u_dir_a0 to u_dir_a1); \
+	$(call measure_expect_fail,LEVEL=lrc_top DESIGN=$(MEASURE_CASE)/top_west.odb,flow/measure_channels.tcl,top_west,FAIL west block); \
 	$(call measure_expect_fail,LEVEL=lrc_dir CORNER=SS DESIGN=$(DIR_DESIGN) SPEF=$(MEASURE_CASE)/dir_thinned.spef,flow/measure_clock.tcl,dir_clock,FAIL [1-9][0-9]* loaded drivers without parasitics); \
 	$(call measure_expect_fail,MODE=func CORNER=SS TOP_NETLIST=$(TOP_NETLIST) DIR_NETLIST=$(DIR_NETLIST) TOP_SPEF=$(TOP_SPEF) DIR_SPEF=$(MEASURE_CASE)/dir_thinned.spef REPORTS=$(MEASURE_CASE)/flat,flow/flat_timing.tcl,flat_timing,FAIL [1-9][0-9]* loaded nets without parasitics); \
 	exit $$status

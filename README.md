@@ -21,26 +21,29 @@ in `signoff/pending` and in the table below, and the known weaknesses follow the
 ## Targets and results
 
 Each figure names the run record under `runs/` (the table of runs is `runs/runs.csv`) and the commit
-whose files made it. Runs 22 and 23 come from the files of 555c24f, and runs 27 and 30 from those of
-d8ea32b, with the RTL of 0f8b4eb.
+whose files made it. Runs 22, 23 and 31 come from the files of 555c24f, and runs 27 and 30 from those
+of d8ea32b, with the RTL of 0f8b4eb. The project's own checks on them ran with the scripts of the
+commit that adds this sentence. A row marked open is a miss that stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | setup at SS, partition | 800 MHz, slack >= 0 | +78.1 ps | sign-off runs 23 and 31, `partition_signoff.rst` |
-| hold at FF, partition | slack >= 0 | +10.9 ps | sign-off run 23 |
-| setup at SS, top | 800 MHz, slack >= 0 | -143.0 ps, 155 of 19,848 endpoints; readout outputs -190.9 ps | sign-off run 30, `top_signoff.rst` |
-| hold at FF, top | slack >= 0 | -46.1 ps at FF, 1,424 endpoints, nearly all input ports to partition pins and chain heads | sign-off run 30 |
-| flat timing across both levels, both modes | setup and hold met at SS and FF | func: setup -355.6 ps and hold -54.5 ps at SS, +181.5 and +2.0 ps at FF; shift: setup met, hold -54.5 ps at SS (scan input ports) | `make flat-timing` on run 27, `top_signoff.rst` |
+| hold at FF, partition | slack >= 0 | +10.9 ps | sign-off runs 23 and 31 |
+| setup at SS, top | 800 MHz, slack >= 0 | open: -143.0 ps, 155 of 19,848 endpoints; readout outputs -190.9 ps; recovery on `core_rst_n` -34.2 ps | sign-off run 30, `top_signoff.rst`; `signoff/pending` |
+| hold at FF, top | slack >= 0 | open: -46.1 ps at FF, 1,424 endpoints, nearly all input ports to partition pins and chain heads; -36.6 ps at SS | sign-off run 30; `signoff/pending` |
+| slews and port-register skew, top | slew 320 ps; port-register skew 62.5 ps | open: 341 pins over, worst 600 ps at SS; skew 91.1 ps at SS; `scan_top_in[6]` without a buffer | sign-off run 30; `signoff/pending` |
+| top flops about the partitions' flops | within 62.5 ps | open: -98.7 to +168.5 ps at SS | `make measure-top` on run 27; `signoff/pending` |
+| flat timing across both levels, both modes | setup and hold met at SS and FF | open: func setup -355.6 ps and hold -54.5 ps at SS, +181.5 and +2.0 ps at FF; shift setup met, hold -54.5 ps at SS (scan input ports) | `make flat-timing` on runs 22 and 27, `top_signoff.rst`; `signoff/pending` |
 | decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload`, runs 23 and 30 |
 | codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload`, runs 23 and 30 |
 | partition size | about 28,000 instances, 8 SRAMs | 78,724 cells at synthesis, 94,689 routed | run 23 |
 | top size | about 14,000 instances, no SRAM | 22,057 cells at synthesis, 53,470 routed (clock tree, hold and port buffers) | run 27 |
 | partition utilization | 48% at the start | 53.3% of the core less the memories | `make measure-dir` on run 22 |
-| top utilization | 58% for top logic at the start | west block 53.6%, spine clusters 37.8%, 62.3%, 40.9% and 33.8% | `make measure-top` on run 27 |
+| top utilization | 58% for top logic at the start | west block 53.6%, spine clusters 37.8%, 62.3%, 40.9% and 33.8%; open: 81 remapped logic cells outside the fences | `make measure-top` on run 27; `signoff/pending` |
 | channels and spine | at most 12 um | channels 10.8 um, spine 11.88 um | `make measure-top` on run 27 |
-| flops behind clock gates | at least 92% | partition 98.8%, top 93.6% | `first_synthesis.rst`, 540a815 |
-| SLVT instances | zero at every level | zero in every netlist and library list that a step read | `make check-slvt` |
-| static IR drop, partition | 0.6% per rail | 0.46% VDD, 0.47% VSS | sign-off run 23 |
+| flops behind clock gates | at least 92% | partition 98.8% (11,680 of 11,826), top 93.4% (7,842 of 8,399) | `make check-gating` on the netlists of runs 22 and 27 |
+| SLVT instances | zero at every level | zero in each of the 59 netlists, parasitics and library lists that a step read | `make check-slvt` on runs 22 and 27 |
+| static IR drop, partition | 0.6% per rail | 0.46% VDD, 0.47% VSS | sign-off runs 23 and 31 |
 | static IR drop, top | 1.4% per rail | 0.58% VDD, 0.45% VSS, from the 228 bump points | sign-off run 30 |
 | DRC, LVS, routing, partition | clean | clean (DRC on 66 of 330 windows, as sign-off samples) | sign-off run 23 |
 | DRC, LVS, routing, top | clean | clean (DRC on 627 of 3,135 windows, as sign-off samples) | sign-off run 30 |
@@ -48,7 +51,7 @@ d8ea32b, with the RTL of 0f8b4eb.
 | testbench, partition and top | every run passes | 10 of 10 and 9 of 9 runs pass | sign-off's bench, runs 23 and 30 |
 | coverage, lines and branches | 90% each | partition 100% and 100%, top 99.88% and 99.85% | sign-off's coverage in CI, runs 23 and 30 |
 | mutants caught | 85% of all, 70% in control | partition 93.3% and 100%, top 93.3% (28 of 30) and 80% (16 of 20) | sign-off runs 23 and 30 |
-| scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 739 or 740 flops, top 7 of 1,186 or 1,187 and 83 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top scan-shift-case` |
+| scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 739 or 740 flops, top 7 of 1,186 or 1,187 and 83 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top scan-shift-case` on runs 22 and 27 |
 
 The 256x64 and 128x64 memories have typical timing views only, so every figure that includes them is an
 estimate, with the 10% derate that sign-off applies.
