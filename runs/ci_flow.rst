@@ -54,3 +54,12 @@ alone, which takes another minute for the top.
 The check of the placed top against its floorplan and the failing floorplan case were seen to fail as
 they should: the bad DEF in tests/cases turns a macro R90, puts a PCS pin and a scan input on the spine
 edge and has no chains, and the check reports six faults.
+
+Whole CI run with coverage
+--------------------------
+
+``.ci/run`` on a clean clone of 3ed02b6, with an empty HOME, passed all 12 steps in 61 minutes 31 s,
+while the top's whole sign-off run shared the machine with ``-j 8``. The limit is 180 minutes. The
+steps that took longest were sign-off's checks of the top with its mutants (29 min 13 s), the flow
+with the partition's scan-shift check (13 min 45 s), coverage of both levels (7 min 32 s) and sign-off's
+checks of the partition (6 min 54 s). No run on an idle machine was timed after coverage joined CI.
