@@ -15,7 +15,7 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) signoff-checks
 
-signoff-layouts: gds-top handoff picture-dir picture-top
+signoff-layouts: gds-top top-views handoff picture-dir picture-top
 
 # The project's own checks on the final layouts; every one runs, and the
 # target fails if any of them failed
