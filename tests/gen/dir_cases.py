@@ -153,6 +153,19 @@ def errors(out, rng):
             for beat in rs.beats(slots[190].clean)[:5]:
                 case.stream.lines.append(beat | (1 << casefile.VALID_BIT))
     case.stream.idle(10)
+    case.stream.hold()
+
+    # A frame from the codeword before ends in the last 257b block, so the
+    # progress time must move on at that block to the last codeword
+    ending = LinkTraffic(rng, 1)
+    ending.directions[0].queue_blocks([transcode.idle_block()] * 70)
+    frame = ending.queue_other(0, length=700)
+    ending.build_slot()
+    ending.build_slot()
+    if (frame.start_slot, frame.end_slot) != (0, 1) or frame.last_block % 80 < 76:
+        raise AssertionError("the long frame does not end in the last block of the second codeword")
+    append_slots(case.stream, ending.directions[0].slots)
+    case.stream.idle(8)
     return case.finish(out)
 
 
