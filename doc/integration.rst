@@ -1,54 +1,193 @@
 Integration notes
 =================
 
-``lrc_top`` is delivered as a hardened block of 943.920 x 322.920 um on ASAP7 without SLVT cells. It holds
-eight hardened ``lrc_dir`` partitions in two rows of four about a central spine, with the PCS ports on
-its north and south edges and everything else on its west edge. It has one supply pair, VDD and VSS,
-fed from a flip-chip bump array on M9. The outline is planned and is set again from the first synthesis
-(doc/plan.rst, "Floorplan"). Ports and registers are specified in doc/interface.rst.
+``lrc_top`` is a hardened block of 943.92 x 322.92 um on ASAP7, built without SLVT cells, that decodes
+and checks four 100G scale-up links in both directions. It holds eight hardened ``lrc_dir`` partitions
+of 218.16 x 149.04 um in two rows of four about a central spine, with a west block for the register
+port, readout, triggers and resets. The PCS ports are on its north and south edges and the other ports
+on its west edge, except the core clock, which moves to the north edge ("Outline and pins"). It has one
+supply pair, VDD and VSS, fed from a flip-chip bump array on M9. The ports and registers are specified
+in doc/interface.rst, which is part of the hand-off.
 
-Hand-off views
---------------
+The block is not signed off yet. The partition passes its sign-off, and the top misses setup, slew and
+port-skew limits (see "Open items"). Use the views for floorplanning, routing and timing budgets, and
+expect the top's figures that are marked below to change with the next layout.
 
-The Makefile builds every view from a clean checkout and the installed tools. Each level's views come
-from the same routed database.
+Hand-off folder
+---------------
+
+``make handoff`` builds the folder from the closed layouts of both levels and checks it. Every view of
+a level comes from one routed database.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``lrc_dir``
-     - ``lrc_top``
-   * - GDS
-     - the partition alone
-     - the top with the eight partitions merged in
-   * - LEF
-     - abstract with pins, obstructions over the outline on M1 to M5, and on M6 except a 43.2 um band
-       along the spine edge, where the top may route between the supply straps; supply pins on M6
-     - abstract of the outline, pins and obstructions
-   * - Liberty
-     - timing model at SS, TT and FF, each written in a session with only its own corner loaded
-     - timing model at SS, TT and FF, written the same way
-   * - netlist
-     - synthesized, and final with scan stitched
-     - synthesized, and final with scan stitched, instantiating ``lrc_dir``
-   * - SPEF
-     - one, since the kit has one set of extraction rules for every corner
-     - one, the top's own nets
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+   * - File
+     - Contents
+   * - ``lrc_dir/lrc_dir.gds``
+     - partition layout
+   * - ``lrc_dir/lrc_dir.lef``
+     - partition abstract, with the M6 band described in "Routing"
+   * - ``lrc_dir/lrc_dir_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - partition timing models, each written in a session with only its own corner loaded
+   * - ``lrc_dir/lrc_dir.v``
+     - final partition netlist, after scan stitching and every repair
+   * - ``lrc_dir/lrc_dir.synth.v``
+     - synthesized partition netlist, before scan, the reference of the equivalence check
+   * - ``lrc_dir/lrc_dir.spef``
+     - partition parasitics
+   * - ``lrc_dir/lrc_dir.func.sdc``, ``lrc_dir.shift.sdc``
+     - partition constraints of the functional and scan-shift modes
+   * - ``lrc_dir/lrc_dir.chains.json``, ``lrc_dir.chains.txt``
+     - scan chains traced in the final netlist, flop by flop, and their summary
+   * - ``lrc_top/lrc_top.gds``
+     - top layout with the partition's layout in all eight places
+   * - ``lrc_top/lrc_top.lef``, ``lrc_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - top abstract and timing models
+   * - ``lrc_top/lrc_top.v``, ``lrc_top.synth.v``, ``lrc_top.spef``
+     - final and synthesized top netlists and the top's parasitics, with ``lrc_dir`` as a block
+   * - ``lrc_top/lrc_top.func.sdc``, ``lrc_top.shift.sdc``
+     - top constraints of both modes
+   * - ``lrc_top/lrc_top.chains.json``, ``lrc_top.chains.txt``
+     - the top's scan chains, including the passage through each partition
+   * - ``lrc_top/lrc_top.bumps.csv``
+     - every VDD and VSS bump (net, layer, x and y in um from the top's origin)
+   * - ``kit/kit_setup.sh``
+     - the script that builds the SLVT-free kit from an installed ASAP7 platform
+   * - ``kit/kit_removed.csv``
+     - every library and view of the platform that the script leaves out, with the reason
+   * - ``doc/integration.rst``, ``doc/interface.rst``
+     - these notes, and the ports and registers
+   * - ``MANIFEST``
+     - size, SHA-256 checksum and path of every other file
 
-The SLVT-free kit is not shipped as copies of the PDK. scripts/kit_setup.sh rebuilds it from an
-installed ASAP7 platform, and any run of yours on these views must read that kit. No view of either level
-holds an SLVT cell.
+The kit has one set of extraction rules for all corners, so each level has one SPEF, and it serves SS,
+TT and FF alike. To verify a copy of the folder, run
+``awk '!/^#/ {print $2 "  " $3}' MANIFEST | sha256sum -c`` inside it.
+
+The memories (five ``fakeram_256x64`` and three ``fakeregfile_128x64`` in each partition) are the
+platform's abstract macros. They have LEF and typical Liberty views only and stand in the GDS as empty
+cells, so your own memory layouts must replace them before the chip's DRC and LVS.
+
+Technology set-up
+-----------------
+
+Every view was built with, and must be read with, the kit that ``kit/kit_setup.sh`` writes. Run
+``bash kit_setup.sh DIR`` with ``FLOW_HOME`` pointing at an OpenROAD flow installation that holds the
+ASAP7 platform. The script copies the technology LEF, the extraction rules, the layer set-up for
+KLayout, the RVT and LVT cell views (LEF, GDS and Liberty at SS, TT and FF) and the two memory macros.
+It fails if an SLVT view reaches the kit. Of the platform's 174 library, view and model files, 39 are
+kept and 135 are left out, 29 of them for being SLVT. ``kit/kit_removed.csv`` lists every one, and the
+hand-off check builds that list again from the kit and fails where it differs.
+
+No netlist, LEF, Liberty file or GDS of the hand-off holds an SLVT cell, and neither GDS has a shape on
+the SLVT implant layer (97/0). The netlists use cells of the RVT and LVT libraries only.
+
+Reading the views
+-----------------
+
+Read the kit's technology LEF, both cell LEFs and the two memory LEFs before ``lrc_dir.lef``, and the
+kit's Liberty of the corner (RVT and LVT, five files each) with the two memory views before a level's
+own model. The final netlists use RVT and LVT cells, the two memories and, in the top, ``lrc_dir``. To
+time the block flat, link ``lrc_top.v`` with ``lrc_dir.v``, read ``lrc_top.spef`` for the top and
+``lrc_dir.spef`` once for each of the eight instances (``read_spef -path u_dir_a0 lrc_dir.spef`` and so
+on), and propagate the clocks.
+
+For a gate-level simulation you need cell and memory models. The platform's Verilog models of the
+cells are RVT only, and an LVT cell behaves exactly as the RVT cell of the same name. The platform's
+models of ``fakeram_256x64`` and ``fakeregfile_128x64`` stand in its verilog folder, which
+``kit/kit_removed.csv`` lists because the kit does not copy them.
+
+Every SDC sources the sign-off command's SDC helper (/opt/signoff/sdc.tcl) for its ``at_mean_arrival``
+procedure, described in "Port timing". Without the helper, define ``at_mean_arrival`` to return
+``-clock core_clk`` before you read the SDC. Then add the mean arrival of the port's clock at that
+corner ("Clocks") to every input delay and subtract it from every output delay, so that the budgets
+keep their reference.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Voltage
+     - Temperature
+     - Use
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup and hold sign-off
+   * - TT
+     - 0.70 V
+     - 25 C
+     - typical, and the only corner of the memories' views
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold sign-off
+
+Outline and pins
+----------------
+
+The top's origin is its south-west corner. The partitions stand at a pitch of 228.96 um (218.16 um and
+a 10.8 um channel), the north row in R0 and the south row mirrored about the x axis (MX), so that every
+partition's PCS edge faces the die's outer edge and its spine edge faces the 11.88 um spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Clock pin (um)
+   * - ``u_dir_a0``, ``u_dir_a1``, ``u_dir_a2``, ``u_dir_a3``
+     - x = 36.72, 265.68, 494.64, 723.60; y = 167.40
+     - R0
+     - x = 186.00, 414.96, 643.92, 872.88; y = 167.40
+   * - ``u_dir_b0``, ``u_dir_b1``, ``u_dir_b2``, ``u_dir_b3``
+     - the same x; y = 6.48
+     - MX
+     - the same x; y = 155.52
+
+.. list-table:: Pin sides of the top
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - north
+     - ``pcs_a0_`` to ``pcs_a3_``, ``scan_a0_`` to ``scan_a3_``, each above its partition's pins, and
+       ``core_clk`` from the next layout on
+   * - south
+     - ``pcs_b0_`` to ``pcs_b3_``, ``scan_b0_`` to ``scan_b3_``, each below its partition's pins
+   * - west
+     - ``core_rst_n``, ``reg_``, ``axis_``, ``trig_in``, ``trig_out``, ``scan_top_in``,
+       ``scan_top_out``, ``scan_en``, and ``core_clk`` in this hand-off
+
+``core_clk`` is moving to the north edge, in the channel between the columns of links 1 and 2 (x from
+483.84 to 494.64 um), at the middle of the four columns. The abstract of this hand-off still has it on
+the west edge (y = 172.90 um), beside ``core_rst_n``. ``core_rst_n`` stays on the west edge beside the
+core reset synchronizer. Every other pin keeps its place, and all top pins are on M4 (west edge) or M5
+(north and south edges).
+
+.. list-table:: Pin sides of the partition (R0)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - outer long edge (north in R0), M5
+     - ``pcs_valid``, ``pcs_start``, ``pcs_data``, ``scan_in``, ``scan_out``
+   * - spine edge (south in R0), M5
+     - ``core_clk`` at x = 149.28 um, ``core_rst_n``, ``scan_en``, ``cfg_``, ``cap_``, ``trig_event``,
+       ``ack_in_``, ``ack_out_``, ``evt_``
 
 How the top uses lrc_dir
 ------------------------
 
 The top instantiates ``lrc_dir`` eight times with no parameter override, so ``CHIEN_POSITIONS`` and
-``DECODE_LATENCY`` come from rtl/lrc_defs.vh for all of them. In simulation the partition is its RTL. In
-the layout each instance is the hardened block, placed R0 in the north row and MX in the south row.
+``DECODE_LATENCY`` (72 cycles) are the same in all of them. Partition index n is 0 to 3 for
+``u_dir_a0`` to ``u_dir_a3`` and 4 to 7 for ``u_dir_b0`` to ``u_dir_b3``, and link k is carried by
+partitions k and k + 4.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +195,7 @@ the layout each instance is the hardened block, placed R0 in the north row and M
    * - Partition ports
      - Connected to
    * - ``core_clk``
-     - the spine's clock trunk, at the pin on the partition's spine edge 149.28 um from its west corner
+     - a leaf of the top's clock tree, at the pin on the spine edge
    * - ``core_rst_n``
      - ``reset_sync``, through the same number of register stages for every partition
    * - ``pcs_valid``, ``pcs_start``, ``pcs_data``
@@ -75,17 +214,13 @@ the layout each instance is the hardened block, placed R0 in the north row and M
      - ``trigger_combiner``
    * - ``evt_armed``, ``evt_busy``
      - the top registers (``ARM_STATUS``) and the arm and readout control
-   * - ``scan_in``, ``scan_out``
-     - the top's ``scan_aK_`` or ``scan_bK_`` pins directly
-   * - ``scan_en``
-     - the top's ``scan_en`` pin
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - the top's ``scan_aK_`` or ``scan_bK_`` pins directly, and its ``scan_en`` pin
 
-The top registers every partition output next to the partition. Partition index n is 0 to 3 for
-``u_dir_a0`` to ``u_dir_a3`` and 4 to 7 for ``u_dir_b0`` to ``u_dir_b3``, and link k is carried by
-partitions k and k + 4.
+The top registers every partition output next to the partition.
 
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -96,25 +231,54 @@ Clocks and resets
      - 800 MHz in functional operation, 100 MHz during scan shift
    * - ``reg_clk``
      - 100 MHz, with no phase or frequency relation to ``core_clk``
-   * - ``core_rst_n``
-     - active low, may assert at any time without regard to the clock, released through the top's own
-       synchronizer
-   * - ``reg_rst_n``
-     - the same, for the ``reg_clk`` side
-   * - ``scan_en``
-     - low in functional operation, high only while shifting
 
-Both clocks must run while their resets are asserted, because every flop inside takes its reset
-synchronously and the clock gates are opened by the reset. Assert both resets at power-up. Each domain
-may also be reset alone, with the outcome given in doc/interface.rst, "Resets". All links are disarmed
-after a core reset, and no port takes a transfer until the logic behind it is out of reset.
+In the next layout the trunk runs from the north entry down the channel to the spine and forms an
+H-tree along it, with four equal paths to the column taps at the x of the partition clock pins and a
+tap buffer of its own for the west block at the branch point between links 0 and 1. The top's registers
+are balanced against the partitions' own mean flop arrival, which the partition's views record for
+each corner. No delay cell stands in a clock path.
+
+.. list-table:: Clock insertion, mean arrival from the clock pin
+   :header-rows: 1
+
+   * - Point
+     - SS
+     - TT
+     - FF
+   * - partition flops, from the partition's ``core_clk`` pin
+     - 397.5 ps
+     - 289.2 ps
+     - 227.4 ps
+   * - partition clock pins, from the top's ``core_clk`` (to be updated)
+     - 669.2 to 709.8 ps (skew 40.6 ps)
+     - not measured
+     - 412.8 to 436.3 ps (skew 23.6 ps)
+   * - partition flops, from the top's ``core_clk`` (to be updated)
+     - 1,080.1 ps
+     - not measured
+     - 644.1 ps
+   * - top's own flops, from the top's ``core_clk`` (to be updated)
+     - 1,050.9 ps mean (981.5 to 1,248.6 ps)
+     - not measured
+     - 603.8 ps mean (511.9 to 730.8 ps)
+   * - ``reg_clk`` flops, from ``reg_clk``
+     - 155.1 ps (skew 10.1 ps)
+     - not measured
+     - 81.1 ps (skew 4.2 ps)
+
+The figures marked to be updated come from the current layout, whose clock still enters on the west
+edge. They will change when the north entry is built.
+
+The partition's timing models carry its clock tree as the delay from its ``core_clk`` pin to its flops.
+Time them with a propagated clock, as a routed top is timed. With an ideal clock the timer takes that
+tree delay off every check of the model, since it assumes that an ideal clock reaches the flops at no
+delay, and the port slacks then move by 340 to 520 ps at SS.
 
 Port timing
 -----------
 
-The top's constraints assume the delays below outside the top, counted from the mean clock arrival at
-the top's port registers. Your logic must not use more. Every input is assumed driven by a
-``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF.
+The top's constraints assume the delays below outside the top. Every input is assumed driven by a
+``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF. Your logic must not use more.
 
 .. list-table::
    :header-rows: 1
@@ -135,25 +299,95 @@ the top's port registers. Your logic must not use more. Every input is assumed d
      - ``core_clk``
      - 560 ps each way
      - 4 ns
-   * - ``reg_*``
+   * - ``reg_*``, ``scan_top_in[7]``, ``scan_top_out[7]``
      - ``reg_clk``
      - 4 ns each way
      - 4 ns
-   * - ``scan_*``
+   * - ``scan_*`` except chain 7
      - ``core_clk``
      - 625 ps
      - 4 ns
+   * - ``core_rst_n``, ``reg_rst_n``
+     - none
+     - at most 1,250 ps from the pin, without clock latency
+     - at most 10 ns
 
-Timing is signed off at SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 8 ps hold uncertainty.
+Each budget counts from the mean clock arrival at the top's own registers of the port's clock at the
+same corner, not from the clock pin. For ``core_clk`` that reference currently lies 1,050.9 ps after
+the edge at the pin at SS and 603.8 ps at FF (to be updated), and for ``reg_clk`` 155.1 and 81.1 ps. A
+budget of 500 ps therefore means that the data must arrive at the pin no later than 500 ps after the
+clock edge reaches those registers. Skew among the top's port registers counts about the same mean.
+The constraints take the reference from the ``at_mean_arrival`` procedure of the sign-off command's SDC
+helper (/opt/signoff/sdc.tcl), which every SDC sources. On a database without a clock tree the
+procedure returns the plain clock, and the budgets then count from the clock edge at the pin. Timing is
+signed off at SS and FF with 5% OCV on cells and nets, 30 ps setup and 8 ps hold uncertainty, and 10%
+on the memories.
+
+The partition's own budgets, which matter only if you place ``lrc_dir`` yourself, are 600 ps on the
+``pcs_`` inputs and half the period (625 ps) on every spine-edge port and on the scan ports, counted
+from the partition's own mean flop arrival.
+
+The partition's timing models were compared with its routed netlist and parasitics at each corner,
+with both timed from the clock pin under the partition's functional constraints. At every corner at
+least 615 of the 620 timed ports agree within 1 ps in setup and in hold, and the model is never more
+than 0.5 ps more optimistic than the routed partition. The table gives the largest difference in port
+slack, model less routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - SS
+     - -4.7 ps (``pcs_valid``)
+     - -10.6 ps (``cfg_arm``)
+   * - TT
+     - -3.4 ps (``pcs_start``)
+     - -5.5 ps (``cfg_arm``)
+   * - FF
+     - -2.5 ps (``cfg_arm``)
+     - -2.5 ps (``cfg_arm``)
 
 Power and bumps
 ---------------
 
-The top's grid adds M7, M8 and M9 straps over the whole die to the partitions' M6 supply pins. Bumps for
-VDD and VSS sit on M9, interleaved, with each rail's bumps about 50 um apart (114 a rail over the
-die). The static drop is 2% per rail, of which 0.6% is inside the partitions and 1.4% in the top
-from the bumps down. Sign-off feeds the top's grid only at the planned bump positions, so the package
-must land every one of them.
+The top's grid adds M7, M8 and M9 straps over the whole die and meets the partitions' M6 supply straps.
+The bumps sit on M9, 114 for each rail, with each rail's bumps 50 um apart along its straps and those of
+VSS halfway between those of VDD. ``lrc_top/lrc_top.bumps.csv`` gives every one. Sign-off feeds the grid
+only at those points, so the package must land every one of them.
+
+The static drop may be 2% per rail, 0.6% inside the partitions and 1.4% in the top from the bumps down.
+Sign-off measured 0.46% (VDD) and 0.47% (VSS) in the partition and 0.58% and 0.45% in the top, with
+3 mW for each 256x64 and 4 mW for each 128x64 memory.
+
+Routing
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Power
+   * - partition
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps, M6 straps as supply pins
+   * - top
+     - M2 to M7, long wires on M4 to M7
+     - M7, M8 and M9 straps, bumps on M9
+
+The top's abstract blocks M1 to M9 over its whole outline, and its VDD and VSS pins are its M9 straps,
+on which the bumps land. The partition's abstract blocks M1 to M5 over its whole outline, and M6
+everywhere except a band of 43.2 um along its spine edge, in which the top may route between the
+partition's supply straps. The band's straps stand in the abstract as pin shapes of VDD and VSS. The
+partition leaves M7 to the top.
+
+From the next layout on, no top wire runs unbuffered for more than 175 um, because the slew at its far
+end would pass 250 ps at SS. Repeaters stand only in the spine, the channels, the edge strips and the
+west block. A net that crosses a partition runs in its M6 band from channel to channel (up to 228.96
+um, driven by ``BUFx8_ASAP7_75t_R`` at both ends) or on M7 from an edge strip to the spine (about 158
+um).
 
 Scan
 ----
@@ -180,25 +414,78 @@ Scan
      - west
      - shift enable of every chain, test enable of every clock gate
 
-Shift both clocks at 100 MHz. Chains of one level are balanced within one flop, and chain 7 of the top
-is short. A chain may invert its data, because the scan flop has only an inverted output. The lengths
-and polarities of all chains are reported by the scan-shift simulation of the final netlists.
+A partition chain holds 739 or 740 flops, and passes through no top flop. The top's chains 0 to 6 hold
+1,186 or 1,187 flops and chain 7 the 83 ``reg_clk`` flops. The 10 flops of the reset synchronizers and
+of the register port's request and acknowledge synchronizers are on no chain. A chain may invert its
+data, because the scan flop has only an inverted output, and ``*.chains.txt`` says which chains do.
+Shift both clocks at 100 MHz with both resets inactive.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Rule
+   * - ``core_rst_n``
+     - active low, may assert at any time without regard to the clock, released through the top's own
+       synchronizer
+   * - ``reg_rst_n``
+     - the same, for the ``reg_clk`` side of the register port
+   * - ``scan_en``
+     - low in functional operation, high only while shifting
+
+Both clocks must run while their resets are asserted, because every flop inside takes its reset
+synchronously and the clock gates are held open during reset. Assert both resets at power-up. Each
+domain may also be reset alone, with the outcome given in doc/interface.rst, "Resets". After a core
+reset all links are disarmed, and no port takes a transfer until the logic behind it is out of reset.
 
 Idle
 ----
 
-After reset every link is disarmed. A partition that is disarmed ignores its PCS beats, and with all
-of them disarmed and not decoding the block is idle even while line data arrives. Its input registers
-and decoders are then gated off, only the time bases, configuration and reset logic are clocked, the
-decoders' SRAMs are not selected and the counters do not count. A capture readout that you start still
-runs. Idle standard-cell power is specified at no more than 15% of full load. The measured ratio is
-recorded in the README.
+After reset every link is disarmed. A disarmed partition ignores its PCS beats, and with all of them
+disarmed and not decoding the block is idle while line data still arrives. Its input registers and
+decoders are then gated off, and only the time bases, configuration and reset logic stay clocked. Idle
+standard-cell power is at most 15% of full load. On the routed netlists with simulated activity it is
+4.70% for the whole block (14.861 of 316.248 mW).
 
-Estimated figures
------------------
+Estimates
+---------
 
-The SRAM views of the kit are typical only (0.7 V, 25 C). Timing through the 64 macros at SS and FF uses
-that view with a 10% derate, so every figure on those paths is an estimate. The drop assumes 3 mW for
-each 256x64 and 4 mW for each 128x64 macro rather than simulated macro power. The top is signed off with
-the partition's timing model, and paths across the partition boundary are checked by a flat timing run
-of both levels.
+The memories' views are typical only (0.70 V, 25 C). Timing through the 64 memories at SS and FF uses
+that view with a 10% derate, so every figure on those paths is an estimate. The drop uses the assumed
+memory power above rather than simulated memory power. The top's sign-off times the partition through
+its timing model, and the paths across the partition boundary are checked by a flat timing run of both
+levels.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure on the current layout
+   * - setup at SS, top
+     - -143.0 ps (155 of 19,848 endpoints), west block to the columns; readout outputs (``axis_tdata``)
+       -190.9 ps; recovery on ``core_rst_n`` -34.2 ps
+   * - hold, top
+     - -46.1 ps at FF (1,424 endpoints), -36.6 ps at SS, on input ports to partition pins and chain heads
+   * - slew, top
+     - 341 pins over 320 ps at SS, worst 600 ps, at the far ends of long wires over the partitions
+   * - port-register skew, top
+     - 91.1 ps at SS (111 ps at FF) against 62.5 ps
+   * - top flops about the partition flops
+     - -98.7 to +168.5 ps at SS against 62.5 ps
+   * - flat timing across both levels
+     - functional setup -355.6 ps and hold -54.5 ps at SS
+   * - ``core_clk`` on the north edge
+     - built in the next layout; this hand-off's top abstract has it on the west edge
+   * - clock insertion and skew of the top
+     - the figures marked above, to be measured again on the next layout, at TT too
+   * - port buffer
+     - ``scan_top_in[6]`` meets the first flop of its chain with no buffer
+
+The next layout of the top replaces its clock tree and its repair, and is expected to change every
+figure in this table. The partition and its views stay as they are.
