@@ -115,8 +115,9 @@ class Partition:
     With follow_codeword set, everything a codeword causes is counted,
     because it was accepted while armed. Clear it to count only while the
     applied arm state is 1 at the event's stamp. Capture rows are written
-    only while the applied arm state is 1 when the beat leaves, and the
-    tracker drops what reaches it while disarmed.
+    only while the applied arm state is 1 when the beat leaves. The
+    tracker takes each arm change in line order, behind the frames of the
+    codewords before it, and drops what reaches it while disarmed.
     """
 
     def __init__(self, index=0, chien_positions=c.CHIEN_POSITIONS, tracker_factory=None,
@@ -246,7 +247,7 @@ class Partition:
                 self.armed = self.arm_level
                 self._event(now, "armed", armed=self.armed)
                 self._job(now + self.decode_latency, "arm_change", self.armed)
-                self._tracker_arm(self.armed)
+                self._tracker_arm(self.armed, now)
                 if self.armed and self.capture.stopped:
                     self.capture.discard()
             if self.armed:
@@ -350,16 +351,23 @@ class Partition:
 
     # Retry tracker
 
-    def _tracker_arm(self, armed):
-        # The tracker follows the applied arm state at once and drops what it
-        # has not yet applied when disarmed
-        self.tracker_armed = armed
-        if armed and self.tracker is not None:
-            self.tracker.arm(list(self.lane_share))
+    def _tracker_arm(self, armed, now):
+        # The tracker takes an arm change in line order. Its stamp lies after
+        # every frame of the codewords before the start beat that applied it
+        # and before every frame of the codeword that the beat opens, so a
+        # disarm drops only what comes after it.
+        stamp = now + self.decode_latency + rs.BEATS - 1
+        heapq.heappush(self.tracker_queue,
+                       (stamp + c.ACK_ROUTE_CYCLES, 0, next(self.sequence), "arm", armed))
 
     def _run_tracker(self, now):
         while self.tracker_queue and self.tracker_queue[0][0] <= now:
             due, _, _, kind, payload = heapq.heappop(self.tracker_queue)
+            if kind == "arm":
+                self.tracker_armed = payload
+                if payload and self.tracker is not None:
+                    self.tracker.arm(list(self.lane_share))
+                continue
             if self.tracker is None or not self.tracker_armed:
                 continue
             if kind == "ack":

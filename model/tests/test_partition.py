@@ -210,6 +210,36 @@ class ArmTest(unittest.TestCase):
         # Rows leave from verdict + 1 on, so only beats leaving before cycle 136 are kept
         self.assertEqual(len(dut.capture.rows), 136 - (33 + 72 + 1))
 
+    def test_disarm_lets_the_last_frames_reach_the_tracker(self):
+        class Recorder:
+            def __init__(self):
+                self.frames = []
+
+            def arm(self, shares):
+                pass
+
+            def apply_frame(self, record):
+                self.frames.append(record)
+                return []
+
+            def apply_damage(self):
+                return []
+
+            def apply_ack(self, nak, lane, seq, time):
+                return []
+
+        _, codewords = line(30)
+        beats = [cw.beats for cw in codewords[:4]]
+        dut = partition.Partition(tracker_factory=Recorder)
+        pins = list(partition.schedule(beats)) + [(True, True, codewords[4].beats[0])]
+        pins += [(False, False, 0)] * 200
+        for cycle, (valid, start, data) in enumerate(pins):
+            dut.step(valid, start, data, arm=cycle < 4 * 34)
+        dut.drain()
+        ended = dut.events_named("frame")
+        self.assertGreater(max(event.cycle for event in ended), 4 * 34 + dut.decode_latency)
+        self.assertEqual(len(dut.tracker.frames), len(ended))
+
     def test_arming_discards_a_stopped_capture(self):
         _, codewords = line(30)
         dut = partition.Partition()

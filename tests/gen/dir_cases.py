@@ -352,12 +352,12 @@ def resets(out, rng, workload_case):
     case.action(ACT_WRITE, 0x1234, c.RETRY_ETHERTYPE, line=45 * 34 + 9)
     case.action(ACT_HOLD, line=70 * 34)
 
-    # Arm again at arbitrary points of the traffic. Each disarm comes after a
-    # pause that lets the frames of the last armed codeword out first.
-    case.action(ACT_HOLD, line=75 * 34)
-    case.action(ACT_ARM, 0, line=75 * 34)
-    case.action(ACT_ARM, 1, line=83 * 34 + 17)
-    case.action(ACT_HOLD, line=120 * 34)
+    # Arm again at arbitrary points of the traffic. Each disarm lands on the
+    # start beat after a codeword that ends a replayed frame, whose report
+    # must still come out.
+    case.action(ACT_ARM, 0, line=79 * 34)
+    case.action(ACT_ARM, 1, line=86 * 34 + 17)
+    case.action(ACT_HOLD, line=110 * 34)
     case.action(ACT_ARM, 0, line=120 * 34)
     case.action(ACT_ARM, 1, line=126 * 34 + 5)
     return case.finish(out)
