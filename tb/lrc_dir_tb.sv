@@ -730,7 +730,15 @@ module lrc_dir_tb;
     end
   endtask
 
-  // Wait until the decoder is empty and every frame has been reported
+  // Units whose clocks stop between codewords, and the cycles after the
+  // decoder empties by which the last frame has left them
+  string decode_units [$] = '{"dut.u_input.", "dut.u_decoder.", "dut.u_transcode."};
+  string partition_units [$] = '{"dut."};
+  string no_units [$];
+  localparam int DECODE_SETTLE = 100;
+
+  // Wait until the decoder is empty and every frame has been reported, and
+  // check that the decoding units stand still meanwhile
   task automatic drain();
     int quiet;
     quiet = 0;
@@ -740,7 +748,10 @@ module lrc_dir_tb;
         quiet = 0;
       else
         quiet++;
+      if (quiet == DECODE_SETTLE)
+        count_gate_edges();
     end
+    check_gates_still($sformatf("%s: decoder quiet for %0d cycles", test, 300 - DECODE_SETTLE), decode_units, no_units);
   endtask
 
   function automatic int bench_value(int address);
@@ -877,6 +888,13 @@ module lrc_dir_tb;
           if (evt_busy === 1'b1 || evt_armed === 1'b1)
             fail($sformatf("idle partition shows busy %b armed %b in cycle %0d", evt_busy, evt_armed, cycle));
         end
+      end
+      begin
+        // Count gated clocks over the line data, with no register access
+        wait (u_source.running === 1'b1);
+        count_gate_edges();
+        u_source.wait_stopped();
+        check_gates_still("idle: line data on a disarmed partition", partition_units, no_units);
       end
     join
     $display("FIGURE power_from_ns %0d", int'(traffic_from));

@@ -859,12 +859,24 @@ module lrc_top_tb;
     print_figures(1);
   endtask
 
-  // Every link disarmed with line data arriving
+  // Every link disarmed with line data arriving, and every gated clock of
+  // the partitions and the top still while no register is accessed
+  string chip_units [$] = '{"dut."};
+  string no_units [$];
+
   task automatic test_idle();
     watchdog_cycles = 20000;
     use_link_pairs("top_workload");
     start_case("top_idle");
-    run_segments("idle");
+    fork
+      run_segments("idle");
+      begin
+        wait (g_source[0].u_source.running === 1'b1);
+        count_gate_edges();
+        wait_all_stopped();
+        check_gates_still("idle: line data on every partition, every link disarmed", chip_units, no_units);
+      end
+    join
     $display("FIGURE power_from_ns %0d", int'(traffic_from));
     $display("FIGURE power_to_ns %0d", int'(traffic_to));
   endtask
