@@ -1167,9 +1167,10 @@ module lrc_top_tb;
     check_no_false_errors("after arming again");
   endtask
 
-  // Early starts in bursts on every partition
+  // Early starts in bursts on every partition, then a disarm and a re-arm
+  // folded into one line break
   task automatic test_breaks();
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     for (int n = 0; n < PARTITIONS; n++) begin
       stream_lines[n] = "top_breaks";
       stream_overlays[n] = "top_breaks";

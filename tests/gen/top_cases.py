@@ -452,7 +452,24 @@ def breaks(out, rng):
     stream = casefile.Stream()
     slots = filler_slots(rng, 70, markers=(30,)).directions[0].slots
     append_slots(stream, slots[:2])
-    break_bursts(stream, slots[2:])
+    used = 2 + break_bursts(stream, slots[2:])
+    stream.idle(8)
+    stream.hold()
+
+    # Segment 1: every link disarmed in a quiet stretch, so that the next
+    # start beat breaks the line while disarmed, and armed again one cycle
+    # after that beat. The start 33 cycles later folds the re-arm into the
+    # same line break. The model applies the write at once, while the bench's
+    # write lands through the register port inside those 32 cycles at seven
+    # of the eight phases of reg_clk. A segment starts at a fixed phase, as
+    # the one before ends with register reads, and the 64 quiet lines put the
+    # write four cycles from the phase at which it lands too late.
+    append_slots(stream, slots[used:used + 3])
+    case.action(ACT_ARM, 0, line=stream.cycle)
+    stream.idle(64)
+    case.action(ACT_ARM, 0xF, line=stream.cycle + 1)
+    stream.codeword(slots[used + 3].received, clean=slots[used + 3].clean, stop_after=33)
+    append_slots(stream, slots[used + 4:used + 10])
     stream.idle(8)
     case.streams = [stream] * 8
     case.files = ["top_breaks"] * 8
