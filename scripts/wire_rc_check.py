@@ -81,6 +81,17 @@ def extracted(spef_path, wanted):
     return values
 
 
+def design_name(path, pattern):
+    with open(path) as fp:
+        for number, line in enumerate(fp):
+            match = re.match(pattern, line)
+            if match:
+                return match.group(1)
+            if number > 200:
+                return None
+    return None
+
+
 def kit_values(rc_path):
     table = {}
     with open(rc_path) as fp:
@@ -98,8 +109,12 @@ def main():
     print(f"wire_rc_check: {len(lengths)} nets, reading {spef_path}")
     values = extracted(spef_path, set(lengths))
     nets = sorted(set(lengths) & set(values))
-    if len(nets) < 2 * len(LAYERS):
-        print(f"wire_rc_check: FAIL, only {len(nets)} nets found in both files")
+    designs = (design_name(def_path, r"DESIGN (\S+) ;"), design_name(spef_path, r'\*DESIGN "(\S+)"'))
+    if designs[0] != designs[1] or None in designs:
+        print(f"wire_rc_check: FAIL, the layout is of {designs[0]} and the parasitics of {designs[1]}")
+        return 1
+    if len(nets) < max(2 * len(LAYERS), 0.9 * len(lengths)):
+        print(f"wire_rc_check: FAIL, only {len(nets)} of {len(lengths)} nets found in both files")
         return 1
     matrix = numpy.array([[lengths[net][layer] for layer in LAYERS] for net in nets])
     vias = numpy.array([[lengths[net]["vias"]] for net in nets])
