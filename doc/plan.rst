@@ -600,9 +600,14 @@ with the kit built by scripts/kit_setup.sh, and runs/repeater_pitch.rst records 
 repeaters of the flow are timed (``BUFx4_ASAP7_75t_R`` and ``BUFx8_ASAP7_75t_R``), because the x1p and
 xp cells are not used.
 
-The same target compares the kit's values with the routed top of run 27 and its extracted parasitics
-(scripts/wire_rc_check.py). It fits resistance and capacitance per um of each layer over the 3,335 nets
-of 60 um or more, and also takes capacitance from nets that run at least 80% on one layer.
+``make repeater-spice`` simulates the same chains with the kit's transistor models and extracted cell
+netlists at SS, one deck for each layer and repeater at the length of the table, with the wire in 20
+sections. Every far-end slew comes out at 228 to 241 ps (rising) and 201 to 218 ps (falling), 3 to 9%
+under 250 ps, so none of the timer's lengths is optimistic.
+
+``make repeater-pitch`` also compares the kit's values with the routed top of run 27 and its extracted
+parasitics (scripts/wire_rc_check.py). It fits resistance and capacitance per um of each layer over the
+3,335 nets of 60 um or more, and also takes capacitance from nets that run at least 80% on one layer.
 
 .. list-table::
    :header-rows: 1

@@ -56,6 +56,58 @@ The calculators differ by up to 4%. A hand estimate for M5 agrees: at 206 um the
 and 35.4 fF, and with the repeater's drive of about 1.6 kOhm (from the slope of its output slew
 against load) the far-end slew comes to about 270 ps, within 10% of the timer's 250 ps.
 
+Circuit simulation
+------------------
+
+scripts/repeater_spice.sh (``make repeater-spice``) builds the same chains from the kit's extracted
+cell netlists and its SS transistor models at 0.63 V and 100 C, with each wire in 20 sections and the
+via stacks at both ends, at the length that the timer gave for each layer and repeater. It reads the
+slew at the fifth repeater's input. The simulator's compiled FinFET model names its devices N and takes
+no W parameter, so the script copies the netlists with those two changes into the run's folder.
+
+.. list-table:: Far-end slew at the timer's length, SS (ps)
+   :header-rows: 1
+
+   * - Layer
+     - ``BUFx4``, length
+     - Rise, fall
+     - ``BUFx8``, length
+     - Rise, fall
+   * - M2
+     - 140 um
+     - 238.1, 215.9
+     - 148 um
+     - 228.6, 218.2
+   * - M3
+     - 172 um
+     - 239.1, 216.1
+     - 182 um
+     - 228.7, 217.8
+   * - M4
+     - 187 um
+     - 239.6, 206.1
+     - 213 um
+     - 234.4, 217.4
+   * - M5
+     - 203 um
+     - 240.1, 207.3
+     - 229 um
+     - 233.1, 216.6
+   * - M6
+     - 232 um
+     - 241.4, 201.1
+     - 280 um
+     - 239.7, 217.8
+   * - M7
+     - 258 um
+     - 240.2, 203.5
+     - 301 um
+     - 235.6, 216.4
+
+Every slew lies 3 to 9% under 250 ps, so none of the timer's lengths is optimistic. On M4 a first
+sweep put the 250 ps point of ``BUFx4`` at about 193 um (245 ps at 190 um, 263 ps at 200 um), against
+the timer's 187 um.
+
 Kit values against the extraction
 ---------------------------------
 
@@ -76,6 +128,12 @@ so the column with 10% more capacitance covers the extraction on the layers of t
 Faults seen
 -----------
 
+``make repeater-spice-case`` runs the simulation at 1.2 times the timer's lengths, and every deck was
+refused, for example::
+
+    M7     BUFx4           310      310.2      266.4
+    repeater_spice: FAIL, M7 BUFx4 reaches more than 250 ps by over 5%
+
 Given a copy of the kit's values without M4, the pitch script stopped and ``make repeater-pitch`` failed::
 
     Error: repeater_pitch.tcl, 45 repeater_pitch: no resistance for M4 in build/h3_case/setRC_no_M4.tcl
@@ -89,8 +147,6 @@ long nets in both files::
 Not checked
 -----------
 
-- No circuit simulation of a repeater and wire was run, so the lengths rest on the Liberty tables and the
-  timer's wire models.
 - The wires are straight and of minimum width, with no coupling to neighbours beyond what the kit's
   values and the extraction hold.
 - The crossings in the M6 band (up to 228.96 um) lie beyond the 175 um repair limit. The flow must split

@@ -97,7 +97,7 @@ and Python 3 are used as installed.
 | `make gds-top top-views` | the top's clock trunk and trees, routing, fill, GDS with the partition's layout in place, and its views |
 | `make handoff` | the hand-off folder `build/handoff/` from the closed layouts, checked: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, scan chains and the SDC of each mode of both levels, bumps, the SLVT-free set-up and the integration notes, with a manifest |
 | `make model-compare` | the partition's timing models against its routed netlist and parasitics, one corner a session |
-| `make repeater-pitch` | the longest unbuffered wire at SS on each layer, and the kit's wire values against the routed top |
+| `make repeater-pitch repeater-spice` | the longest unbuffered wire at SS on each layer, the kit's wire values against the routed top, and those lengths in circuit simulation |
 | `make measure flat-timing` | utilization, channels and clock insertion of both levels, and flat timing of both modes at SS and FF |
 | `make power-ratio` | idle and full-load standard-cell power from gate-level activity on the final netlists |
 | `make scan-shift-dir scan-shift-top` | every scan chain traced and shifted in simulation, at each level |
@@ -106,7 +106,8 @@ and Python 3 are used as installed.
 | `make -C tests/decoder test-positions` | the decoder bench at every `CHIEN_POSITIONS` from 16 to 20 |
 
 Each own check is seen to fail on a bad input: `make measure-case`, `power-case`, `scan-shift-case`,
-`check-slvt-case`, `check-gating-case`, `check-log-case`, `check-floorplan-case` and `handoff-case`.
+`check-slvt-case`, `check-gating-case`, `check-log-case`, `check-floorplan-case`, `handoff-case` and
+`repeater-spice-case`.
 
 `build/` holds every result and is never committed.
 
