@@ -1,6 +1,4 @@
-# Hand-off of both levels from their closed layouts: GDS, the partition's
-# abstract, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode,
-# the SLVT-free set-up and the integration notes, with a manifest
+# Hand-off of both levels
 
 .PHONY: handoff handoff-check handoff-case top-views kit-removed model-compare
 
@@ -46,8 +44,8 @@ for net in ("VDD", "VSS"):
 endef
 export BUMP_LIST
 
-# The layouts are taken as they stand and never rebuilt from here, so
-# their files are order-only; a missing one stops the copy.
+# The layouts are taken as they stand and never rebuilt from here, because
+# a newer flow script would rebuild the top; a missing file stops the copy.
 handoff: | $(KIT)/kit.tcl
 	rm -rf $(HANDOFF)
 	@for pair in $(HANDOFF_FILES); do \
