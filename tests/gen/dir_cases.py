@@ -273,6 +273,11 @@ def capture(out, rng):
     slots[14].received, _, _ = rs.random_word_with_errors(rng, 19, codeword=slots[14].clean)
     slots[15].received, _, _ = rs.random_word_with_errors(rng, 9, codeword=slots[15].clean)
 
+    # The last codeword before a quiet stretch has errors in its last beat,
+    # whose positions the Chien search reaches in its last cycle
+    slots[16].received, _, _ = rs.random_word_with_errors(rng, 4, codeword=slots[16].clean,
+                                                          indices=[37, 290, 529, 541])
+
     # Segment 0: a freeze before any beat stops an empty capture
     case.setup.append((0, SETUP_ARM, 1))
     case.setup.append((0, c.CAPTURE_POST, 0))
