@@ -55,8 +55,9 @@ module lrc_top_tb;
   localparam int READOUT_CHECK = 16'h9110;
   localparam int PULSE_AFTER_AGE = 16'h9120;
 
-  // A NAK's timer fires late at this age whatever the progress time; the
-  // lane scan and the trigger path add a few cycles before trig_out
+  // A NAK that no replay answers must be flagged late after its window and
+  // at the latest at this age; the lane scan and the trigger path add a few
+  // cycles before trig_out
   localparam int AGE_LIMIT = 1 << (TIME_BITS - 1);
   localparam int AGE_SLACK = 19;
 
@@ -347,10 +348,15 @@ module lrc_top_tb;
     end while (busy);
   endtask
 
-  // The bench's copy of TRIG_OUT_SEL, which a core reset clears
+  // The bench's copies of TRIG_OUT_SEL and RETRY_WINDOW, which a core reset
+  // sets back
   logic [15:0] trig_out_sel;
+  int retry_window;
 
-  initial trig_out_sel = '0;
+  initial begin
+    trig_out_sel = '0;
+    retry_window = 4096;
+  end
 
   // Resets at the pins; both assert and release away from either clock's edges
   task automatic core_reset_pulse(int cycles);
@@ -382,8 +388,10 @@ module lrc_top_tb;
       core_release_cycle = int'(cycle);
       time_zero = int'(cycle) + CORE_RESET_RELEASE;
     end
-    if (core_rst_n !== 1'b1)
+    if (core_rst_n !== 1'b1) begin
       trig_out_sel = '0;
+      retry_window = 4096;
+    end
     core_rst_before <= core_rst_n;
   end
 
@@ -391,6 +399,8 @@ module lrc_top_tb;
     u_host.write_reg(16'(address), value);
     if (address == TRIG_OUT_SEL)
       trig_out_sel = value[15:0];
+    if (address == RETRY_WINDOW)
+      retry_window = int'(value[17:0]);
   endtask
 
   task automatic read_reg(int address, output logic [31:0] value);
@@ -579,16 +589,18 @@ module lrc_top_tb;
         read_capture(address - READOUT_CHECK, int'(value[24:16]), value[8:0] == 9'h1FF ? -1 : int'(value[8:0]),
                      $sformatf("%s segment %0d readout", what, which));
       end else if (address >= PULSE_AFTER_AGE && address < PULSE_AFTER_AGE + 4) begin
+        int window_end;
         int deadline;
         bit found;
+        window_end = g_source[0].u_source.line_cycle[value] + retry_window;
         deadline = g_source[0].u_source.line_cycle[value] + AGE_LIMIT;
         found = 1'b0;
         foreach (pulse_cycles[address - PULSE_AFTER_AGE][k])
-          if (pulse_cycles[address - PULSE_AFTER_AGE][k] >= deadline &&
+          if (pulse_cycles[address - PULSE_AFTER_AGE][k] > window_end &&
               pulse_cycles[address - PULSE_AFTER_AGE][k] <= deadline + AGE_SLACK)
             found = 1'b1;
-        check(found, $sformatf("%s segment %0d: no pulse on trig_out[%0d] from the aged NAK's timer in cycles %0d to %0d",
-                               what, which, address - PULSE_AFTER_AGE, deadline, deadline + AGE_SLACK));
+        check(found, $sformatf("%s segment %0d: no pulse on trig_out[%0d] from the unanswered NAK's timer in cycles %0d to %0d",
+                               what, which, address - PULSE_AFTER_AGE, window_end + 1, deadline + AGE_SLACK));
       end else if (address >= SEEN_PULSES && address < SEEN_PULSES + 4) begin
         check(pulses[address - SEEN_PULSES] == int'(value),
               $sformatf("%s segment %0d: %0d pulses on trig_out[%0d], expected %0d", what, which,
