@@ -739,3 +739,30 @@ Where requests meet
      - counts as a trigger and sets ``TRIG_STATUS[0]``
    * - request in the first cycle after a reset ends
      - taken normally; ``pcs_`` beats count from the first cycle that the partition is out of reset
+
+Known limitations
+-----------------
+
+This release has two known limitations in retry checking. Both come from the tap's position and
+neither is flagged by the block itself, so you must allow for them when you read the counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - What you see
+   * - An ACK or NAK frame is damaged at the tap alone: the codeword that the tap receives is
+       uncorrectable or the frame's FCS is bad there, while the sender receives the reply intact.
+     - The partition that parsed the reply counts a damaged frame and gives no ``ack_out_`` event, so
+       the opposite partition's tracker never sees the reply. After a lost ACK the sender's next frames
+       on that lane can count in ``ORDER_ERRORS`` as outside the window. After a lost NAK its replay
+       counts in ``REPLAY_ORDER_ERRORS`` as a restart that no NAK announced, and no retry timer runs
+       for it. Each such count also raises ``trig_event[2]``. Both are false errors, which you can
+       tell apart by the damaged frame that the opposite partition of the link counts at about the
+       same time.
+   * - A link is armed and the direction that owes a replay carries no codeword for a while, for
+       instance while its PCS sends no valid beats.
+     - ``evt_progress_time`` of that partition does not advance while no codeword arrives, so a
+       running retry timer cannot pass its ``RETRY_WINDOW`` deadline by progress. A replay that never
+       comes is then counted in ``RETRY_LATE`` and fires the link's timer trigger only when the NAK is
+       2^17 cycles old (163.84 us at 800 MHz), instead of ``RETRY_WINDOW`` after the NAK's arrival.
