@@ -462,14 +462,20 @@ def breaks(out, rng):
     # same line break. The model applies the write at once, while the bench's
     # write lands through the register port inside those 32 cycles at seven
     # of the eight phases of reg_clk. A segment starts at a fixed phase, as
-    # the one before ends with register reads, and the 64 quiet lines put the
-    # write four cycles from the phase at which it lands too late.
-    append_slots(stream, slots[used:used + 3])
+    # the one before ends with register reads, and eleven codewords and 64
+    # quiet lines put the write four cycles from the phase at which it lands
+    # too late. Lane 2 runs in order past its sync point before the break and
+    # jumps after it, which is no error only if the re-arm cleared the lane.
+    script = Script(rng, 1)
+    script.data(0, 0, 2, 100, count=80)
+    script.data(12, 0, 2, 300, count=30)
+    lane_slots = script.build(17).directions[0].slots
+    append_slots(stream, lane_slots[:11])
     case.action(ACT_ARM, 0, line=stream.cycle)
     stream.idle(64)
     case.action(ACT_ARM, 0xF, line=stream.cycle + 1)
-    stream.codeword(slots[used + 3].received, clean=slots[used + 3].clean, stop_after=33)
-    append_slots(stream, slots[used + 4:used + 10])
+    stream.codeword(lane_slots[11].received, clean=lane_slots[11].clean, stop_after=33)
+    append_slots(stream, lane_slots[12:])
     stream.idle(8)
     case.streams = [stream] * 8
     case.files = ["top_breaks"] * 8
