@@ -155,8 +155,15 @@ ci:
 	bash scripts/ci.sh
 
 # Continuous integration: the partition through placement, its equivalence
-# with the RTL, the early checks of both levels and the own checks
-ci-flow: place-dir equiv-dir early-dir early-top-synth check-slvt check-slvt-case check-gating-case check-log-case check-floorplan-dir check-floorplan-case $(CI_EXTRA)
+# with the RTL, the early checks of both levels and the own checks, side by
+# side under make -j
+ci-flow: place-dir equiv-dir early-dir early-top-synth check-slvt-ci check-slvt-case check-gating-case check-log-case check-floorplan-dir check-floorplan-case $(CI_EXTRA)
+
+# The SLVT count reads whichever netlists and views exist, so in CI it waits
+# for the last that the flow writes.
+.PHONY: check-slvt-ci
+check-slvt-ci: place-dir abstract-dir synth-top
+	tclsh scripts/check_slvt.tcl $(SLVT_INPUTS)
 
 # Bump sources for signoff/lrc_top.toml, from the placed top
 bumps: $(TOP)/layout/3_place.odb
