@@ -1,0 +1,154 @@
+Tests for the surviving mutants
+===============================
+
+Sign-off's mutant runs 23 (partition) and 30 (top) left eight survivors, listed in
+``build/signoff/dir_full/mutants/mutants.csv`` and ``build/signoff/top_full/mutants/mutants.csv``:
+
+.. code-block:: text
+
+   7,all,survived,,"rtl/pcs_transcode.v:103: the value after 'if (emit) begin' inverted, in the logic of u_transcode.w_last"
+   25,all,survived,,rtl/rs_chien_forney.v:403: u_decoder.u_chien_forney.slot_valid stuck at 1
+   13,all,survived,,"rtl/dir_input.v:96: 'armed | cfg_arm' stuck at 1 in 'pcs_valid & (armed | cfg_arm)', in the logic of u_dir_b2.u_input.u_data_gate.enable"
+   25,all,survived,,"rtl/clock_gate.v:15: ...rst_n inverted in '~rst_n', in the logic of u_dir_b0.u_decoder.u_chien_forney.u_poly_gate.gate_enable"
+   97,control,survived,,"rtl/rs_chien_forney.v:129: u_dir_a3.u_decoder.u_chien_forney.load stuck at 1 in 'load | scan_active', ..."
+   99,control,survived,,"rtl/rs_delay_buffer.v:77: u_dir_a2.u_decoder.u_delay_buffer.issue_beat[0] stuck at 0 in 'end else if (issue_valid) begin', ..."
+   103,control,survived,,"rtl/frame_parser.v:350: the value after 'if (!first_found) begin' stuck at 1 in 'if (p1_term[q]) begin', in the logic of u_dir_b3.u_parser.second_found"
+   107,control,survived,,"rtl/frame_parser.v:153: 'break_write & ({29'd0, break_slot} == i)' stuck at 1 as the condition of ..., in the logic of u_dir_a1.u_parser.break_low"
+
+Each mutation was applied by hand to one line of ``rtl/`` in a copy of the tree under ``build/verif/``,
+and both benches were run on the copy in the simulator through the make variables:
+
+.. code-block:: sh
+
+   git archive HEAD | tar -x -C build/verif/COPY      # then change one line of rtl/ in the copy
+   make -C build/verif/COPY -s bench-dir-sim
+   make -C build/verif/COPY -s bench-top-sim
+
+A copy changes every instance of the module, so at the top all eight partitions carry the mutation,
+where sign-off's draw changes one. The unchanged copy passes every run of both benches.
+
+Causes and tests
+----------------
+
+Three of the mutants hold a clock gate open. The registers behind such a gate take values that nothing
+reads, so no port changes and only the idle power rises. The benches could not see this, and sign-off
+does not let a bench reach inside the design. The project's clock gate model now counts the rising
+edges of each gated clock, and both benches check that every gated clock of the partition and the top
+stands still while the idle runs' line data arrives with every partition disarmed. The partition bench
+also checks, at the drain after every segment, that the input register, the decoder and the transcode
+decoder stand still for 200 cycles once the decoder is empty. Sign-off simulates the kit's clock gate
+model, which counts nothing, so in its runs these checks report themselves as left out and the three
+mutants still count as survivors there.
+
+The inverted last-block flag of the transcode decoder moves the progress time at every 257b block but
+the last. The errors case now ends with a frame that opens in one codeword and closes in the last block
+of the next, after which the progress time must be that codeword's arrival time.
+
+With ``slot_valid`` stuck at 1 the error list of the last codeword is written again in every cycle
+after the Chien search ends, which keeps the error values of the roots found in the last scan cycle
+from replacing their Omega terms. The last beat of a codeword that is followed by a quiet stretch is
+then corrected wrongly, which the top's readouts showed. The capture case now gives the codeword before
+such a stretch two errors in its last beat, and the list's gated clock also fails the quiet-decoder
+check.
+
+The break queue's low flag held on drops the disarm from a disarm and re-arm that share one line break,
+so the tracker's lanes are not cleared. The partition bench caught it. The top's breaks run now folds a
+disarm and a re-arm into one break with lane 2 in order past its sync point, and jumps lane 2's numbers
+after it, which only an uncleared lane counts as an order error.
+
+``issue_beat[0]`` stuck at 0 changes the delay buffer's beat index only while no read is issued, and
+the index is then always 0 or 34, both even. An induction proof (yosys ``sat -tempinduct`` from a zero
+start, the RAM wrappers as black boxes) shows that ``issue_valid``, ``issue_beat`` and the read flags of
+the original and the mutant agree in every cycle (``Induction step proven: SUCCESS!`` at length 2), so
+no test can catch it. ``second_found`` stuck at 1 after a block's first terminate leaves the second
+frame's block, begin and count at zero, so its CRC is never checked and no output changes. It has no
+test, and no proof was run.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change in the copy
+     - Sign-off run 23 or 30
+     - Runs that fail now
+     - First error
+   * - ``pcs_transcode.v`` 103
+     - ``w_last <= ~(dec_beat == LAST_BLOCK_BEAT)``
+     - survived
+     - partition ``errors``
+     - ``errors segment 4: evt_progress_time is 5615, expected 5649``
+   * - ``rs_chien_forney.v`` 403
+     - ``.write_enable (1'b1 & (slot_bank == b))``
+     - survived
+     - partition ``capture`` and, by the gated clocks, every partition run; top ``idle``, ``arm``,
+       ``readout``
+     - ``capture segment 3 capture: row 255 is ...bd12, expected ...cd12 (codeword 16 beat 33)``
+   * - ``dir_input.v`` 96
+     - ``.enable (pcs_valid & 1'b1)``
+     - survived
+     - partition ``idle``, top ``idle``
+     - ``the gated clock of lrc_top_tb.dut.u_dir_a0.u_input.u_data_gate.u_cell rose 5100 times``
+   * - ``clock_gate.v`` 15
+     - ``u_poly_gate`` given ``(load | scan_active) | core_rst_n``, the enable that ``~rst_n`` inverted
+       makes of it
+     - survived
+     - every partition run, top ``idle``
+     - ``the gated clock of lrc_top_tb.dut.u_dir_a0.u_decoder.u_chien_forney.u_poly_gate.u_cell rose 5105
+       times``
+   * - ``rs_chien_forney.v`` 129
+     - ``.enable (1'b1 | scan_active)``
+     - survived
+     - every partition run, top ``idle``
+     - as above
+   * - ``rs_delay_buffer.v`` 77
+     - ``else issue_beat[0] <= 1'b0``
+     - survived
+     - none (proved equivalent)
+     -
+   * - ``frame_parser.v`` 350
+     - ``second_found = 1'b1`` beside ``first_found = 1'b1``
+     - survived
+     - none
+     -
+   * - ``frame_parser.v`` 153
+     - ``break_low[i] <= ~armed`` in every cycle
+     - survived
+     - partition ``retry``, ``shares``; top ``breaks``
+     - ``breaks segment 1: register 0x0018 reads 0x00000001, expected 0x00000000``
+
+Other checks seen to fail
+-------------------------
+
+The reference model took a disarm at once and dropped the tracker's reports of frames that end in the
+last armed codeword, and the partition's resets case paused before each disarm. With the pauses gone and
+the disarms moved behind codewords that end replayed frames, the tables of the old model fail the RTL
+(``replay: lane 3 seq 3102 result 2 times 0/1546, expected lane 7 seq 3297 ...``), and those of the
+fixed model, which takes arm changes in line order, pass. The model's own test of this fails on the old
+model.
+
+The top's re-arm case was checked with a copy whose ``frame_parser.v`` prints a line at the re-arm
+branch (line 879): all eight partitions reach it in the breaks run. The case needs the arm write to land
+within 32 cycles, and with the quiet stretch shortened by 4 lines, at the one phase of ``reg_clk`` where
+it lands later, the run fails on ``CODEWORDS``.
+
+The top's check of an unanswered NAK now accepts a flag anywhere after its window and up to its age of
+2^17 cycles. A copy whose ``link_pair.v`` lets the age fire only at 3 x 2^16 fails it (``no pulse on
+trig_out[1] from the unanswered NAK's timer in cycles 8979 to 139069``).
+
+Both benches pass on the committed tree in Verilator (``make bench``): 10 of 10 partition runs in
+1.5 s and 9 of 9 top runs in 13.5 s, the top's idle run with 197 gated clocks still. In the simulator
+(``make bench-sim``) they pass too.
+
+Not run
+-------
+
+Sign-off's own mutant and coverage checks were not run again, because the CI runs of both levels with
+mutants were going from 22:24 and still at 22:48, so the scores in the README still come from runs 23
+and 30. In their place the partition bench was built with Verilator's line coverage on the tree before
+these changes and after them. Both reach 1,195 of the 1,255 line points of the RTL, and no point that
+the first reached is lost. The top's runs only add stimulus (a segment of the breaks run) or checks, so
+their coverage cannot drop. That the top bench reaches ``frame_parser.v`` line 879 rests on the printed
+line above.

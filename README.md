@@ -69,12 +69,42 @@ estimate, with the 10% derate that sign-off applies.
   free-running clock and the trigger combiner's 98 flops. The chip's ratio is within the bound.
 - The memories' clock pins arrive 24 to 73 ps after the partition's flops at FF; they are reported,
   not bounded.
-- Two mutants survive in the partition's run (`rtl/pcs_transcode.v` line 103 and
-  `rtl/rs_chien_forney.v` line 403) and four in the top's: three clock-gate enables held on
-  (`rtl/dir_input.v` line 96, `rtl/clock_gate.v` line 15, `rtl/rs_chien_forney.v` line 129), which no
-  bench output can see, and `issue_beat[0]` stuck at 0 in `rtl/rs_delay_buffer.v` line 77. The benches
-  have no test for these yet. The top bench misses one branch (`rtl/frame_parser.v` line 879, a re-arm after a line
-  broken while disarmed), which only the partition bench reaches.
+- Sign-off's mutant runs 23 and 30 left two survivors in the partition and six in the top. They were
+  not run again, so the scores in the table still count all eight. Since then:
+  - `rtl/pcs_transcode.v` line 103 (last-block flag inverted) fails the partition's errors run, whose
+    last codeword ends a frame in its last 257b block.
+  - `rtl/rs_chien_forney.v` line 403 (`slot_valid` stuck at 1) fails the partition's capture run,
+    whose codeword before a quiet stretch has errors in its last beat, and the top's readout runs.
+  - The three clock-gate enables held on (`rtl/dir_input.v` line 96, `rtl/clock_gate.v` line 15,
+    `rtl/rs_chien_forney.v` line 129) fail the idle runs of both benches, which check that no gated
+    clock rises while every partition is disarmed and line data arrives. The two on the Chien
+    polynomial gate also fail the partition's check that the decoding units stand still between
+    codewords. Only the project's clock gate model counts the edges. Sign-off simulates the kit's model and reports the check as left out, and CI runs the
+    benches only through sign-off, so these checks run in `make bench` and `make bench-sim` alone and
+    sign-off still counts the three as survivors.
+  - `issue_beat[0]` stuck at 0 in `rtl/rs_delay_buffer.v` line 77 changes no output from any state that
+    reset reaches, which an induction proof shows, so no test can catch it.
+  - `rtl/frame_parser.v` line 153 (the break queue's low flag) fails the top's breaks run, where a
+    re-arm that leaves the tracker's lanes uncleared counts an order error.
+  - `rtl/frame_parser.v` line 350 (a second frame found at a block's first terminate) leaves that
+    frame's block, begin and count at zero, so its CRC is never checked and no output changes. It has
+    no test and no proof.
+
+  The commands and results are in `runs/mutant_tests.rst`.
+- The top bench reaches the re-arm after a line broken while disarmed (`rtl/frame_parser.v` line 879)
+  in its breaks run. That case needs the bench's arm write to land within 32 cycles through the
+  register port, which it does at seven of the eight phases of `reg_clk`; the run fails if it does not.
+- The reference model took a disarm at once and dropped the tracker reports of frames that end in the
+  last armed codeword, and the partition's resets run paused before each disarm to avoid it. The model
+  now takes arm changes in line order, the run disarms right after codewords that end replayed frames,
+  and the RTL agrees.
+- An ACK or NAK that is damaged at the tap alone is lost to the tracker but reaches the sender, so the
+  tracker can count a false window or replay order error (`doc/interface.rst`, Known limitations). No
+  test covers it, since the case generators' senders drop damaged replies too.
+- `evt_progress_time` does not advance while the direction that owes a replay carries no codeword, so
+  a missing replay on a quiet armed link is flagged only once its NAK is 2^17 cycles old. The top's
+  retry run checks that such a NAK is flagged after its window and by that age, but its expected pulse
+  counts per segment come from the model, which flags it by age alone.
 
 ## RTL freeze
 
@@ -102,6 +132,7 @@ and Python 3 are used as installed.
 | `make power-ratio` | idle and full-load standard-cell power from gate-level activity on the final netlists |
 | `make scan-shift-dir scan-shift-top` | every scan chain traced and shifted in simulation, at each level |
 | `make coverage` | sign-off's line and branch coverage of both benches |
+| `make bench bench-sim` | every run of both benches in Verilator, then in the simulator, with the gated-clock checks that sign-off's runs leave out |
 | `make model` | the Murphi models of the retry protocol (outside CI) |
 | `make -C tests/decoder test-positions` | the decoder bench at every `CHIEN_POSITIONS` from 16 to 20 |
 
