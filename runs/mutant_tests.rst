@@ -145,10 +145,29 @@ Both benches pass on the committed tree in Verilator (``make bench``): 10 of 10 
 Not run
 -------
 
-Sign-off's own mutant and coverage checks were not run again, because the CI runs of both levels with
-mutants were going from 22:24 and still at 22:48, so the scores in the README still come from runs 23
-and 30. In their place the partition bench was built with Verilator's line coverage on the tree before
-these changes and after them. Both reach 1,195 of the 1,255 line points of the RTL, and no point that
-the first reached is lost. The top's runs only add stimulus (a segment of the breaks run) or checks, so
-their coverage cannot drop. That the top bench reaches ``frame_parser.v`` line 879 rests on the printed
-line above.
+Sign-off's own mutant check was not run here, because the CI runs of both levels with mutants were
+going from 22:24 and still at 22:48, so the scores in the README still come from runs 23 and 30. The
+partition bench was built with Verilator's line coverage on the tree before these changes and after
+them, and both reach 1,195 of the 1,255 line points of the RTL with no point lost. Sign-off's coverage
+in the CI run of 35e1610, which holds every change above, then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines, runs 23 and 30
+     - Branches, runs 23 and 30
+     - Lines, CI of 35e1610
+     - Branches, CI of 35e1610
+   * - partition
+     - 100%
+     - 100%
+     - 100%
+     - 100%
+   * - top
+     - 99.88%
+     - 99.85%
+     - 100%
+     - 100%
+
+The top's ``coverage/uncovered.txt`` is empty, so the top bench now reaches ``frame_parser.v`` line 879.

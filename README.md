@@ -49,7 +49,7 @@ commit that adds this sentence. A row marked open is a miss that stands in `sign
 | DRC, LVS, routing, top | clean | clean (DRC on 627 of 3,135 windows, as sign-off samples) | sign-off run 30 |
 | idle power, standard cells | at most 15% of full load | partition 3.30% (1.259 of 38.118 mW); chip 4.70% (14.861 of 316.248 mW), routed netlists and parasitics | `make power-ratio`, `top_signoff.rst` |
 | testbench, partition and top | every run passes | 10 of 10 and 9 of 9 runs pass | sign-off's bench, runs 23 and 30 |
-| coverage, lines and branches | 90% each | partition 100% and 100%, top 99.88% and 99.85% | sign-off's coverage in CI, runs 23 and 30 |
+| coverage, lines and branches | 90% each | partition 100% and 100%, top 100% and 100% | sign-off's coverage in CI on 35e1610, `mutant_tests.rst` |
 | mutants caught | 85% of all, 70% in control | partition 93.3% and 100%, top 93.3% (28 of 30) and 80% (16 of 20) | sign-off runs 23 and 30 |
 | scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 739 or 740 flops, top 7 of 1,186 or 1,187 and 83 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top scan-shift-case` on runs 22 and 27 |
 
