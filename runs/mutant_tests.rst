@@ -142,11 +142,20 @@ Both benches pass on the committed tree in Verilator (``make bench``): 10 of 10 
 1.5 s and 9 of 9 top runs in 13.5 s, the top's idle run with 197 gated clocks still. In the simulator
 (``make bench-sim``) they pass too.
 
-Not run
--------
+Sign-off's checks
+-----------------
 
-Sign-off's own mutant check was not run here, because the CI runs of both levels with mutants were
-going from 22:24 and still at 22:48, so the scores in the README still come from runs 23 and 30. The
+Sign-off's mutant and coverage checks were not run here, because the CI runs of both levels with
+mutants were going from 22:24 on. The CI run of 35e1610, which holds every change above, caught both of the
+partition's former survivors with sign-off's kit models:
+
+.. code-block:: text
+
+   7,all,caught,test=errors,"rtl/pcs_transcode.v:103: the value after 'if (emit) begin' inverted, in the logic of u_transcode.w_last"
+   25,all,caught,test=capture,rtl/rs_chien_forney.v:403: u_decoder.u_chien_forney.slot_valid stuck at 1
+
+which gives the partition 100% of both draws against 93.3% and 100% in run 23. The top's mutant run
+had not ended when this record was written, so its score in the README is still that of run 30. The
 partition bench was built with Verilator's line coverage on the tree before these changes and after
 them, and both reach 1,195 of the 1,255 line points of the RTL with no point lost. Sign-off's coverage
 in the CI run of 35e1610, which holds every change above, then gave:
@@ -171,3 +180,11 @@ in the CI run of 35e1610, which holds every change above, then gave:
      - 100%
 
 The top's ``coverage/uncovered.txt`` is empty, so the top bench now reaches ``frame_parser.v`` line 879.
+
+Not checked
+-----------
+
+The top's mutant run of that CI run had not ended, so it is not known here whether sign-off catches the
+break queue's low flag at the top. Sign-off's runs, and so CI, use the kit's clock gate model, which
+does not count edges, so the gated-clock checks run only in ``make bench`` and ``make bench-sim``, and
+sign-off still counts the three clock-gate mutants as survivors.

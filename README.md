@@ -50,7 +50,7 @@ commit that adds this sentence. A row marked open is a miss that stands in `sign
 | idle power, standard cells | at most 15% of full load | partition 3.30% (1.259 of 38.118 mW); chip 4.70% (14.861 of 316.248 mW), routed netlists and parasitics | `make power-ratio`, `top_signoff.rst` |
 | testbench, partition and top | every run passes | 10 of 10 and 9 of 9 runs pass | sign-off's bench, runs 23 and 30 |
 | coverage, lines and branches | 90% each | partition 100% and 100%, top 100% and 100% | sign-off's coverage in CI on 35e1610, `mutant_tests.rst` |
-| mutants caught | 85% of all, 70% in control | partition 93.3% and 100%, top 93.3% (28 of 30) and 80% (16 of 20) | sign-off runs 23 and 30 |
+| mutants caught | 85% of all, 70% in control | partition 100% and 100%, top 93.3% (28 of 30) and 80% (16 of 20) | partition: sign-off's mutants in CI on 35e1610, `mutant_tests.rst`; top: sign-off run 30 |
 | scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 739 or 740 flops, top 7 of 1,186 or 1,187 and 83 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top scan-shift-case` on runs 22 and 27 |
 
 The 256x64 and 128x64 memories have typical timing views only, so every figure that includes them is an
@@ -69,8 +69,9 @@ estimate, with the 10% derate that sign-off applies.
   free-running clock and the trigger combiner's 98 flops. The chip's ratio is within the bound.
 - The memories' clock pins arrive 24 to 73 ps after the partition's flops at FF; they are reported,
   not bounded.
-- Sign-off's mutant runs 23 and 30 left two survivors in the partition and six in the top. They were
-  not run again, so the scores in the table still count all eight. Since then:
+- Sign-off's mutant runs 23 and 30 left two survivors in the partition and six in the top. The
+  partition's two are caught in sign-off's mutant run in CI on 35e1610, and the top's score in the
+  table still counts its six. Since then:
   - `rtl/pcs_transcode.v` line 103 (last-block flag inverted) fails the partition's errors run, whose
     last codeword ends a frame in its last 257b block.
   - `rtl/rs_chien_forney.v` line 403 (`slot_valid` stuck at 1) fails the partition's capture run,
