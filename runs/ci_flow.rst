@@ -63,3 +63,72 @@ while the top's whole sign-off run shared the machine with ``-j 8``. The limit i
 steps that took longest were sign-off's checks of the top with its mutants (29 min 13 s), the flow
 with the partition's scan-shift check (13 min 45 s), coverage of both levels (7 min 32 s) and sign-off's
 checks of the partition (6 min 54 s). No run on an idle machine was timed after coverage joined CI.
+
+Steps side by side
+------------------
+
+``make ci`` runs its steps side by side on 8 of the machine's 15 cores, and ``scripts/ci.sh`` holds every
+process of CI to those cores with ``taskset``, so layout runs keep the other 7. The top's sign-off checks
+with its mutants are the longest chain, so they start first, as soon as the kit is set up, and keep the
+normal priority. Every other step runs under ``nice`` and takes the cores that the chain leaves free. The
+top's sign-off run is given all 8 cores, which its mutant runs use at the end, once the other steps are
+done. Inside the flow step, the partition's equivalence, early checks, views and scan shift and the top's
+synthesis run side by side under ``make -j 3``, and the SLVT count waits for the last netlist it reads, so it
+still reads the same 44 files. Set ``CI_THREADS`` to run on another number of cores.
+
+``.ci/run`` on a clean clone of 35e1610, with an empty HOME, passed all 12 steps in 24 minutes 3 s. The
+same steps one after the other, on a clean clone of b40c247, took 46 minutes 40 s. No sign-off run shared
+the machine with either, but other work did. Beside the run of b40c247 the router ran clock-tree
+experiments on the top, and STA scripts of the repeater pitch and the model comparison, the hand-off check
+and bench simulations ran, for a load average of 6.6. Beside the run of 35e1610 the router's layout runs,
+bench simulations and bench builds took 3 cores on average, and the load average was 13.3, CI's own
+threads included. The benches gained runs and cases between the two commits. An earlier run with the same
+scheduling, on the files of 35e1610, took 23 minutes 47 s under the same kind of load. Neither figure is
+from an idle machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - One after the other, b40c247
+     - Side by side, 35e1610
+   * - ``kit``
+     - 2 s
+     - 2 s
+   * - ``model``
+     - 7 s
+     - 4 s
+   * - ``unit-decoder``, ``unit-partition``, ``unit-retry``, ``unit-top``
+     - 48, 34, 53 and 38 s
+     - 57, 31, 57 and 60 s
+   * - ``xcheck``, ``xcheck-case``
+     - 6 and 4 s
+     - 11 and 6 s
+   * - ``signoff-dir``
+     - 5 min 35 s, on 15 cores
+     - 9 min 7 s, on 4 cores
+   * - ``signoff-top``
+     - 22 min 16 s, on 15 cores
+     - 24 min 0 s, on 8 cores
+   * - ``coverage``
+     - 5 min 31 s, the levels in turn
+     - 7 min 5 s, both levels at once on 2 and 4 cores
+   * - ``flow``
+     - 10 min 6 s
+     - 8 min 33 s, under ``make -j 3``
+   * - total
+     - 46 min 40 s
+     - 24 min 3 s
+
+The top's mutants set the time, and the tool fixes most of their chain. In the run of 35e1610 sign-off
+elaborated the top in 4.7 minutes, built the mutated bench in Verilator in 5.0 and compiled it on 4 jobs in
+5.9, each of these on one core but the compile. The 50 mutants then took 8.2 minutes on 8 cores,
+where they had taken 6.0 minutes on 15. Every other step had ended 16 minutes into the run, so the
+remaining 8 minutes ran that one step alone. The aim of 20 minutes is missed by about 4, and under an
+8-core cap it can only come from shorter bench runs or fewer survivors, since a survivor takes every
+run of the bench.
+
+Each bench is built once per check and reused for its runs: sign-off builds the RTL bench, the mutated
+bench and the coverage bench once each, and the unit benches build once and run every test and seed on
+that build. The four-state checks compile in the simulator at each run, but a run takes about half a
+second, so a shared build would save nothing. CI was not timed beside a whole sign-off run.
