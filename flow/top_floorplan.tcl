@@ -107,12 +107,18 @@ for {set column 0} {$column < 4} {incr column} {
     }
 }
 
+# Core clock on the north edge, in the channel between the columns of links
+# 1 and 2, so that its trunk reaches the middle of the spine's H-tree
+set channel_x [expr {[microns [lindex [[dict get $partitions a2] getLocation] 0]] - $channel / 2}]
+set channel_x [expr {round($channel_x / 0.144) * 0.144}]
+place_pin -pin_name core_clk -layer M5 -location [list $channel_x $die_height] -force_to_die_boundary
+
 # West edge, over the middle 30% beside the west block: register port,
-# readout, triggers, clocks, resets and the top's scan ports, in this order
-# from north to south
+# readout, triggers, reset, the top's scan ports, in this order from north
+# to south
 set west_ports {}
 foreach pattern {reg_clk reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*
-                 trig_in* trig_out* core_clk core_rst_n scan_en scan_top_in* scan_top_out*
+                 trig_in* trig_out* core_rst_n scan_en scan_top_in* scan_top_out*
                  axis_tready axis_tvalid axis_tlast axis_tuser* axis_tdata*} {
     set bits {}
     foreach bterm [$block getBTerms] {
@@ -136,7 +142,7 @@ foreach name $west_ports {
     incr index
 }
 puts [format "floorplan: %d west pins %.3f um apart" [llength $west_ports] $pitch]
-set placed [expr {[llength $west_ports] + 8 * (2 + 160 + 32)}]
+set placed [expr {[llength $west_ports] + 1 + 8 * (2 + 160 + 32)}]
 if {$placed != [llength [$block getBTerms]]} {
     error "floorplan: [expr {[llength [$block getBTerms]] - $placed}] ports have no side"
 }

@@ -180,7 +180,14 @@ foreach bterm [$block getBTerms] {
     if {$level eq "lrc_dir"} {
         set wanted [expr {[regexp {^(pcs_|scan_in|scan_out)} $name] ? "north" : "south"}]
     } else {
-        set wanted [expr {[regexp {^(pcs|scan)_a} $name] ? "north" : [regexp {^(pcs|scan)_b} $name] ? "south" : "west"}]
+        set wanted [expr {[regexp {^(pcs|scan)_a|^core_clk$} $name] ? "north" : [regexp {^(pcs|scan)_b} $name] ? "south" : "west"}]
+    }
+    if {$level eq "lrc_top" && $name eq "core_clk"} {
+        set east_of [$block findInst u_dir_a1]
+        set west_of [$block findInst u_dir_a2]
+        set low [microns [expr {[lindex [$east_of getLocation] 0] + [[$east_of getMaster] getWidth]}]]
+        set high [microns [lindex [$west_of getLocation] 0]]
+        verdict [expr {$x > $low && $x < $high}] [format "core_clk at x %.3f um, in the channel between links 1 and 2 (%.3f to %.3f um)" $x $low $high]
     }
     if {$side ne $wanted} {
         lappend wrong "$name ($side, not $wanted)"
