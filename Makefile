@@ -85,7 +85,8 @@ $(TOP)/layout/2_floorplan.odb: $(TOP)/synth/lrc_top.v flow/top_floorplan.tcl flo
 	$(CHECK_LOG) $(TOP)/logs/2_floorplan.log
 
 place-top: $(TOP)/layout/3_place.odb
-$(TOP)/layout/3_place.odb: $(TOP)/layout/2_floorplan.odb flow/top_place.tcl flow/checks.tcl constraints/lrc_top.func.sdc
+$(TOP)/layout/3_place.odb: $(TOP)/layout/2_floorplan.odb flow/top_place.tcl flow/top_fences.tcl flow/checks.tcl \
+	constraints/lrc_top.func.sdc
 	RESULTS=$(TOP)/layout REPORTS=$(TOP)/reports $(TOP_VIEWS) $(call route,flow/top_place.tcl) 2>&1 | tee $(TOP)/logs/3_place.log
 	$(CHECK_LOG) $(TOP)/logs/3_place.log
 

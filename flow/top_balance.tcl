@@ -1,11 +1,9 @@
-# Balance the columns' and the west block's registers against the partitions
-# The registers of each group should be clocked as late as the partitions'
-# flops, that is the partition pin's latency plus the mean insertion delay
-# that the partition's views give. Delay buffers go ahead of the
-# group's register root, or ahead of the partition feeds where the registers
-# are already late. Latency is read at SS, late.
+# Balance of the top's register trees against the partitions
+# The registers of each group (a column's spine cluster or the west block)
+# should be clocked as late as the partitions' flops, that is the partition
+# pins' arrival plus the mean insertion delay that the partition's view of
+# the same corner gives. Arrivals are late ones, at SS and FF each.
 
-# Mean insertion delay to the partition's flops, as its views give it
 proc view_insertion {lib} {
     set fp [open [file rootname $lib].latency]
     set value [string trim [read $fp]]
@@ -16,15 +14,16 @@ proc view_insertion {lib} {
     return $value
 }
 
-proc pin_late {pin} {
-    set value [get_property $pin arrival_max_rise]
-    if {![string is double -strict $value]} {
-        error "balance: no arrival at [get_full_name $pin]"
+# Late rising arrival of core_clk at a pin at one corner
+proc corner_late {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "balance: no rising core_clk arrival at [get_full_name $pin] at $corner"
     }
-    return $value
+    return $late
 }
 
-# Group of a clock pin: the register root that its clock comes through
+# Group of a clock net: the register root that its clock comes through
 proc clock_group {net} {
     global clock_groups
     set seen {}
@@ -64,82 +63,227 @@ proc clock_group {net} {
     return $group
 }
 
-# Mean late latency of the registers of each group
-proc group_means {} {
+# Late arrivals of the top's registers by group, and of the partition pins,
+# at each corner: {corner,group {values}}
+proc clock_arrivals {} {
     global clock_groups
     array unset clock_groups
-    set sums {}
-    set counts {}
-    foreach pin [get_pins -hierarchical */CLK] {
+    set found {}
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
             continue
         }
         set group [clock_group [$iterm getNet]]
         if {$group eq "none"} {
             continue
         }
-        set value [get_property $pin arrival_max_rise]
-        if {![string is double -strict $value]} {
-            error "balance: no arrival at [get_full_name $pin]"
+        foreach corner {SS FF} {
+            dict lappend found $corner,$group [corner_late $pin $corner]
         }
-        dict incr counts $group
-        dict set sums $group [expr {[expr {[dict exists $sums $group] ? [dict get $sums $group] : 0.0}] + $value}]
     }
-    set means {}
-    dict for {group sum} $sums {
-        dict set means $group [expr {$sum / [dict get $counts $group]}]
-    }
-    return $means
-}
-
-set insertion [view_insertion $::env(BLOCK_LIB_SS)]
-puts [format "balance: partition insertion %.1f ps at SS" $insertion]
-set tolerance 18.0
-
-for {set round 0} {$round < 60} {incr round} {
-    estimate_parasitics -placement
-    set means [group_means]
-    set targets {}
-    foreach column {0 1 2 3} {
-        set partition [expr {max([pin_late [get_pins u_dir_a$column/core_clk]], [pin_late [get_pins u_dir_b$column/core_clk]])}]
-        dict set targets $column [expr {$partition + $insertion}]
-    }
-    dict set targets west [expr {([dict get $targets 0] + [dict get $targets 1] + [dict get $targets 2] + [dict get $targets 3]) / 4}]
-    set moved 0
-    set apart {}
-    dict for {group target} $targets {
-        set error [expr {$target - [dict get $means $group]}]
-        if {abs($error) > $tolerance} {
-            lappend apart $group
-        }
-        if {$round == 0 || abs($error) > $tolerance} {
-            puts [format "balance: round %d, group %s registers %.1f ps, target %.1f ps" $round $group [dict get $means $group] $target]
-        }
-        if {$error > $tolerance} {
-            set root [get_pins column_$group/A]
-            insert_buffer -buffer_cell $delay_cell -load_pins $root -buffer_name delay_$group -net_name delay_$group
-            incr moved
-        } elseif {$error < -$tolerance && $group ne "west"} {
-            foreach row {a b} {
-                insert_buffer -buffer_cell $delay_cell -load_pins [get_pins partition_$row$group/A] \
-                    -buffer_name delay_$row$group -net_name delay_$row$group
+    foreach corner {SS FF} {
+        foreach row {a b} {
+            foreach column {0 1 2 3} {
+                dict lappend found $corner,pins [corner_late [get_pins u_dir_$row$column/core_clk] $corner]
             }
-            incr moved
         }
     }
-    if {!$moved} {
-        break
-    }
-}
-if {[llength $apart]} {
-    error "balance: groups $apart still apart after $round rounds"
+    return $found
 }
 
-# Keep the trunk and its delays as laid
-# Left free, the repairs moved trunk buffers up to 200 um towards the
-# partition clock pins that they feed.
-set kept [get_cells [concat $trunk_cells [lmap cell [get_cells -quiet delay_*] {get_full_name $cell}]]]
-set_dont_touch $kept
-puts "balance: [llength $kept] trunk and delay buffers kept from the repairs"
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Table of the tree at both corners: partition pins, each group's mean and
+# spread, the top's mean against the partitions' flops
+proc clock_table {stage file} {
+    global insertion
+    set arrivals [clock_arrivals]
+    set lines [list "$stage: core_clk late arrivals in ps"]
+    set offsets {}
+    foreach corner {SS FF} {
+        set pins [dict get $arrivals $corner,pins]
+        set partitions [expr {[mean $pins] + [dict get $insertion $corner]}]
+        set all {}
+        lappend lines [format "%s partition pins     %7.1f to %7.1f, spread %5.1f; partition flops %7.1f (insertion %.1f)" $corner \
+            [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] \
+            [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}] $partitions [dict get $insertion $corner]]
+        foreach group {west 0 1 2 3} {
+            set values [dict get $arrivals $corner,$group]
+            lappend all {*}$values
+            dict set offsets $corner $group [expr {[mean $values] - $partitions}]
+            lappend lines [format "%s group %-4s %5d regs mean %7.1f (%+6.1f), %7.1f to %7.1f, spread %5.1f" $corner $group \
+                [llength $values] [mean $values] [expr {[mean $values] - $partitions}] \
+                [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+                [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+        }
+        set top [mean $all]
+        dict set offsets $corner top [expr {$top - $partitions}]
+        lappend lines [format "%s top registers      mean %7.1f, %+6.1f from the partition flops; %+6.1f to %+6.1f from their own mean" \
+            $corner $top [expr {$top - $partitions}] [expr {[tcl::mathfunc::min {*}$all] - $top}] [expr {[tcl::mathfunc::max {*}$all] - $top}]]
+    }
+    set fp [open $file w]
+    puts $fp [join $lines "\n"]
+    close $fp
+    puts [join $lines "\n"]
+    return $offsets
+}
+
+set insertion [dict create SS [view_insertion $::env(BLOCK_LIB_SS)] FF [view_insertion $::env(BLOCK_LIB_FF)]]
+
+# Delay each early group by a run of trunk buffers ahead of its root
+# Each stage stands a set distance from the last, alternating sides of the
+# root, so that the run adds wire as well as cell delay. Wire delay changes
+# little between corners and cell delay about twice, and the partitions'
+# own trees lie between the two. Stage delays are measured on one stage of
+# each spacing and the run that best meets both corners is laid. Where the
+# top's registers are late on the whole (or, on the global routes, where even
+# the earliest group is late), the eight partition feeds get a run first.
+set balance_estimate -placement
+set balance_cell BUFx16f_ASAP7_75t_R
+
+proc root_late {pin} {
+    return [dict create SS [corner_late [get_pins $pin] SS] FF [corner_late [get_pins $pin] FF]]
+}
+
+# Insert one stage ahead of a trunk cell's input; the trunk is kept from the
+# repairs, and insert_buffer refuses a load that is
+proc balance_stage {pin name index spacing} {
+    set load [get_property [get_pins $pin] instance]
+    set root [sta::sta_to_db_inst $load]
+    lassign [$root getLocation] x y
+    set x [expr {[ord::dbu_to_microns $x] + ($index % 2 ? $spacing : -$spacing) / 2.0}]
+    set y [expr {[ord::dbu_to_microns $y] + 1.08}]
+    unset_dont_touch $load
+    set inst [insert_buffer -buffer_cell $::balance_cell -load_pins [get_pins $pin] \
+        -location [list $x $y] -buffer_name balance_${name}_$index -net_name balance_${name}_$index]
+    set_dont_touch [list $load $inst]
+    return $inst
+}
+
+# Stages and spacing of the run that best gives the needed delay at SS and
+# FF ahead of a pin: {stages spacing error}
+proc balance_run {pin name need} {
+    set before [root_late $pin]
+    set best [list 0 0 [expr {max(abs([dict get $need SS]), abs([dict get $need FF]))}]]
+    foreach spacing {0 20 40 60} {
+        set inst [balance_stage $pin $name 0 $spacing]
+        estimate_parasitics {*}$::balance_estimate
+        set after [root_late $pin]
+        set load [get_property [get_pins $pin] instance]
+        unset_dont_touch [list $load $inst]
+        remove_buffers [list [get_full_name $inst]]
+        set_dont_touch $load
+        foreach corner {SS FF} {
+            dict set step $corner [expr {[dict get $after $corner] - [dict get $before $corner]}]
+        }
+        for {set stages 1} {$stages <= 8} {incr stages} {
+            set worst 0.0
+            foreach corner {SS FF} {
+                set worst [expr {max($worst, abs([dict get $need $corner] - $stages * [dict get $step $corner]))}]
+            }
+            if {$worst < [lindex $best 2]} {
+                set best [list $stages $spacing $worst]
+            }
+        }
+    }
+    return $best
+}
+
+proc balance_groups {offsets {partitions mean}} {
+    if {$partitions eq "mean"} {
+        set need [dict create SS [dict get $offsets SS top] FF [dict get $offsets FF top]]
+    } else {
+        foreach corner {SS FF} {
+            dict set need $corner [tcl::mathfunc::min {*}[lmap group {west 0 1 2 3} {dict get $offsets $corner $group}]]
+        }
+    }
+    if {[dict get $need SS] > 10.0} {
+        lassign [balance_run partition_a0/A partitions $need] stages spacing worst
+        foreach row {a b} {
+            foreach column {0 1 2 3} {
+                for {set index 0} {$index < $stages} {incr index} {
+                    balance_stage partition_$row$column/A partition_$row$column $index $spacing
+                }
+            }
+        }
+        puts [format "balance: the top's registers late by %+.1f ps at SS and %+.1f ps at FF; the partition feeds get %d stages %d um apart" \
+            [dict get $need SS] [dict get $need FF] $stages $spacing]
+        foreach group {west 0 1 2 3 top} {
+            foreach corner {SS FF} {
+                dict set offsets $corner $group [expr {[dict get $offsets $corner $group] - [dict get $need $corner]}]
+            }
+        }
+    }
+    foreach group {west 0 1 2 3} {
+        set need [dict create SS [expr {-[dict get $offsets SS $group]}] FF [expr {-[dict get $offsets FF $group]}]]
+        lassign [balance_run column_$group/A $group $need] stages spacing worst
+        for {set index 0} {$index < $stages} {incr index} {
+            balance_stage column_$group/A $group $index $spacing
+        }
+        puts [format "balance: group %s needs %+.1f ps at SS and %+.1f ps at FF; %d stages %d um apart, %.1f ps off by estimate" \
+            $group [dict get $need SS] [dict get $need FF] $stages $spacing $worst]
+    }
+    estimate_parasitics {*}$::balance_estimate
+}
+
+# Balance on the extracted layout
+# Estimates of the clock wires did not hold on the routes: after the detailed
+# route the west block and the fourth column came out 40 to 60 ps early at SS
+# against the partitions, and the partition pins spread over 40 ps. The
+# needs are therefore taken from the extracted layout. Stage delays are
+# measured on the placement's estimate, since the new nets have no
+# parasitics until the next extraction, and the extraction is read again
+# afterwards.
+proc balance_extracted {spef} {
+    global balance_estimate
+    set arrivals [clock_arrivals]
+    set pins {}
+    foreach row {a b} {
+        foreach column {0 1 2 3} {
+            lappend pins partition_$row$column/A
+        }
+    }
+    set latest {}
+    set feeds {}
+    foreach corner {SS FF} {
+        set values [lmap pin $pins {corner_late [get_pins [string map {partition_ u_dir_ /A /core_clk} $pin]] $corner}]
+        dict set latest $corner [tcl::mathfunc::max {*}$values]
+        dict set feeds $corner $values
+    }
+    set offsets [clock_table "extracted" [file join $::reports route_clock.txt]]
+
+    set balance_estimate -placement
+    estimate_parasitics -placement
+    set added 0
+    foreach pin $pins ss [dict get $feeds SS] ff [dict get $feeds FF] {
+        set need [dict create SS [expr {[dict get $latest SS] - $ss}] FF [expr {[dict get $latest FF] - $ff}]]
+        if {[dict get $need SS] < 8.0} {
+            continue
+        }
+        set name [lindex [split $pin /] 0]
+        lassign [balance_run $pin $name $need] stages spacing worst
+        for {set index 0} {$index < $stages} {incr index} {
+            balance_stage $pin $name $index $spacing
+        }
+        incr added $stages
+        puts [format "balance: %s needs %+.1f ps at SS and %+.1f ps at FF; %d stages %d um apart" \
+            $name [dict get $need SS] [dict get $need FF] $stages $spacing]
+    }
+
+    # The partitions' flops move with the latest pin
+    foreach corner {SS FF} {
+        set mean [mean [dict get $feeds $corner]]
+        foreach group {west 0 1 2 3 top} {
+            dict set offsets $corner $group [expr {[dict get $offsets $corner $group] - ([dict get $latest $corner] - $mean)}]
+        }
+    }
+    balance_groups $offsets
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+    set balance_estimate -placement
+}

@@ -7,6 +7,8 @@
 
 source flow/top_corners.tcl
 source flow/checks.tcl
+source flow/top_fences.tcl
+source flow/top_reports.tcl
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 file mkdir $reports
@@ -47,6 +49,8 @@ puts "cts: $upsized clock gates upsized"
 
 # Lay the core clock trunk by hand
 source flow/top_trunk.tcl
+source flow/top_balance.tcl
+
 
 # Build the register trees below the trunk's roots, and the reg_clk tree
 # Each root gets a clock of its own while the trees are built, so that the
@@ -67,7 +71,20 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R \
 delete_clock -all
 set ::clock_tree_built 1
 read_sdc $sdc
-source flow/top_balance.tcl
+estimate_parasitics -placement
+set offsets [clock_table "tree" $reports/cts_clock_tree.txt]
+balance_groups $offsets
+set offsets [clock_table "balanced once" $reports/cts_clock_balanced_once.txt]
+balance_groups $offsets
+clock_table "balanced" $reports/cts_clock_balanced.txt
+
+# Keep the trunk as laid
+# Left free, the repairs moved trunk buffers up to 200 um towards the
+# partition clock pins that they feed.
+set trunk_cells [get_cells -quiet {trunk_* partition_* column_* balance_*}]
+set_dont_touch $trunk_cells
+puts "cts: [llength $trunk_cells] trunk cells kept from the repairs"
+fence_new_cells
 detailed_placement
 
 # Read the constraints again, since the port budgets refer to a register
@@ -80,42 +97,44 @@ report_clock_skew > $reports/cts_skew.txt
 report_clock_latency > $reports/cts_latency.txt
 puts [format "cts: before repair, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Repair slew and load, then setup and hold at both corners
-repair_design
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 8
-
-# Buffer every port that meets logic or a partition pin straight
-# This follows timing repair, which would take the buffers out again, and
-# the buffers are kept from later repairs.
+# Buffer every signal port
+# Each buffer stands beside its pin and is kept from the repairs, which
+# would take it out again.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk reg_clk}} {
         continue
     }
-
-    # Judge an input port by its loads, an output port by its driver
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set logic 0
+    set tied 0
     foreach iterm [$net getITerms] {
-        set name [[[$iterm getInst] getMaster] getName]
-        if {[string match TIE* $name]} {
-            set logic 0
-            break
-        }
-        if {$input != [$iterm isOutputSignal] && ![string match BUF* $name] && ![string match INV* $name]} {
-            set logic 1
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
         }
     }
-    if {$logic} {
-        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer -net_name port_net]
-        set_dont_touch $buffer
-        incr port_buffers
+    if {$tied} {
+        continue
     }
+    lassign [$bterm getFirstPinLocation] found x y
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer -net_name port_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    set_dont_touch $buffer
+    incr port_buffers
 }
 puts "cts: $port_buffers ports buffered"
+
+# Repair slew and load, then setup and hold at both corners
+# A hold buffer may not take a path's setup slack below 30 ps.
+repair_design -max_wire_length 175
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+report_slack "cts, before hold repair"
+report_cells "cts, before hold repair"
+repair_timing -hold -hold_margin 8 -setup_margin 30
+report_slack "cts, after hold repair"
+report_cells "cts, after hold repair"
+fence_new_cells
+
 
 detailed_placement
 check_placement -verbose

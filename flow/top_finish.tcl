@@ -2,6 +2,8 @@
 
 source flow/top_corners.tcl
 source flow/checks.tcl
+source flow/top_reports.tcl
+source flow/top_balance.tcl
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 file mkdir $reports
@@ -16,6 +18,8 @@ filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_[RL] FILLERxp5_ASAP7_75t_[RL]
 global_connect
 check_placement -verbose
 check_supplies
+check_port_buffers
+report_cells final
 
 # Count what the router's checker still finds
 detailed_route -check_only -output_drc $reports/final_drc.rpt
@@ -40,6 +44,8 @@ report_checks -path_delay max -group_path_count 20 -format end > $reports/final_
 report_checks -path_delay min -group_path_count 20 -format end > $reports/final_hold_ends.txt
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $reports/final_paths.txt
 report_clock_skew > $reports/final_skew.txt
+clock_table "final" $reports/final_clock.txt
+port_table $reports/final_ports.txt
 report_clock_latency > $reports/final_latency.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 foreach corner {SS FF} {

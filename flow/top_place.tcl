@@ -5,6 +5,7 @@
 source flow/libraries.tcl
 source flow/scan.tcl
 source flow/checks.tcl
+source flow/top_fences.tcl
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 file mkdir $reports
@@ -106,14 +107,18 @@ foreach chain $chains {
 close $fp
 
 # Place again with the chains, then buffer and legalize
+# No wire runs further unbuffered than keeps its slew under 250 ps at SS on
+# M4 (doc/plan.rst, repeater pitch).
 global_placement -timing_driven -incremental -density 0.65 -random_seed 1
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 175
+fence_new_cells
 detailed_placement
 
 # Repair setup on the placed wires; the clock tree stage repeats it
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+fence_new_cells
 detailed_placement
 check_placement -verbose
 

@@ -5,6 +5,9 @@
 
 source flow/top_corners.tcl
 source flow/checks.tcl
+source flow/top_reports.tcl
+source flow/top_fences.tcl
+source flow/top_balance.tcl
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 file mkdir $reports
@@ -15,14 +18,26 @@ read_sdc $results/lrc_top.flow.sdc
 source $kit(rc)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Report slack at both corners
-proc report_slack {stage} {
-    foreach corner {SS FF} {
-        puts [format "%s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
-            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+# Give the trunk double width and spacing, and route it first
+# It is routed together with the other nets: a trunk routed ahead of them
+# was moved again by the detailed route, and mending it stalled the router.
+set block [ord::get_db_block]
+create_ndr -name trunk_2x -width *2 -spacing *2
+set trunk_nets {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(trunk_|balance_|partition_[ab]\d$|column_)} [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getName] ni $trunk_nets} {
+                lappend trunk_nets [$net getName]
+            }
+        }
     }
 }
+foreach net $trunk_nets {
+    assign_ndr -ndr trunk_2x -net $net
+}
+puts "route: [llength $trunk_nets] trunk nets at double width and spacing"
 
 # Route globally
 # A fifth of each layer is kept back for the detailed router. With a
@@ -32,13 +47,30 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack global
 
-# Repair what the global routes cost, then route the changes again
+# Balance the register trees again on the global routes
+# The placement's estimate puts the clock on M5 alone. On the global routes
+# the spine clusters' trees came out 60 to 85 ps later at SS than the
+# partitions' flops, against 15 ps for the west block, and repair against
+# that clock left -250 ps where a balanced one left -30 ps.
 global_route -start_incremental
-repair_design
+set balance_estimate -global_routing
+set offsets [clock_table "global" $reports/global_clock.txt]
+balance_groups $offsets earliest
+global_route -end_incremental
+estimate_parasitics -global_routing
+clock_table "global, balanced" $reports/global_clock_balanced.txt
+report_slack global
+
+# Repair what the global routes cost, then route the changes again
+# Slews keep a fifth of their limit in hand for the detailed route.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 -setup_margin 30
+fence_new_cells
 detailed_placement
 global_route -end_incremental
+report_cells global
 write_db $results/5_1_global.odb
 
 # Judge the global route before the detailed one
@@ -46,16 +78,15 @@ estimate_parasitics -global_routing
 report_slack global
 report_checks -path_delay max -group_path_count 20 -format end > $reports/global_ends.txt
 report_checks -path_delay min -group_path_count 20 -format end > $reports/global_hold_ends.txt
-# The first pass goes on to the detailed route with setup misses of up to
-# 400 ps, so that the whole sign-off can run on a complete layout.
+# Go on to the detailed route only with setup nearly met
 set global_wns [sta::worst_slack -max -corner SS]
-if {$global_wns < -400} {
+if {$global_wns < -100} {
     error [format "global: setup misses by %.1f ps at SS, too far for the detailed route" [expr {-$global_wns}]]
 }
 check_antennas
 
 # Route in detail
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -first_nets $trunk_nets
 
 # Repair hold again on the extracted wires, and route the changes
 extract_parasitics -ext_model_file $kit(rcx)
@@ -64,11 +95,28 @@ foreach corner {SS FF} {
     read_spef -corner $corner $results/5_2_detailed.spef
 }
 report_slack detailed
+
+# Balance the register trees on the extracted wires, repair slews, setup and
+# hold on them, and route the changes
 global_route -start_incremental
-repair_timing -hold -hold_margin 8
+balance_extracted $results/5_2_detailed.spef
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 8 -setup_margin 30
+fence_new_cells
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -first_nets $trunk_nets
+report_cells detailed
+
+# Time the result on its own extraction
+extract_parasitics -ext_model_file $kit(rcx)
+write_spef $results/5_3_balanced.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $results/5_3_balanced.spef
+}
+report_slack balanced
+clock_table "extracted, balanced" $reports/route_clock_balanced.txt
 check_antennas
 
 write_db $results/5_route.odb

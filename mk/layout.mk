@@ -52,18 +52,21 @@ TOP_STAGE = RESULTS=$(TOP)/layout REPORTS=$(TOP)/reports $(TOP_CORNER_VIEWS) $(c
 .PHONY: cts-top route-top final-top gds-top signoff-top picture-top
 
 cts-top: $(TOP)/layout/4_cts.odb
-$(TOP)/layout/4_cts.odb: $(TOP)/layout/3_place.odb flow/top_cts.tcl flow/top_trunk.tcl flow/top_balance.tcl flow/top_corners.tcl flow/corners.tcl flow/checks.tcl \
+$(TOP)/layout/4_cts.odb: $(TOP)/layout/3_place.odb flow/top_cts.tcl flow/top_trunk.tcl flow/top_balance.tcl flow/top_fences.tcl \
+	flow/top_reports.tcl flow/top_corners.tcl flow/corners.tcl flow/checks.tcl \
 	constraints/lrc_top.func.sdc $(DIR)/views/lrc_dir_SS.lib $(DIR)/views/lrc_dir_FF.lib
 	$(call TOP_STAGE,flow/top_cts.tcl,4_cts)
 	$(CHECK_LOG) $(TOP)/logs/4_cts.log
 
 route-top: $(TOP)/layout/5_route.odb
-$(TOP)/layout/5_route.odb: $(TOP)/layout/4_cts.odb flow/top_route.tcl flow/top_corners.tcl flow/checks.tcl
+$(TOP)/layout/5_route.odb: $(TOP)/layout/4_cts.odb flow/top_route.tcl flow/top_fences.tcl flow/top_reports.tcl flow/top_balance.tcl \
+	flow/top_corners.tcl flow/checks.tcl
 	$(call TOP_STAGE,flow/top_route.tcl,5_route)
 	$(CHECK_LOG) $(TOP)/logs/5_route.log
 
 final-top: $(TOP)/layout/6_final.def
-$(TOP)/layout/6_final.def: $(TOP)/layout/5_route.odb flow/top_finish.tcl flow/top_corners.tcl flow/checks.tcl
+$(TOP)/layout/6_final.def: $(TOP)/layout/5_route.odb flow/top_finish.tcl flow/top_reports.tcl flow/top_balance.tcl \
+	flow/top_corners.tcl flow/checks.tcl
 	$(call TOP_STAGE,flow/top_finish.tcl,6_final)
 	$(CHECK_LOG) $(TOP)/logs/6_final.log
 
