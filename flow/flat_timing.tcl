@@ -24,11 +24,54 @@ if {[llength $copies] != 8} {
 }
 note "$mode mode at $corner, [llength [get_cells -hierarchical *]] instances with fill, partitions [join $copies { }]"
 
+# Top parasitics, then the partition's once for each copy
+read_spef $top_spef
+foreach copy $copies {
+    read_spef -path $copy $dir_spef
+}
+note [format "netlists and parasitics read in %d s" [expr {[clock seconds] - $started}]]
+
+# Reference of the port budgets
+# Sign-off times the top with the partitions as blocks, so its budgets count
+# from the mean clock arrival at the top's own registers at the corner in
+# hand. Flat, the partitions' flops would join that mean, so the reference
+# is chosen here among the top's registers alone.
+proc at_mean_arrival {clock} {
+    set_propagated_clock [all_clocks]
+    set pins {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[regexp {^u_dir_[ab][0-3]/} [get_full_name $pin]]
+            || [get_property [get_property $pin instance] is_memory]} {
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {[string is double -strict $late] && [string is double -strict $early]} {
+            lappend pins [list [expr {($early + $late) / 2}] $pin]
+        }
+    }
+    if {![llength $pins]} {
+        unreadable "no top register on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $pins {lindex $entry 0}]] / [llength $pins]}]
+    set nearest [lindex [lsort -real -index 0 [lmap entry $pins {list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]}]] 0]
+    note [format "%s budgets count from %s, %.1f ps from the mean of %d top registers (%.1f ps)" $clock \
+        [get_full_name [lindex $nearest 1]] [lindex $nearest 0] [llength $pins] $mean]
+    return [list -clock $clock -reference_pin [lindex $nearest 1]]
+}
+
 # Top constraints, with the partition's derates on its memories
 # The memories have typical views only, so their delays get 10% each way,
 # as the partition's own constraints give them.
 set ::clock_tree_built 1
-read_sdc $sdc
+set fp [open $sdc]
+set lines [lsearch -all -inline -not -regexp [split [read $fp] "\n"] {^\s*source\s+/opt/signoff/sdc\.tcl}]
+close $fp
+set flat_sdc $reports/lrc_top.$mode.flat.sdc
+set fp [open $flat_sdc w]
+puts $fp [join $lines "\n"]
+close $fp
+read_sdc $flat_sdc
 foreach memory {fakeram_256x64 fakeregfile_128x64} {
     set cells [get_lib_cells -quiet */$memory]
     if {$cells eq ""} {
@@ -38,12 +81,6 @@ foreach memory {fakeram_256x64 fakeregfile_128x64} {
     set_timing_derate -late 1.10 -cell_delay $cells
 }
 
-# Top parasitics, then the partition's once for each copy
-read_spef $top_spef
-foreach copy $copies {
-    read_spef -path $copy $dir_spef
-}
-note [format "netlists, constraints and parasitics read in %d s" [expr {[clock seconds] - $started}]]
 
 # Nets that reach a load and have no parasitics
 lassign [unannotated_drivers] loose ties idle

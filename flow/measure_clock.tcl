@@ -234,8 +234,8 @@ if {[llength $copies] != 8} {
 set pins [spread $copies]
 show "partition clock pins" $pins
 record partition_pins $pins
-verdict [expr {[dict get $pins max] - [dict get $pins min] <= $bound}] \
-    [format "partition clock pins within %.1f ps of each other (at most %.1f)" [expr {[dict get $pins max] - [dict get $pins min]}] $bound]
+verdict [expr {[dict get $pins max] - [dict get $pins min] <= 25.0}] \
+    [format "partition clock pins within %.1f ps of each other (at most 25.0)" [expr {[dict get $pins max] - [dict get $pins min]}]]
 set view_times {}
 set totals {}
 foreach pin [lsort $copies] {
@@ -269,11 +269,45 @@ if {$inner ne ""} {
 note [format "partition flops %.1f ps after core_clk on average" $partition_flops]
 dict set results partition_flops_mean [format %.2f $partition_flops]
 
-# Top flops against the partition flops
+# Top flops against the partition flops, and the port registers against
+# the top's own mean, from which sign-off counts the port budgets
 set flops [spread [dict get $core flops]]
 show "core_clk top flops" $flops
 record flops $flops
-bounded "top core_clk flops" $flops $partition_flops $bound
+set top_mean [dict get $flops mean]
+verdict [expr {abs($top_mean - $partition_flops) <= 15.0}] \
+    [format "top flops' mean %+.1f ps from the partition flops' mean (within 15.0)" [expr {$top_mean - $partition_flops}]]
+note [format "top flops from %+.1f to %+.1f ps of their own mean, not bounded" \
+    [expr {[dict get $flops min] - $top_mean}] [expr {[dict get $flops max] - $top_mean}]]
+set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_name $port}] core_clk]
+set inputs [get_ports [lsearch -all -inline -not -exact $inputs reg_clk]]
+set registers {}
+foreach inst [all_registers -cells] {
+    dict set registers [get_full_name $inst] 1
+}
+set port_cells {}
+foreach pin [concat [all_fanout -from $inputs -flat -endpoints_only] [all_fanin -to [all_outputs] -flat -startpoints_only]] {
+    if {[get_property $pin object_type] ne "pin"} {
+        continue
+    }
+    set name [get_full_name [get_property $pin instance]]
+    if {[dict exists $registers $name]} {
+        dict set port_cells $name 1
+    }
+}
+set port_pins {}
+foreach pin [dict get $core flops] {
+    if {[dict exists $port_cells [get_full_name [get_property $pin instance]]]} {
+        lappend port_pins $pin
+    }
+}
+if {![llength $port_pins]} {
+    unreadable "no top register on a port path"
+}
+set ports [spread $port_pins]
+show "port registers" $ports
+record port_registers $ports
+bounded "port registers" $ports $top_mean 30.0
 
 # reg_clk alone, against its own mean
 set register [sinks reg_clk]

@@ -3,7 +3,7 @@
 .PHONY: measure measure-dir measure-top flat-timing measure-case top-estimated-spef
 
 MEASURE := build/measure
-MEASURE_CORNERS := SS FF
+MEASURE_CORNERS := SS TT FF
 MEASURE_MODES := func shift
 
 # Layouts to measure; any of them may be given on make's command line.
