@@ -459,23 +459,30 @@ def breaks(out, rng):
     # Segment 1: every link disarmed in a quiet stretch, so that the next
     # start beat breaks the line while disarmed, and armed again one cycle
     # after that beat. The start 33 cycles later folds the re-arm into the
-    # same line break. The model applies the write at once, while the bench's
+    # same line break. An early start shortly before leaves a break queued
+    # ahead of it, so the folded break reaches the head of the queue by a
+    # shift. The model applies the arm writes at once, while the bench's
     # write lands through the register port inside those 32 cycles at seven
     # of the eight phases of reg_clk. A segment starts at a fixed phase, as
-    # the one before ends with register reads, and eleven codewords and 64
-    # quiet lines put the write four cycles from the phase at which it lands
-    # too late. Lane 2 runs in order past its sync point before the break and
-    # jumps after it, which is no error only if the re-arm cleared the lane.
+    # the one before ends with register reads, and the lines before the
+    # quiet stretch (a multiple of 8) and its 64 lines put the write four
+    # cycles from the phase at which it lands too late. Lane 2 runs in order
+    # before the break and starts again five frames back after it. A cleared
+    # lane takes the first of them as its base, and only an uncleared one
+    # reports them as replays.
     script = Script(rng, 1)
     script.data(0, 0, 2, 100, count=80)
-    script.data(12, 0, 2, 300, count=30)
-    lane_slots = script.build(17).directions[0].slots
+    script.replay(14, 0, 2, 175, count=5)
+    script.data(14, 0, 2, 180, count=25)
+    lane_slots = script.build(19).directions[0].slots
     append_slots(stream, lane_slots[:11])
+    stream.codeword(lane_slots[11].received, clean=lane_slots[11].clean, stop_after=22)
+    append_slots(stream, lane_slots[12:13])
     case.action(ACT_ARM, 0, line=stream.cycle)
     stream.idle(64)
     case.action(ACT_ARM, 0xF, line=stream.cycle + 1)
-    stream.codeword(lane_slots[11].received, clean=lane_slots[11].clean, stop_after=33)
-    append_slots(stream, lane_slots[12:])
+    stream.codeword(lane_slots[13].received, clean=lane_slots[13].clean, stop_after=33)
+    append_slots(stream, lane_slots[14:])
     stream.idle(8)
     case.streams = [stream] * 8
     case.files = ["top_breaks"] * 8
