@@ -55,11 +55,13 @@ module lrc_top_tb;
   localparam int READOUT_CHECK = 16'h9110;
   localparam int PULSE_AFTER_AGE = 16'h9120;
 
-  // A NAK that no replay answers must be flagged late after its window and
-  // at the latest at this age; the lane scan and the trigger path add a few
-  // cycles before trig_out
+  // A NAK that no replay answers must be flagged late, either soon after its
+  // window or else exactly at this age. The lane scan and the trigger path
+  // add a few cycles before trig_out, and a flag by progress waits for the
+  // codeword that passes the deadline to be decoded and parsed.
   localparam int AGE_LIMIT = 1 << (TIME_BITS - 1);
   localparam int AGE_SLACK = 19;
+  localparam int ON_TIME_SLACK = DECODE_LATENCY + 4 * BEATS;
 
   // Actions at a stream line
   localparam int ACT_ARM = 1;
@@ -595,12 +597,15 @@ module lrc_top_tb;
         window_end = g_source[0].u_source.line_cycle[value] + retry_window;
         deadline = g_source[0].u_source.line_cycle[value] + AGE_LIMIT;
         found = 1'b0;
-        foreach (pulse_cycles[address - PULSE_AFTER_AGE][k])
-          if (pulse_cycles[address - PULSE_AFTER_AGE][k] > window_end &&
-              pulse_cycles[address - PULSE_AFTER_AGE][k] <= deadline + AGE_SLACK)
+        foreach (pulse_cycles[address - PULSE_AFTER_AGE][k]) begin
+          int at;
+          at = pulse_cycles[address - PULSE_AFTER_AGE][k];
+          if ((at > window_end && at <= window_end + ON_TIME_SLACK) || (at >= deadline && at <= deadline + AGE_SLACK))
             found = 1'b1;
-        check(found, $sformatf("%s segment %0d: no pulse on trig_out[%0d] from the unanswered NAK's timer in cycles %0d to %0d",
-                               what, which, address - PULSE_AFTER_AGE, window_end + 1, deadline + AGE_SLACK));
+        end
+        check(found, $sformatf("%s segment %0d: no pulse on trig_out[%0d] from the unanswered NAK's timer in cycles %0d to %0d or %0d to %0d",
+                               what, which, address - PULSE_AFTER_AGE, window_end + 1, window_end + ON_TIME_SLACK,
+                               deadline, deadline + AGE_SLACK));
       end else if (address >= SEEN_PULSES && address < SEEN_PULSES + 4) begin
         check(pulses[address - SEEN_PULSES] == int'(value),
               $sformatf("%s segment %0d: %0d pulses on trig_out[%0d], expected %0d", what, which,
