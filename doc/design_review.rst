@@ -175,6 +175,61 @@ specified. It found the six cases below.
      - The arm request is held until the readout has fetched its last row, and ``ARM_STATUS`` shows it.
      - ``lrc_top_tb +test=arm`` (an arm held by a stalled readout)
 
+Review of the top's closure
+---------------------------
+
+After the first full pass, in which the top missed timing, the revised clock structure and repair plan
+were reviewed by working cases through them. The four findings below concern the top's clock tree. The
+run record ``runs/top_clock.rst`` gives the tables that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The top's registers sit behind zero, one or two clock gates. A tree builder given hand-built
+       tap nets does not balance gated against ungated branches below them, and about 84 ps of skew
+       has been seen on ASAP7 with some 70 gates, which alone breaks the 62.5 ps port-register bar.
+     - high
+     - Each leaf root gets a clock of its own while its tree is built, so that the builder balances
+       the gate levels below it, and every gated net is built by it. Each leaf's spread is measured
+       straight after the tree, before any hold repair.
+     - the table of each group after the tree at SS and FF (``cts_clock_tree.txt``, ``runs/top_clock.rst``)
+   * - R14
+     - With port registers at +35 ps and most top registers at -35 ps of the partitions' mean, the
+       top's mean is -28 ps and the port registers stand 63 ps from it, although each lies within a
+       40 ps band about the partitions' mean. At FF the PCS and partition scan inputs can then miss
+       hold by some 60 ps.
+     - medium
+     - Every top register on a port path stands within 30 ps of the top's own mean, the top's mean
+       within 15 ps of the partitions' mean, and the port budgets count from the top's own mean at
+       each corner, in the flow and in the flat timing run alike.
+     - ``make measure-top`` at SS, TT and FF, and the flow's port timing against sign-off's timing
+       run, per port group and corner (``runs/top_clock.rst``)
+   * - R15
+     - The column taps lie 114.48 um and 343.44 um from the north entry. A line of taps leaves the
+       outer columns 30 to 34 ps late, and the west block's root, 128.5 um beyond the outer tap,
+       comes 34 to 47 ps late at SS and 18 to 24 ps at FF with an extra stage.
+     - medium
+     - An H-tree with four equal paths of 343.44 um from its centre, and a west-block tap of its own at
+       the branch point between links 0 and 1. Each group is then brought to the partitions' mean at
+       SS and FF by a run of trunk buffers ahead of its root.
+     - partition pin and group arrivals at SS and FF after the trunk and after the tree
+       (``runs/top_clock.rst``)
+   * - R16
+     - A trunk routed before the other nets is moved by the later detailed route, so the skew measured
+       after the trunk route, and the hold repair based on it, are not what sign-off sees.
+     - low
+     - The trunk is routed with double width and spacing together with the other nets, first among
+       them. Skew and the last hold repair are taken from the extracted, detail-routed layout.
+     - the group table on the extracted layout after the detailed route (``route_clock.txt``) beside
+       the one after the tree (``runs/top_clock.rst``)
+
 Status of the covering runs
 ---------------------------
 

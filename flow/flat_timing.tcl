@@ -141,13 +141,18 @@ foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
         lappend top_flops $middle
     }
 }
+set means {}
 foreach {what times} [list "partition flops" $partition_flops "top flops" $top_flops] {
     if {![llength $times]} {
         unreadable "no $what on core_clk"
     }
+    lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     note [format "core_clk to %-15s %6d, insertion %.1f to %.1f ps, mean %.1f ps" $what [llength $times] \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [lindex $means end]]
 }
+set offset [expr {[lindex $means 1] - [lindex $means 0]}]
+verdict [expr {abs($offset) <= 15.0}] [format "top flops' mean %+.1f ps from the partition flops' mean (within 15.0)" $offset]
+dict set figures top_against_partition_flops_ps [format %.2f $offset]
 
 dict set figures seconds [expr {[clock seconds] - $started}]
 write_figures $reports/figures.txt $figures

@@ -275,29 +275,60 @@ set flops [spread [dict get $core flops]]
 show "core_clk top flops" $flops
 record flops $flops
 set top_mean [dict get $flops mean]
-verdict [expr {abs($top_mean - $partition_flops) <= 15.0}] \
-    [format "top flops' mean %+.1f ps from the partition flops' mean (within 15.0)" [expr {$top_mean - $partition_flops}]]
+# The partition flops here are the pins plus the partition's insertion when
+# timed alone, which differs from its insertion in the flat design by some
+# 20 ps at SS. The flat timing run checks the balance of the two means.
+note [format "top flops' mean %+.1f ps from the partition flops' mean by the pins and the partition alone, not bounded" \
+    [expr {$top_mean - $partition_flops}]]
 note [format "top flops from %+.1f to %+.1f ps of their own mean, not bounded" \
     [expr {[dict get $flops min] - $top_mean}] [expr {[dict get $flops max] - $top_mean}]]
-set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_name $port}] core_clk]
-set inputs [get_ports [lsearch -all -inline -not -exact $inputs reg_clk]]
-set registers {}
-foreach inst [all_registers -cells] {
-    dict set registers [get_full_name $inst] 1
-}
-set port_cells {}
-foreach pin [concat [all_fanout -from $inputs -flat -endpoints_only] [all_fanin -to [all_outputs] -flat -startpoints_only]] {
-    if {[get_property $pin object_type] ne "pin"} {
-        continue
+# Registers on port paths: the first registers that an input port reaches
+# through logic, and the last before an output port. scan_en is held by case
+# analysis in this mode.
+proc port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "scan_en"} {
+            continue
+        }
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets [list $net]
+        set seen {}
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {$input == [$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master isBlock] || [dict exists $seen $inst]} {
+                        continue
+                    }
+                    dict set seen $inst 1
+                    if {[$master isSequential]} {
+                        dict set found [$inst getName] 1
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        set onward [$other getNet]
+                        if {[$other isOutputSignal] == $input && $onward ne "NULL" && [$onward getSigType] eq "SIGNAL"} {
+                            lappend next $onward
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
     }
-    set name [get_full_name [get_property $pin instance]]
-    if {[dict exists $registers $name]} {
-        dict set port_cells $name 1
-    }
+    return $found
 }
+set port_cells [port_registers]
 set port_pins {}
 foreach pin [dict get $core flops] {
-    if {[dict exists $port_cells [get_full_name [get_property $pin instance]]]} {
+    if {[dict exists $port_cells [[sta::sta_to_db_inst [get_property $pin instance]] getName]]} {
         lappend port_pins $pin
     }
 }

@@ -1,0 +1,321 @@
+Top clock on the revised structure
+==================================
+
+Runs 32 to 37 replace the top's clock trunk. ``core_clk`` now enters on the north edge between the
+columns of links 1 and 2 and feeds an H-tree along the spine with four equal paths of 343.44 um to the
+column taps, and the west block has its own tap at the branch point between links 0 and 1
+(doc/plan.rst, "Clocks"). Run 37 is the layout that sign-off run 38 judged. Each figure below comes
+from the flow's own tables of that run (``cts_clock_tree.txt``, ``cts_clock_balanced.txt``,
+``global_clock.txt``, ``route_clock.txt`` and ``final_clock.txt`` in the top's reports), unless it names
+another run.
+
+After the tree
+--------------
+
+Straight after the tree, before any balance or hold repair, on the placement's estimate of the wires.
+Arrivals are late ones, in ps. An offset is a group's mean against the partitions' flops, which are
+the mean partition pin plus the insertion that the partition's view of the corner gives (397.5 ps at
+SS, 227.4 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - partition clock pins
+     - 448.9 to 454.2 (5.3 apart)
+     - 268.1 to 271.8 (3.7 apart)
+   * - west block, 2,252 registers
+     - -54.7, spread 17.7
+     - -29.2, spread 11.6
+   * - spine cluster 0, 1,435 registers
+     - -47.5, spread 31.9
+     - -38.7, spread 22.8
+   * - spine cluster 1, 2,052 registers
+     - -55.2, spread 57.1
+     - -37.3, spread 32.1
+   * - spine cluster 2, 1,479 registers
+     - -109.5, spread 73.0
+     - -71.9, spread 43.8
+   * - spine cluster 3, 1,092 registers
+     - +18.2, spread 129.8
+     - +7.3, spread 81.0
+   * - top registers' mean against the partitions' flops
+     - -53.7
+     - -35.6
+
+The H-tree holds the partition pins within 5.3 ps on the estimate. Each group's tree is shorter than
+the partition's own, by about 50 ps at SS except in the third column. Two runs of trunk buffers per
+group brought the means to within 17 ps at both corners (``cts_clock_balanced.txt``): the top's mean
++4.0 ps at SS and -2.0 ps at FF, the west block +1.6 and +3.4 ps. Every cell of the trunk and its
+runs is a ``BUFx16f_ASAP7_75t_R``, and none is a delay cell.
+
+The spread inside a group is mostly a few leaf nets. In the fourth column, the six readout return
+registers of its partitions stand 80 ps before the group's mean, behind a clock gate of the readout
+packer with a shallow tree. No leaf was trimmed: sizing the leaf drivers by their offset (three rounds,
+260 cells) widened the spreads in a trial, because a larger gate loads the net above it.
+
+Hold repair after the tree
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - SS setup
+     - SS hold
+     - FF hold
+     - Cells added
+   * - after setup repair
+     - +51.0
+     - -93.2
+     - -71.3
+     -
+   * - after hold repair, 30 ps setup margin
+     - +51.0
+     - +13.6
+     - +8.1
+     - 2,840 hold buffers
+   * - legalized
+     - +4.9
+     - +13.6
+     - +7.9
+     -
+
+Hold repair left setup where it was. The loss in legalization comes from the repairs' buffers, which the
+legalizer keeps out of the fences unless they are members. Before that was found, legalization moved
+them up to 735 um and took setup from +37.8 ps to -860.8 ps (runs 32 and 33 in trial). New cells now
+join the fence that they stand in, and the loss is 46 ps.
+
+On the routes
+-------------
+
+The estimate did not hold. On the global routes the spine clusters came out 65 to 84 ps after the
+partitions' flops at SS, and the west block 17 ps after (``global_clock.txt``). On the extracted
+detailed route, before the last balance, the west block and the fourth column were 41 and 60 ps
+early, the others within 5 ps, and the partition pins spread over 43.5 ps (``route_clock.txt``). The
+four paths of the H-tree are equal in length, but their routes through the spine are not.
+
+The flow therefore balances three times: after the tree, on the global routes (before repair there, so
+that repair sees the clock that it will get), and on the extracted detailed route, where each early
+partition pin and each early group gets a run. Repair on the global routes against the unbalanced clock
+ended at -252.6 ps (run 33), against -30.1 ps once balanced (run 37).
+
+.. list-table:: Run 37, extracted after the last route
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Target
+   * - partition clock pins
+     - 605.8 to 654.5 (48.6 apart)
+     - 366.0 to 395.6 (29.7 apart)
+     - 25
+   * - west block
+     - -9.6, spread 20.1
+     - -7.0, spread 13.1
+     -
+   * - spine clusters 0 to 3
+     - +13.1, -2.8, -6.6, +5.3
+     - +2.5, -3.9, -10.2, -3.5
+     -
+   * - top registers' mean against the partitions' flops
+     - -1.5
+     - -4.7
+     - 15
+   * - top registers about their own mean
+     - -54.5 to +79.2
+     - -43.3 to +37.0
+     -
+
+The means meet their targets at both corners on the flow's figures. The partition pins do not: the
+runs that the last balance put ahead of the early pins were measured on the placement's estimate and
+routed again, and the pins came out 48.6 ps apart. ``make measure-top`` on the same layout, which takes
+the midpoint of early and late and the partition's flops from its own extracted netlist, is in
+"Measurements".
+
+Cells and slack by stage
+------------------------
+
+.. list-table:: Run 37
+   :header-rows: 1
+
+   * - Stage
+     - Logic
+     - Clock
+     - Hold
+     - Repeaters
+     - Port buffers
+     - SS setup
+     - SS hold
+     - FF hold
+   * - tree, before hold repair
+     - 21,415
+     - 2,448
+     - 30
+     - 4,632
+     - 1,796
+     - +51.0
+     - -93.2
+     - -71.3
+   * - tree, repaired and legalized
+     - 21,415
+     - 2,448
+     - 2,870
+     - 4,632
+     - 1,796
+     - +4.9
+     - +13.6
+     - +7.9
+   * - global route, repaired
+     - 21,500
+     - 2,456
+     - 7,853
+     - 12,526
+     - 1,796
+     - -30.1
+     - -17.5
+     - -9.6
+   * - detailed route, before the last balance
+     - 21,500
+     - 2,456
+     - 7,853
+     - 12,526
+     - 1,796
+     - -3.3
+     - +29.9
+     - -6.1
+   * - final
+     - 21,500
+     - 2,470
+     - 10,129
+     - 13,739
+     - 1,796
+     - -84.1
+     - +20.9
+     - -0.7
+
+The top adds 28,134 cells to its 21,500 of logic, against about 31,000 in run 27. Hold buffers are now
+the largest share after the repeaters, most of them on the PCS inputs at FF.
+
+The last round cost setup (from -3.3 to -84.1 ps): its runs moved the west block and the fourth
+column later, and paths launched there lost what those captured there gained. The flow's worst setup
+paths in run 37 end in the fourth link's retry timers, ``g_link[3].u_link_pair.b_progress`` and
+``b_replay_time`` (-84.1 to -30 ps), and one at a partition scan output, ``scan_b2_out[2]`` (-27.9 ps)
+(``final_ends.txt``).
+
+Measurements
+------------
+
+``make measure-top`` on run 37, each corner in a session of its own, arrivals midway between early and
+late, on the extracted layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Target
+   * - partition clock pins
+     - 45.6 apart
+     - 34.0 apart
+     - 27.5 apart
+     - 25, missed
+   * - top registers on port paths about the top's mean
+     - -10.7 to +5.9
+     - -5.7 to +7.2
+     - -4.0 to +6.1
+     - 30, met
+   * - top registers about the top's mean, not bounded
+     - -48.9 to +75.6
+     - -44.0 to +50.2
+     - -40.2 to +35.0
+     -
+   * - fences: members outside, logic outside every fence
+     - 0 and 0
+     -
+     -
+     - 0, met
+
+The port-register check was seen to refuse run 27 at FF, where the readout's registers in the west block
+stood -90.6 ps from the top's mean.
+
+The measurement estimates the partitions' flops from the pins and the partition's insertion when timed
+alone (393.2 ps at SS by ``make measure-dir``). That put the top's mean 25.8 ps early at SS, while the
+flat timing of both levels, which has the partitions' flops themselves, puts it 2.8 ps early. The flat
+run is therefore the one that checks the balance of the two means, and the measurement only reports its
+estimate. The flat check was seen to fail on a copy of run 37's parasitics with the register roots'
+nets at 40 times their capacitance (+203.1 ps).
+
+Flat timing
+-----------
+
+``make flat-timing`` on the final netlists and parasitics of runs 22 and 37, each mode and corner in a
+session of its own, with the port reference among the top's own registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Top flops' mean against the partitions' flops
+   * - func, SS
+     - -81.4 (TNS -632.1)
+     - +22.1
+     - -2.8
+   * - func, TT
+     - +176.5
+     - +3.8
+     - -4.0
+   * - func, FF
+     - +294.9
+     - -1.3 (TNS -2.7)
+     - -4.9
+   * - shift, SS
+     - +5,328.6
+     - +22.1
+     -
+   * - shift, TT
+     - +5,523.0
+     - +3.8
+     -
+   * - shift, FF
+     - +5,631.5
+     - -1.3
+     -
+
+Run 27 had -355.6 ps of setup and -54.5 ps of hold at SS in func mode. With its reference among the
+top's registers the same layout gives -358.8 and -57.7 ps.
+
+Port timing by group
+--------------------
+
+The flow's final report (``final_ports.txt``) beside sign-off's timing of run 38, per port group, is
+written by ``scripts/port_slack.py``; the figures stand in "Flow against sign-off" once run 38 ends.
+
+Attempts that did not hold
+--------------------------
+
+- Runs 32 to 36 were trials of the route stage. Run 32 routed with a balance on the global routes that
+  delayed the partitions by the earliest group. Its last repair on the extracted wires had no balance
+  and ended at -246.2 ps, with the fourth column 55 ps early.
+- Run 33 left out the balance on the global routes and stopped there at -252.6 ps.
+- Run 34 delayed the partitions by the top's mean on the global routes, and stopped at -198.0 ps.
+- Run 35 set every repeater between its pins before legalizing. That helped after the tree (+62.2 ps),
+  but on the global routes it moved 9,800 repeaters that repair had placed, and the stage stopped at
+  -306.5 ps.
+- Run 36 combined the mean policy with run 35's placement and stopped at -507.3 ps: repair against
+  slews with a 20% margin added 13,000 buffers and took the PCS inputs to -496.8 ps.
+
+Run 37 is run 32's recipe with the balance on the extracted wires and a setup repair in the last round.
+
+Port buffers
+------------
+
+Every signal port meets a buffer first, and the finish stage stops on one that does not. The check was
+seen to refuse run 27's layout, where 167 ports met logic first (``scan_top_in[6]`` among them).
