@@ -157,18 +157,17 @@ partition's PCS edge faces the die's outer edge and its spine edge faces the 11.
      - Ports
    * - north
      - ``pcs_a0_`` to ``pcs_a3_``, ``scan_a0_`` to ``scan_a3_``, each above its partition's pins, and
-       ``core_clk`` from the next layout on
+       ``core_clk`` in the channel between the columns of links 1 and 2
    * - south
      - ``pcs_b0_`` to ``pcs_b3_``, ``scan_b0_`` to ``scan_b3_``, each below its partition's pins
    * - west
      - ``core_rst_n``, ``reg_``, ``axis_``, ``trig_in``, ``trig_out``, ``scan_top_in``,
-       ``scan_top_out``, ``scan_en``, and ``core_clk`` in this hand-off
+       ``scan_top_out``, ``scan_en``
 
-``core_clk`` is moving to the north edge, in the channel between the columns of links 1 and 2 (x from
-483.84 to 494.64 um), at the middle of the four columns. The abstract of this hand-off still has it on
-the west edge (y = 172.90 um), beside ``core_rst_n``. ``core_rst_n`` stays on the west edge beside the
-core reset synchronizer. Every other pin keeps its place, and all top pins are on M4 (west edge) or M5
-(north and south edges).
+``core_clk`` stands on the north edge at x = 489.324 um on M5, in the channel between the columns of
+links 1 and 2 (x from 483.84 to 494.64 um), at the middle of the four columns. ``core_rst_n`` stays on
+the west edge beside the core reset synchronizer. All top pins are on M4 (west edge) or M5 (north and
+south edges).
 
 .. list-table:: Pin sides of the partition (R0)
    :header-rows: 1
@@ -249,25 +248,30 @@ each corner. No delay cell stands in a clock path.
      - 397.5 ps
      - 289.2 ps
      - 227.4 ps
-   * - partition clock pins, from the top's ``core_clk`` (to be updated)
-     - 669.2 to 709.8 ps (skew 40.6 ps)
-     - not measured
-     - 412.8 to 436.3 ps (skew 23.6 ps)
-   * - partition flops, from the top's ``core_clk`` (to be updated)
-     - 1,080.1 ps
-     - not measured
-     - 644.1 ps
-   * - top's own flops, from the top's ``core_clk`` (to be updated)
-     - 1,050.9 ps mean (981.5 to 1,248.6 ps)
-     - not measured
-     - 603.8 ps mean (511.9 to 730.8 ps)
+   * - partition clock pins, from the top's ``core_clk``
+     - 568.0 to 613.5 ps (skew 45.6 ps)
+     - 426.7 to 460.7 ps (skew 34.0 ps)
+     - 342.9 to 370.4 ps (skew 27.5 ps)
+   * - partition flops, from the top's ``core_clk``, flat
+     - 957.2 ps mean (927.7 to 1,035.8 ps)
+     - 709.5 ps mean (686.8 to 759.6 ps)
+     - 564.8 ps mean (545.7 to 600.1 ps)
+   * - top's own flops, from the top's ``core_clk``
+     - 954.4 ps mean (905.6 to 1,030.0 ps)
+     - 705.5 ps mean (661.5 to 755.7 ps)
+     - 559.9 ps mean (519.7 to 594.9 ps)
+   * - top's port registers, from the top's ``core_clk``
+     - 943.7 to 960.3 ps
+     - 699.7 to 712.7 ps
+     - 555.8 to 566.0 ps
    * - ``reg_clk`` flops, from ``reg_clk``
-     - 155.1 ps (skew 10.1 ps)
-     - not measured
-     - 81.1 ps (skew 4.2 ps)
+     - 169.6 ps (skew 9.8 ps)
+     - 118.4 ps (skew 7.2 ps)
+     - 89.8 ps (skew 5.3 ps)
 
-The figures marked to be updated come from the current layout, whose clock still enters on the west
-edge. They will change when the north entry is built.
+These figures are midway between early and late arrival, on the extracted layout of run 37, by
+``make measure-top`` and, for the flat rows, ``make flat-timing``. The partition clock pins miss their
+25 ps target at SS and TT.
 
 The partition's timing models carry its clock tree as the delay from its ``core_clk`` pin to its flops.
 Time them with a propagated clock, as a routed top is timed. With an ideal clock the timer takes that
@@ -313,8 +317,8 @@ The top's constraints assume the delays below outside the top. Every input is as
      - at most 10 ns
 
 Each budget counts from the mean clock arrival at the top's own registers of the port's clock at the
-same corner, not from the clock pin. For ``core_clk`` that reference currently lies 1,050.9 ps after
-the edge at the pin at SS and 603.8 ps at FF (to be updated), and for ``reg_clk`` 155.1 and 81.1 ps. A
+same corner, not from the clock pin. For ``core_clk`` that reference lies 954.4 ps after the edge at
+the pin at SS, 705.5 ps at TT and 559.9 ps at FF (run 37), and for ``reg_clk`` 169.6, 118.4 and 89.8 ps. A
 budget of 500 ps therefore means that the data must arrive at the pin no later than 500 ps after the
 clock edge reaches those registers. Skew among the top's port registers counts about the same mean.
 The constraints take the reference from the ``at_mean_arrival`` procedure of the sign-off command's SDC

@@ -480,6 +480,13 @@ pins. Strips of 4 um along the north and south edges hold the port buffers.
 Because the partition is about 1.5:1 and the top stacks two rows of four, the top stays near 3:1 at any
 partition size (604 x 203 um at 28,000 instances a partition, 892 x 299 um at 85,000).
 
+The full-size design measured 78,724 cells in the partition and 22,057 in the top at synthesis, with
+``CHIEN_POSITIONS`` = 16, the smallest value that keeps one codeword every 34 cycles. Most of the
+partition is the key-equation array (about 19,500 cells) and the 16-position Chien and Forney lanes
+(about 27,400). The outlines were fixed from that synthesis at RTL freeze: the partition's die is
+218.16 x 149.04 um (32,515 um²) and the top's 943.92 x 322.92 um (304,811 um²), which the limits hold as
+goals on ``die_area_um2``. The requirement's 28,000 and 14,000 instances stay on record as its estimates.
+
 Top logic is placed only in fenced regions sized for 58%: the west block and a cluster in the spine at
 each column, which holds that link's ``link_pair`` and the chains' register stages. At the planned 14,000
 instances the fences need 14,000 x 0.14 / 0.58 = 3,380 um² in all. The west block is planned at up to 20
