@@ -51,10 +51,14 @@ then corrected wrongly, which the top's readouts showed. The capture case now gi
 such a stretch two errors in its last beat, and the list's gated clock also fails the quiet-decoder
 check.
 
-The break queue's low flag held on drops the disarm from a disarm and re-arm that share one line break,
-so the tracker's lanes are not cleared. The partition bench caught it. The top's breaks run now folds a
-disarm and a re-arm into one break with lane 2 in order past its sync point, and jumps lane 2's numbers
-after it, which only an uncleared lane counts as an order error.
+In Yosys's reading the break queue's mutant holds the condition of the slot-0 write at 1 only where it
+ranks the shift below that write, so slot 0 keeps its old low flag when the queue shifts. A disarm and
+re-arm folded into a break behind another then reach the head as a plain arm, and the tracker's lanes
+are not cleared. The top's breaks run now has an early start 98 cycles before the folded break, and lane
+2 restarts five frames back after it. A cleared lane takes the first of them as its base, while an
+uncleared one reports five matched replays. A copy that reads the source as a write in every cycle
+(``break_low[i] <= ~armed``) fails the partition's retry and shares runs, and an earlier version of the
+top case, but not this one.
 
 ``issue_beat[0]`` stuck at 0 changes the delay buffer's beat index only while no read is issued, and
 the index is then always 0 or 34, both even. An induction proof (yosys ``sat -tempinduct`` from a zero
@@ -114,10 +118,16 @@ Results
      - none
      -
    * - ``frame_parser.v`` 153
-     - ``break_low[i] <= ~armed`` in every cycle
+     - ``if (i != 0)`` before the shift's write of ``break_low[i]``
      - survived
-     - partition ``retry``, ``shares``; top ``breaks``
-     - ``breaks segment 1: register 0x0018 reads 0x00000001, expected 0x00000000``
+     - top ``breaks``, and with sign-off's own build of the mutant from the CI run of 35e1610
+     - ``breaks segment 1: register 0x101a reads 0x00000005, expected 0x00000000``
+   * - ``time_base.v`` 10, bit 5
+     - ``time_now`` read as the count with bit 5 inverted
+     - caught in run 30, survived in CI on 35e1610
+     - top ``retry``
+     - ``no pulse on trig_out[1] from the unanswered NAK's timer in cycles 9013 to 9220 or 139084 to
+       139103``
 
 Other checks seen to fail
 -------------------------
@@ -134,12 +144,15 @@ branch (line 879): all eight partitions reach it in the breaks run. The case nee
 within 32 cycles, and with the quiet stretch shortened by 4 lines, at the one phase of ``reg_clk`` where
 it lands later, the run fails on ``CODEWORDS``.
 
-The top's check of an unanswered NAK now accepts a flag anywhere after its window and up to its age of
-2^17 cycles. A copy whose ``link_pair.v`` lets the age fire only at 3 x 2^16 fails it (``no pulse on
-trig_out[1] from the unanswered NAK's timer in cycles 8979 to 139069``).
+The top's check of an unanswered NAK had been made to accept a flag anywhere after its window and up
+to its age of 2^17 cycles, so that it no longer insists on the late flag of a quiet link. That let the
+time-base mutant above survive the CI run of 35e1610. The check now takes a flag either within
+``DECODE_LATENCY`` + 136 cycles after the window or exactly at the age, which a fixed design and the
+present one both meet. The time-base copy fails it, and so does a copy whose ``link_pair.v`` lets the
+age fire only at 3 x 2^16 (``register 0x8010 reads 0x00000001, expected 0x00000003``).
 
 Both benches pass on the committed tree in Verilator (``make bench``): 10 of 10 partition runs in
-1.5 s and 9 of 9 top runs in 13.5 s, the top's idle run with 197 gated clocks still. In the simulator
+1.5 s and 9 of 9 top runs in 13.3 s, the top's idle run with 197 gated clocks still. In the simulator
 (``make bench-sim``) they pass too.
 
 Sign-off's checks
@@ -154,8 +167,9 @@ partition's former survivors with sign-off's kit models:
    7,all,caught,test=errors,"rtl/pcs_transcode.v:103: the value after 'if (emit) begin' inverted, in the logic of u_transcode.w_last"
    25,all,caught,test=capture,rtl/rs_chien_forney.v:403: u_decoder.u_chien_forney.slot_valid stuck at 1
 
-which gives the partition 100% of both draws against 93.3% and 100% in run 23. The top's mutant run
-had not ended when this record was written, so its score in the README is still that of run 30. The
+which gives the partition 100% of both draws against 93.3% and 100% in run 23. The top's run gave
+90.0% (27 of 30) and 80% (16 of 20), with the six survivors of run 30 and the time-base mutant, before
+the two commits that catch the time-base and low-flag mutants. The
 partition bench was built with Verilator's line coverage on the tree before these changes and after
 them, and both reach 1,195 of the 1,255 line points of the RTL with no point lost. Sign-off's coverage
 in the CI run of 35e1610, which holds every change above, then gave:
@@ -184,7 +198,8 @@ The top's ``coverage/uncovered.txt`` is empty, so the top bench now reaches ``fr
 Not checked
 -----------
 
-The top's mutant run of that CI run had not ended, so it is not known here whether sign-off catches the
-break queue's low flag at the top. Sign-off's runs, and so CI, use the kit's clock gate model, which
-does not count edges, so the gated-clock checks run only in ``make bench`` and ``make bench-sim``, and
-sign-off still counts the three clock-gate mutants as survivors.
+Sign-off's mutant check has not run on the commits that catch the time-base and low-flag mutants at the
+top, so the README's top score is still that of the CI run of 35e1610. Sign-off's runs, and so CI, use
+the kit's clock gate model, which does not count edges, so the gated-clock checks run only in
+``make bench`` and ``make bench-sim``, and sign-off still counts the three clock-gate mutants as
+survivors.

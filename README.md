@@ -50,7 +50,7 @@ commit that adds this sentence. A row marked open is a miss that stands in `sign
 | idle power, standard cells | at most 15% of full load | partition 3.30% (1.259 of 38.118 mW); chip 4.70% (14.861 of 316.248 mW), routed netlists and parasitics | `make power-ratio`, `top_signoff.rst` |
 | testbench, partition and top | every run passes | 10 of 10 and 9 of 9 runs pass | sign-off's bench, runs 23 and 30 |
 | coverage, lines and branches | 90% each | partition 100% and 100%, top 100% and 100% | sign-off's coverage in CI on 35e1610, `mutant_tests.rst` |
-| mutants caught | 85% of all, 70% in control | partition 100% and 100%, top 93.3% (28 of 30) and 80% (16 of 20) | partition: sign-off's mutants in CI on 35e1610, `mutant_tests.rst`; top: sign-off run 30 |
+| mutants caught | 85% of all, 70% in control | partition 100% and 100%, top 90.0% (27 of 30) and 80% (16 of 20) | sign-off's mutants in CI on 35e1610, `mutant_tests.rst` |
 | scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 739 or 740 flops, top 7 of 1,186 or 1,187 and 83 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top scan-shift-case` on runs 22 and 27 |
 
 The 256x64 and 128x64 memories have typical timing views only, so every figure that includes them is an
@@ -69,9 +69,12 @@ estimate, with the 10% derate that sign-off applies.
   free-running clock and the trigger combiner's 98 flops. The chip's ratio is within the bound.
 - The memories' clock pins arrive 24 to 73 ps after the partition's flops at FF; they are reported,
   not bounded.
-- Sign-off's mutant runs 23 and 30 left two survivors in the partition and six in the top. The
-  partition's two are caught in sign-off's mutant run in CI on 35e1610, and the top's score in the
-  table still counts its six. Since then:
+- Sign-off's mutant runs 23 and 30 left two survivors in the partition and six in the top. In the CI
+  run on 35e1610 the partition's two are caught, while the top's six survive and a seventh joins them
+  (`rtl/time_base.v` line 10, bit 5 of a link's time inverted), because the retry run had been made to
+  accept a flag anywhere up to a NAK's age. Since then:
+  - The time-base mutant fails the top's retry run again (6a43d65), which takes an unanswered NAK's
+    flag only soon after its window or exactly at its age.
   - `rtl/pcs_transcode.v` line 103 (last-block flag inverted) fails the partition's errors run, whose
     last codeword ends a frame in its last 257b block.
   - `rtl/rs_chien_forney.v` line 403 (`slot_valid` stuck at 1) fails the partition's capture run,
@@ -80,13 +83,15 @@ estimate, with the 10% derate that sign-off applies.
     `rtl/rs_chien_forney.v` line 129) fail the idle runs of both benches, which check that no gated
     clock rises while every partition is disarmed and line data arrives. The two on the Chien
     polynomial gate also fail the partition's check that the decoding units stand still between
-    codewords. Only the project's clock gate model counts the edges. Sign-off simulates the kit's model and reports the check as left out, and CI runs the
-    benches only through sign-off, so these checks run in `make bench` and `make bench-sim` alone and
-    sign-off still counts the three as survivors.
+    codewords. Only the project's clock gate model counts the edges. Sign-off simulates the kit's
+    model and reports the check as left out, and CI runs the benches only through sign-off, so these
+    checks run in `make bench` and `make bench-sim` alone and sign-off still counts the three as
+    survivors.
   - `issue_beat[0]` stuck at 0 in `rtl/rs_delay_buffer.v` line 77 changes no output from any state that
     reset reaches, which an induction proof shows, so no test can catch it.
-  - `rtl/frame_parser.v` line 153 (the break queue's low flag) fails the top's breaks run, where a
-    re-arm that leaves the tracker's lanes uncleared counts an order error.
+  - `rtl/frame_parser.v` line 153 (the break queue's low flag lost when the queue shifts) fails the
+    top's breaks run since f9e8a89, where a re-arm that leaves the tracker's lanes uncleared reports
+    replays. Sign-off's own build of that mutant from the CI run fails on the new case.
   - `rtl/frame_parser.v` line 350 (a second frame found at a block's first terminate) leaves that
     frame's block, begin and count at zero, so its CRC is never checked and no output changes. It has
     no test and no proof.
@@ -104,8 +109,8 @@ estimate, with the 10% derate that sign-off applies.
   test covers it, since the case generators' senders drop damaged replies too.
 - `evt_progress_time` does not advance while the direction that owes a replay carries no codeword, so
   a missing replay on a quiet armed link is flagged only once its NAK is 2^17 cycles old. The top's
-  retry run checks that such a NAK is flagged after its window and by that age, but its expected pulse
-  counts per segment come from the model, which flags it by age alone.
+  retry run takes such a flag either soon after the NAK's window or exactly at that age, but its
+  expected pulse counts per segment come from the model, which flags it by age alone.
 
 ## RTL freeze
 
