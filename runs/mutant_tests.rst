@@ -1,8 +1,9 @@
 Tests for the surviving mutants
 ===============================
 
-Sign-off's mutant runs 23 (partition) and 30 (top) left eight survivors, listed in
-``build/signoff/dir_full/mutants/mutants.csv`` and ``build/signoff/top_full/mutants/mutants.csv``:
+Sign-off's whole runs of the partition (run 23, repeated as run 31 with the same mutants) and of the
+top (run 30) left eight survivors, listed in ``build/signoff/dir_full/mutants/mutants.csv`` and
+``build/signoff/top_full/mutants/mutants.csv``:
 
 .. code-block:: text
 
@@ -159,8 +160,9 @@ Sign-off's checks
 -----------------
 
 Sign-off's mutant and coverage checks were not run here, because the CI runs of both levels with
-mutants were going from 22:24 on. The CI run of 35e1610, which holds every change above, caught both of the
-partition's former survivors with sign-off's kit models:
+mutants were going from 22:24 on. The CI run of 35e1610 holds every change above except the last
+versions of the top's breaks and retry runs (f9e8a89 and 6a43d65). It caught both of the partition's
+former survivors with sign-off's kit models:
 
 .. code-block:: text
 
@@ -169,10 +171,11 @@ partition's former survivors with sign-off's kit models:
 
 which gives the partition 100% of both draws against 93.3% and 100% in run 23. The top's run gave
 90.0% (27 of 30) and 80% (16 of 20), with the six survivors of run 30 and the time-base mutant, before
-the two commits that catch the time-base and low-flag mutants. The
-partition bench was built with Verilator's line coverage on the tree before these changes and after
-them, and both reach 1,195 of the 1,255 line points of the RTL with no point lost. Sign-off's coverage
-in the CI run of 35e1610, which holds every change above, then gave:
+the two commits that catch the time-base and low-flag mutants.
+
+The partition bench was built with Verilator's line coverage on the tree before these changes and
+after them, and both reach 1,195 of the 1,255 line points of the RTL with no point lost. Sign-off's
+coverage in the CI run of 35e1610 then gave:
 
 .. list-table::
    :header-rows: 1
