@@ -61,6 +61,7 @@ add flow 3 kit make -k -j 3 ci-flow
 add coverage 2 kit coverage_both
 add signoff-dir 2 kit signoff_only signoff/lrc_dir.toml lock,design,bench,mutants build/signoff/ci_dir 4
 add model 1 kit python3 model/tests/run_all.py
+add bench-gates 2 kit make bench
 add unit-decoder 2 kit make -C tests/decoder run-16 JOBS=2
 add unit-partition 2 kit make -C tests/partition test JOBS=2
 add unit-retry 2 kit bash tests/retry/run.sh
