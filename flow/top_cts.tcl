@@ -123,6 +123,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $port_buffers ports buffered"
 
+# Legalize the port buffers, which stand on their pins, before the repairs
+# time them
+detailed_placement
+
 # Repair slew and load, then setup and hold at both corners
 # A hold buffer may not take a path's setup slack below 30 ps.
 repair_design -max_wire_length 175

@@ -5,7 +5,9 @@
 # a fence therefore joins it, and one that stands over a partition joins the
 # nearest fence. Repairs also remap logic into new cells, which must not stay
 # in the channels and strips: such a cell joins the fence of most of its
-# neighbours.
+# neighbours. A buffer that stands in a spine fence, or over a partition
+# beside one, is left free in the repeater lane beside the fence
+# (flow/top_floorplan.tcl).
 
 proc fence_new_cells {} {
     set block [ord::get_db_block]
@@ -23,6 +25,7 @@ proc fence_new_cells {} {
         }
     }
     set standing 0
+    set in_lane 0
     set moved 0
     set logic 0
     foreach inst [$block getInsts] {
@@ -42,7 +45,15 @@ proc fence_new_cells {} {
                 break
             }
         }
+        # A buffer in a spine fence stays free: the legalizer moves it to the
+        # repeater lane beside the fence, a few rows away, and the fence
+        # keeps its room for the logic (open_lanes)
+        set repeater [regexp {^(BUF|INV|HB)} [$master getName]]
         if {$home ne "NULL"} {
+            if {$repeater && [string match spine* [$home getName]]} {
+                incr in_lane
+                continue
+            }
             $home addInst $inst
             incr standing
             continue
@@ -64,14 +75,23 @@ proc fence_new_cells {} {
                 lassign $box x1 y1 x2 y2 group
                 set distance [expr {max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2)}]
                 if {![llength $nearest] || $distance < [lindex $nearest 0]} {
-                    set nearest [list $distance $group]
+                    set nearest [list $distance $group $x1 $y1 $x2 $y2]
                 }
             }
-            [lindex $nearest 1] addInst $inst
+            lassign $nearest distance group x1 y1 x2 y2
+            if {$repeater && [string match spine* [$group getName]]} {
+                # Into the lane between the partition and that fence
+                set height [$master getHeight]
+                set lane_y [expr {$y < $y1 ? $y1 - $height : $y2}]
+                $inst setLocation [expr {$x - [$master getWidth] / 2}] $lane_y
+                incr in_lane
+                continue
+            }
+            $group addInst $inst
             incr moved
             continue
         }
-        if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        if {$repeater} {
             continue
         }
         set counts {}
@@ -92,5 +112,5 @@ proc fence_new_cells {} {
             incr logic
         }
     }
-    puts "fences: new cells joined fences: $standing that stand in one, $moved over a partition, $logic logic cells by their neighbours"
+    puts "fences: new cells joined fences: $standing that stand in one, $moved over a partition, $logic logic cells by their neighbours; $in_lane repeaters left to the spine's lanes"
 }

@@ -333,7 +333,16 @@ proc cell_area {inst} {
     set cell [$inst getMaster]
     return [expr {[microns [$cell getWidth]] * [microns [$cell getHeight]]}]
 }
-set capacity [expr {$utilization * $width * $spine}]
+# Each spine fence leaves a repeater lane of four rows free along both
+# partition edges. The repairs legalize each cell that they add at once and
+# keep a cell of no group out of every fence, inclusive ones too: with the
+# spine fenced from one partition row to the other, a buffer on a
+# partition's output pin was set down at that partition's far edge, 150 um
+# away, and its wire crossed the partition twice (runs/top_lanes.rst). In
+# the lanes the repairs' buffers stand beside the pins that they serve. A
+# cluster holds the utilization of the rows between the lanes.
+set lane 1.08
+set capacity [expr {$utilization * $width * ($spine - 2 * $lane)}]
 for {set column 3} {$column >= 0} {incr column -1} {
     set west_of [expr {$column == 0 ? "west" : $column - 1}]
     set sorted [lsort -command {apply {{a b} {
@@ -380,8 +389,9 @@ fence west [list $margin $west_y [expr {$margin + $west_width}] [expr {$west_y +
 puts [format "floorplan: west block %.3f x %.3f um" $west_width $west_height]
 for {set column 0} {$column < 4} {incr column} {
     set x1 [microns [lindex [[dict get $partitions a$column] getLocation] 0]]
-    fence spine$column [list $x1 $spine_y [expr {$x1 + $width}] $north_y] [dict get $members $column]
-    set fill [expr {[dict get $areas $column] / ($width * $spine)}]
+    fence spine$column [list $x1 [expr {$spine_y + $lane}] [expr {$x1 + $width}] [expr {$north_y - $lane}]] \
+        [dict get $members $column]
+    set fill [expr {[dict get $areas $column] / ($width * ($spine - 2 * $lane))}]
     puts [format "floorplan: spine cluster %d at %.0f%% of its fence" $column [expr {100 * $fill}]]
     if {$fill > $utilization} {
         puts "floorplan: WARNING spine cluster $column is over the utilization target"

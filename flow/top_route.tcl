@@ -39,6 +39,9 @@ foreach net $trunk_nets {
 }
 puts "route: [llength $trunk_nets] trunk nets at double width and spacing"
 
+# Legalize once more before the global route
+detailed_placement
+
 # Route globally
 # A fifth of each layer is kept back for the detailed router. With a
 # quarter, clock nets at the mouth of the spine took detours of up to 200 ps.
@@ -57,6 +60,11 @@ set balance_estimate -global_routing
 set offsets [clock_table "global" $reports/global_clock.txt]
 balance_groups $offsets earliest
 global_route -end_incremental
+
+# Read the constraints again, since the port budgets refer to a register
+# near the mean clock arrival, which the balance has moved; sign-off takes
+# that register on the final tree
+read_sdc $results/lrc_top.flow.sdc
 estimate_parasitics -global_routing
 clock_table "global, balanced" $reports/global_clock_balanced.txt
 report_slack global
@@ -100,6 +108,7 @@ report_slack detailed
 # hold on them, and route the changes
 global_route -start_incremental
 balance_extracted $results/5_2_detailed.spef
+read_sdc $results/lrc_top.flow.sdc
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 8 -setup_margin 30

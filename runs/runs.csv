@@ -30,3 +30,23 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 29,lrc_top,top_route.rst,route,-536.5,-42567,+3.0,121,,,,as run 28 with a seventh of each layer kept back; stopped at global route
 30,lrc_top,top_signoff.rst,signoff,-190.9,,-46.1,,0,53470,7928,whole sign-off of run 27: SIGNOFF FAIL on slack, clocks, electrical and levels
 31,lrc_dir,partition_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,run 23 repeated on the GDS streamed again from the same DEF: SIGNOFF PASS; the top's levels check then passes
+32,lrc_top,top_clock.rst,final,-246.2,-2618,+8.5,,,48595,,north entry and H-tree; balance on the global routes by the earliest group; last repair without a balance
+33,lrc_top,top_clock.rst,route,-252.6,,,,,,,no balance on the global routes; stopped before the detailed route
+34,lrc_top,top_clock.rst,route,-198.0,,,,,,,partitions delayed by the top's mean on the global routes; stopped before the detailed route
+35,lrc_top,top_clock.rst,route,-306.5,,,,,,,repeaters set between their pins before each legalization; stopped before the detailed route
+36,lrc_top,top_clock.rst,route,-507.3,,,,,,,run 35's placement with the mean policy and slew repair at a 20% margin; stopped before the detailed route
+37,lrc_top,top_clock.rst,final,-84.1,-734,-0.7,104,0,49634,7488,run 32 with a balance on the extracted detailed route and setup repair in the last round
+38,lrc_top,top_signoff.rst,signoff,,,,,,,,whole sign-off of run 37 cut off by the machine's shutdown before slack; ir failed at 11.02%
+39,lrc_top,top_lanes.rst,final,-84.1,-734,-0.7,104,0,49634,7488,run 37's files laid again on a new machine: the same figures
+40,lrc_top,top_lanes.rst,route,-148.4,,,,,,,fences taken off for every repair; stopped at global route
+41,lrc_top,top_lanes.rst,route,-304.3,,,,,,,fences taken off for the tree's and the route's repairs without cell moves; stopped at global route
+42,lrc_top,top_lanes.rst,route,-102.0,,,,,,,repeater lanes from the floorplan; stopped at global route
+43,lrc_top,top_lanes.rst,final,-46.5,-317,-15.4,,0,46363,7081,lanes opened at the route stage
+44,lrc_top,top_lanes.rst,final,-1.0,-3,+1.9,,0,47347,7184,lanes opened at the clock tree stage
+45,lrc_top,top_lanes.rst,final,+20.9,0,-2.0,,0,45205,6941,run 43 with the constraints read again after each balance
+46,lrc_top,top_lanes.rst,final,-3.6,-4,+8.0,,0,50499,7430,run 44 with the constraints read again after each balance
+47,lrc_top,top_lanes.rst,final,-44.5,-1340,-13.3,,0,45927,7184,lanes from the floorplan with clusters sized between them
+48,lrc_top,top_lanes.rst,final,+58.9,0,+7.8,211,0,41670,6717,run 47 with buffers in the spine fences left to the lanes
+49,lrc_top,top_lanes.rst,route,-918.4,,,,,,,run 48 with repair buffers taken out of the spine fences; stopped at global route
+50,lrc_top,top_lanes.rst,final,-11.7,-12,-16.0,,0,41576,6743,run 48 with clusters held to 53% at the floorplan
+51,lrc_top,top_lanes.rst,final,-27.8,-264,-24.2,,0,44184,6923,run 48 without the legalization before the repairs

@@ -1,0 +1,161 @@
+Top repeater lanes beside the partitions' pins
+==============================================
+
+Runs 39 to 51 take the top from the layout of run 37 (setup -84.1 ps at SS, hold -0.7 ps at FF) to run
+48, which meets setup and hold at SS and FF in the flow and in flat timing, with 41,670 cells against
+49,634. Every run starts from the same floorplan inputs and the partition of run 22; the figures are the
+flow's own (``final:`` lines of ``build/lrc_top/logs/6_final.log``, functional constraints, one SPEF a
+corner) unless a row says otherwise.
+
+Cause
+-----
+
+Run 39 is run 37's files laid again on a new machine; every figure came out the same. Its worst path
+(-84.1 ps at SS) runs from ``u_dir_b3/evt_progress_time[11]`` to ``g_link[3].u_link_pair.b_progress[11]``.
+The pin and the register stand 44 um apart in the spine, and at placement the net joined them
+directly. The setup repair on the global routes put a buffer (``rebuffer20913``) on the pin, and that
+buffer came to rest at (883.5, 5.7), under the partition's far edge, 150 um away. The later repairs then
+built a chain of 14 buffers that crosses the partition twice; the partition's pin drove 19.9 fF with a
+324 ps edge and the chain took 980 ps. All 18 bits of ``evt_progress_time`` of ``u_dir_b3`` went the same
+way, and so did 4 to 34 outputs of every other partition.
+
+The repairs legalize each cell that they add at once, and they keep a cell of no group out of every
+fence, the inclusive ones too; ``fence_new_cells`` then saw no new cell in a fence or over a partition.
+The spine fences ran from one partition row to the other, so the nearest free rows for a buffer on a
+spine-edge pin were the port strip on the partition's far side.
+
+Fix
+---
+
+- ``flow/top_floorplan.tcl``: each spine fence leaves a repeater lane of four rows (1.08 um) free along
+  both partition edges, and a cluster is held to 58% of the rows between the lanes.
+- ``flow/top_fences.tcl``: a buffer that stands in a spine fence, or over a partition next to one, stays
+  out of the fence and is legalized into the lane; logic still joins its fence.
+- ``flow/top_route.tcl``: the constraints are read again after each balance of the register trees, so
+  that the port budgets count from the register nearest the mean arrival on the balanced tree, as in
+  sign-off; before that the last repair worked against the reference chosen before the balance, and the
+  final timing was up to 27 ps worse than the route stage's last figure (runs 43 and 47).
+- ``flow/top_cts.tcl`` and ``flow/top_route.tcl``: the port buffers are legalized before the repairs,
+  and the layout once more before the global route.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup SS (ps)
+     - Hold SS / FF (ps)
+     - Cells
+     - Result
+   * - 39
+     - run 37's files again
+     - -84.1
+     - +20.9 / -0.7
+     - 49,634
+     - same as run 37
+   * - 40
+     - fences taken off for every repair
+     - -148.4 at global route
+     -
+     -
+     - repairs moved logic out of the fences; placement fell from +91.2 to -247.7; stopped
+   * - 41
+     - fences off for the tree's and the route's repairs, no cell moves
+     - -304.3 at global route
+     -
+     -
+     - 11,019 repair cells landed in the fences and were legalized up to 206 um away; stopped
+   * - 42
+     - lanes from the floorplan, clusters sized on the whole spine
+     - -102.0 at global route
+     -
+     -
+     - spine cluster 1 at 59% of its fence; stopped
+   * - 43
+     - lanes opened at the route stage
+     - -46.5
+     - +0.6 / -15.4
+     - 46,363
+     - scan outputs late; route stage had -19.6
+   * - 44
+     - lanes opened at the clock tree stage
+     - -1.0
+     - +29.0 / +1.9
+     - 47,347
+     - spine cluster 1 at 79.6% of its fence (68% allowed)
+   * - 45
+     - run 43 and the constraints read again after each balance
+     - +20.9
+     - +16.8 / -2.0
+     - 45,205
+     - spine cluster 1 at 78.9%
+   * - 46
+     - run 44 and the constraints read again
+     - -3.6
+     - +31.3 / +8.0
+     - 50,499
+     - 15,055 hold buffers
+   * - 47
+     - lanes from the floorplan, clusters at 58% of the rows between the lanes, constraints read again
+     - -44.5
+     - -1.0 / -13.3
+     - 45,927
+     - spine cluster 1 at 80.7%; the register groups spread 120 and 143 ps at SS
+   * - 48
+     - run 47, buffers in a spine fence left to the lanes
+     - +58.9
+     - +16.8 / +7.8
+     - 41,670
+     - spine cluster 1 at 72.7% (68% allowed); everything else met
+   * - 49
+     - run 48, repair buffers taken out of the spine fences after every repair
+     - -918.4 at global route
+     -
+     -
+     - 4,837 buffers pushed out of the fences, up to 199 um; stopped
+   * - 50
+     - run 48, clusters held to 53% at the floorplan
+     - -11.7
+     - -0.6 / -16.0
+     - 41,576
+     - spine cluster 1 at 68.3%
+   * - 51
+     - run 48 without the legalization before the repairs
+     - -27.8
+     - +0.5 / -24.2
+     - 44,184
+     - see below
+
+Run 48 was made again from the committed files (the scripts of run 51 with the two legalization steps
+back) and came out the same to the last figure. It is the layout in ``build/lrc_top`` from here on.
+
+Run 48
+------
+
+- Flow, functional mode: setup +58.9 ps at SS and +308.0 ps at FF, hold +16.8 ps at SS and +7.8 ps at FF,
+  no slew, capacitance or fanout violation in the flow's report; 41,670 cells (logic 21,396, clock 2,204,
+  hold 7,781, repeaters 8,493, port buffers 1,796), 6,716.9 um² of cells; 0 markers from the router's
+  checker; global route overflow 211 tracks, 0 edges short at the end of the first global route.
+- ``make measure-top``: partition clock pins within 24.9, 15.6 and 11.6 ps of each other at SS, TT and
+  FF (target 25); port registers within -18.6 to +7.1, -10.2 to +8.5 and -5.2 to +7.0 ps of the top's
+  mean (target 30); no member outside its fence and no logic outside the fences; spine cluster 1 at 72.7%
+  of its fence against the 68% that the utilization check allows (the other fences 43.9 to 53.2%).
+- ``make flat-timing`` (both levels flat, each mode and corner alone): functional setup +58.9 ps at SS,
+  hold +16.2 ps; the top's flops 5.1 ps from the partitions' mean at FF.
+
+Weaknesses
+----------
+
+- The result moves far on small changes: run 51 differs from run 48 only by two legalization calls, and
+  its setup is 87 ps worse. Each run is repeatable at a fixed thread count, but a figure of one layout
+  says little about the next change's.
+- Spine cluster 1 grows from 58% of its fence at the floorplan to 72.7%: the repairs add their hold and
+  setup buffers to the group of the cell that they drive (1,153 hold buffers, 672 slew buffers and 521
+  rebuffers, 308 um² in all). Runs 49 and 50 tried to keep them out or to leave room for them; run 49
+  broke timing and run 50 ended at 68.3% with hold missed by 16 ps. The miss stands in
+  ``signoff/pending``.
+- The lanes hold about 235 um² a side at each column; in column 1 they are nearly full, and what does not
+  fit goes to the channels.
