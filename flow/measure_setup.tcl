@@ -134,7 +134,9 @@ proc unannotated_drivers {} {
             set cell [get_property [get_property $pin instance] ref_name]
         }
         set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        # An output that no net joins, or whose net reaches no input, drives
+        # nothing
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
             incr idle
         } elseif {[string match TIE* $cell]} {
             incr ties
