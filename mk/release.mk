@@ -15,7 +15,9 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) signoff-checks
 
-signoff-layouts: gds-top top-views handoff picture-dir picture-top
+# The hand-off takes the scan chains that the shift checks trace, so those
+# run first.
+signoff-layouts: gds-top top-views scan-shift-dir scan-shift-top handoff picture-dir picture-top
 
 # The project's own checks on the final layouts; every one runs, and the
 # target fails if any of them failed
