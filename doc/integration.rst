@@ -9,9 +9,10 @@ on its west edge, except the core clock, which moves to the north edge ("Outline
 supply pair, VDD and VSS, fed from a flip-chip bump array on M9. The ports and registers are specified
 in doc/interface.rst, which is part of the hand-off.
 
-The block is not signed off yet. The partition passes its sign-off, and the top misses setup, slew and
-port-skew limits (see "Open items"). Use the views for floorplanning, routing and timing budgets, and
-expect the top's figures that are marked below to change with the next layout.
+The block is not signed off yet. The partition passes its sign-off. The top of run 48 meets setup,
+hold, slew and port-skew limits, but its static IR drop is far over its limit (see "Open items"). Use
+the views for floorplanning, routing and timing budgets; the supply figures will change with the
+next grid.
 
 Hand-off folder
 ---------------
@@ -231,11 +232,11 @@ Clocks
    * - ``reg_clk``
      - 100 MHz, with no phase or frequency relation to ``core_clk``
 
-In the next layout the trunk runs from the north entry down the channel to the spine and forms an
-H-tree along it, with four equal paths to the column taps at the x of the partition clock pins and a
-tap buffer of its own for the west block at the branch point between links 0 and 1. The top's registers
-are balanced against the partitions' own mean flop arrival, which the partition's views record for
-each corner. No delay cell stands in a clock path.
+The trunk runs from the north entry down the channel to the spine and forms an H-tree along it, with
+four equal paths to the column taps at the x of the partition clock pins and a tap buffer of its own
+for the west block at the branch point between links 0 and 1. The top's registers are balanced against
+the partitions' own mean flop arrival, which the partition's views record for each corner. No delay
+cell stands in a clock path.
 
 .. list-table:: Clock insertion, mean arrival from the clock pin
    :header-rows: 1
@@ -249,29 +250,29 @@ each corner. No delay cell stands in a clock path.
      - 289.2 ps
      - 227.4 ps
    * - partition clock pins, from the top's ``core_clk``
-     - 568.0 to 613.5 ps (skew 45.6 ps)
-     - 426.7 to 460.7 ps (skew 34.0 ps)
-     - 342.9 to 370.4 ps (skew 27.5 ps)
+     - 437.5 to 462.4 ps (skew 24.9 ps)
+     - 327.8 to 343.3 ps (skew 15.6 ps)
+     - 263.4 to 275.0 ps (skew 11.6 ps)
    * - partition flops, from the top's ``core_clk``, flat
-     - 957.2 ps mean (927.7 to 1,035.8 ps)
-     - 709.5 ps mean (686.8 to 759.6 ps)
-     - 564.8 ps mean (545.7 to 600.1 ps)
+     - 820.3 ps mean (797.1 to 884.4 ps)
+     - 605.1 ps mean (587.8 to 641.9 ps)
+     - 481.0 ps mean (466.2 to 504.4 ps)
    * - top's own flops, from the top's ``core_clk``
-     - 954.4 ps mean (905.6 to 1,030.0 ps)
-     - 705.5 ps mean (661.5 to 755.7 ps)
-     - 559.9 ps mean (519.7 to 594.9 ps)
+     - 825.4 ps mean (750.0 to 967.9 ps)
+     - 606.7 ps mean (544.9 to 704.0 ps)
+     - 480.2 ps mean (427.1 to 550.7 ps)
    * - top's port registers, from the top's ``core_clk``
-     - 943.7 to 960.3 ps
-     - 699.7 to 712.7 ps
-     - 555.8 to 566.0 ps
+     - 806.9 to 832.5 ps
+     - 596.6 to 615.2 ps
+     - 475.0 to 487.2 ps
    * - ``reg_clk`` flops, from ``reg_clk``
-     - 169.6 ps (skew 9.8 ps)
-     - 118.4 ps (skew 7.2 ps)
-     - 89.8 ps (skew 5.3 ps)
+     - 146.7 ps (skew 9.5 ps)
+     - 101.9 ps (skew 6.1 ps)
+     - 76.7 ps (skew 4.7 ps)
 
-These figures are midway between early and late arrival, on the extracted layout of run 37, by
-``make measure-top`` and, for the flat rows, ``make flat-timing``. The partition clock pins miss their
-25 ps target at SS and TT.
+These figures are midway between early and late arrival, on the extracted layout of run 48, by
+``make measure-top`` and, for the flat rows, ``make flat-timing``. The partition clock pins stand
+within their 25 ps target at each corner, and the port registers within 30 ps of the top's mean.
 
 The partition's timing models carry its clock tree as the delay from its ``core_clk`` pin to its flops.
 Time them with a propagated clock, as a routed top is timed. With an ideal clock the timer takes that
@@ -317,8 +318,8 @@ The top's constraints assume the delays below outside the top. Every input is as
      - at most 10 ns
 
 Each budget counts from the mean clock arrival at the top's own registers of the port's clock at the
-same corner, not from the clock pin. For ``core_clk`` that reference lies 954.4 ps after the edge at
-the pin at SS, 705.5 ps at TT and 559.9 ps at FF (run 37), and for ``reg_clk`` 169.6, 118.4 and 89.8 ps. A
+same corner, not from the clock pin. For ``core_clk`` that reference lies 825.4 ps after the edge at
+the pin at SS, 606.7 ps at TT and 480.2 ps at FF (run 48), and for ``reg_clk`` 146.7, 101.9 and 76.7 ps. A
 budget of 500 ps therefore means that the data must arrive at the pin no later than 500 ps after the
 clock edge reaches those registers. Skew among the top's port registers counts about the same mean.
 The constraints take the reference from the ``at_mean_arrival`` procedure of the sign-off command's SDC
@@ -387,11 +388,11 @@ everywhere except a band of 43.2 um along its spine edge, in which the top may r
 partition's supply straps. The band's straps stand in the abstract as pin shapes of VDD and VSS. The
 partition leaves M7 to the top.
 
-From the next layout on, no top wire runs unbuffered for more than 175 um, because the slew at its far
-end would pass 250 ps at SS. Repeaters stand only in the spine, the channels, the edge strips and the
-west block. A net that crosses a partition runs in its M6 band from channel to channel (up to 228.96
-um, driven by ``BUFx8_ASAP7_75t_R`` at both ends) or on M7 from an edge strip to the spine (about 158
-um).
+The repairs buffer every top wire that runs further than 175 um, because the slew at its far end would
+pass 250 ps at SS. Each spine cluster leaves four rows free along both partition edges, and the repairs'
+buffers on the partitions' spine-edge pins stand in these lanes. The fixed repeater sites and the
+segmenting of nets over the partitions that ``doc/plan.rst`` derives are not built; on run 48 no slew,
+capacitance or fanout limit is broken without them.
 
 Scan
 ----
@@ -471,25 +472,12 @@ Open items
 
    * - Item
      - Figure on the current layout
-   * - setup at SS, top
-     - -143.0 ps (155 of 19,848 endpoints), west block to the columns; readout outputs (``axis_tdata``)
-       -190.9 ps; recovery on ``core_rst_n`` -34.2 ps
-   * - hold, top
-     - -46.1 ps at FF (1,424 endpoints), -36.6 ps at SS, on input ports to partition pins and chain heads
-   * - slew, top
-     - 341 pins over 320 ps at SS, worst 600 ps, at the far ends of long wires over the partitions
-   * - port-register skew, top
-     - 91.1 ps at SS (111 ps at FF) against 62.5 ps
-   * - top flops about the partition flops
-     - -98.7 to +168.5 ps at SS against 62.5 ps
-   * - flat timing across both levels
-     - functional setup -355.6 ps and hold -54.5 ps at SS
-   * - ``core_clk`` on the north edge
-     - built in the next layout; this hand-off's top abstract has it on the west edge
-   * - clock insertion and skew of the top
-     - the figures marked above, to be measured again on the next layout, at TT too
-   * - port buffer
-     - ``scan_top_in[6]`` meets the first flop of its chain with no buffer
+   * - static IR drop, top
+     - 11.02% on VDD (77.2 mV at ``u_dir_a2``) and 9.79% on VSS against 1.4%, with the partitions' own
+       full-load power drawn through their M6 supply pins; the grid above M7 needs denser M8 and M9
+       straps and bump-sized feeds
+   * - utilization of spine cluster 1
+     - 72.7% of its fence against the 68% that the project's own check allows; the layout routes
+       with no router violation
 
-The next layout of the top replaces its clock tree and its repair, and is expected to change every
-figure in this table. The partition and its views stay as they are.
+Sign-off's timing and electrical checks pass on run 48 (``runs/top_signoff.rst``).

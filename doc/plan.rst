@@ -680,6 +680,14 @@ Note that the crossings in the M6 band are longer than the repair limit. The flo
 at the channel sites itself and keep repair from adding buffers on them, because a buffer that repair
 puts over a partition has no site and is legalized far away.
 
+As built (run 48, ``runs/top_lanes.rst``), the layout has no fixed repeater sites and splits no net
+itself. What it has is a repeater lane of four rows (1.08 um) along both partition edges in the spine,
+outside the spine clusters' fences: the repairs legalize a cell that they add at once and keep it out
+of every fence, and with the spine fenced from one partition row to the other a buffer on a spine-edge
+pin had been legalized to the partition's far edge, 150 um away. A buffer that stands in a spine fence,
+or over a partition next to one, goes to the lane. Each cluster is sized at 58% of the rows between its
+lanes. Sign-off finds no slew, capacitance or fanout violation on run 48 without the fixed sites.
+
 Clocks
 ------
 
