@@ -453,7 +453,7 @@ After reset every link is disarmed. A disarmed partition ignores its PCS beats, 
 disarmed and not decoding the block is idle while line data still arrives. Its input registers and
 decoders are then gated off, and only the time bases, configuration and reset logic stay clocked. Idle
 standard-cell power is at most 15% of full load. On the routed netlists with simulated activity it is
-4.70% for the whole block (14.861 of 316.248 mW).
+4.81% for the whole block (15.206 of 316.248 mW, layouts of runs 22 and 48).
 
 Estimates
 ---------

@@ -807,6 +807,15 @@ stay clocked. Standard-cell power at idle must be at most 15% of its value at fu
 simulated activity on the final netlists. Leakage is most of the idle power, so RVT is the default and
 LVT is used only where a path needs it.
 
+The bound applies to the block as delivered, the eight partitions and the top's own cells together,
+because idle is a state of the whole analyzer and its power is what the chip budgets. Each partition
+alone meets it too. The top's own cells are reported but not bounded: their trunk, time bases and
+trigger registers run whatever the partitions do, so their ratio is high, but they draw about 3% of
+the block's standard-cell power. ``make power-ratio`` on the layouts of runs 22 and 48 gives 3.30% for
+the partition in its own testbench (1.259 of 38.118 mW), 3.27% for the eight partitions in the top's
+testbench, 48.2% for the top's own cells (5.216 of 10.815 mW) and 4.81% for the block (15.206 of
+316.248 mW), on the routed netlists and their parasitics at TT.
+
 Power grid
 ----------
 

@@ -103,3 +103,82 @@ Measurements of run 27 by the project's own scripts:
        each partition copy's 16 chains, 7 core-clock chains of 1,186 or 1,187 flops and one of 83
        ``reg_clk`` flops traced, complete and shifted in simulation (804 cycles at 10 ns); 10 top flops
        (synchronizer stages and reset synchronizers) stand outside the chains by design
+
+Run 38: the whole sign-off of run 37, cut off
+----------------------------------------------
+
+Run 38 was ``make signoff-top`` on the layout of run 37 (commit dcd9289), with ``-j 8``. The machine was
+shut down about an hour into it, before the slack, electrical, levels and DRC checks had ended, and its
+report was lost with the machine. Its log had shown these checks passing: lock, size, structure,
+design, crossings, equivalence, rtl, bench, grid, placement, coverage, macros, gatesim, power, LVS,
+constrained, exceptions, sdc and routing. Two had failed:
+
+- ``ir``: 11.02% on VDD (77.1 mV at ``u_dir_a2``) and 9.79% on VSS, against 1.4%. Run 30 had read 0.58%
+  on the same supply grid. The difference is the partitions' own power: the sign-off command of this
+  run adds each hardened partition's power from its own sign-off run (84.72 mW a copy) to the top's
+  cells, where run 30's version had not.
+- ``clocks``: only because the pending row for the port registers' skew no longer had anything under
+  it; every clock item passed.
+
+IR drop on run 48
+-----------------
+
+``signoff run signoff/lrc_top.toml --only ir`` on run 48 reads 11.024% on VDD (77.2 mV at ``u_dir_a2``)
+and 9.79% on VSS (68.6 mV at ``u_dir_b1``), with the supply grid of run 37. Its current file
+(``ir/VDD.current.csv``) shows how the drop builds up:
+
+- Each partition's 121 mA enters its 27 M6 VDD straps at one point each, the centre of the strap, on
+  the partition's middle line (x = 603.72 um for ``u_dir_a2``). The analysis joins a block's supply to
+  the centre of each pin shape, and the partition's M6 straps run its whole width.
+- The top's M7 straps stand 10.8 um apart and those nearest the middle line lie 5.7 um from it. The
+  M6 straps (0.288 um, 0.38 ohm a square, 1.3 ohm a micron) carry up to 3.1 mA over that gap; the two
+  M7 straps beside the middle line take most of the current, up to 2.0 mA a via.
+- The M8 straps, one a rail every 25 um at 1.6 um, and the M9 straps, one a rail every 50 um, each at
+  0.40 ohm a square, carry the current sideways from the bump columns 25 um away: M8 segments carry up
+  to 10.7 mA and M9 segments up to 20.4 mA.
+
+With each partition's current spread evenly over its area rather than at its middle line, the same
+grid drops about 25 mV (3.6%) by a hand estimate (M9 about 14 mV between bumps 50 um apart, M8 about 7
+mV, M7 about 2 mV, vias and spreading the rest), so the grid misses 1.4% in either case. What it needs:
+M8 and M9 straps much denser and wider (neither carries a signal), bump feeds as wide as the bump pads,
+and M7 straps on the partitions' middle lines.
+
+Grids tried by estimate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/ir_estimate.tcl`` runs OpenROAD's static analysis on a DEF with each partition drawing 84.72
+mW, the layer resistances that sign-off's log gives for the kit, and the bump boxes of
+``signoff/lrc_top.toml``; it leaves out the top's own cells (about 11 mW). On run 48 it reads 10.98% on
+VDD, against sign-off's 11.02%. Each variant below is ``flow/top_pdn.tcl`` changed as the row says and
+the top's floorplan stage run again, in a copy of the checkout outside the repository; no variant was
+routed or judged by sign-off, and none is in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - run 48: M8 1.6 um every 25 um a rail, M9 1.6 um every 50 um, bumps as 1.6 um squares
+     - 10.98%
+     -
+   * - M8 2.0 um with 1.0 um spacing, every 6 um a rail; M9 8.0 um on the same centres
+     - 4.42%
+     -
+   * - the same, bumps as 8 um squares on the wider M9 straps
+     - 3.96%
+     -
+   * - and a 1.6 um M7 VDD strap on each partition's middle line, a VSS strap 2.2 um west of it
+     - 1.99%
+     - 3.00%
+   * - the M7 pair set 1.1 um either side of the middle line
+     - 2.85%
+     - 3.88%
+
+A strap exactly on the middle line matters more than its width, because the analysis draws each
+partition's current at that line; with both rails on one line impossible for a vertical M7 strap,
+what remains for VSS needs M8 straps over the partition's own M6 straps of the same rail, joined by via
+stacks at the middle line, or a denser grid still. The M7 straps also take tracks from the top's
+signals over the partitions, so that change calls for a new layout and a new sign-off; the item stands
+in ``signoff/pending``.
+
