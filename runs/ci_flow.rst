@@ -132,3 +132,15 @@ Each bench is built once per check and reused for its runs: sign-off builds the 
 bench and the coverage bench once each, and the unit benches build once and run every test and seed on
 that build. The four-state checks compile in the simulator at each run, but a run takes about half a
 second, so a shared build would save nothing. CI was not timed beside a whole sign-off run.
+
+Clean clone of dd58c77, beside a whole sign-off
+-----------------------------------------------
+
+``.ci/run`` on a clean clone of dd58c77, with an empty HOME, passed all 13 steps in 28 minutes 12 s of
+wall time (1,692 s in CI's own count, on 8 threads). It shared the machine with the ``make signoff`` of
+another clean checkout of the same commit, whose partition sign-off (``-j 8``) ran during the first 25
+minutes and whose top sign-off then began. The 13th step, ``bench-gates``, runs both benches with the
+project's clock-gate model (a5c762d) and took 19 min 1 s; ``signoff-top`` took 22 min 23 s,
+``signoff-dir`` 14 min 42 s, ``flow`` 9 min 9 s and ``coverage`` 8 min 9 s, the unit benches, the model
+and the four-state checks under a minute each. The machine was not idle, so the figure is an upper
+bound for this commit rather than its time alone; the 20-minute aim is missed under this load.

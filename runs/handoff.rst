@@ -155,8 +155,11 @@ mean flop arrival, where both pass.
 Not checked
 -----------
 
-- The hand-off was built from the top of run 27, whose clock still enters on the west edge and which
-  misses its sign-off. It must be built again from the next layout of the top.
+- The hand-off described above was built from the top of run 27. It has since been built again from
+  the top of run 48, with the clock on the north edge, by ``make handoff`` in build/ and by the
+  ``make signoff`` of a clean checkout of dd58c77 (runs 52 and 53, ``top_signoff.rst``): 29 files, and
+  the check passes. The top of run 48 still misses its IR drop limit, so this is not a signed-off
+  hand-off.
 - The top's GDS was checked for the partition's layout and for the SLVT layer, not run through DRC or LVS
   again here. Its memories are empty cells, as in both layouts.
 - The top's timing models were not compared with its routed timing.

@@ -174,6 +174,14 @@ routed or judged by sign-off, and none is in the flow.
    * - the M7 pair set 1.1 um either side of the middle line
      - 2.85%
      - 3.88%
+   * - the grid of the 1.99% row with M9 16 um wide, bumps as 8 um or 16 um squares
+     - 1.65% or 1.57%
+     - not read: the west edge's 16 um VSS strap left the edge cells' VSS unjoined in the floorplan's
+       database
+
+The grid of the 1.99% row was also laid out through every stage of the top's flow: setup +13.6 ps at SS,
+hold +31.1 ps at SS and +8.0 ps at FF, 43,835 cells, so the extra M7 straps left the timing closed in
+that run.
 
 A strap exactly on the middle line matters more than its width, because the analysis draws each
 partition's current at that line; with both rails on one line impossible for a vertical M7 strap,
