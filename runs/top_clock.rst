@@ -295,8 +295,68 @@ top's registers the same layout gives -358.8 and -57.7 ps.
 Port timing by group
 --------------------
 
-The flow's final report (``final_ports.txt``) beside sign-off's timing of run 38, per port group, is
-written by ``scripts/port_slack.py``; the figures stand in "Flow against sign-off" once run 38 ends.
+The flow's final report (``final_ports.txt``) beside sign-off's timing, per port group, is written by
+``scripts/port_slack.py``. Run 38 ended before its timing, so the comparison was made on run 48
+(``top_lanes.rst``), with ``signoff run signoff/lrc_top.toml --only slack,electrical,clocks --out
+build/signoff/top_timing`` on the same layout and the flow's ``final_ports.txt``. Slacks in ps, the
+worst of each group; ``diff`` is the flow's less sign-off's::
+
+    group      way  check          flow  sign-off    diff
+    pcs        from SS setup       99.8      90.3    +9.5
+    pcs        from SS hold        70.2      73.4    -3.2
+    pcs        from FF setup      391.1     384.0    +7.1
+    pcs        from FF hold        24.4      28.3    -3.9
+    scan_dir   from SS setup      123.3     114.7    +8.6
+    scan_dir   from SS hold        98.2     103.5    -5.3
+    scan_dir   from FF setup      362.8     356.9    +5.9
+    scan_dir   from FF hold        29.6      30.8    -1.2
+    scan_dir   to   SS setup      112.9     218.4  -105.5
+    scan_dir   to   SS hold        69.7     140.5   -70.8
+    scan_dir   to   FF setup      360.1     423.2   -63.1
+    scan_dir   to   FF hold        25.9      65.8   -39.9
+    scan_top   from SS setup      145.0     144.6    +0.4
+    scan_top   from SS hold        75.9      75.6    +0.3
+    scan_top   from FF setup      371.6     371.7    -0.1
+    scan_top   from FF hold        31.1      30.4    +0.7
+    scan_top   to   SS setup      296.8     346.6   -49.8
+    scan_top   to   SS hold       110.9     151.3   -40.4
+    scan_top   to   FF setup      452.3     476.5   -24.2
+    scan_top   to   FF hold        50.6      72.9   -22.3
+    axis       from SS setup       64.0      60.6    +3.4
+    axis       from SS hold        77.3      78.4    -1.1
+    axis       from FF setup      308.0     307.5    +0.5
+    axis       from FF hold        26.4      24.5    +1.9
+    axis       to   SS setup      194.1     279.3   -85.2
+    axis       to   SS hold        79.0     149.6   -70.6
+    axis       to   FF setup      404.3     447.9   -43.6
+    axis       to   FF hold        30.4      72.0   -41.6
+    trig       from SS setup      225.4     224.2    +1.2
+    trig       from SS hold       101.0      95.7    +5.3
+    trig       from FF setup      442.0     443.0    -1.0
+    trig       from FF hold        28.6      23.5    +5.1
+    trig       to   SS setup      264.0     353.4   -89.4
+    trig       to   SS hold       136.9     205.6   -68.7
+    trig       to   FF setup      468.2     514.4   -46.2
+    trig       to   FF hold        57.4      98.4   -41.0
+    reg        from SS setup     5669.1    5674.2    -5.1
+    reg        from SS hold        29.2      28.8    +0.4
+    reg        from FF setup     5822.8    5824.5    -1.7
+    reg        from FF hold         9.1       9.3    -0.2
+    reg        to   SS setup     5687.5    5717.4   -29.9
+    reg        to   SS hold       145.8     162.1   -16.3
+    reg        to   FF setup     5841.1    5855.4   -14.3
+    reg        to   FF hold        65.6      73.7    -8.1
+
+Paths from the input ports agree within 10 ps: the flow reads up to 9.5 ps more setup slack than
+sign-off (the PCS inputs at SS) and up to 5.3 ps less or more hold slack. Paths to the output ports do not agree: sign-off
+reads 40 to 105 ps more slack than the flow, on setup and on hold alike (``axis_tdata[87]``: 194.1 ps in
+the flow, 279.3 ps in sign-off, at SS). Since the difference is of the same sign on both checks, it is
+no shift of the reference register; the flow's path takes ``g_link[0].u_link_pair.a_replay_lane[0]`` as
+the reference, 762.3 ps after the edge at SS late, with 44.5 ps of clock reconvergence pessimism given
+back. Why sign-off's output checks read wider was not found: the project does not read sign-off's
+scripts. The flow is the stricter on every output group and every group passes in both, so no closure
+step rests on the difference, but the flow's figures do not agree with sign-off's within a few ps on
+the outputs.
 
 Attempts that did not hold
 --------------------------
