@@ -54,3 +54,10 @@ was restored afterwards.
    * - ``scripts/ci.sh``
      - a clean clone without the SLVT-free kit before sign-off
      - the sign-off steps failed and CI exited non-zero; the kit step now runs first
+   * - ``make measure-case`` (utilization, channels, clock and flat timing)
+     - a halved partition core, a memory in its pin channel, a spine cluster in its neighbour's fence, a
+       partition moved 5 um east, a west fence cut to 20 um, a partition SPEF with every tenth net left
+       out; run again on run 48 after b5fb1d3, which counts an output that no net joins as driving
+       nothing
+     - each refused for its fault: the SPEF fault with 75,744 loaded nets without parasitics in flat
+       timing and 9,494 in the partition's clock measurement
