@@ -61,3 +61,8 @@ was restored afterwards.
        nothing
      - each refused for its fault: the SPEF fault with 75,744 loaded nets without parasitics in flat
        timing and 9,494 in the partition's clock measurement
+   * - ``make check-floorplan-top``
+     - run 48's placement with ``core_clk``'s pin moved to M8
+     - refused: ``1 pins above M7 {core_clk on M8}``. Before the fix of this check, a variable of the
+       clock-pin item took the list of pins above M7, so every top since the north clock pin failed
+       with ``1 pins above M7 494.64``, run 37's and run 48's among them; ``make signoff`` on dd58c77 showed it

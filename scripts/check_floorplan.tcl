@@ -185,9 +185,10 @@ foreach bterm [$block getBTerms] {
     if {$level eq "lrc_top" && $name eq "core_clk"} {
         set east_of [$block findInst u_dir_a1]
         set west_of [$block findInst u_dir_a2]
-        set low [microns [expr {[lindex [$east_of getLocation] 0] + [[$east_of getMaster] getWidth]}]]
-        set high [microns [lindex [$west_of getLocation] 0]]
-        verdict [expr {$x > $low && $x < $high}] [format "core_clk at x %.3f um, in the channel between links 1 and 2 (%.3f to %.3f um)" $x $low $high]
+        set channel_low [microns [expr {[lindex [$east_of getLocation] 0] + [[$east_of getMaster] getWidth]}]]
+        set channel_high [microns [lindex [$west_of getLocation] 0]]
+        verdict [expr {$x > $channel_low && $x < $channel_high}] [format "core_clk at x %.3f um, in the channel between links 1 and 2 (%.3f to %.3f um)" \
+            $x $channel_low $channel_high]
     }
     if {$side ne $wanted} {
         lappend wrong "$name ($side, not $wanted)"
