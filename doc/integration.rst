@@ -479,5 +479,8 @@ Open items
    * - utilization of spine cluster 1
      - 72.7% of its fence against the 68% that the project's own check allows; the layout routes
        with no router violation
+   * - fill of the west block at placement
+     - 38.8% against the 45% that the project's floorplan check asks; the block is made tall enough
+       for the wires that leave it beside the partitions' M6 bands
 
-Sign-off's timing and electrical checks pass on run 48 (``runs/top_signoff.rst``).
+Every other check of the top's sign-off passes on run 48 (sign-off run 53, ``runs/top_signoff.rst``).

@@ -50,3 +50,5 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 49,lrc_top,top_lanes.rst,route,-918.4,,,,,,,run 48 with repair buffers taken out of the spine fences; stopped at global route
 50,lrc_top,top_lanes.rst,final,-11.7,-12,-16.0,,0,41576,6743,run 48 with clusters held to 53% at the floorplan
 51,lrc_top,top_lanes.rst,final,-27.8,-264,-24.2,,0,44184,6923,run 48 without the legalization before the repairs
+52,lrc_dir,top_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,whole sign-off in make signoff from a clean checkout of dd58c77: SIGNOFF PASS
+53,lrc_top,top_signoff.rst,signoff,+60.6,0,+7.3,0,0,41670,6717,whole sign-off of run 48 in the same make signoff: SIGNOFF OPEN with ir open at 11.02%

@@ -190,3 +190,67 @@ stacks at the middle line, or a denser grid still. The M7 straps also take track
 signals over the partitions, so that change calls for a new layout and a new sign-off; the item stands
 in ``signoff/pending``.
 
+Runs 52 and 53: ``make signoff`` from a clean checkout of dd58c77
+------------------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of dd58c77 with an empty build folder. It rebuilt the partition
+(byte for byte the DEF of run 22) and the top (byte for byte the DEF of run 48), the views of both, the
+scan-shift checks, the hand-off (29 files, its check passes) and the pictures, then the partition's
+whole sign-off (run 52) and the top's (run 53), each with ``-j 8``, and then the project's own checks.
+The clone has no ``../shared``, so the ``lock`` check had nothing to compare (N/A); in the working copy
+``signoff lock`` passes.
+
+Run 52 ended in ``SIGNOFF PASS lrc_dir`` with every figure of runs 23 and 31: setup +78.1 ps at SS, hold
++10.9 ps at FF, IR drop 0.47%, 94,689 cells, mutants 100% and 100%, coverage 100% and 100%.
+
+Run 53 ended in ``SIGNOFF OPEN lrc_top (not signed off): 27 passed; open: ir``. The DRC deck took 69
+minutes of the run (627 of the die's 3,135 windows, no marker judged; 324,427 markers lie in rules that
+stock blocks break too).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 53
+     - Run 30 (layout of run 27)
+   * - setup, func, SS / TT / FF
+     - +60.6 / +220.3 / +307.5 ps
+     - -143.0 ps at SS
+   * - hold, SS / TT / FF, both modes
+     - +13.8 / +12.0 / +7.3 ps
+     - -36.6 / -30.8 / -46.1 ps
+   * - port-register skew
+     - 18.4 ps (limit 62.5)
+     - 91.1 ps
+   * - slews, capacitance, port buffers
+     - met
+     - 341 pins over 320 ps, one port without a buffer
+   * - static IR drop, VDD / VSS
+     - 11.02% / 9.79% (open, limit 1.4%)
+     - 0.58% / 0.45% without the partitions' power
+   * - cells placed, cell area
+     - 41,670, 6,716.9 um2
+     - 53,470, 7,927.7 um2
+   * - wire length, vias
+     - 627,554 um, 565,022
+     - 874,613 um
+   * - mutants, all and control
+     - 93.3% (28 of 30), 85.0% (17 of 20)
+     - 93.3%, 80%
+   * - power at TT, the partitions' runs included
+     - 686.6 mW (677.7 mW of it in the eight partitions)
+     - 8.571 mW (the top's cells alone)
+
+The survivors are the three clock-gate enables that only the project's clock-gate model shows
+(``make bench``), ``issue_beat[0]`` in the delay buffer, proved equivalent, and ``rtl/frame_parser.v``
+line 350, with no test and no proof (``mutant_tests.rst``). The run's figures are in ``signoff.csv``.
+
+The project's own checks that ``make signoff`` runs after the two sign-offs: ``equiv-dir``,
+``check-slvt`` (60 files), ``check-gating`` (98.8% and 93.4%), ``scan-shift-dir``, ``scan-shift-top``,
+``measure-dir``, ``flat-timing`` (every mode and corner met) and ``power-ratio`` (block 4.81%) passed.
+``check-floorplan`` failed on the top's placement: the west block is 38.8% full against a lower bound of
+45%, and the clock-pin item had overwritten the list of pins above M7, which made it report one bogus pin
+(fixed in 916c2ad; the west block's fill stands in ``signoff/pending``). ``measure-top`` failed on spine
+cluster 1 at 72.7% of its fence against 68% (``signoff/pending``). So ``make signoff`` ended with an
+error, after both sign-off runs and every own check had run; it took 2 hours 17 minutes.
+

@@ -10,92 +10,105 @@ The target is ASAP7 without SLVT at 800 MHz.
 
 ![Routed top level: eight partitions in two rows of four about the spine, the west block at the left](runs/lrc_top_route.png)
 
-The design is **not signed off**. Both levels are routed and streamed to GDS with their hand-off views.
-The partition passed its whole sign-off run (run 23, ``SIGNOFF PASS lrc_dir``). The top routes with no
-router violation and meets hold at SS and FF, but it misses setup at SS by up to 280 ps in the flow's
-own timing, and its whole sign-off run (run 30) fails on timing, slews and port skew, which stand in
-`signoff/pending`. That run also failed `levels`, since the partition's GDS had been streamed again
-after run 23; the partition's run 31 passed on that GDS, and `levels` passes since. Every miss stands
-in `signoff/pending` and in the table below, and the known weaknesses follow the table.
+The design is **not signed off**. Both levels are routed and streamed to GDS with their hand-off views,
+and `make signoff` was run from a clean checkout of dd58c77 (runs 52 and 53, `runs/top_signoff.rst`).
+The partition passes its whole sign-off (`SIGNOFF PASS lrc_dir`). The top (layout run 48) meets setup,
+hold, slew, port-skew and every other timing limit in sign-off, in the flow and in flat timing across
+both levels, but its static IR drop is 11.02% on VDD against 1.4%, so its sign-off ends
+`SIGNOFF OPEN lrc_top`, with that item the only one open. Two of the project's own checks fail on
+the top as well: one spine cluster ends 4.7 points over its fill limit, and the west block is less
+full at placement than the floorplan check's lower bound. All three stand in `signoff/pending` with
+their causes, and the known weaknesses follow the table.
 
 ## Targets and results
 
-Each figure names the run record under `runs/` (the table of runs is `runs/runs.csv`) and the commit
-whose files made it. Runs 22, 23 and 31 come from the files of 555c24f, and runs 27 and 30 from those
-of d8ea32b, with the RTL of 0f8b4eb. The project's own checks on them ran with the scripts of the
-commit that adds this sentence. A row marked open is a miss that stands in `signoff/pending`.
+Each figure names its run record under `runs/` (the table of runs is `runs/runs.csv`) and the commit
+whose files made it. Runs 48, 52 and 53 come from the files of dd58c77, with the RTL of 0f8b4eb: run 48
+is the top's layout, rebuilt byte for byte from a clean checkout, run 52 the partition's whole sign-off
+and run 53 the top's, both in that checkout's `make signoff`. The partition's layout is that of run 22,
+which the same files rebuild byte for byte. The project's own checks in the table ran on those
+layouts with the scripts of dd58c77, in that `make signoff` and in the working build, and
+`make check-floorplan` once more with the fix of 916c2ad. A row marked open is a miss that stands in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, partition | 800 MHz, slack >= 0 | +78.1 ps | sign-off runs 23 and 31, `partition_signoff.rst` |
-| hold at FF, partition | slack >= 0 | +10.9 ps | sign-off runs 23 and 31 |
-| setup at SS, top | 800 MHz, slack >= 0 | open: -143.0 ps, 155 of 19,848 endpoints; readout outputs -190.9 ps; recovery on `core_rst_n` -34.2 ps | sign-off run 30, `top_signoff.rst`; `signoff/pending` |
-| hold at FF, top | slack >= 0 | open: -46.1 ps at FF, 1,424 endpoints, nearly all input ports to partition pins and chain heads; -36.6 ps at SS | sign-off run 30; `signoff/pending` |
-| slews and port-register skew, top | slew 320 ps; port-register skew 62.5 ps | open: 341 pins over, worst 600 ps at SS; skew 91.1 ps at SS; `scan_top_in[6]` without a buffer | sign-off run 30; `signoff/pending` |
-| top flops about the partitions' flops | within 62.5 ps | open: -98.7 to +168.5 ps at SS | `make measure-top` on run 27; `signoff/pending` |
-| flat timing across both levels, both modes | setup and hold met at SS and FF | open: func setup -355.6 ps and hold -54.5 ps at SS, +181.5 and +2.0 ps at FF; shift setup met, hold -54.5 ps at SS (scan input ports) | `make flat-timing` on runs 22 and 27, `top_signoff.rst`; `signoff/pending` |
-| decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload`, runs 23 and 30 |
-| codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload`, runs 23 and 30 |
-| partition size | about 28,000 instances, 8 SRAMs | 78,724 cells at synthesis, 94,689 routed | run 23 |
-| top size | about 14,000 instances, no SRAM | 22,057 cells at synthesis, 53,470 routed (clock tree, hold and port buffers) | run 27 |
-| partition utilization | 48% at the start | 53.3% of the core less the memories | `make measure-dir` on run 22 |
-| top utilization | 58% for top logic at the start | west block 53.6%, spine clusters 37.8%, 62.3%, 40.9% and 33.8%; open: 81 remapped logic cells outside the fences | `make measure-top` on run 27; `signoff/pending` |
-| channels and spine | at most 12 um | channels 10.8 um, spine 11.88 um | `make measure-top` on run 27 |
-| flops behind clock gates | at least 92% | partition 98.8% (11,680 of 11,826), top 93.4% (7,842 of 8,399) | `make check-gating` on the netlists of runs 22 and 27 |
-| SLVT instances | zero at every level | zero in each of the 59 netlists, parasitics and library lists that a step read | `make check-slvt` on runs 22 and 27 |
-| static IR drop, partition | 0.6% per rail | 0.46% VDD, 0.47% VSS | sign-off runs 23 and 31 |
-| static IR drop, top | 1.4% per rail | 0.58% VDD, 0.45% VSS, from the 228 bump points | sign-off run 30 |
-| DRC, LVS, routing, partition | clean | clean (DRC on 66 of 330 windows, as sign-off samples) | sign-off run 23 |
-| DRC, LVS, routing, top | clean | clean (DRC on 627 of 3,135 windows, as sign-off samples) | sign-off run 30 |
-| idle power, standard cells | at most 15% of full load | partition 3.30% (1.259 of 38.118 mW); chip 4.70% (14.861 of 316.248 mW), routed netlists and parasitics | `make power-ratio`, `top_signoff.rst` |
-| testbench, partition and top | every run passes | 10 of 10 and 9 of 9 runs pass | sign-off's bench, runs 23 and 30 |
-| coverage, lines and branches | 90% each | partition 100% and 100%, top 100% and 100% | sign-off's coverage in CI on 35e1610, `mutant_tests.rst` |
-| mutants caught | 85% of all, 70% in control | partition 100% and 100%, top 90.0% (27 of 30) and 80% (16 of 20) | sign-off's mutants in CI on 35e1610, `mutant_tests.rst` |
-| scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 739 or 740 flops, top 7 of 1,186 or 1,187 and 83 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top scan-shift-case` on runs 22 and 27 |
+| setup at SS, partition | 800 MHz, slack >= 0 | +78.1 ps | sign-off run 52, `top_signoff.rst` (runs 23 and 31 gave the same) |
+| hold, partition | slack >= 0 | +10.9 ps at FF, +36.5 ps at SS | sign-off run 52 |
+| setup at SS, top | 800 MHz, slack >= 0 | +60.6 ps (+220.3 ps at TT, +307.5 ps at FF) | sign-off run 53; flow +58.9 ps, `top_lanes.rst` |
+| hold, top | slack >= 0 | +13.8 ps at SS, +12.0 ps at TT, +7.3 ps at FF, in both modes | sign-off run 53; flow +16.8 ps at SS, +7.8 ps at FF |
+| slew, capacitance, port buffers, top | slew 320 ps; every port buffered | met in every mode and corner | sign-off run 53 |
+| port-register skew, top | 62.5 ps | 18.4 ps | sign-off run 53 |
+| partition clock pins, top | within 25 ps of each other | 24.9 ps at SS, 15.6 ps at TT, 11.6 ps at FF | `make measure-top` on run 48 |
+| top's port registers about the top's mean | within 30 ps | -18.6 to +7.1 ps at SS, -10.2 to +8.5 at TT, -5.2 to +7.0 at FF | `make measure-top` on run 48 |
+| top's mean about the partitions' flops | within 15 ps | +5.1 ps at SS, +1.6 ps at TT, -0.8 ps at FF | `make flat-timing` on run 48 |
+| flat timing across both levels, both modes | setup and hold met at SS, TT and FF | func setup +58.9 ps and hold +16.2 ps at SS, hold +7.8 ps at FF; shift met at every corner | `make flat-timing` on run 48 |
+| decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload`, run 52 |
+| codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload`, run 52 |
+| partition size | about 28,000 instances, 8 SRAMs | 78,724 cells at synthesis, 94,689 routed, 8 memories | run 22 |
+| top size | about 14,000 instances, no SRAM | 22,042 cells at synthesis, 41,670 routed (logic 21,396, clock 2,204, hold 7,781, repeaters 8,493, port buffers 1,796) | run 48 |
+| outlines | goals `die_area_um2` 32,515 and 304,811 um2 | 32,514.6 um2 (218.16 x 149.04 um) and 304,811 um2 (943.92 x 322.92 um) | sign-off runs 52 and 53 |
+| partition utilization | 48% at the start | 53.3% of the core less the memories at the end (59.8% in sign-off's count) | `make measure-dir` on run 22 |
+| top utilization | 58% for top logic at the start | at placement spine clusters 36.0%, 60.6%, 42.9% and 35.0%; open: west block 38.8% against the 45 to 75% that `make check-floorplan` allows; at the end west block 46.2%, spine clusters 43.9%, 53.2% and 44.7%; open: spine cluster 1 at 72.7% against at most 68% | `make check-floorplan` and `make measure-top` on run 48; `signoff/pending` |
+| channels and spine | at most 12 um | channels 10.8 um, spine 11.88 um | `make measure-top` on run 48 |
+| flops behind clock gates | at least 92% | partition 98.8% (11,680 of 11,826), top 93.4% (7,842 of 8,399) | `make check-gating` on runs 22 and 48 |
+| SLVT instances | zero at every level | zero in each of the 60 netlists, parasitics and library lists that a step read | `make check-slvt` on runs 22 and 48 |
+| static IR drop, partition | 0.6% per rail | 0.47% | sign-off run 52 |
+| static IR drop, top | 1.4% per rail | open: 11.02% on VDD, 9.79% on VSS, with each partition's 84.72 mW drawn through its M6 pins | sign-off run 53 and `--only ir` on run 48; `signoff/pending` |
+| DRC, LVS, routing | clean | clean at both levels: no router violation, LVS passes, DRC judges no marker (66 of 330 windows of the partition and 627 of 3,135 of the top, as sign-off samples them) | sign-off runs 52 and 53 |
+| idle power, standard cells | at most 15% of full load | partition 3.30% (1.259 of 38.118 mW); chip 4.81% (15.206 of 316.248 mW); the top's own cells 48.2%, not bounded (see below) | `make power-ratio` on runs 22 and 48 |
+| testbench, partition and top | every run passes | 10 of 10 partition runs and 9 of 9 top runs pass | sign-off's bench, runs 52 and 53 |
+| coverage, lines and branches | 90% each | partition 100% and 100%, top 100% and 100% | sign-off's coverage, runs 52 and 53 |
+| mutants caught | 85% of all, 70% in control | partition 100% and 100%, top 93.3% (28 of 30) and 85.0% (17 of 20) | sign-off's mutants, runs 52 and 53, `mutant_tests.rst` |
+| scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 739 or 740 flops, top 7 of 1,186 or 1,187 and 83 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top scan-shift-case` on runs 22 and 48 |
 
 The 256x64 and 128x64 memories have typical timing views only, so every figure that includes them is an
 estimate, with the 10% derate that sign-off applies.
 
 ## Known weaknesses
 
-- The top's west block is clocked through a chain of 26 delay cells from the trunk's root. Balanced at
-  SS, it is about 100 ps early at FF, and hold repair put up to 760 ps of buffers on paths from it, such
-  as the readout outputs `axis_tdata`. Feeding it from the first column's tap balanced the tree at both
-  corners but did not route (`top_route.rst`, runs 28 and 29).
-- The top's own flops spread from -99 to +169 ps about the partition flops' mean at SS (limit 62.5 ps
-  in `make measure-top`), and 81 logic cells that the repairs remapped stand outside the fences.
-- The top's own cells draw 45% of their full-load power when idle (4.871 of 10.815 mW on the routed
-  top, 2.950 mW of it in the clock trees), from the trunk and some 620 synthesized clock gates on the
-  free-running clock and the trigger combiner's 98 flops. The chip's ratio is within the bound.
+- The top's static IR drop is 11.02% on VDD and 9.79% on VSS against 1.4%. Sign-off draws each
+  partition's 84.72 mW at the middle of each of its 27 M6 supply straps, and the top's M8 and M9 straps,
+  25 and 50 um apart, carry it sideways from the bump columns; with the load spread evenly the grid
+  would still drop about 3.6% by estimate. A denser and wider grid on M8 and M9, bump-sized feeds and
+  M7 straps on the partitions' middle lines read 1.99% on VDD and 3.00% on VSS by the project's own
+  estimate (`scripts/ir_estimate.tcl`); a trial layout with it, outside the flow, kept timing closed,
+  but that grid is neither in the flow nor judged by sign-off (`runs/top_signoff.rst`).
+- Spine cluster 1 ends at 72.7% of its fence against the 68% that `make measure-top` allows: the
+  repairs add their own buffers to the fence of the cell that they drive. Two attempts to keep room
+  for them failed (`runs/top_lanes.rst`, runs 49 and 50). The layout routes with no router violation.
+- The top's layout is sensitive to small changes: two legalization calls more or less moved setup at SS
+  by 87 ps (runs 48 and 51). Each run repeats exactly at a fixed thread count, and a clean checkout
+  rebuilds run 48 byte for byte, but a new change can lose the closure.
+- Only the top's port registers and the groups' means are balanced: the top's own flops spread over
+  218 ps at SS (750 to 968 ps). The trim of each leaf's spread above 20 ps (design review R13) is not
+  built.
+- The fixed repeater sites and the splitting of nets over the partitions that `doc/plan.rst` derives
+  are not built; the repeater lanes in the spine stand in for them, and no slew limit is broken.
+- The top's own cells draw 48.2% of their full-load power when idle (5.216 of 10.815 mW on run 48,
+  3.320 mW of it in the clock trees), from the trunk and some 620 synthesized clock gates on the
+  free-running clock and the trigger combiner's 98 flops. The bound applies to the whole block, whose
+  ratio is 4.81% (`doc/plan.rst`, Clock gating and idle).
 - The memories' clock pins arrive 24 to 73 ps after the partition's flops at FF; they are reported,
   not bounded.
-- Sign-off's mutant runs 23 and 30 left two survivors in the partition and six in the top. In the CI
-  run on 35e1610 the partition's two are caught, while the top's six survive and a seventh joins them
-  (`rtl/time_base.v` line 10, bit 5 of a link's time inverted), because the retry run had been made to
-  accept a flag anywhere up to a NAK's age. Since then:
-  - The time-base mutant fails the top's retry run again (6a43d65), which takes an unanswered NAK's
-    flag only soon after its window or exactly at its age.
-  - `rtl/pcs_transcode.v` line 103 (last-block flag inverted) fails the partition's errors run, whose
-    last codeword ends a frame in its last 257b block.
-  - `rtl/rs_chien_forney.v` line 403 (`slot_valid` stuck at 1) fails the partition's capture run,
-    whose codeword before a quiet stretch has errors in its last beat, and the top's readout runs.
+- Sign-off's mutants (runs 52 and 53): the partition's are all caught; the top's five survivors are
+  these.
   - The three clock-gate enables held on (`rtl/dir_input.v` line 96, `rtl/clock_gate.v` line 15,
     `rtl/rs_chien_forney.v` line 129) fail the idle runs of both benches, which check that no gated
     clock rises while every partition is disarmed and line data arrives. The two on the Chien
     polynomial gate also fail the partition's check that the decoding units stand still between
     codewords. Only the project's clock gate model counts the edges. Sign-off simulates the kit's
-    model and reports the check as left out, and CI runs the benches only through sign-off, so these
-    checks run in `make bench` and `make bench-sim` alone and sign-off still counts the three as
-    survivors.
+    model and reports the check as left out, so these checks run in `make bench` and `make bench-sim`
+    and in CI's `bench-gates` step, and sign-off still counts the three as survivors.
   - `issue_beat[0]` stuck at 0 in `rtl/rs_delay_buffer.v` line 77 changes no output from any state that
     reset reaches, which an induction proof shows, so no test can catch it.
-  - `rtl/frame_parser.v` line 153 (the break queue's low flag lost when the queue shifts) fails the
-    top's breaks run since f9e8a89, where a re-arm that leaves the tracker's lanes uncleared reports
-    replays. Sign-off's own build of that mutant from the CI run fails on the new case.
   - `rtl/frame_parser.v` line 350 (a second frame found at a block's first terminate) leaves that
     frame's block, begin and count at zero, so its CRC is never checked and no output changes. It has
     no test and no proof.
 
+  The survivors of earlier runs are caught now: `rtl/time_base.v` line 10 and `rtl/frame_parser.v`
+  line 153 by the top's retry and breaks runs, `rtl/pcs_transcode.v` line 103 and
+  `rtl/rs_chien_forney.v` line 403 by the partition's errors and capture runs.
   The commands and results are in `runs/mutant_tests.rst`.
 - The top bench reaches the re-arm after a line broken while disarmed (`rtl/frame_parser.v` line 879)
   in its breaks run. That case needs the bench's arm write to land within 32 cycles through the
@@ -115,8 +128,8 @@ estimate, with the 10% derate that sign-off applies.
 ## RTL freeze
 
 The RTL is frozen at 0f8b4eb, the last commit that changed `rtl/`. From here on an RTL change needs a
-reason from a report, a review or a failing test. The misses of sign-off run 30 come from the top's
-clock tree, its repairs and the port budgets, and none of them calls for an RTL change.
+reason from a report, a review or a failing test. The misses that remain (the top's supply grid and one
+fence's fill) come from the layout, and neither calls for an RTL change.
 
 ## Using the repository
 
@@ -136,6 +149,7 @@ and Python 3 are used as installed.
 | `make repeater-pitch repeater-spice` | the longest unbuffered wire at SS on each layer, the kit's wire values against the routed top, and those lengths in circuit simulation |
 | `make measure flat-timing` | utilization, channels and clock insertion of both levels, and flat timing of both modes at SS and FF |
 | `make power-ratio` | idle and full-load standard-cell power from gate-level activity on the final netlists |
+| `scripts/ir_estimate.tcl` | an estimate of the top's static drop on one rail for comparing supply grids (usage in its header); sign-off's `ir` check judges the layout |
 | `make scan-shift-dir scan-shift-top` | every scan chain traced and shifted in simulation, at each level |
 | `make coverage` | sign-off's line and branch coverage of both benches |
 | `make bench bench-sim` | every run of both benches in Verilator, then in the simulator, with the gated-clock checks that sign-off's runs leave out |
@@ -152,7 +166,7 @@ Each own check is seen to fail on a bad input: `make measure-case`, `power-case`
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), retry rules (`retry.rst`), design review, integration notes |
+| `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), retry rules (`retry.rst`), design review, integration notes, release record (`release.rst`) |
 | `rtl/` | the RTL, one module per file, with the constants in `lrc_defs.vh` |
 | `model/` | the bit-exact reference model and the Murphi models |
 | `tb/`, `tests/` | the testbenches, unit benches, case generators and the cases they wrote |
