@@ -124,6 +124,9 @@ estimate, with the 10% derate that sign-off applies.
   a missing replay on a quiet armed link is flagged only once its NAK is 2^17 cycles old. The top's
   retry run takes such a flag either soon after the NAK's window or exactly at that age, but its
   expected pulse counts per segment come from the model, which flags it by age alone.
+- CI on a clean clone of dd58c77 took 28 min 12 s beside a whole sign-off run, against an aim of 20
+  minutes; the top's mutants and the clock-gate bench step set the time (`runs/ci_flow.rst`). It was
+  not timed on an idle machine.
 
 ## RTL freeze
 
@@ -139,7 +142,7 @@ and Python 3 are used as installed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it): model self-test, unit benches, four-state checks, sign-off's lock, design, bench and coverage checks at both levels with mutants, and the partition flow through placement with its equivalence, scan-shift, early and floorplan checks |
+| `make ci` | the test command (CI runs it): model self-test, unit benches, four-state checks, sign-off's lock, design, bench and coverage checks at both levels with mutants, both benches with the project's clock-gate model, and the partition flow through placement with its equivalence, scan-shift, early and floorplan checks |
 | `make` | every result from the committed files: both levels synthesized and placed, views, equivalence and the project's checks |
 | `make signoff` | both levels from the committed files to GDS and hand-off views, the whole sign-off of each level one after the other (about 36 GB each), then the project's own checks |
 | `make gds-dir abstract-dir` | the partition routed, streamed to GDS, and its LEF and Liberty views at SS, TT and FF |
