@@ -52,3 +52,4 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 51,lrc_top,top_lanes.rst,final,-27.8,-264,-24.2,,0,44184,6923,run 48 without the legalization before the repairs
 52,lrc_dir,top_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,whole sign-off in make signoff from a clean checkout of dd58c77: SIGNOFF PASS
 53,lrc_top,top_signoff.rst,signoff,+60.6,0,+7.3,0,0,41670,6717,whole sign-off of run 48 in the same make signoff: SIGNOFF OPEN with ir open at 11.02%
+54,lrc_dir,top_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,release run of the partition on the layout of run 22: SIGNOFF PASS

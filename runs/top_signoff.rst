@@ -254,3 +254,11 @@ The project's own checks that ``make signoff`` runs after the two sign-offs: ``e
 cluster 1 at 72.7% of its fence against 68% (``signoff/pending``). So ``make signoff`` ended with an
 error, after both sign-off runs and every own check had run; it took 2 hours 17 minutes.
 
+Run 54: the partition's release run
+-----------------------------------
+
+``signoff run signoff/lrc_dir.toml --release --out build/signoff/dir_release -j 8`` on the partition of
+run 22 in the working build (which the files of dd58c77 rebuild byte for byte) ended in ``SIGNOFF PASS
+lrc_dir: 29 passed``, the ``record`` check comparing its 18 recorded figures with ``signoff.csv``. The
+top's release run was not made, since a release run allows nothing open and the top's IR drop is.
+

@@ -1,0 +1,89 @@
+Release 1.0
+===========
+
+Release 1.0 of Kecskemet-LRC is the commit dd58c77, with the RTL of 0f8b4eb. It is **not signed off**:
+the partition is, the top is not. This page says what was run on that commit, what passes, what stays
+open, what the hand-off holds and how to build it again. The run records are ``runs/top_signoff.rst``
+(sign-off runs 52 and 53), ``runs/top_lanes.rst`` (layout run 48) and ``runs/ci_flow.rst``.
+
+What was run
+------------
+
+- ``make signoff`` on a clean checkout of dd58c77: both levels from the committed files to GDS, the
+  hand-off views and folder, the whole sign-off of the partition (run 52) and of the top (run 53) one
+  after the other, then the project's own checks. The layouts it built equal byte for byte those of the
+  working build (partition run 22, top run 48).
+- ``.ci/run`` on another clean clone of dd58c77, with an empty HOME: 13 of 13 steps passed.
+- ``signoff run signoff/lrc_dir.toml --release`` on the same partition layout in the working build (run
+  54): ``SIGNOFF PASS lrc_dir``, 29 checks passed with the release bars, the recorded figures among
+  them. The top's release run was not made: a release run allows nothing open, and the top's IR drop
+  is open, so that run could only fail.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Open items
+   * - ``lrc_dir``
+     - ``SIGNOFF PASS lrc_dir`` (run 52), and with the release bars (run 54)
+     - none
+   * - ``lrc_top``
+     - ``SIGNOFF OPEN lrc_top`` (run 53): 27 checks passed, ``ir`` open
+     - static IR drop, 11.02% on VDD and 9.79% on VSS against 1.4%
+
+The project's own checks in the same ``make signoff``: equivalence, SLVT, gated flops, scan shift of
+both levels, the partition's measurements, flat timing and the power ratio pass. Two fail on the top:
+``check-floorplan`` (the west block 38.8% full at placement against its 45% lower bound, and a bogus
+pin from a fault in the check, fixed since in 916c2ad) and ``measure-top`` (spine cluster 1 at 72.7% of
+its fence against 68%), so ``make signoff`` ended with an error after every check had run.
+
+What is open
+------------
+
+- The top's supply grid (``signoff/pending``, ``lrc_top:ir:*``). Sign-off draws each partition's power at
+  the middle of its M6 supply straps; the top's M8 and M9 straps are too sparse and narrow to carry it
+  from the bump columns. A grid with denser M8, wider M9 and an M7 strap on each partition's middle line
+  reads 1.99% on VDD and 3.00% on VSS by the project's estimate and keeps the top's timing closed in a
+  trial layout, but is not in the flow and has not been judged by sign-off.
+- Spine cluster 1 at 72.7% of its fence against at most 68% (``signoff/pending``,
+  ``top_spine_utilization``), and the west block 38.8% full at placement against the floorplan check's
+  45% (``top_west_block_fill``).
+- The weaknesses that the README lists: surviving mutants with their reasons, the known limitations of
+  ``doc/interface.rst``, the fill of the spine lanes, the top's flop spread beyond its port registers,
+  and the layout's sensitivity to small changes.
+
+Hand-off
+--------
+
+``build/handoff/`` holds 29 files and a manifest with the size and SHA-256 checksum of each:
+
+- ``lrc_dir/``: GDS, abstract LEF with the open M6 band, Liberty at SS, TT and FF, the final and the
+  synthesized netlist, one SPEF (the kit's one set of extraction rules serves every corner), the SDC of
+  the functional and the shift mode, and the scan chains traced in the final netlist.
+- ``lrc_top/``: the same for the top, whose GDS holds the partition's layout in all eight places, and
+  the 228 bump positions.
+- ``kit/``: the script that builds the SLVT-free technology set-up from the installed kit, and the list
+  of every library and view that it leaves out.
+- ``doc/``: the integration notes and the interface specification.
+
+``scripts/check_handoff.py`` checks the folder: every file listed and present with its size and
+checksum, no SLVT cell or library name in any file and no SLVT implant shape in either GDS, and the
+partition's layout in all eight places of the top's GDS.
+
+How to build it again
+---------------------
+
+From a clean checkout of dd58c77, with the tools that ``tools/README.rst`` names and the machine's
+``signoff`` command::
+
+    make signoff
+
+builds both levels, the views, the hand-off and the pictures, runs both sign-offs (about 36 GB each, one
+after the other) and the project's own checks. ``make gds-dir``, then ``make abstract-dir``, then
+``make signoff-layouts`` build the layouts and the hand-off without the sign-off runs; the partition's
+views must come from its routed layout, so ``abstract-dir`` runs in a make call of its own after
+``gds-dir``.
