@@ -12,7 +12,8 @@ The target is ASAP7 without SLVT at 800 MHz.
 
 The design is **not signed off**. Both levels are routed and streamed to GDS with their hand-off views,
 and `make signoff` was run from a clean checkout of dd58c77 (runs 52 and 53, `runs/top_signoff.rst`).
-The partition passes its whole sign-off (`SIGNOFF PASS lrc_dir`). The top (layout run 48) meets setup,
+The partition passes its whole sign-off (`SIGNOFF PASS lrc_dir`), also with the release bars (run
+54). The release record is `doc/release.rst`. The top (layout run 48) meets setup,
 hold, slew, port-skew and every other timing limit in sign-off, in the flow and in flat timing across
 both levels, but its static IR drop is 11.02% on VDD against 1.4%, so its sign-off ends
 `SIGNOFF OPEN lrc_top`, with that item the only one open. Two of the project's own checks fail on
