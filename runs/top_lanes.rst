@@ -146,6 +146,48 @@ Run 48
 - ``make flat-timing`` (both levels flat, each mode and corner alone): functional setup +58.9 ps at SS,
   hold +16.2 ps; the top's flops 5.1 ps from the partitions' mean at FF.
 
+The clock tree stage of run 48
+------------------------------
+
+Arrivals (late, ps) on the placement's estimate after the tree and after the balance, from
+``build/lrc_top/logs/4_cts.log``; each group's offset is its mean less the partitions' mean flop
+arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Partition pins (spread)
+     - West block (spread)
+     - Columns 0 to 3 (spread)
+     - Top's mean
+   * - SS, after the tree
+     - 449.1 to 453.9 (4.8)
+     - -37.5 (15.3)
+     - -78.4, -93.6, -62.4, -22.0 (41.0, 170.6, 61.4, 142.1)
+     - -60.8
+   * - SS, balanced
+     - 449.1 to 458.5 (9.4)
+     - +10.3 (15.3)
+     - +0.4, +8.2, +4.6, +1.0 (same)
+     - +5.8
+   * - FF, after the tree
+     - 268.3 to 271.6 (3.3)
+     - -18.3 (8.1)
+     - -55.0, -62.5, -46.5, -15.1 (22.2, 84.7, 45.3, 91.2)
+     - -40.2
+   * - FF, balanced
+     - 268.3 to 273.7 (5.4)
+     - +8.1 (8.1)
+     - -6.8, -2.4, -6.9, -2.2 (same)
+     - balanced within 8.1
+
+The hold repair that follows, with the 30 ps setup margin, added 2,940 hold buffers (22 to 2,962): worst
+hold went from -154.6 to +12.9 ps at SS and from -87.4 to +8.0 ps at FF, and worst setup from +50.4 to
++47.0 ps at SS. The columns' own spreads (up to 170.6 ps in column 1) are those of the gated leaves
+under each column, which the balance does not trim; the extracted figures after routing are those of
+``make measure-top`` above.
+
 Weaknesses
 ----------
 
