@@ -180,7 +180,7 @@ arrival:
      - 268.3 to 273.7 (5.4)
      - +8.1 (8.1)
      - -6.8, -2.4, -6.9, -2.2 (same)
-     - balanced within 8.1
+     - -1.1
 
 The hold repair that follows, with the 30 ps setup margin, added 2,940 hold buffers (22 to 2,962): worst
 hold went from -154.6 to +12.9 ps at SS and from -87.4 to +8.0 ps at FF, and worst setup from +50.4 to
