@@ -144,3 +144,12 @@ project's clock-gate model (a5c762d) and took 19 min 1 s; ``signoff-top`` took 2
 ``signoff-dir`` 14 min 42 s, ``flow`` 9 min 9 s and ``coverage`` 8 min 9 s, the unit benches, the model
 and the four-state checks under a minute each. The machine was not idle, so the figure is an upper
 bound for this commit rather than its time alone; the 20-minute aim is missed under this load.
+
+Clean clone of d6c01e6, alone
+-----------------------------
+
+``.ci/run`` on a clean clone of d6c01e6 (the files of dd58c77 with later records, two own scripts and
+the pending list), with an empty HOME and nothing else running on the machine, passed all 13 steps in
+17 minutes 47 s of wall time (1,066 s in CI's own count, on 8 threads): ``signoff-top`` 17 min 24 s,
+``bench-gates`` 13 min 4 s, ``signoff-dir`` 5 min 30 s, ``flow`` 4 min 41 s, ``coverage`` 4 min 18 s,
+the rest under a minute each. That is inside the 20-minute aim.

@@ -125,9 +125,9 @@ estimate, with the 10% derate that sign-off applies.
   a missing replay on a quiet armed link is flagged only once its NAK is 2^17 cycles old. The top's
   retry run takes such a flag either soon after the NAK's window or exactly at that age, but its
   expected pulse counts per segment come from the model, which flags it by age alone.
-- CI on a clean clone of dd58c77 took 28 min 12 s beside a whole sign-off run, against an aim of 20
-  minutes; the top's mutants and the clock-gate bench step set the time (`runs/ci_flow.rst`). It was
-  not timed on an idle machine.
+- CI on a clean clone takes 17 min 47 s alone (d6c01e6) and took 28 min 12 s beside a whole sign-off
+  run (dd58c77), against an aim of 20 minutes; the top's mutants and the clock-gate bench step set the
+  time (`runs/ci_flow.rst`).
 
 ## RTL freeze
 
