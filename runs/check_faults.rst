@@ -66,3 +66,9 @@ was restored afterwards.
      - refused: ``1 pins above M7 {core_clk on M8}``. Before the fix of this check, a variable of the
        clock-pin item took the list of pins above M7, so every top since the north clock pin failed
        with ``1 pins above M7 494.64``, run 37's and run 48's among them; ``make signoff`` on dd58c77 showed it
+   * - ``scripts/port_slack.py``
+     - a sign-off timing folder whose ``sta.tsv`` holds no slack line; a flow port table with a broken line
+     - refused each, exit 1: ``no slack lines in .../sta.tsv`` and ``unreadable line in ...: broken line``
+   * - ``scripts/ir_estimate.tcl`` (an estimate, not a check)
+     - an empty list of feed points on run 48's layout
+     - stopped, exit 1: ``ir_estimate: no feed point in ...``

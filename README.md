@@ -18,8 +18,10 @@ hold, slew, port-skew and every other timing limit in sign-off, in the flow and 
 both levels, but its static IR drop is 11.02% on VDD against 1.4%, so its sign-off ends
 `SIGNOFF OPEN lrc_top`, with that item the only one open. Two of the project's own checks fail on
 the top as well: one spine cluster ends 4.7 points over its fill limit, and the west block is less
-full at placement than the floorplan check's lower bound. All three stand in `signoff/pending` with
-their causes, and the known weaknesses follow the table.
+full at placement than the floorplan check's lower bound. These three, the flow's disagreement with
+sign-off on the output ports, and two parts of the plan that are not built (the clock leaves' trim and
+fixed repeater sites) stand in `signoff/pending` with their figures and causes; the known weaknesses
+follow the table.
 
 ## Targets and results
 
@@ -40,6 +42,7 @@ layouts with the scripts of dd58c77, in that `make signoff` and in the working b
 | hold, top | slack >= 0 | +13.8 ps at SS, +12.0 ps at TT, +7.3 ps at FF, in both modes | sign-off run 53; flow +16.8 ps at SS, +7.8 ps at FF |
 | slew, capacitance, port buffers, top | slew 320 ps; every port buffered | met in every mode and corner | sign-off run 53 |
 | port-register skew, top | 62.5 ps | 18.4 ps | sign-off run 53 |
+| flow against sign-off, port slack by group | within a few ps | open: inputs within 10 ps; outputs 40 to 105 ps more slack in sign-off than in the flow | `scripts/port_slack.py` on run 48 beside sign-off's timing of it, `top_clock.rst`; `signoff/pending` |
 | partition clock pins, top | within 25 ps of each other | 24.9 ps at SS, 15.6 ps at TT, 11.6 ps at FF | `make measure-top` on run 48 |
 | top's port registers about the top's mean | within 30 ps | -18.6 to +7.1 ps at SS, -10.2 to +8.5 at TT, -5.2 to +7.0 at FF | `make measure-top` on run 48 |
 | top's mean about the partitions' flops | within 15 ps | +5.1 ps at SS, +1.6 ps at TT, -0.8 ps at FF | `make flat-timing` on run 48 |
