@@ -8,7 +8,7 @@ set results $::env(RESULTS)
 set reports $::env(REPORTS)
 file mkdir $reports
 
-read_db $results/5_route.odb
+read_db $results/5_eco.odb
 set block [ord::get_db_block]
 
 # Fill every gap in the rows

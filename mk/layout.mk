@@ -49,7 +49,7 @@ TOP_CORNER_VIEWS := BLOCK_LEF=$(DIR)/views/lrc_dir.lef BLOCK_LIB_SS=$(DIR)/views
 	BLOCK_LIB_FF=$(DIR)/views/lrc_dir_FF.lib
 TOP_STAGE = RESULTS=$(TOP)/layout REPORTS=$(TOP)/reports $(TOP_CORNER_VIEWS) $(call route,$(1)) 2>&1 | tee $(TOP)/logs/$(2).log
 
-.PHONY: cts-top route-top final-top gds-top signoff-top picture-top
+.PHONY: cts-top route-top eco-top final-top gds-top signoff-top picture-top
 
 cts-top: $(TOP)/layout/4_cts.odb
 $(TOP)/layout/4_cts.odb: $(TOP)/layout/3_place.odb flow/top_cts.tcl flow/top_trunk.tcl flow/top_balance.tcl flow/top_fences.tcl \
@@ -64,8 +64,14 @@ $(TOP)/layout/5_route.odb: $(TOP)/layout/4_cts.odb flow/top_route.tcl flow/top_f
 	$(call TOP_STAGE,flow/top_route.tcl,5_route)
 	$(CHECK_LOG) $(TOP)/logs/5_route.log
 
+eco-top: $(TOP)/layout/5_eco.odb
+$(TOP)/layout/5_eco.odb: $(TOP)/layout/5_route.odb flow/top_eco.tcl flow/top_fences.tcl flow/top_reports.tcl \
+	flow/top_corners.tcl flow/checks.tcl
+	$(call TOP_STAGE,flow/top_eco.tcl,5_eco)
+	$(CHECK_LOG) $(TOP)/logs/5_eco.log
+
 final-top: $(TOP)/layout/6_final.def
-$(TOP)/layout/6_final.def: $(TOP)/layout/5_route.odb flow/top_finish.tcl flow/top_reports.tcl flow/top_balance.tcl \
+$(TOP)/layout/6_final.def: $(TOP)/layout/5_eco.odb flow/top_finish.tcl flow/top_reports.tcl flow/top_balance.tcl \
 	flow/top_corners.tcl flow/checks.tcl
 	$(call TOP_STAGE,flow/top_finish.tcl,6_final)
 	$(CHECK_LOG) $(TOP)/logs/6_final.log

@@ -1,0 +1,46 @@
+# Top ECO on the routed database
+# The route stage repairs hold on the extraction of its first detailed route
+# and then balances the register trees and routes again, so a few short
+# paths can end below their hold margin on the final wires. This stage times
+# the routed database on its own extraction and, where a hold slack at SS or
+# FF is below zero, repairs hold once more with the route stage's margins,
+# puts the new buffers in the fences, and routes the changes. A database
+# that meets hold passes through unchanged.
+
+source flow/top_corners.tcl
+source flow/checks.tcl
+source flow/top_reports.tcl
+source flow/top_fences.tcl
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+file mkdir $reports
+
+read_db $results/5_route.odb
+set ::clock_tree_built 1
+read_sdc $results/lrc_top.flow.sdc
+source $kit(rc)
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach corner {SS FF} {
+    read_spef -corner $corner $results/5_3_balanced.spef
+}
+report_slack routed
+set worst_hold [expr {min([sta::worst_slack -min -corner SS], [sta::worst_slack -min -corner FF])}]
+if {$worst_hold < 0} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 8 -setup_margin 30
+    fence_new_cells
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    report_cells eco
+    extract_parasitics -ext_model_file $kit(rcx)
+    write_spef $results/5_4_eco.spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $results/5_4_eco.spef
+    }
+    report_slack eco
+} else {
+    puts [format "eco: hold met at SS and FF (worst %.1f ps), nothing to repair" $worst_hold]
+}
+check_antennas
+write_db $results/5_eco.odb
