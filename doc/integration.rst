@@ -357,14 +357,22 @@ slack, model less routed.
 Power and bumps
 ---------------
 
-The top's grid adds M7, M8 and M9 straps over the whole die and meets the partitions' M6 supply straps.
-The bumps sit on M9, 114 for each rail, with each rail's bumps 50 um apart along its straps and those of
-VSS halfway between those of VDD. ``lrc_top/lrc_top.bumps.csv`` gives every one. Sign-off feeds the grid
-only at those points, so the package must land every one of them.
+The top's grid adds M7, M8 and M9 straps over the whole die and meets the partitions' M6 supply straps,
+with a VSS and a VDD M7 strap 0.308 um either side of each partition's middle line, 2 um M8 straps every
+6 um a rail and 2 um M9 straps every 6.026 um, VSS and VDD alternating, a VDD strap on each middle line
+(``doc/plan.rst``, Power grid).
+
+The bumps sit on M9, 126 for each rail: in columns 45.792 um apart, one on each partition's middle line
+(x = 145.8, 374.76, 603.72 and 832.68 um), from x = 8.424 um, and in rows 50 um apart, VDD on the rows at
+y = 25, 75 ... 275 um and VSS on those at y = 50, 100 ... 300 um. Each bump's pad is 16 um square and
+joins, through V9, every M9 strap of its own rail under it; the chip draws the pads and V9. Sign-off is
+given each pad as points 4 um apart along those straps. ``lrc_top/lrc_top.bumps.csv`` gives every bump's
+centre. Sign-off feeds the grid only there, so the package must land every one of them.
 
 The static drop may be 2% per rail, 0.6% inside the partitions and 1.4% in the top from the bumps down.
-Sign-off measured 0.46% (VDD) and 0.47% (VSS) in the partition and 0.58% and 0.45% in the top, with
-3 mW for each 256x64 and 4 mW for each 128x64 memory.
+Sign-off measured 0.46% (VDD) and 0.47% (VSS) in the partition (run 52) and 0.649% (VDD, 4.54 mV) and
+0.746% (VSS, 5.22 mV) in the top on run 55's layout (run 56), with 3 mW for each 256x64 and 4 mW for each
+128x64 memory. The memories' power comes from their typical-only views, so these figures are estimates.
 
 Routing
 -------

@@ -838,11 +838,32 @@ The static drop of 2% per rail is split between the levels, because their drops 
      - the bump array on M9
 
 The drop is computed with 3 mW for each 256x64 and 4 mW for each two-port 128x64 macro, which is 27 mW a
-partition and 216 mW for the eight. The bumps are a flip-chip array on M9 with each rail's bumps about 50
-um apart, VDD and VSS interleaved. Over the 818 x 280 um die that is about 16 by 5 bumps a rail, and each
-partition lies under about ten bumps of each rail. Their positions are given to sign-off as the supply
-sources, and the top's share covers the path from the bumps through M9, M8 and M7 to the partitions' M6
-pins.
+partition and 216 mW for the eight. The top's share covers the path from the bumps through M9, M8 and M7
+to the partitions' M6 pins.
+
+Sign-off's analysis draws each partition's current at the middle of each of its 27 M6 straps of a rail,
+that is on one line down the middle of the partition, and each strap is 0.288 um wide (1.3 ohm a um). A
+grid with straps evenly spread reads over 10% there, because the current runs along the M6 strap to the
+nearest M7 strap and then sideways on M8 to a far M9 strap. The top's grid is therefore built about the
+partitions' middle lines (``flow/top_pdn.tcl`` finds them from the placed partitions):
+
+* M7: on each middle line a VSS and a VDD strap, 0.544 um wide and 0.072 um apart, so that each rail's
+  via array stands 0.308 um from the line; between them pairs every 10.8 um, at the offset that keeps
+  them clearest of the middle pairs. V6 cuts are 80 nm apart both ways, 21 where an M7 strap crosses an
+  M6 strap.
+* M8: 2 um straps every 6 um for each rail, with 1 um between them.
+* M9: 2 um straps, 38 to each 228.96 um column of partitions, with a VDD strap on each middle line and
+  VSS and VDD alternating 3.013 um apart.
+* Bumps (``scripts/bumps.tcl``): a flip-chip array on M9 in columns 45.792 um apart (a fifth of a column
+  of partitions), one on each middle line, and rows 50 um apart, VDD and VSS on alternate rows. Each
+  rail's bumps are thus 45.8 by 50 um apart, 126 a rail. Each bump lands on a 16 um pad, which joins every
+  M9 strap of its rail under it; sign-off is given each pad as points 4 um apart on those straps.
+
+The deck bounds the straps: M7 at most 0.64 um wide and in odd multiples of 32 nm, M8 and M9 at most
+2 um wide by the rule's text. Wider M7, M8 and M9 straps, which read lower by estimate, were therefore
+left out. ``scripts/ir_estimate.tcl`` (the analysis alone, partitions at 84.72 mW each, top cells left
+out) reads 0.69% on VDD and 0.80% on VSS for this grid, where it read 10.99% and 9.77% for the evenly
+spread grid of run 48; ``runs/top_signoff.rst`` gives the variants between them.
 
 Scan
 ----

@@ -190,6 +190,59 @@ stacks at the middle line, or a denser grid still. The M7 straps also take track
 signals over the partitions, so that change calls for a new layout and a new sign-off; the item stands
 in ``signoff/pending``.
 
+Grids within the deck's rules, and the grid built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The variants above break the kit's deck, which the estimate does not see: M7 may be at most 0.64 um wide,
+in odd multiples of 32 nm (M7.W.2, M7.W.3), and M8 and M9 at most 2 um by the text of M8.W.5 and
+M9.W.5 (the deck's code flags over 4 um); sign-off judges all of these. The next variants keep to them.
+Each is ``flow/top_pdn.tcl`` changed as the row says, the grid built again on the floorplan of the
+1.99% row, and the estimate run on both rails, in a folder outside the repository. The first row is the
+grid of run 48 again, at 10.99% and 9.77% against sign-off's 11.02% and 9.79%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - run 48's grid, bumps as before
+     - 10.99%
+     - 9.77%
+   * - and a 0.544 um M7 pair on each middle line, VDD on the line and VSS 0.864 um west; the 10.8 um
+       pairs moved clear of it
+     - 9.74%
+     - 8.83%
+   * - and M8 2 um every 6 um a rail, M9 2 um straps 38 to a column with VDD on each middle line, bumps
+       in columns 45.792 um apart on the middle lines with 16 um pads (points 4 um apart on each strap of
+       the rail under the pad)
+     - 1.12%
+     - 1.77%
+   * - and V6 cuts 80 nm apart both ways in place of 340 by 80 nm (21 cuts a crossing in place of 6)
+     - 0.74%
+     - 1.46%
+   * - and the M7 pair 0.072 um apart and centred on the line, each rail 0.308 um from it
+     - 0.74%
+     - 0.82%
+   * - the same with 10 um pads, or 24 um pads
+     - 1.04% or 0.60%
+     - 0.99% or 0.69%
+   * - the same grid written into ``flow/top_pdn.tcl`` (offsets found from the placed partitions),
+       the bumps of ``scripts/bumps.tcl``
+     - 0.69%
+     - 0.80%
+
+Two causes carried most of the drop: the current runs along the partition's M6 strap to the nearest M7
+strap, and through six V6 cuts of 8.2 ohm each; and the M8 and M9 straps were too few to take it
+sideways. A pad's width counts as well, since M9 is 0.40 ohm a square.
+
+The last row is the flow's grid from 18bb23b. Laid out through every stage (run 55), the route stage
+left 14 scan shift endpoints at FF between -11.1 and -0.2 ps of hold: its last balance added a stage to
+column 2's register tree, whose registers then came out 38 ps later than the partitions' flops at SS,
+and the route after the repair moved them further. The ECO stage added in 0bfb27b (``flow/top_eco.tcl``)
+repairs hold on the routed database's own extraction and routes the changes: 989 hold buffers, FF hold
++9.4 ps, SS setup +18.5 ps, 45,559 cells, no routing violation.
+
 Runs 52 and 53: ``make signoff`` from a clean checkout of dd58c77
 ------------------------------------------------------------------
 
