@@ -339,10 +339,15 @@ proc cell_area {inst} {
 # spine fenced from one partition row to the other, a buffer on a
 # partition's output pin was set down at that partition's far edge, 150 um
 # away, and its wire crossed the partition twice (runs/top_lanes.rst). In
-# the lanes the repairs' buffers stand beside the pins that they serve. A
-# cluster holds the utilization of the rows between the lanes.
+# the lanes the repairs' buffers stand beside the pins that they serve.
+# The repairs' hold buffers, repeaters and the clock tree's leaf buffers of
+# a cluster join its fence, and they added 16 to 19 points to the fullest
+# cluster (runs 55 and 58): held to 58%, it ended at 74%, and held to 50%,
+# at 69%, above the plan's 68%. A cluster therefore holds 48% of the rows
+# between the lanes at the floorplan.
 set lane 1.08
-set capacity [expr {$utilization * $width * ($spine - 2 * $lane)}]
+set cluster_fill 0.48
+set capacity [expr {$cluster_fill * $width * ($spine - 2 * $lane)}]
 for {set column 3} {$column >= 0} {incr column -1} {
     set west_of [expr {$column == 0 ? "west" : $column - 1}]
     set sorted [lsort -command {apply {{a b} {
@@ -385,8 +390,17 @@ set west_height [expr {ceil([dict get $areas west] / $utilization / $west_width 
 set west_height [expr {max($west_height, ceil(($spine + 2 * 43.2) / 2.16) * 2.16)}]
 set west_height [expr {min($west_height, $core_height)}]
 set west_y [expr {max($margin, round(($spine_y + $spine / 2 - $west_height / 2) / 0.27) * 0.27)}]
-fence west [list $margin $west_y [expr {$margin + $west_width}] [expr {$west_y + $west_height}]] [dict get $members west]
-puts [format "floorplan: west block %.3f x %.3f um" $west_width $west_height]
+# At that height the block's share fills only about 39% of the planned
+# width, below the 45% that the floorplan check allows. The fence therefore
+# keeps the west edge, where the block's ports are, and is as wide as 46% of
+# its share needs; the repairs' cells then bring it to about 57% (run 62),
+# below the 68% that the plan allows. The rest of the planned width stays
+# free for the repairs' buffers. Sized for 52%, the block ended at 62%.
+set west_fill 0.46
+set west_fence_width [expr {ceil([dict get $areas west] / $west_fill / $west_height / 0.216) * 0.216}]
+set west_fence_width [expr {min($west_width, $west_fence_width)}]
+fence west [list $margin $west_y [expr {$margin + $west_fence_width}] [expr {$west_y + $west_height}]] [dict get $members west]
+puts [format "floorplan: west block %.3f x %.3f um in %.3f um of width" $west_fence_width $west_height $west_width]
 for {set column 0} {$column < 4} {incr column} {
     set x1 [microns [lindex [[dict get $partitions a$column] getLocation] 0]]
     fence spine$column [list $x1 [expr {$spine_y + $lane}] [expr {$x1 + $width}] [expr {$north_y - $lane}]] \

@@ -53,3 +53,11 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 52,lrc_dir,top_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,whole sign-off in make signoff from a clean checkout of dd58c77: SIGNOFF PASS
 53,lrc_top,top_signoff.rst,signoff,+60.6,0,+7.3,0,0,41670,6717,whole sign-off of run 48 in the same make signoff: SIGNOFF OPEN with ir open at 11.02%
 54,lrc_dir,top_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,release run of the partition on the layout of run 22: SIGNOFF PASS
+55,lrc_top,top_signoff.rst,final,+18.5,0,+9.4,,0,45559,7028,grid about the partitions' middle lines (18bb23b) and the ECO stage (0bfb27b); hold +29.5 ps at SS
+56,lrc_top,top_signoff.rst,signoff,,,,,,,,--only ir on run 55: 0.649% on VDD and 0.746% on VSS against 1.4%
+57,lrc_top,top_signoff.rst,signoff,+43.8,0,+9.1,,,45559,7028,--only timing on run 55
+58,lrc_top,top_lanes.rst,final,+59.0,0,+9.8,,0,45489,7025,run 55 with spine clusters held to 50% at the floorplan; spine cluster 1 ends at 68.9%
+59,lrc_top,top_lanes.rst,final,-3.5,-8,+8.0,,0,43570,6961,run 55 with spine clusters held to 46%
+60,lrc_top,top_lanes.rst,final,+0.8,0,+8.1,,0,44124,6931,run 55 with spine clusters held to 48%; hold mended by the ECO stage
+61,lrc_top,top_lanes.rst,final,+20.9,0,+9.7,,0,45928,7120,run 60 with the west fence sized for 52%; partition clock pins 28.1 ps apart at SS
+62,lrc_top,top_lanes.rst,final,+49.0,0,+5.1,,0,46110,7081,run 60 with the west fence sized for 46%; every fence within its bounds; partition clock pins 28.1 ps apart at SS

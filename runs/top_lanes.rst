@@ -201,3 +201,87 @@ Weaknesses
   ``signoff/pending``.
 - The lanes hold about 235 um² a side at each column; in column 1 they are nearly full, and what does not
   fit goes to the channels.
+
+Runs 58 to 62: room for the repairs in the spine clusters and the west block
+----------------------------------------------------------------------------
+
+Run 55 (``runs/top_signoff.rst``: the new supply grid and the ECO stage) left spine cluster 1 at 74.4% of
+its fence, from 58% at the floorplan, and the west block 38.8% full at placement. In the final database
+the cluster's group holds 1,544 hold buffers (128.8 um²), 657 slew buffers (54.0 um²), 521 rebuffers
+(45.1 um²) and 565 clock tree buffers (102.3 um²) beside its logic: the repairs and the tree builder
+put their cells in the group of the cells that they serve, and legalize them inside its fence. Runs 49
+and 50 had tried to keep repair buffers out of the fences (setup -918 ps at global route) and to hold
+the clusters to 53% (68.3%, hold -16 ps, without the ECO stage). Each run below changes only the
+floorplan's fill targets of run 55 and goes through every stage with the ECO stage; the figures are the
+flow's final timing, ``make measure-top`` and ``make check-floorplan-top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clusters at the floorplan
+     - West fence
+     - Setup at SS
+     - Hold at SS, FF
+     - Cells
+     - End fill: west, spine 0 to 3
+     - Partition clock pins at SS
+   * - 55
+     - 58%
+     - 30.24 um wide, below 45% at placement (38.8% on run 48)
+     - +18.5
+     - +29.5, +9.4 (after the ECO)
+     - 45,559
+     - 45.9, 47.4, **74.4**, 55.4, 47.5
+     - 18.7
+   * - 58
+     - 50%
+     - as run 55
+     - +59.0
+     - +37.8, +9.8
+     - 45,489
+     - 46.7, 60.0, **68.9**, 55.2, 42.9
+     - 13.2
+   * - 59
+     - 46%
+     - as run 55
+     - **-3.5**
+     - +28.5, +8.0
+     - 43,570
+     - 46.0, 61.9, 62.7, 54.2, 44.1
+     - 18.7
+   * - 60
+     - 48%
+     - as run 55
+     - +0.8
+     - +29.0, +8.1 (after the ECO)
+     - 44,124
+     - 47.1, 58.3, 61.0, 54.4, 42.0
+     - 20.4
+   * - 61
+     - 48%
+     - 22.25 um, sized for 52%; 52.7% at placement
+     - +20.9
+     - +18.9, +9.7
+     - 45,928
+     - 62.1, 63.0, 67.4, 53.8, 45.4
+     - **28.1**
+   * - 62
+     - 48%
+     - 25.06 um, sized for 46%; 46.9% at placement
+     - +49.0
+     - +36.5, +5.1
+     - 46,110
+     - 56.6, 60.5, 66.7, 56.2, 43.1
+     - **28.1**
+
+The fullest cluster grows by 13 to 19 points in every run, so a cluster held to 48% ends below 68% with
+room left. The west block's fence keeps the west edge and the height that its wires need, and is as wide
+as its share needs at 46%; the rest of the planned 30.24 um stays free. Run 62's settings went into
+``flow/top_floorplan.tcl``: every fence then meets its bounds at placement and at the end.
+
+In runs 61 and 62 the partition clock pins of column 2 come out 25 ps later than the others at SS (28.1
+ps spread against 25; 22.4 ps at TT, 20.9 ps at FF). The route stage's balance on the extracted layout
+gave ``partition_a2`` and ``partition_b2`` one stage each for a need of +28.8 ps, measured on the
+placement's estimate of a 40 um stage; on the routes that stage gave about 55 ps. The miss stands in
+``signoff/pending``.
