@@ -358,6 +358,41 @@ scripts. The flow is the stricter on every output group and every group passes i
 step rests on the difference, but the flow's figures do not agree with sign-off's within a few ps on
 the outputs.
 
+Cause of the difference on the outputs (run 62)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run 62's layout, with ``constraints/lrc_top.func.sdc`` and the final parasitics at SS, the same
+output path was reported in both timers: the flow's and OpenSTA's ``sta``, which sign-off runs. The
+data path agrees (arrival 1195.1 and 1195.0 ps at ``axis_tdata[87]``); the budget's reference does not.
+Each SDC's ``at_mean_arrival`` names a register near the mean clock arrival, and both timers take the
+external capture at that register's clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Flow's timer
+     - OpenSTA
+   * - setup: reference arrival
+     - 782.3 ps (early, 0.95 derate) + 44.9 ps common-path credit
+     - 904.4 ps (late, 1.05 derate), no credit
+   * - setup slack
+     - 227.0 ps
+     - 304.3 ps
+   * - hold: reference arrival
+     - 905.1 ps (late) - 44.9 ps credit
+     - 783.9 ps (early), no credit
+   * - hold slack
+     - 162.4 ps
+     - 238.7 ps
+
+OpenSTA treats the reference pin's clock path like a data path, on the side that favours the check,
+while the flow's timer treats it as the capture clock, on the side that hurts it. That gives the 77 ps
+at SS, and it scales with the clock's insertion, as the earlier table shows (about half at FF). Paths from the
+inputs, which agreed within 10 ps on run 48, were not traced in both timers this way. The flow
+is the stricter, so no closure rests on the difference; the two still do not agree within a few ps on
+the outputs, and the item stays in ``signoff/pending`` with this cause.
+
 Attempts that did not hold
 --------------------------
 
