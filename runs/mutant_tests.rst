@@ -67,7 +67,13 @@ start, the RAM wrappers as black boxes) shows that ``issue_valid``, ``issue_beat
 the original and the mutant agree in every cycle (``Induction step proven: SUCCESS!`` at length 2), so
 no test can catch it. ``second_found`` stuck at 1 after a block's first terminate leaves the second
 frame's block, begin and count at zero, so its CRC is never checked and no output changes. It has no
-test, and no proof was run.
+test. A proof was tried on the parser alone: the original and the mutated ``frame_parser.v`` (with a
+latch-and-AND model of the clock gate cell) joined in a miter by yosys, ``clk2fflogic``, and ``sat
+-tempinduct -set-init-zero`` on the miter's outputs. The base case held at every length, but the
+induction step still found a start state that tells the two apart at length 10, and the run was
+stopped at length 11 after 25 minutes. The project's equivalence checker matches registers one for one,
+which the mutant's ``p2_second`` breaks, and was not run on it. So the mutant is neither caught nor
+proved equivalent.
 
 Results
 -------
