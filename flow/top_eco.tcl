@@ -1,11 +1,13 @@
 # Top ECO on the routed database
 # The route stage repairs hold on the extraction of its first detailed route
 # and then balances the register trees and routes again, so a few short
-# paths can end below their hold margin on the final wires. This stage times
-# the routed database on its own extraction and, where a hold slack at SS or
-# FF is below zero, repairs hold once more with the route stage's margins,
-# puts the new buffers in the fences, and routes the changes. A database
-# that meets hold passes through unchanged.
+# paths can end near or below their hold margin on the final wires. This
+# stage times the routed database on its own extraction and, where a hold
+# slack at SS or FF is below 10 ps, repairs hold once more with a 15 ps
+# margin, puts the new buffers in the fences, and routes the changes. Sign-off
+# read a scan path at FF 6.8 ps worse than the flow did on run 62 (+5.1 ps in
+# the flow, -1.7 ps in sign-off run 64), so the flow's own margin must cover
+# that much. A database that meets the bound passes through unchanged.
 
 source flow/top_corners.tcl
 source flow/checks.tcl
@@ -25,9 +27,9 @@ foreach corner {SS FF} {
 }
 report_slack routed
 set worst_hold [expr {min([sta::worst_slack -min -corner SS], [sta::worst_slack -min -corner FF])}]
-if {$worst_hold < 0} {
+if {$worst_hold < 10.0} {
     global_route -start_incremental
-    repair_timing -hold -hold_margin 8 -setup_margin 30
+    repair_timing -hold -hold_margin 15 -setup_margin 30
     fence_new_cells
     detailed_placement
     global_route -end_incremental
@@ -40,7 +42,7 @@ if {$worst_hold < 0} {
     }
     report_slack eco
 } else {
-    puts [format "eco: hold met at SS and FF (worst %.1f ps), nothing to repair" $worst_hold]
+    puts [format "eco: hold at SS and FF at least 10 ps (worst %.1f ps), nothing to repair" $worst_hold]
 }
 check_antennas
 write_db $results/5_eco.odb
