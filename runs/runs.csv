@@ -61,3 +61,6 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 60,lrc_top,top_lanes.rst,final,+0.8,0,+8.1,,0,44124,6931,run 55 with spine clusters held to 48%; hold mended by the ECO stage
 61,lrc_top,top_lanes.rst,final,+20.9,0,+9.7,,0,45928,7120,run 60 with the west fence sized for 52%; partition clock pins 28.1 ps apart at SS
 62,lrc_top,top_lanes.rst,final,+49.0,0,+5.1,,0,46110,7081,run 60 with the west fence sized for 46%; every fence within its bounds; partition clock pins 28.1 ps apart at SS
+63,lrc_dir,top_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,whole sign-off in make signoff from a clean checkout of f8bc3fa: SIGNOFF PASS
+64,lrc_top,top_signoff.rst,signoff,+60.7,0,-1.7,0,0,46110,7081,whole sign-off of run 62 in the same make signoff: SIGNOFF FAIL on hold at FF (one scan path); IR 0.746%
+65,lrc_top,top_signoff.rst,final,+49.3,0,+15.0,,0,47687,7202,run 62 with the ECO stage's 10 ps bound and 15 ps margin (e1696a5)
