@@ -64,3 +64,5 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 63,lrc_dir,top_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,whole sign-off in make signoff from a clean checkout of f8bc3fa: SIGNOFF PASS
 64,lrc_top,top_signoff.rst,signoff,+60.7,0,-1.7,0,0,46110,7081,whole sign-off of run 62 in the same make signoff: SIGNOFF FAIL on hold at FF (one scan path); IR 0.746%
 65,lrc_top,top_signoff.rst,final,+49.3,0,+15.0,,0,47687,7202,run 62 with the ECO stage's 10 ps bound and 15 ps margin (e1696a5)
+66,lrc_dir,top_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,whole sign-off in make signoff from a clean checkout of d4079fe: SIGNOFF PASS
+67,lrc_top,top_signoff.rst,signoff,+60.9,0,+11.4,0,0,47687,7202,whole sign-off of run 65's layout in the same make signoff: SIGNOFF PASS; IR 0.746%; own check measure-top fails on partition clock pins (27.9 ps at SS)

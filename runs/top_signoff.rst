@@ -315,3 +315,35 @@ run 22 in the working build (which the files of dd58c77 rebuild byte for byte) e
 lrc_dir: 29 passed``, the ``record`` check comparing its 18 recorded figures with ``signoff.csv``. The
 top's release run was not made, since a release run allows nothing open and the top's IR drop is.
 
+
+Runs 63 to 67: ``make signoff`` from clean checkouts of f8bc3fa and d4079fe
+---------------------------------------------------------------------------
+
+- Run 63 (f8bc3fa): ``SIGNOFF PASS lrc_dir`` (setup +78.1 ps at SS, hold +10.9 ps at FF, IR 0.47%).
+- Run 64 (layout of run 62): ``SIGNOFF FAIL lrc_top`` on hold alone, -1.661 ps at FF in the func and
+  shift modes at one endpoint, the scan input of ``u_cfg_fabric.return_valid[2]`` from
+  ``u_capture_readout.return_data[2][23]``; the flow had read +5.1 ps there. Every other check passed
+  (IR 0.746%, DRC 0, LVS).
+- Fix: the ECO stage (``flow/top_eco.tcl``) now repairs hold wherever the final extraction leaves less
+  than 10 ps at SS or FF, to a margin of 15 ps (e1696a5). Run 65: flow setup +49.3 ps at SS, hold
+  +41.4 ps at SS and +15.0 ps at FF, 47,687 cells.
+- Run 66 (clean checkout of d4079fe, same layout files as e1696a5): ``SIGNOFF PASS lrc_dir``, same
+  figures as run 63.
+- Run 67 (the top's layout of run 65, rebuilt in that checkout): ``SIGNOFF PASS lrc_top``, 28 checks
+  passed. Setup +60.9 ps at SS, +243.8 ps at TT, +333.0 ps at FF; hold +39.8, +19.0 and +11.4 ps, in
+  both modes; port-register skew 18.3 ps; IR 0.746% (5.22 mV); DRC 0 markers; routing 0 violations;
+  power 686.5 mW; cell area 7,201.6 um2; coverage 100% and 100%; mutants 93.3% and 85.0%.
+- Own checks in the same ``make signoff``: equivalence, SLVT, gated flops, floorplan, scan shift at
+  both levels, ``measure-dir``, flat timing (PASS; worst hold across a partition's edge +25.9 ps; top
+  flops' mean -3.4 ps from the partition flops') and power ratio (PASS: partition 3.30%, the eight
+  partitions 3.27%, chip 4.76%, the top's own cells 46.27%, not bounded) pass. ``measure-top`` fails:
+  partition clock pins 27.9 ps apart at SS (at most 25), 22.3 at TT, 20.9 at FF; port registers within
+  -23.2 to +0.6 ps of their mean at SS.
+- Partition clock pins: in the route stage's log, the extracted layout gave the pins 446.7 to 484.3 ps
+  at SS; the balance put one stage on each of ``partition_a2``, ``partition_b2`` (40 um, for +28.8 ps)
+  and ``partition_a3``, ``partition_b3`` (60 um, for +37.4 ps), and afterwards the pins read 482.2 to
+  513.2 ps. Column 2's feeds and group 2 came out about 30 ps later than their stage's estimate, while
+  column 3's came out near it; the stage cells stand where the balance placed them (about 21 and 30 um
+  from their loads). Why column 2's stages give twice their estimate is not found, and no fix was tried
+  on this layout.
+- The whole ``make signoff`` took 218 min 35 s of wall time beside other runs.

@@ -10,18 +10,19 @@ The target is ASAP7 without SLVT at 800 MHz.
 
 ![Routed top level: eight partitions in two rows of four about the spine, the west block at the left](runs/lrc_top_route.png)
 
-The design is **not signed off**. Both levels are routed and streamed to GDS with their hand-off views,
-and `make signoff` was run from a clean checkout of dd58c77 (runs 52 and 53, `runs/top_signoff.rst`).
-The partition passes its whole sign-off (`SIGNOFF PASS lrc_dir`), also with the release bars (run
-54). The release record is `doc/release.rst`. The top (layout run 48) meets setup,
-hold, slew, port-skew and every other timing limit in sign-off, in the flow and in flat timing across
-both levels, but its static IR drop is 11.02% on VDD against 1.4%, so its sign-off ends
-`SIGNOFF OPEN lrc_top`, with that item the only one open. Two of the project's own checks fail on
-the top as well: one spine cluster ends 4.7 points over its fill limit, and the west block is less
-full at placement than the floorplan check's lower bound. These three, the flow's disagreement with
-sign-off on the output ports, and two parts of the plan that are not built (the clock leaves' trim and
-fixed repeater sites) stand in `signoff/pending` with their figures and causes; the known weaknesses
-follow the table.
+Both levels pass their whole sign-off: `make signoff` from a clean checkout of d4079fe (the layout
+files of e1696a5) gave `SIGNOFF PASS lrc_dir` (run 66) and `SIGNOFF PASS lrc_top` (run 67),
+`runs/top_signoff.rst`. On the top: setup +60.9 ps at SS, +243.8 ps at TT, +333.0 ps at FF; hold
++39.8 ps at SS, +19.0 ps at TT, +11.4 ps at FF in both modes; port-register skew 18.3 ps; static IR drop
+0.746%; DRC 0 markers, LVS passes; 47,687 cells (logic 21,550, clock 2,567, hold 13,236, repeaters
+8,538, port buffers 1,796). Of the project's own checks in the same run, flat timing, scan shift,
+power ratio, gated flops, SLVT, equivalence and the floorplan check pass; `make measure-top` fails on
+one target: the partition clock pins spread over 27.9 ps at SS against at most 25 (22.3 ps at TT,
+20.9 ps at FF). That miss, the flow's disagreement with sign-off on the output ports, and two parts of
+the plan that are not built (the clock leaves' trim and fixed repeater sites) stand in
+`signoff/pending` with their figures and causes, so the block is not released as fully closed. The
+table below was written for runs 48, 52 and 53 (dd58c77); where run 67 differs, `runs/top_signoff.rst`
+gives run 67's figures, and those stand.
 
 ## Targets and results
 
