@@ -153,3 +153,9 @@ the pending list), with an empty HOME and nothing else running on the machine, p
 17 minutes 47 s of wall time (1,066 s in CI's own count, on 8 threads): ``signoff-top`` 17 min 24 s,
 ``bench-gates`` 13 min 4 s, ``signoff-dir`` 5 min 30 s, ``flow`` 4 min 41 s, ``coverage`` 4 min 18 s,
 the rest under a minute each. That is inside the 20-minute aim.
+
+A clean clone of d4079fe, started right after a whole ``make signoff`` ended and beside one picture
+stage for its first minutes, passed its 13 steps in about 32 minutes (15:35 to 16:07 by the log's
+times); the top's sign-off step took 1,614 s and the clock-gate bench step 1,329 s, in parallel. That
+is over the 20-minute aim and well inside the 180-minute limit; the 17 min 47 s of d6c01e6 was measured
+with the machine otherwise idle.

@@ -21,82 +21,75 @@ one target: the partition clock pins spread over 27.9 ps at SS against at most 2
 20.9 ps at FF). That miss, the flow's disagreement with sign-off on the output ports, and two parts of
 the plan that are not built (the clock leaves' trim and fixed repeater sites) stand in
 `signoff/pending` with their figures and causes, so the block is not released as fully closed. The
-table below was written for runs 48, 52 and 53 (dd58c77); where run 67 differs, `runs/top_signoff.rst`
-gives run 67's figures, and those stand.
+table below gives the figures of that run.
 
 ## Targets and results
 
 Each figure names its run record under `runs/` (the table of runs is `runs/runs.csv`) and the commit
-whose files made it. Runs 48, 52 and 53 come from the files of dd58c77, with the RTL of 0f8b4eb: run 48
-is the top's layout, rebuilt byte for byte from a clean checkout, run 52 the partition's whole sign-off
-and run 53 the top's, both in that checkout's `make signoff`. The partition's layout is that of run 22,
-which the same files rebuild byte for byte. The project's own checks in the table ran on those
-layouts with the scripts of dd58c77, in that `make signoff` and in the working build, and
-`make check-floorplan` once more with the fix of 916c2ad. A row marked open is a miss that stands in
+whose files made it. Runs 66 and 67 are the whole sign-off of each level in `make signoff` from a clean
+checkout of d4079fe (layout and flow files of e1696a5, RTL of 0f8b4eb); the top's layout is that of
+run 65, rebuilt in that checkout, and the partition's that of run 22. The project's own checks in the
+table ran in the same `make signoff` on those layouts. A row marked open is a miss that stands in
 `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, partition | 800 MHz, slack >= 0 | +78.1 ps | sign-off run 52, `top_signoff.rst` (runs 23 and 31 gave the same) |
-| hold, partition | slack >= 0 | +10.9 ps at FF, +36.5 ps at SS | sign-off run 52 |
-| setup at SS, top | 800 MHz, slack >= 0 | +60.6 ps (+220.3 ps at TT, +307.5 ps at FF) | sign-off run 53; flow +58.9 ps, `top_lanes.rst` |
-| hold, top | slack >= 0 | +13.8 ps at SS, +12.0 ps at TT, +7.3 ps at FF, in both modes | sign-off run 53; flow +16.8 ps at SS, +7.8 ps at FF |
-| slew, capacitance, port buffers, top | slew 320 ps; every port buffered | met in every mode and corner | sign-off run 53 |
-| port-register skew, top | 62.5 ps | 18.4 ps | sign-off run 53 |
-| flow against sign-off, port slack by group | within a few ps | open: inputs within 10 ps; outputs 40 to 105 ps more slack in sign-off than in the flow | `scripts/port_slack.py` on run 48 beside sign-off's timing of it, `top_clock.rst`; `signoff/pending` |
-| partition clock pins, top | within 25 ps of each other | 24.9 ps at SS, 15.6 ps at TT, 11.6 ps at FF | `make measure-top` on run 48 |
-| top's port registers about the top's mean | within 30 ps | -18.6 to +7.1 ps at SS, -10.2 to +8.5 at TT, -5.2 to +7.0 at FF | `make measure-top` on run 48 |
-| top's mean about the partitions' flops | within 15 ps | +5.1 ps at SS, +1.6 ps at TT, -0.8 ps at FF | `make flat-timing` on run 48 |
-| flat timing across both levels, both modes | setup and hold met at SS, TT and FF | func setup +58.9 ps and hold +16.2 ps at SS, hold +7.8 ps at FF; shift met at every corner | `make flat-timing` on run 48 |
-| decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload`, run 52 |
-| codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload`, run 52 |
+| setup at SS, partition | 800 MHz, slack >= 0 | +78.1 ps | sign-off run 66, `top_signoff.rst` (runs 52 and 63 gave the same) |
+| hold, partition | slack >= 0 | +10.9 ps at FF, +36.5 ps at SS | sign-off run 66 |
+| setup at SS, top | 800 MHz, slack >= 0 | +60.9 ps (+243.8 ps at TT, +333.0 ps at FF) | sign-off run 67; flow +49.3 ps, run 65 |
+| hold, top | slack >= 0 | +39.8 ps at SS, +19.0 ps at TT, +11.4 ps at FF, in both modes | sign-off run 67; flow +41.4 ps at SS, +15.0 ps at FF, run 65 |
+| slew, capacitance, port buffers, top | slew 320 ps; every port buffered | met in every mode and corner | sign-off run 67 |
+| port-register skew, top | 62.5 ps | 18.3 ps | sign-off run 67 |
+| flow against sign-off, port slack by group | within a few ps | open: inputs within 10 ps; outputs about 77 ps more slack in sign-off than in the flow at SS (cause known, the flow is the stricter) | `scripts/port_slack.py` on run 62 beside sign-off's timing of it, `top_clock.rst`; not repeated on run 67; `signoff/pending` |
+| partition clock pins, top | within 25 ps of each other | open: 27.9 ps at SS; 22.3 ps at TT, 20.9 ps at FF | `make measure-top` in run 67's `make signoff`; `signoff/pending` |
+| top's port registers about the top's mean | within 30 ps | -23.2 to +0.6 ps at SS, -14.1 to -0.7 at TT, -10.6 to -0.5 at FF | `make measure-top`, run 67 |
+| top's mean about the partitions' flops | within 15 ps | +1.2 ps at SS, -1.5 ps at TT, -3.4 ps at FF | `make flat-timing`, run 67 |
+| flat timing across both levels, both modes | setup and hold met at SS, TT and FF | func setup +40.4 ps and hold +36.0 ps at SS, setup +223.4 and hold +21.6 at TT, setup +322.3 and hold +11.3 at FF; shift met at every corner | `make flat-timing`, run 67 |
+| decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload`, runs 66 and 67 |
+| codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload`, runs 66 and 67 |
 | partition size | about 28,000 instances, 8 SRAMs | 78,724 cells at synthesis, 94,689 routed, 8 memories | run 22 |
-| top size | about 14,000 instances, no SRAM | 22,042 cells at synthesis, 41,670 routed (logic 21,396, clock 2,204, hold 7,781, repeaters 8,493, port buffers 1,796) | run 48 |
-| outlines | goals `die_area_um2` 32,515 and 304,811 um2 | 32,514.6 um2 (218.16 x 149.04 um) and 304,811 um2 (943.92 x 322.92 um) | sign-off runs 52 and 53 |
+| top size | about 14,000 instances, no SRAM | 22,034 cells at synthesis, 47,687 routed (logic 21,550, clock 2,567, hold 13,236, repeaters 8,538, port buffers 1,796) | sign-off run 67, flow run 65 |
+| outlines | goals `die_area_um2` 32,515 and 304,811 um2 | 32,514.6 um2 (218.16 x 149.04 um) and 304,810.6 um2 (943.92 x 322.92 um) | sign-off runs 66 and 67 |
 | partition utilization | 48% at the start | 53.3% of the core less the memories at the end (59.8% in sign-off's count) | `make measure-dir` on run 22 |
-| top utilization | 58% for top logic at the start | at placement spine clusters 36.0%, 60.6%, 42.9% and 35.0%; open: west block 38.8% against the 45 to 75% that `make check-floorplan` allows; at the end west block 46.2%, spine clusters 43.9%, 53.2% and 44.7%; open: spine cluster 1 at 72.7% against at most 68% | `make check-floorplan` and `make measure-top` on run 48; `signoff/pending` |
-| channels and spine | at most 12 um | channels 10.8 um, spine 11.88 um | `make measure-top` on run 48 |
-| flops behind clock gates | at least 92% | partition 98.8% (11,680 of 11,826), top 93.4% (7,842 of 8,399) | `make check-gating` on runs 22 and 48 |
-| SLVT instances | zero at every level | zero in each of the 60 netlists, parasitics and library lists that a step read | `make check-slvt` on runs 22 and 48 |
-| static IR drop, partition | 0.6% per rail | 0.47% | sign-off run 52 |
-| static IR drop, top | 1.4% per rail | open: 11.02% on VDD, 9.79% on VSS, with each partition's 84.72 mW drawn through its M6 pins | sign-off run 53 and `--only ir` on run 48; `signoff/pending` |
-| DRC, LVS, routing | clean | clean at both levels: no router violation, LVS passes, DRC judges no marker (66 of 330 windows of the partition and 627 of 3,135 of the top, as sign-off samples them) | sign-off runs 52 and 53 |
-| idle power, standard cells | at most 15% of full load | partition 3.30% (1.259 of 38.118 mW); chip 4.81% (15.206 of 316.248 mW); the top's own cells 48.2%, not bounded (see below) | `make power-ratio` on runs 22 and 48 |
-| testbench, partition and top | every run passes | 10 of 10 partition runs and 9 of 9 top runs pass | sign-off's bench, runs 52 and 53 |
-| coverage, lines and branches | 90% each | partition 100% and 100%, top 100% and 100% | sign-off's coverage, runs 52 and 53 |
-| mutants caught | 85% of all, 70% in control | partition 100% and 100%, top 93.3% (28 of 30) and 85.0% (17 of 20) | sign-off's mutants, runs 52 and 53, `mutant_tests.rst` |
-| scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 739 or 740 flops, top 7 of 1,186 or 1,187 and 83 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top scan-shift-case` on runs 22 and 48 |
+| top utilization | 58% for top logic at the start | at placement west block 46.9%, spine clusters 47.1%, 51.4%, 43.4% and 35.3%; at the end west block 57.8%, spine clusters 61.3%, 67.4%, 56.9% and 43.7% (at most 68%), no logic cell outside its fence | `make check-floorplan` and `make measure-top`, run 67 |
+| channels and spine | at most 12 um | channels 10.8 um, spine 11.88 um | `make measure-top`, run 67 |
+| flops behind clock gates | at least 92% | partition 98.8% (11,680 of 11,826), top 93.4% (7,842 of 8,399) | `make check-gating`, runs 66 and 67 |
+| SLVT instances | zero at every level | zero in each of the 61 netlists, parasitics and library lists that a step read | `make check-slvt`, runs 66 and 67 |
+| static IR drop, partition | 0.6% per rail | 0.47% | sign-off run 66 |
+| static IR drop, top | 1.4% per rail | 0.746% (5.22 mV), the worse rail | sign-off run 67 (run 56 read 0.649% on VDD and 0.746% on VSS on the same grid) |
+| DRC, LVS, routing | clean | clean at both levels: no router violation, LVS passes, DRC judges no marker in the windows that sign-off samples | sign-off runs 66 and 67 |
+| idle power, standard cells | at most 15% of full load | partition 3.30% (1.259 of 38.118 mW); the eight partitions 3.27%; chip 4.76% (15.076 of 316.425 mW); the top's own cells 46.27% (5.086 of 10.992 mW), not bounded (see below) | `make power-ratio`, run 67 |
+| testbench, partition and top | every run passes | every run of both benches passes | sign-off's bench, runs 66 and 67 |
+| coverage, lines and branches | 90% each | partition 100% and 100%, top 100% and 100% | sign-off's coverage, runs 66 and 67 |
+| mutants caught | 85% of all, 70% in control | partition 100% and 100%, top 93.3% (28 of 30) and 85.0% (17 of 20) | sign-off's mutants, runs 66 and 67, `mutant_tests.rst` |
+| scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 739 or 740 flops, top 7 chains and one on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top`, run 67; `scan-shift-case` |
 
 The 256x64 and 128x64 memories have typical timing views only, so every figure that includes them is an
 estimate, with the 10% derate that sign-off applies.
 
 ## Known weaknesses
 
-- The top's static IR drop is 11.02% on VDD and 9.79% on VSS against 1.4%. Sign-off draws each
-  partition's 84.72 mW at the middle of each of its 27 M6 supply straps, and the top's M8 and M9 straps,
-  25 and 50 um apart, carry it sideways from the bump columns; with the load spread evenly the grid
-  would still drop about 3.6% by estimate. A denser and wider grid on M8 and M9, bump-sized feeds and
-  M7 straps on the partitions' middle lines read 1.99% on VDD and 3.00% on VSS by the project's own
-  estimate (`scripts/ir_estimate.tcl`); a trial layout with it, outside the flow, kept timing closed,
-  but that grid is neither in the flow nor judged by sign-off (`runs/top_signoff.rst`).
-- Spine cluster 1 ends at 72.7% of its fence against the 68% that `make measure-top` allows: the
-  repairs add their own buffers to the fence of the cell that they drive. Two attempts to keep room
-  for them failed (`runs/top_lanes.rst`, runs 49 and 50). The layout routes with no router violation.
+- The partition clock pins spread over 27.9 ps at SS against at most 25 (run 67). The route stage's
+  balance gave column 2's two feeds one stage each for a need of +28.8 ps; column 2 then came out about
+  30 ps later than the stage's estimate, column 3 close to it. The cause is not found and no fix was
+  tried (`runs/top_signoff.rst`, runs 63 to 67).
+- The flow's timer reads the output ports about 77 ps stricter than sign-off at SS, from the way each
+  takes the budgets' reference register (`runs/top_clock.rst`).
 - The top's layout is sensitive to small changes: two legalization calls more or less moved setup at SS
   by 87 ps (runs 48 and 51). Each run repeats exactly at a fixed thread count, and a clean checkout
   rebuilds run 48 byte for byte, but a new change can lose the closure.
 - Only the top's port registers and the groups' means are balanced: the top's own flops spread over
-  218 ps at SS (750 to 968 ps). The trim of each leaf's spread above 20 ps (design review R13) is not
+  108 ps at SS (771.8 to 880.2 ps, run 67). The trim of each leaf's spread above 20 ps (design review R13) is not
   built.
 - The fixed repeater sites and the splitting of nets over the partitions that `doc/plan.rst` derives
   are not built; the repeater lanes in the spine stand in for them, and no slew limit is broken.
-- The top's own cells draw 48.2% of their full-load power when idle (5.216 of 10.815 mW on run 48,
-  3.320 mW of it in the clock trees), from the trunk and some 620 synthesized clock gates on the
+- The top's own cells draw 46.27% of their full-load power when idle (5.086 of 10.992 mW on run 67;
+  on run 48, 3.320 of 5.216 mW was in the clock trees), from the trunk and some 620 synthesized clock gates on the
   free-running clock and the trigger combiner's 98 flops. The bound applies to the whole block, whose
-  ratio is 4.81% (`doc/plan.rst`, Clock gating and idle).
+  ratio is 4.76% (`doc/plan.rst`, Clock gating and idle).
 - The memories' clock pins arrive 24 to 73 ps after the partition's flops at FF; they are reported,
   not bounded.
-- Sign-off's mutants (runs 52 and 53): the partition's are all caught; the top's five survivors are
+- Sign-off's mutants (runs 66 and 67, as in runs 52 and 53): the partition's are all caught; the top's five survivors are
   these.
   - The three clock-gate enables held on (`rtl/dir_input.v` line 96, `rtl/clock_gate.v` line 15,
     `rtl/rs_chien_forney.v` line 129) fail the idle runs of both benches, which check that no gated
@@ -129,15 +122,16 @@ estimate, with the 10% derate that sign-off applies.
   a missing replay on a quiet armed link is flagged only once its NAK is 2^17 cycles old. The top's
   retry run takes such a flag either soon after the NAK's window or exactly at that age, but its
   expected pulse counts per segment come from the model, which flags it by age alone.
-- CI on a clean clone takes 17 min 47 s alone (d6c01e6) and took 28 min 12 s beside a whole sign-off
-  run (dd58c77), against an aim of 20 minutes; the top's mutants and the clock-gate bench step set the
+- CI on a clean clone takes 17 min 47 s alone (d6c01e6), took 28 min 12 s beside a whole sign-off
+  run (dd58c77) and about 32 min on d4079fe with a picture stage beside it, against an aim of 20 minutes; the top's mutants and the clock-gate bench step set the
   time (`runs/ci_flow.rst`).
 
 ## RTL freeze
 
 The RTL is frozen at 0f8b4eb, the last commit that changed `rtl/`. From here on an RTL change needs a
-reason from a report, a review or a failing test. The misses that remain (the top's supply grid and one
-fence's fill) come from the layout, and neither calls for an RTL change.
+reason from a report, a review or a failing test. The misses that remain (the partition clock pins' spread
+and the unbuilt leaf trim and repeater sites) come from the layout and the flow, and none calls for an
+RTL change; the mutant survivors listed above call for tests, not RTL changes.
 
 ## Using the repository
 
