@@ -287,3 +287,77 @@ proc balance_extracted {spef} {
     }
     set balance_estimate -placement
 }
+
+# Trim the partition feeds on the routed wires
+# A feed's balance stages stand up to 30 um from its root by the placement's
+# estimate. In column 2 of run 65 the detailed router took the tap net and
+# the stage's net partly down to M2 to M5 in the crowded spine, and the one
+# stage gave +55.8 ps at SS for a need of +28.8 ps. A feed that ends more
+# than 10 ps after the latest feed without stages has its stages moved
+# beside its root, which leaves the cell delay and drops the wire.
+proc partition_pin_arrivals {} {
+    set arrivals {}
+    foreach row {a b} {
+        foreach column {0 1 2 3} {
+            foreach corner {SS FF} {
+                dict set arrivals $row$column $corner [corner_late [get_pins u_dir_$row$column/core_clk] $corner]
+            }
+        }
+    }
+    return $arrivals
+}
+
+proc partition_pin_table {stage arrivals} {
+    foreach corner {SS FF} {
+        set values [lmap {copy figures} $arrivals {dict get $figures $corner}]
+        puts [format "%s: %s partition pins %s, spread %.1f ps" $stage $corner \
+            [join [lmap {copy figures} $arrivals {format "%s %.1f" $copy [dict get $figures $corner]}] ", "] \
+            [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    }
+}
+
+proc feed_stages {copy} {
+    set block [ord::get_db_block]
+    set stages {}
+    foreach inst [$block getInsts] {
+        if {[string match balance_partition_${copy}_* [$inst getName]]} {
+            lappend stages $inst
+        }
+    }
+    return $stages
+}
+
+proc balance_trim {} {
+    set arrivals [partition_pin_arrivals]
+    partition_pin_table "trim, before" $arrivals
+    set plain {}
+    foreach {copy figures} $arrivals {
+        if {[llength [feed_stages $copy]] == 0} {
+            lappend plain [dict get $figures SS]
+        }
+    }
+    if {[llength $plain] == 0} {
+        puts "trim: every partition feed has stages, nothing to compare with"
+        return 0
+    }
+    set latest [tcl::mathfunc::max {*}$plain]
+    set moved 0
+    foreach {copy figures} $arrivals {
+        set stages [feed_stages $copy]
+        set late [expr {[dict get $figures SS] - $latest}]
+        if {[llength $stages] == 0 || $late <= 10.0} {
+            continue
+        }
+        set root [[ord::get_db_block] findInst partition_$copy]
+        lassign [$root getLocation] x y
+        set step [[[ord::get_db] getTech] getDbUnitsPerMicron]
+        foreach inst $stages {
+            $inst setLocation $x [expr {$y + round(1.08 * $step)}]
+            $inst setPlacementStatus PLACED
+        }
+        incr moved [llength $stages]
+        puts [format "trim: partition_%s ends %.1f ps after the latest plain feed at SS; its %d stages move beside the root" \
+            $copy $late [llength $stages]]
+    }
+    return $moved
+}

@@ -13,6 +13,7 @@ source flow/top_corners.tcl
 source flow/checks.tcl
 source flow/top_reports.tcl
 source flow/top_fences.tcl
+source flow/top_balance.tcl
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 file mkdir $reports
@@ -26,6 +27,25 @@ foreach corner {SS FF} {
     read_spef -corner $corner $results/5_3_balanced.spef
 }
 report_slack routed
+
+# Trim the partition feeds whose balance stages came out late on the routes
+global_route -start_incremental
+set moved [balance_trim]
+if {$moved > 0} {
+    detailed_placement
+}
+global_route -end_incremental
+if {$moved > 0} {
+    detailed_route -output_drc $reports/trim_drc.rpt -verbose 1
+    extract_parasitics -ext_model_file $kit(rcx)
+    write_spef $results/5_3_trimmed.spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $results/5_3_trimmed.spef
+    }
+    partition_pin_table "trim, after" [partition_pin_arrivals]
+    report_slack trimmed
+}
+
 set worst_hold [expr {min([sta::worst_slack -min -corner SS], [sta::worst_slack -min -corner FF])}]
 if {$worst_hold < 10.0} {
     global_route -start_incremental

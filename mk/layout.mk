@@ -65,7 +65,7 @@ $(TOP)/layout/5_route.odb: $(TOP)/layout/4_cts.odb flow/top_route.tcl flow/top_f
 	$(CHECK_LOG) $(TOP)/logs/5_route.log
 
 eco-top: $(TOP)/layout/5_eco.odb
-$(TOP)/layout/5_eco.odb: $(TOP)/layout/5_route.odb flow/top_eco.tcl flow/top_fences.tcl flow/top_reports.tcl \
+$(TOP)/layout/5_eco.odb: $(TOP)/layout/5_route.odb flow/top_eco.tcl flow/top_fences.tcl flow/top_reports.tcl flow/top_balance.tcl \
 	flow/top_corners.tcl flow/checks.tcl
 	$(call TOP_STAGE,flow/top_eco.tcl,5_eco)
 	$(CHECK_LOG) $(TOP)/logs/5_eco.log
