@@ -67,14 +67,15 @@ checks of the partition (6 min 54 s). No run on an idle machine was timed after 
 Steps side by side
 ------------------
 
-``make ci`` runs its steps side by side on 8 of the machine's 15 cores, and ``scripts/ci.sh`` holds every
-process of CI to those cores with ``taskset``, so layout runs keep the other 7. The top's sign-off checks
+``make ci`` runs its steps side by side on all of the machine's cores. With ``CI_THREADS`` set below
+that (8 of 15, say, beside a layout run), ``scripts/ci.sh`` holds every process of CI to that many cores
+with ``taskset``, so layout runs keep the others. The top's sign-off checks
 with its mutants are the longest chain, so they start first, as soon as the kit is set up, and keep the
 normal priority. Every other step runs under ``nice`` and takes the cores that the chain leaves free. The
-top's sign-off run is given all 8 cores, which its mutant runs use at the end, once the other steps are
+top's sign-off run is given all of CI's cores, which its mutant runs use at the end, once the other steps are
 done. Inside the flow step, the partition's equivalence, early checks, views and scan shift and the top's
 synthesis run side by side under ``make -j 3``, and the SLVT count waits for the last netlist it reads, so it
-still reads the same 44 files. Set ``CI_THREADS`` to run on another number of cores.
+still reads the same 44 files.
 
 ``.ci/run`` on a clean clone of 35e1610, with an empty HOME, passed all 12 steps in 24 minutes 3 s. The
 same steps one after the other, on a clean clone of b40c247, took 46 minutes 40 s. No sign-off run shared

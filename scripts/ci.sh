@@ -2,15 +2,16 @@
 # Continuous integration: every step runs, and the summary counts them
 #   scripts/ci.sh            all steps
 #   scripts/ci.sh STEP ..    the named steps only
-#   CI_THREADS=N             on N cores instead of 8
+#   CI_THREADS=N             on N cores instead of all of them
 set -u
 cd "$(dirname "$0")/.."
-threads=${CI_THREADS:-8}
-
-# Hold every process of CI to that many cores, the last ones, so that layout
-# runs keep the rest of the machine. Tools that size their work by the cores
-# they may use, sign-off among them, then see that many.
 cores=$(getconf _NPROCESSORS_ONLN)
+threads=${CI_THREADS:-$cores}
+
+# With CI_THREADS below the machine's cores, hold every process of CI to that
+# many cores, the last ones, so that layout runs keep the rest of the
+# machine. Tools that size their work by the cores they may use, sign-off
+# among them, then see that many.
 allowed=$(sed -n 's/^Cpus_allowed_list:[[:space:]]*//p' /proc/self/status)
 held=$((cores - threads))-$((cores - 1))
 if [ "$cores" -gt "$threads" ] && [ "$allowed" = "0-$((cores - 1))" ]; then
