@@ -734,6 +734,12 @@ follows the partitions across corners better than buffers stacked on one spot, w
 left the west block about 100 ps early at FF. The stage count and spacing are chosen from the measured
 delay of one stage of each spacing, so that both corners are met, and the choice is measured again.
 
+The partition feeds are balanced once more on the extracted, detail-routed layout, with stage delays
+measured on the placement's estimate. In a crowded part of the spine the detailed router can take a
+stage's nets down to M2 to M5, where the stage then gives far more than its estimate. The ECO stage
+therefore reads the final extraction, and a feed that ends more than 10 ps after the latest feed without
+stages has its stages moved beside its root, which keeps their cell delay and drops their wire.
+
 .. list-table:: Clock targets at SS, TT and FF
    :header-rows: 1
 

@@ -347,3 +347,97 @@ Runs 63 to 67: ``make signoff`` from clean checkouts of f8bc3fa and d4079fe
   from their loads). Why column 2's stages give twice their estimate is not found, and no fix was tried
   on this layout.
 - The whole ``make signoff`` took 218 min 35 s of wall time beside other runs.
+
+Run 68: the partition feeds trimmed on the routed wires
+-------------------------------------------------------
+
+Run 67's layout, rebuilt from 3bd6b17 (the same files as d4079fe), was traced from each partition clock
+pin back to ``core_clk`` with the flow's timer on the extraction before the route stage's last balance
+(``5_2_detailed.spef``) and on the final one. Late arrivals at SS, in ps:
+
+.. list-table:: Column 2 against column 3 at SS, late arrival
+   :header-rows: 1
+
+   * - Point
+     - ``partition_a2``, before
+     - ``partition_a2``, after
+     - ``partition_a3``, before
+     - ``partition_a3``, after
+   * - tap net at its load, and the load's input slew
+     - 425.1 (17.7)
+     - 434.4 (38.6)
+     - 416.8 (17.2)
+     - 421.7 (26.2)
+   * - balance stage, cell
+     -
+     - 37.3
+     -
+     - 33.0
+   * - balance stage's net (length)
+     -
+     - 7.5 (34.2 um)
+     -
+     - 2.5 (30.9 um)
+   * - feed buffer and its net to the pin
+     - 30.3
+     - 34.0
+     - 30.1
+     - 29.8
+   * - partition clock pin
+     - 455.5
+     - 513.2
+     - 446.8
+     - 487.1
+
+The stage cells stand where the balance put them, but the nets differ in their layers. Column 3's tap
+net and stage net run almost wholly on M6 (29.8 of 41.5 um and 28.7 of 30.9 um). Column 2's lie in the
+crowded spine of its cluster, and the detailed router took them down the stack: the tap net has 4.9 um
+on M2, 5.1 on M3, 7.8 on M4 and 6.0 on M5 of its 34.3 um, and the stage net 6.2, 5.3, 6.7 and 7.2 um
+of 34.2. The placement's estimate, on which the balance measures a stage, puts every clock wire on M5.
+So column 2's stages gave +57.7 and +54.0 ps (``partition_a2``, ``partition_b2``) for a need of +28.8
+ps, and column 3's +40.3 and +44.8 ps for a need of +37.4 ps.
+
+Fix (3eff134): the ECO stage reads the final extraction before its hold check, and where a feed with
+balance stages ends more than 10 ps after the latest feed without them at SS, it moves that feed's
+stages beside its root, legalizes, routes the change and extracts again. The stage keeps its cell delay
+and loses its wire. On run 67's layout this moved the stages of ``partition_a2`` and ``partition_b2``,
+which had ended 29.9 and 26.2 ps late.
+
+.. list-table:: Run 67's layout against run 68 (the flow's own figures and make measure-top)
+   :header-rows: 1
+
+   * - Figure
+     - Run 67
+     - Run 68
+   * - partition clock pins at SS, late arrival in the ECO stage
+     - 482.2 to 513.2 ps (30.9 ps)
+     - 482.0 to 491.5 ps (9.5 ps)
+   * - partition clock pins at FF, late arrival in the ECO stage
+     - 292.6 to 315.5 ps (22.9 ps)
+     - 288.3 to 296.4 ps (8.0 ps)
+   * - partition clock pins by ``make measure-top``, SS / TT / FF
+     - 27.9 / 22.3 / 20.9 ps
+     - 8.5 / 7.4 / 7.0 ps
+   * - port registers against their mean by ``make measure-top``, SS
+     - -23.2 to +0.6 ps
+     - -8.3 to +16.8 ps
+   * - flow, setup at SS, hold at SS and FF
+     - +49.3, +41.4, +15.0 ps
+     - +49.7, +41.1, +15.0 ps
+   * - flat timing, func setup at SS / TT / FF
+     - +40.4 / +223.4 / +322.3 ps
+     - +35.4 / +225.9 / +328.1 ps
+   * - flat timing, func hold at SS / TT / FF
+     - +36.0 / +21.6 / +11.3 ps
+     - +36.0 / +21.6 / +11.3 ps
+   * - flat timing, top flops' mean from the partition flops', SS / TT / FF
+     - +1.2 / -1.5 / -3.4 ps
+     - +7.0 / +3.9 / +1.7 ps
+   * - cells, hold buffers among them
+     - 47,687 (13,236)
+     - 47,409 (12,958)
+
+The two moved feeds now arrive 30 ps earlier, so the partitions' mean flop arrival moves 7.5 ps earlier
+and the top's flops stand 5 to 6 ps later against it, within the 15 ps target. The ECO stage's hold
+repair then needed 278 buffers fewer. ``signoff run signoff/lrc_top.toml --only timing`` on this layout
+(own ``--out``) passed its 8 checks with setup +76.1 ps and hold +12.2 ps (28 min 32 s).
