@@ -65,15 +65,39 @@ top case, but not this one.
 the index is then always 0 or 34, both even. An induction proof (yosys ``sat -tempinduct`` from a zero
 start, the RAM wrappers as black boxes) shows that ``issue_valid``, ``issue_beat`` and the read flags of
 the original and the mutant agree in every cycle (``Induction step proven: SUCCESS!`` at length 2), so
-no test can catch it. ``second_found`` stuck at 1 after a block's first terminate leaves the second
-frame's block, begin and count at zero, so its CRC is never checked and no output changes. It has no
-test. A proof was tried on the parser alone: the original and the mutated ``frame_parser.v`` (with a
-latch-and-AND model of the clock gate cell) joined in a miter by yosys, ``clk2fflogic``, and ``sat
+no test can catch it.
+
+``second_found`` stuck at 1 after a block's first terminate reports a second frame in every set that
+ends one. Its block, begin and count are left at zero, so its length in the set is 0, below the 4 bytes
+that a CRC check needs, and by a reading of the source no output changes. This has not been proved, and
+the mutant has no test.
+
+A first proof was tried on the parser alone. The original and the mutated ``frame_parser.v`` (with a
+latch-and-AND model of the clock gate cell) were joined in a miter by yosys, ``clk2fflogic``, and ``sat
 -tempinduct -set-init-zero`` on the miter's outputs. The base case held at every length, but the
 induction step still found a start state that tells the two apart at length 10, and the run was
-stopped at length 11 after 25 minutes. The project's equivalence checker matches registers one for one,
-which the mutant's ``p2_second`` breaks, and was not run on it. So the mutant is neither caught nor
-proved equivalent.
+stopped at length 11 after 25 minutes. The project's equivalence checker, given the original RTL and
+the mutated parser synthesized alone, gave no answer after 27 minutes (``tools/README.rst`` holds its
+messages).
+
+``make proof-mutants`` runs the proof again with open tools (``tests/proof``). It makes the mutated
+copy in ``build/proof``, joins it with the original in a Yosys miter of every output, starts both
+copies from zero with unknown constants read as 0, and gives the miter to ABC's ``pdr`` under
+SymbiYosys with multiple clocks, stopped after 35 minutes. Its clock gate cell model takes the enable at
+the falling edge, which matches the cell's latch because the parser's inputs change only after rising
+edges. The script passes only when the line-350 mutant is proved and a control mutant, whose phantom
+frame takes the first frame's byte count, is shown to differ. The control is searched on the same
+miter by ABC's ``bmc3``, which fails it at step 12 in about 2 minutes. ``pdr`` found that difference
+too in one run of 3 minutes, but on a loaded machine its restarts let it run past a 10-minute limit,
+which is why the control has a search of its own. On the line-350 mutant ``pdr`` reached frame 13 and
+stopped at its time limit with no answer, so the target fails.
+
+Two further attempts were made by hand and were not decided either. ABC's ``dprove`` on the same
+miter passed 11 frames of bounded search and found the control's difference at frame 12, but gave no
+answer on the mutant within 15 minutes. A k-induction by SymbiYosys with Yices, on a miter that also
+compares every flop but the ``second`` flags of stages 2 to 5 and leaves the clock gate open, passed its
+base case to depth 10 and gave no induction result within 30 minutes. The mutant therefore stays
+neither caught nor proved equivalent.
 
 Results
 -------
@@ -122,7 +146,7 @@ Results
    * - ``frame_parser.v`` 350
      - ``second_found = 1'b1`` beside ``first_found = 1'b1``
      - survived
-     - none
+     - none (proof undecided, ``make proof-mutants`` fails on its time limit)
      -
    * - ``frame_parser.v`` 153
      - ``if (i != 0)`` before the shift's write of ``break_low[i]``
