@@ -234,8 +234,8 @@ Status of the covering runs
 ---------------------------
 
 Every run named above exists. The Murphi models (``make model``) and the layout runs of the top run
-outside CI. On run 48 (``runs/top_lanes.rst``) the tables of R13 to R16 come out within their targets:
-partition clock pins within 24.9, 15.6 and 11.6 ps at SS, TT and FF, port registers within 30 ps of the
-top's mean and the top's mean within 5.1 ps of the partitions' flops in flat timing. R13's trim of
-each leaf's spread above 20 ps is not built: the top's own flops spread over 218 ps at SS, and only
+outside CI. On run 70 (``runs/top_signoff.rst``) the tables of R13 to R16 come out within their
+targets: partition clock pins within 8.5, 7.4 and 7.0 ps at SS, TT and FF, port registers within 30 ps
+of the top's mean and the top's mean within 7.0 ps of the partitions' flops in flat timing. R13's trim of
+each leaf's spread above 20 ps is not built: the top's own flops spread over 104 ps at SS, and only
 the port registers and the means are bounded.

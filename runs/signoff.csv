@@ -19,16 +19,16 @@ lrc_top,bench_codeword_cycles,34
 lrc_top,bench_decode_latency_cycles,72
 lrc_top,bench_power_from_ns,376
 lrc_top,bench_power_to_ns,6758
-lrc_top,cell_area_um2,7201.59
+lrc_top,cell_area_um2,7180.81
 lrc_top,core_area_um2,299357
 lrc_top,die_area_um2,304811
 lrc_top,excepted_endpoints,364
 lrc_top,exceptions,14
-lrc_top,hold_slack_ns,0.011411
+lrc_top,hold_slack_ns,0.012201
 lrc_top,max_delays_ns,11.25
 lrc_top,period_ns,1.25
-lrc_top,power_mw,686.48
-lrc_top,setup_slack_ns,0.06086
+lrc_top,power_mw,686.452
+lrc_top,setup_slack_ns,0.076056
 lrc_top,synth_cells,22034
 lrc_top,timed_endpoints,40320
-lrc_top,wire_length_um,624724
+lrc_top,wire_length_um,624456
