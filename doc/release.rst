@@ -1,5 +1,80 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Kecskemet-LRC has the RTL of 0f8b4eb and the layout and flow files of 3eff134, on which a
+``make signoff`` ran from a clean checkout (runs 69 and 70, ``runs/top_signoff.rst``). The commits after
+3eff134 change only documents, run records, the CI script and the proof set-up of ``tests/proof``, so a
+clean checkout of the release rebuilds the same layouts. This page says what was run, what passes, what
+stays open, what the hand-off holds and how to build it again.
+
+What was run
+~~~~~~~~~~~~
+
+- ``make signoff`` on a clean checkout of 3eff134: both levels from the committed files to GDS, the
+  hand-off views and folder, the whole sign-off of the partition (run 69) and of the top (run 70) one
+  after the other, then the project's own checks. The layouts it built equal byte for byte those of the
+  working build (run 68).
+- ``signoff run signoff/lrc_top.toml --only timing`` on the same top layout in the working build (run
+  68): setup +76.1 ps, hold +12.2 ps.
+- The release runs (``signoff run --release``) were not made on this layout, because the whole top
+  run takes about two hours and did not fit beside the ``make signoff``. The partition's inputs are
+  unchanged since release 1.0, so its release run 54 applies to the same layout; the top has no release
+  run.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Open items
+   * - ``lrc_dir``
+     - ``SIGNOFF PASS lrc_dir`` (run 69), and with the release bars on the same layout (run 54)
+     - none
+   * - ``lrc_top``
+     - ``SIGNOFF PASS lrc_top`` (run 70), 28 checks passed; no release run
+     - none in sign-off; three of the project's own items (below)
+
+On the top, run 70 reads setup +76.1 ps at SS, +243.7 ps at TT and +333.7 ps at FF, hold +39.7, +19.1
+and +12.2 ps in both modes, 18.5 ps of port-register skew, a static IR drop of 0.746%, no DRC marker and
+no routing violation, and LVS passes. The project's own checks in the same ``make signoff`` all pass:
+equivalence, SLVT, gated flops, the floorplan check, scan shift of both levels, the measurements of both
+levels (the partition clock pins within 8.5 ps at SS), flat timing and the power ratio. The README's
+targets table gives every figure with its run.
+
+What is open
+~~~~~~~~~~~~
+
+- ``signoff/pending`` keeps three of the project's own items, none of them a sign-off check: the flow's
+  timer reads the output ports about 77 ps stricter than sign-off at SS (cause known), the trim of each
+  top clock leaf's spread above 20 ps is not built (the top's flops spread from 772.0 to 876.4 ps at SS),
+  and the fixed repeater sites are not built (no slew violation without them).
+- No release run of the top was made, so the top is signed off by its whole run (run 70) and not with
+  the release bars.
+- The weaknesses that the README lists: the surviving mutants with their reasons (the frame parser's
+  line-350 mutant is neither caught nor proved), the known limitations of ``doc/interface.rst``, and the
+  layout's sensitivity to small changes.
+
+Hand-off
+~~~~~~~~
+
+The hand-off is as in release 1.0 below, built from the layouts of runs 69 and 70 by ``make handoff``
+(``runs/handoff.rst``): 30 files and a manifest.
+
+How to build it again
+~~~~~~~~~~~~~~~~~~~~~
+
+As for release 1.0 below, from a clean checkout of the release commit::
+
+    make signoff
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Kecskemet-LRC is the commit dd58c77, with the RTL of 0f8b4eb. It is **not signed off**:
 the partition is, the top is not. This page says what was run on that commit, what passes, what stays
@@ -7,7 +82,7 @@ open, what the hand-off holds and how to build it again. The run records are ``r
 (sign-off runs 52 and 53), ``runs/top_lanes.rst`` (layout run 48) and ``runs/ci_flow.rst``.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 - ``make signoff`` on a clean checkout of dd58c77: both levels from the committed files to GDS, the
   hand-off views and folder, the whole sign-off of the partition (run 52) and of the top (run 53) one
@@ -20,7 +95,7 @@ What was run
   is open, so that run could only fail.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +117,7 @@ pin from a fault in the check, fixed since in 916c2ad) and ``measure-top`` (spin
 its fence against 68%), so ``make signoff`` ended with an error after every check had run.
 
 What is open
-------------
+~~~~~~~~~~~~
 
 - The top's supply grid (``signoff/pending``, ``lrc_top:ir:*``). Sign-off draws each partition's power at
   the middle of its M6 supply straps; the top's M8 and M9 straps are too sparse and narrow to carry it
@@ -57,7 +132,7 @@ What is open
   and the layout's sensitivity to small changes.
 
 Hand-off
---------
+~~~~~~~~
 
 ``build/handoff/`` holds 29 files and a manifest with the size and SHA-256 checksum of each:
 
@@ -75,7 +150,7 @@ checksum, no SLVT cell or library name in any file and no SLVT implant shape in 
 partition's layout in all eight places of the top's GDS.
 
 How to build it again
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 From a clean checkout of dd58c77, with the tools that ``tools/README.rst`` names and the machine's
 ``signoff`` command::

@@ -66,4 +66,6 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 65,lrc_top,top_signoff.rst,final,+49.3,0,+15.0,,0,47687,7202,run 62 with the ECO stage's 10 ps bound and 15 ps margin (e1696a5)
 66,lrc_dir,top_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,whole sign-off in make signoff from a clean checkout of d4079fe: SIGNOFF PASS
 67,lrc_top,top_signoff.rst,signoff,+60.9,0,+11.4,0,0,47687,7202,whole sign-off of run 65's layout in the same make signoff: SIGNOFF PASS; IR 0.746%; own check measure-top fails on partition clock pins (27.9 ps at SS)
-68,lrc_top,top_signoff.rst,eco,+49.7,0,+15.0,,0,47409,,run 65 with the ECO stage's trim of the partition feeds (3eff134): partition clock pins 8.5 ps at SS by make measure-top (27.9 before); sign-off --only timing PASS (setup +76.1 ps; hold +12.2 ps)
+68,lrc_top,top_signoff.rst,eco,+49.7,0,+15.0,,0,47409,7181,run 65 with the ECO stage's trim of the partition feeds (3eff134): partition clock pins 8.5 ps at SS by make measure-top (27.9 before); sign-off --only timing PASS (setup +76.1 ps; hold +12.2 ps)
+69,lrc_dir,top_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,whole sign-off in make signoff from a clean checkout of 3eff134: SIGNOFF PASS
+70,lrc_top,top_signoff.rst,signoff,+76.1,0,+12.2,0,0,47409,7181,whole sign-off of run 68's layout in the same make signoff: SIGNOFF PASS; IR 0.746%; every own check passes (partition clock pins 8.5 ps at SS)

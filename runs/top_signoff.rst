@@ -418,9 +418,9 @@ which had ended 29.9 and 26.2 ps late.
    * - partition clock pins by ``make measure-top``, SS / TT / FF
      - 27.9 / 22.3 / 20.9 ps
      - 8.5 / 7.4 / 7.0 ps
-   * - port registers against their mean by ``make measure-top``, SS
+   * - port registers against the top's mean by ``make measure-top``, SS
      - -23.2 to +0.6 ps
-     - -8.3 to +16.8 ps
+     - -23.1 to +2.0 ps
    * - flow, setup at SS, hold at SS and FF
      - +49.3, +41.4, +15.0 ps
      - +49.7, +41.1, +15.0 ps
@@ -441,3 +441,52 @@ The two moved feeds now arrive 30 ps earlier, so the partitions' mean flop arriv
 and the top's flops stand 5 to 6 ps later against it, within the 15 ps target. The ECO stage's hold
 repair then needed 278 buffers fewer. ``signoff run signoff/lrc_top.toml --only timing`` on this layout
 (own ``--out``) passed its 8 checks with setup +76.1 ps and hold +12.2 ps (28 min 32 s).
+
+Runs 69 and 70: ``make signoff`` from a clean checkout of 3eff134
+------------------------------------------------------------------
+
+The clean checkout rebuilt run 68's layouts byte for byte (the same ``6_final.def`` at both levels) and
+its ECO stage printed the same trim. Both levels passed their whole sign-off.
+
+- Run 69: ``SIGNOFF PASS lrc_dir``, 27 checks passed, with run 66's figures: setup +78.1 ps at SS, hold
+  +36.5 ps at SS and +10.9 ps at FF, IR 0.463% on VDD and 0.475% on VSS (34 min).
+- Run 70: ``SIGNOFF PASS lrc_top``, 28 checks passed (1 h 55 min, of which the DRC deck took most of the
+  last hour). Setup +76.1 ps at SS, +243.7 ps at TT, +333.7 ps at FF; hold +39.7, +19.1 and +12.2 ps in
+  both modes; port-register skew 18.5 ps at SS; IR 0.649% (4.54 mV) on VDD and 0.746% (5.22 mV) on VSS;
+  DRC 0 markers; routing 0 violations; power 686.5 mW; cell area 7,180.8 um2; coverage 100% and 100%;
+  mutants 93.3% and 85.0%.
+
+.. list-table:: Run 67 against run 70, sign-off's figures
+   :header-rows: 1
+
+   * - Figure
+     - Run 67
+     - Run 70
+   * - setup at SS / TT / FF
+     - +60.9 / +243.8 / +333.0 ps
+     - +76.1 / +243.7 / +333.7 ps
+   * - hold at SS / TT / FF
+     - +39.8 / +19.0 / +11.4 ps
+     - +39.7 / +19.1 / +12.2 ps
+   * - port-register skew at SS
+     - 18.3 ps
+     - 18.5 ps
+   * - cells (hold buffers)
+     - 47,687 (13,236)
+     - 47,409 (12,958)
+   * - cell area
+     - 7,201.6 um2
+     - 7,180.8 um2
+
+Every own check in the same ``make signoff`` passed: ``equiv-dir``, ``check-slvt`` (62 files),
+``check-gating`` (98.8% and 93.4%), ``check-floorplan`` (west block 46.9%, spine clusters 47.1%, 51.4%,
+43.4% and 35.3% at placement), ``scan-shift-dir``, ``scan-shift-top``, ``measure-dir``, ``measure-top``
+(partition clock pins 8.5, 7.4 and 7.0 ps at SS, TT and FF; port registers -23.1 to +2.0 ps of the top's
+mean at SS; fences at the end 57.8%, 61.3%, 67.4%, 56.9% and 43.7%), ``flat-timing`` (func setup +35.4,
++225.9 and +328.1 ps, hold +36.0, +21.6 and +11.3 ps at SS, TT and FF; top flops' mean +7.0, +3.9 and
++1.7 ps from the partition flops') and ``power-ratio`` (partition 3.30%, the eight partitions 3.27%, chip 4.74%, the top's own cells
+45.90%, not bounded). The whole ``make signoff`` took 3 h 55 min of wall time, beside a CI run in its
+last half hour.
+
+The release runs (``signoff run --release``) were not made on this layout: the top's whole run takes
+about two hours, which did not fit after this one.
