@@ -5,20 +5,28 @@ Integration notes
 and checks four 100G scale-up links in both directions. It holds eight hardened ``lrc_dir`` partitions
 of 218.16 x 149.04 um in two rows of four about a central spine, with a west block for the register
 port, readout, triggers and resets. The PCS ports are on its north and south edges and the other ports
-on its west edge, except the core clock, which moves to the north edge ("Outline and pins"). It has one
+on its west edge, except the core clock, which enters on the north edge ("Outline and pins"). It has one
 supply pair, VDD and VSS, fed from a flip-chip bump array on M9. The ports and registers are specified
 in doc/interface.rst, which is part of the hand-off.
 
-The block is not signed off yet. The partition passes its sign-off. The top of run 48 meets setup,
-hold, slew and port-skew limits, but its static IR drop is far over its limit (see "Open items"). Use
-the views for floorplanning, routing and timing budgets; the supply figures will change with the
-next grid.
+Both levels are signed off by the sign-off command. A ``make signoff`` from a clean checkout of 3eff134
+gave ``SIGNOFF PASS lrc_dir`` (run 69) and ``SIGNOFF PASS lrc_top`` (run 70), and the project's own
+checks in the same run all passed. The hand-off is built from those layouts: the partition of run 22,
+built again, and the top of run 68, which that checkout rebuilt. On the top, sign-off run 70 reads
+setup slacks of +76.1 ps at SS, +243.7 ps at TT and +333.7 ps at FF, hold slacks of +39.7, +19.1 and
++12.2 ps in both modes, 18.5 ps of skew among the port registers and a static IR drop of 0.746%
+(5.22 mV) on the worse rail. LVS passes, and DRC judges no marker in the 627 of the die's 3,135 windows
+that sign-off samples. Three items stay open, none of which fails a check: the flow's timer reads the
+output ports about 77 ps stricter than sign-off at SS, the top's own flops spread from 772.0 to
+876.4 ps at SS because the planned trim of the clock leaves is not built, and the fixed repeater sites
+are not built either ("Open items").
 
 Hand-off folder
 ---------------
 
 ``make handoff`` builds the folder from the closed layouts of both levels and checks it. Every view of
-a level comes from one routed database.
+a level comes from one routed database. The folder of runs 69 and 70 holds 29 files of 811.1 MB and the
+manifest.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +60,8 @@ a level comes from one routed database.
    * - ``lrc_top/lrc_top.chains.json``, ``lrc_top.chains.txt``
      - the top's scan chains, including the passage through each partition
    * - ``lrc_top/lrc_top.bumps.csv``
-     - every VDD and VSS bump (net, layer, x and y in um from the top's origin)
+     - the points at which sign-off feeds VDD and VSS, several for each bump (net, layer, x and y in um
+       from the top's origin), described in "Power and bumps"
    * - ``kit/kit_setup.sh``
      - the script that builds the SLVT-free kit from an installed ASAP7 platform
    * - ``kit/kit_removed.csv``
@@ -100,10 +109,11 @@ models of ``fakeram_256x64`` and ``fakeregfile_128x64`` stand in its verilog fol
 ``kit/kit_removed.csv`` lists because the kit does not copy them.
 
 Every SDC sources the sign-off command's SDC helper (/opt/signoff/sdc.tcl) for its ``at_mean_arrival``
-procedure, described in "Port timing". Without the helper, define ``at_mean_arrival`` to return
-``-clock core_clk`` before you read the SDC. Then add the mean arrival of the port's clock at that
-corner ("Clocks") to every input delay and subtract it from every output delay, so that the budgets
-keep their reference.
+procedure, described in "Port timing". The SDC calls it with ``core_clk`` or ``reg_clk``. Without the
+helper, define it before you read the SDC so that it returns ``-clock`` and the clock it is given
+(``proc at_mean_arrival {clock} {return [list -clock $clock]}``). Then add the reference arrival of the
+port's clock at that corner ("Port timing") to every input delay and subtract it from every output
+delay, so that the budgets keep their reference.
 
 Corners
 -------
@@ -234,11 +244,11 @@ Clocks
 
 The trunk runs from the north entry down the channel to the spine and forms an H-tree along it, with
 four equal paths to the column taps at the x of the partition clock pins and a tap buffer of its own
-for the west block at the branch point between links 0 and 1. The top's registers are balanced against
-the partitions' own mean flop arrival, which the partition's views record for each corner. No delay
-cell stands in a clock path.
+for the west block at the branch point between links 0 and 1. The flow balances the partition clock
+pins on the routed wires and trims any feed that comes out late. The top's registers are balanced
+against the partitions' own mean flop arrival. No delay cell stands in a clock path.
 
-.. list-table:: Clock insertion, mean arrival from the clock pin
+.. list-table:: Clock insertion, mean arrival from the clock pin (runs 69 and 70)
    :header-rows: 1
 
    * - Point
@@ -246,33 +256,37 @@ cell stands in a clock path.
      - TT
      - FF
    * - partition flops, from the partition's ``core_clk`` pin
-     - 397.5 ps
-     - 289.2 ps
-     - 227.4 ps
+     - 393.2 ps mean (382.7 to 445.1 ps)
+     - 283.7 ps mean (274.0 to 312.6 ps)
+     - 221.4 ps mean (212.1 to 238.7 ps)
    * - partition clock pins, from the top's ``core_clk``
-     - 437.5 to 462.4 ps (skew 24.9 ps)
-     - 327.8 to 343.3 ps (skew 15.6 ps)
-     - 263.4 to 275.0 ps (skew 11.6 ps)
+     - 450.7 to 459.2 ps (skew 8.5 ps)
+     - 336.2 to 343.6 ps (skew 7.4 ps)
+     - 269.4 to 276.4 ps (skew 7.0 ps)
    * - partition flops, from the top's ``core_clk``, flat
-     - 820.3 ps mean (797.1 to 884.4 ps)
-     - 605.1 ps mean (587.8 to 641.9 ps)
-     - 481.0 ps mean (466.2 to 504.4 ps)
+     - 823.1 ps mean (810.4 to 881.2 ps)
+     - 609.3 ps mean (596.2 to 642.2 ps)
+     - 485.6 ps mean (472.2 to 505.9 ps)
    * - top's own flops, from the top's ``core_clk``
-     - 825.4 ps mean (750.0 to 967.9 ps)
-     - 606.7 ps mean (544.9 to 704.0 ps)
-     - 480.2 ps mean (427.1 to 550.7 ps)
+     - 830.1 ps mean (772.0 to 876.4 ps)
+     - 613.2 ps mean (561.5 to 644.6 ps)
+     - 487.3 ps mean (439.5 to 510.5 ps)
    * - top's port registers, from the top's ``core_clk``
-     - 806.9 to 832.5 ps
-     - 596.6 to 615.2 ps
-     - 475.0 to 487.2 ps
+     - 807.1 to 832.1 ps
+     - 599.3 to 613.6 ps
+     - 476.9 to 487.1 ps
    * - ``reg_clk`` flops, from ``reg_clk``
-     - 146.7 ps (skew 9.5 ps)
-     - 101.9 ps (skew 6.1 ps)
-     - 76.7 ps (skew 4.7 ps)
+     - 215.8 ps (skew 4.3 ps)
+     - 149.4 ps (skew 3.3 ps)
+     - 112.0 ps (skew 2.5 ps)
 
-These figures are midway between early and late arrival, on the extracted layout of run 48, by
-``make measure-top`` and, for the flat rows, ``make flat-timing``. The partition clock pins stand
-within their 25 ps target at each corner, and the port registers within 30 ps of the top's mean.
+These figures are midway between early and late arrival on the extracted layouts that sign-off judged
+in runs 69 and 70. ``make measure-dir`` gave the first row, ``make flat-timing`` the flat row and
+``make measure-top`` the others, all in the ``make signoff`` of those runs. The partition clock pins
+stand within their 25 ps target at each corner, the port registers within 30 ps of the top's mean
+(-23.1 to +2.0 ps at SS), and the top's mean within 15 ps of the partitions' flops in the flat run
+(+7.0 ps at SS, +3.9 ps at TT, +1.7 ps at FF). The partition's timing views record its flops at
+397.5, 289.2 and 227.4 ps from its pin.
 
 The partition's timing models carry its clock tree as the delay from its ``core_clk`` pin to its flops.
 Time them with a propagated clock, as a routed top is timed. With an ideal clock the timer takes that
@@ -318,25 +332,26 @@ The top's constraints assume the delays below outside the top. Every input is as
      - at most 10 ns
 
 Each budget counts from the mean clock arrival at the top's own registers of the port's clock at the
-same corner, not from the clock pin. For ``core_clk`` that reference lies 825.4 ps after the edge at
-the pin at SS, 606.7 ps at TT and 480.2 ps at FF (run 48), and for ``reg_clk`` 146.7, 101.9 and 76.7 ps. A
-budget of 500 ps therefore means that the data must arrive at the pin no later than 500 ps after the
-clock edge reaches those registers. Skew among the top's port registers counts about the same mean.
-The constraints take the reference from the ``at_mean_arrival`` procedure of the sign-off command's SDC
-helper (/opt/signoff/sdc.tcl), which every SDC sources. On a database without a clock tree the
-procedure returns the plain clock, and the budgets then count from the clock edge at the pin. Timing is
-signed off at SS and FF with 5% OCV on cells and nets, 30 ps setup and 8 ps hold uncertainty, and 10%
-on the memories.
+same corner, not from the clock pin. Sign-off run 70 took that reference for ``core_clk`` 838.4 ps after
+the edge at the pin at SS, 622.8 ps at TT and 496.8 ps at FF, and for ``reg_clk`` 214.7, 148.7 and 111.6
+ps. The flat timing run of the same ``make signoff`` counted from 830.1, 613.2 and 487.3 ps, and from
+215.8, 149.4 and 112.0 ps. A budget of 500 ps therefore means that the data must arrive at the pin no
+later than 500 ps after the clock edge reaches those registers. Skew among the top's port registers
+counts about the same mean. The constraints take the reference from the ``at_mean_arrival`` procedure of
+the sign-off command's SDC helper (/opt/signoff/sdc.tcl), which every SDC sources. On a database without
+a clock tree the procedure returns the plain clock, and the budgets then count from the clock edge at
+the pin. Timing is signed off at SS, TT and FF with 5% OCV on cells and nets, 30 ps setup and 8 ps hold
+uncertainty, and 10% on the memories.
 
 The partition's own budgets, which matter only if you place ``lrc_dir`` yourself, are 600 ps on the
 ``pcs_`` inputs and half the period (625 ps) on every spine-edge port and on the scan ports, counted
 from the partition's own mean flop arrival.
 
-The partition's timing models were compared with its routed netlist and parasitics at each corner,
-with both timed from the clock pin under the partition's functional constraints. At every corner at
-least 615 of the 620 timed ports agree within 1 ps in setup and in hold, and the model is never more
-than 0.5 ps more optimistic than the routed partition. The table gives the largest difference in port
-slack, model less routed.
+The partition's timing models were compared with its routed netlist and parasitics of run 22 at each
+corner by ``make model-compare``, with both timed from the clock pin under the partition's functional
+constraints. At every corner at least 615 of the 620 timed ports agree within 1 ps in setup and in hold,
+and the model is never more than 0.5 ps more optimistic than the routed partition. The table gives the
+largest difference in port slack, model less routed.
 
 .. list-table::
    :header-rows: 1
@@ -359,20 +374,23 @@ Power and bumps
 
 The top's grid adds M7, M8 and M9 straps over the whole die and meets the partitions' M6 supply straps,
 with a VSS and a VDD M7 strap 0.308 um either side of each partition's middle line, 2 um M8 straps every
-6 um a rail and 2 um M9 straps every 6.026 um, VSS and VDD alternating, a VDD strap on each middle line
-(``doc/plan.rst``, Power grid).
+6 um a rail and 2 um M9 straps every 6.026 um, VSS and VDD alternating, a VDD strap on each middle line.
 
 The bumps sit on M9, 126 for each rail: in columns 45.792 um apart, one on each partition's middle line
-(x = 145.8, 374.76, 603.72 and 832.68 um), from x = 8.424 um, and in rows 50 um apart, VDD on the rows at
-y = 25, 75 ... 275 um and VSS on those at y = 50, 100 ... 300 um. Each bump's pad is 16 um square and
-joins, through V9, every M9 strap of its own rail under it; the chip draws the pads and V9. Sign-off is
-given each pad as points 4 um apart along those straps. ``lrc_top/lrc_top.bumps.csv`` gives every bump's
-centre. Sign-off feeds the grid only there, so the package must land every one of them.
+(x = 145.8, 374.76, 603.72 and 832.68 um), from x = 8.424 um, and in rows 50 um apart, VDD on the rows
+at y = 25, 75 ... 275 um and VSS on those at y = 50, 100 ... 300 um. Each bump's pad is 16 um square and
+joins, through V9, every M9 strap of its own rail under it. The chip draws the pads and V9. Sign-off is
+given each pad as points 4 um apart along each of those straps, five a strap over the pad's height.
+``lrc_top/lrc_top.bumps.csv`` lists these points (1,620 on VDD and 1,770 on VSS in the folder of runs 69
+and 70), not the bumps, and a bump's centre is the middle of its group of points, at the column and row
+given above. Sign-off feeds the grid only at the pads, so the package must land all 252 bumps.
 
 The static drop may be 2% per rail, 0.6% inside the partitions and 1.4% in the top from the bumps down.
-Sign-off measured 0.46% (VDD) and 0.47% (VSS) in the partition (run 52) and 0.649% (VDD, 4.54 mV) and
-0.746% (VSS, 5.22 mV) in the top on run 55's layout (run 56), with 3 mW for each 256x64 and 4 mW for each
-128x64 memory. The memories' power comes from their typical-only views, so these figures are estimates.
+Sign-off run 69 reads 0.463% (VDD, 3.24 mV) and 0.475% (VSS, 3.32 mV) in the partition, and run 70
+reads 0.649% (VDD, 4.54 mV) and 0.746% (VSS, 5.22 mV) in the top, each partition drawing the 84.72 mW
+of its own run. Runs 66 and 67 read the same 0.47% and 0.746% on the worse rail. The memories' power
+rests on the assumed 3 mW for each 256x64 and 4 mW for each 128x64 memory and on their typical-only
+views, so these drops are estimates.
 
 Routing
 -------
@@ -398,9 +416,10 @@ partition leaves M7 to the top.
 
 The repairs buffer every top wire that runs further than 175 um, because the slew at its far end would
 pass 250 ps at SS. Each spine cluster leaves four rows free along both partition edges, and the repairs'
-buffers on the partitions' spine-edge pins stand in these lanes. The fixed repeater sites and the
-segmenting of nets over the partitions that ``doc/plan.rst`` derives are not built; on run 48 no slew,
-capacitance or fanout limit is broken without them.
+buffers on the partitions' spine-edge pins stand in these lanes. The design plan also asks for fixed
+repeater sites every 114.48 um along the spine, the edge strips and the west block, with every net that
+crosses a partition split at them. Neither is built. Sign-off finds no slew or capacitance violation
+without them on run 70 (worst slew 170.5 ps at SS against 320 ps).
 
 Scan
 ----
@@ -428,10 +447,10 @@ Scan
      - shift enable of every chain, test enable of every clock gate
 
 A partition chain holds 739 or 740 flops, and passes through no top flop. The top's chains 0 to 6 hold
-1,186 or 1,187 flops and chain 7 the 83 ``reg_clk`` flops. The 10 flops of the reset synchronizers and
-of the register port's request and acknowledge synchronizers are on no chain. A chain may invert its
-data, because the scan flop has only an inverted output, and ``*.chains.txt`` says which chains do.
-Shift both clocks at 100 MHz with both resets inactive.
+1,186 or 1,187 flops and chain 7 the 83 ``reg_clk`` flops (the chain lists of runs 69 and 70). The 10
+flops of the reset synchronizers and of the register port's request and acknowledge synchronizers are on
+no chain. A chain may invert its data, because the scan flop has only an inverted output, and
+``*.chains.txt`` says which chains do. Shift both clocks at 100 MHz with both resets inactive.
 
 Resets
 ------
@@ -460,8 +479,13 @@ Idle
 After reset every link is disarmed. A disarmed partition ignores its PCS beats, and with all of them
 disarmed and not decoding the block is idle while line data still arrives. Its input registers and
 decoders are then gated off, and only the time bases, configuration and reset logic stay clocked. Idle
-standard-cell power is at most 15% of full load. On the routed netlists with simulated activity it is
-4.81% for the whole block (15.206 of 316.248 mW, layouts of runs 22 and 48).
+standard-cell power is at most 15% of full load. On the routed netlists and their parasitics at TT,
+with simulated activity, ``make power-ratio`` in the ``make signoff`` of runs 69 and 70 gives 4.74% for
+the whole block (15.004 of 316.356 mW), 3.27% for the eight partitions in the top's testbench and 3.30%
+for one partition in its own (1.259 of 38.118 mW). The top's own cells alone idle at 45.90% of their
+full load (5.013 of 10.923 mW), because their clock trunk, time bases and trigger registers run whatever
+the partitions do. The bound applies to the whole block, in which these cells draw about 3.5% of the
+full-load power.
 
 Estimates
 ---------
@@ -475,20 +499,29 @@ levels.
 Open items
 ----------
 
+The top's static IR drop, which was open on earlier layouts, meets its limit (0.746% against 1.4% on
+runs 67 and 70). The partition clock pins, 27.9 ps apart at SS on the top of run 67, stand 8.5 ps apart
+on run 70. Three items stay open. None of them fails a check of the sign-off command or of the project.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on the current layout
-   * - static IR drop, top
-     - 11.02% on VDD (77.2 mV at ``u_dir_a2``) and 9.79% on VSS against 1.4%, with the partitions' own
-       full-load power drawn through their M6 supply pins; the grid above M7 needs denser M8 and M9
-       straps and bump-sized feeds
-   * - utilization of spine cluster 1
-     - 72.7% of its fence against the 68% that the project's own check allows; the layout routes
-       with no router violation
-   * - fill of the west block at placement
-     - 38.8% against the 45% that the project's floorplan check asks; the block is made tall enough
-       for the wires that leave it beside the partitions' M6 bands
+     - Figure
+   * - output ports, the flow's timer against sign-off
+     - about 77 ps more slack in sign-off than in the flow at SS on the output ports, in setup and hold
+       alike (``axis_tdata[87]`` on run 62: setup 227.0 against 304.3 ps, hold 162.4 against 238.7 ps).
+       The inputs agree within 10 ps. The flow's timer takes the budgets' reference register early for
+       setup and late for hold with a common-path credit, OpenSTA late for setup and early for hold
+       with none, so the flow is the stricter. The comparison was not repeated on run 70.
+   * - spread of the top's own flops
+     - 772.0 to 876.4 ps at SS on run 70 (771.8 to 880.2 ps on run 67). The trim of each clock leaf
+       whose spread passes 20 ps is not built. Only the port registers (within 30 ps of the top's mean)
+       and the means of the groups are balanced.
+   * - fixed repeater sites
+     - not built, nor the splitting of nets that cross a partition ("Routing"). The repeater lanes in
+       the spine stand in for them, and sign-off finds no slew violation on run 70.
 
-Every other check of the top's sign-off passes on run 48 (sign-off run 53, ``runs/top_signoff.rst``).
+Every check of both sign-off runs passes (runs 69 and 70). So do the project's own checks in the same
+``make signoff``: equivalence, SLVT, gated flops, floorplan, scan shift of both levels, the
+measurements of both levels, flat timing and the power ratio.

@@ -64,7 +64,7 @@ Hand-off
 ~~~~~~~~
 
 The hand-off is as in release 1.0 below, built from the layouts of runs 69 and 70 by ``make handoff``
-(``runs/handoff.rst``): 30 files and a manifest.
+(``runs/handoff.rst``): 29 files and a manifest.
 
 How to build it again
 ~~~~~~~~~~~~~~~~~~~~~

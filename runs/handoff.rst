@@ -1,8 +1,8 @@
 Hand-off of both levels
 =======================
 
-``make handoff`` now packs the closed layouts as they stand in build/ (the partition of run 22, signed
-off in runs 23 and 31, and the top of run 27) into one folder of 29 files and 837 MB, and checks it. It
+``make handoff`` packed the closed layouts as they stood in build/ (the partition of run 22, signed
+off in runs 23 and 31, and the top of run 27) into one folder of 29 files and 837 MB, and checked it. It
 passed on the files of ae2c180, built into build/h3_handoff (``make handoff HANDOFF=build/h3_handoff``).
 The check was seen to refuse a hand-off with a listed file missing and one with SLVT cells planted in a
 netlist. The partition's timing models agree with its routed timing within 10.6 ps at every corner,
@@ -158,11 +158,74 @@ Not checked
 - The hand-off described above was built from the top of run 27. It has since been built again from
   the top of run 48, with the clock on the north edge, by ``make handoff`` in build/ and by the
   ``make signoff`` of a clean checkout of dd58c77 (runs 52 and 53, ``top_signoff.rst``): 29 files, and
-  the check passes. The top of run 48 still misses its IR drop limit, so this is not a signed-off
-  hand-off.
+  the check passes. The top of run 48 missed its IR drop limit, so that was not a signed-off hand-off.
+  The last section gives the hand-off of the signed-off layouts.
 - The top's GDS was checked for the partition's layout and for the SLVT layer, not run through DRC or LVS
   again here. Its memories are empty cells, as in both layouts.
 - The top's timing models were not compared with its routed timing.
 - The SDCs need the sign-off command's SDC helper, which the folder does not hold.
 - The chain lists come from the scan-shift run on the same final netlists, and the check compares only
   their flop counts with the netlists.
+
+Hand-off of runs 69 and 70
+--------------------------
+
+The ``make signoff`` of a clean checkout of 3eff134 built the hand-off from the layouts that sign-off
+then judged in runs 69 and 70: the partition of run 22 and the top of run 68, each built again in that
+checkout. The folder was written before either sign-off run, and both runs passed. ``make handoff``
+copied 29 files and wrote the manifest, and ``make handoff-check`` passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+     - Bytes
+   * - ``lrc_dir/``
+     - 12
+     - 346,245,175
+   * - ``lrc_top/``
+     - 13
+     - 464,812,532
+   * - ``kit/``
+     - 2
+     - 14,695
+   * - ``doc/``
+     - 2
+     - 47,609
+   * - all, without ``MANIFEST``
+     - 29
+     - 811,120,011
+
+From the log of that ``make signoff``::
+
+    kit_removed: 39 files kept in build/kit, 135 left out, 29 of them SLVT
+    handoff: 29 files in build/handoff
+    check_handoff: ok   lrc_top.gds places lrc_dir 8 times
+    check_handoff: ok   lrc_dir in lrc_top.gds is the partition's layout (1484950 instances, (0,0;872640,596160))
+    check_handoff: ok   lrc_dir.lef blocks M6 from y = 43.2 um
+    check_handoff: ok   lrc_dir.chains.json lists all 11826 scan flops in 16 chains
+    check_handoff: ok   lrc_top.chains.json lists all 8389 scan flops in 136 chains
+    check_handoff: ok   lrc_top.bumps.csv lists 1620 VDD bumps
+    check_handoff: ok   lrc_top.bumps.csv lists 1770 VSS bumps
+    check_handoff: PASS, 29 files in build/handoff
+
+The views are written one corner a session. ``make abstract-dir`` wrote the partition's SS, TT and FF
+models in three sessions, each reading only the ten cell libraries of its corner, and recorded a mean
+clock arrival of 397.5, 289.2 and 227.4 ps at the 11,826 flops. ``make top-views`` wrote the top's
+models in three sessions too, each with the ten cell libraries of its corner, the two typical memory
+views and the partition's model of the same corner.
+
+The bump list gives the 252 bumps of the grid about the partitions' middle lines as the points at which
+sign-off feeds each pad, 1,620 on VDD and 1,770 on VSS. The check's lines call these points bumps.
+
+Not checked in this hand-off:
+
+- The folder carries ``doc/integration.rst`` as committed at 3eff134, which still describes the top of
+  run 48 as open on its IR drop. A hand-off for integration must be built again with ``make handoff``
+  from a checkout whose notes describe runs 69 and 70.
+- ``make handoff-case`` and ``make model-compare`` were not run in this ``make signoff``. The partition's
+  layout is that of run 22, on which the models were compared above.
+- An earlier ``make signoff`` of 3bd6b17 ended during the partition's sign-off run, before any verdict.
+  Its hand-off had passed the same check with 29 files of 811,319,108 bytes, on the top laid out by the
+  flow of e1696a5, as in run 67.
