@@ -216,14 +216,16 @@ clock arrival of 397.5, 289.2 and 227.4 ps at the 11,826 flops. ``make top-views
 models in three sessions too, each with the ten cell libraries of its corner, the two typical memory
 views and the partition's model of the same corner.
 
+The folder was then built again by ``make handoff`` in the same build after the checkout moved to
+052e7a1, whose integration notes describe runs 69 and 70; the layouts and views were not rebuilt, and the
+check passed with 29 files (``check_handoff: PASS, 29 files in build/handoff``). The first build carried
+the notes as committed at 3eff134, which still described the top of run 48.
+
 The bump list gives the 252 bumps of the grid about the partitions' middle lines as the points at which
 sign-off feeds each pad, 1,620 on VDD and 1,770 on VSS. The check's lines call these points bumps.
 
 Not checked in this hand-off:
 
-- The folder carries ``doc/integration.rst`` as committed at 3eff134, which still describes the top of
-  run 48 as open on its IR drop. A hand-off for integration must be built again with ``make handoff``
-  from a checkout whose notes describe runs 69 and 70.
 - ``make handoff-case`` and ``make model-compare`` were not run in this ``make signoff``. The partition's
   layout is that of run 22, on which the models were compared above.
 - An earlier ``make signoff`` of 3bd6b17 ended during the partition's sign-off run, before any verdict.
