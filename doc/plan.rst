@@ -680,13 +680,13 @@ Note that the crossings in the M6 band are longer than the repair limit. The flo
 at the channel sites itself and keep repair from adding buffers on them, because a buffer that repair
 puts over a partition has no site and is legalized far away.
 
-As built (run 48, ``runs/top_lanes.rst``), the layout has no fixed repeater sites and splits no net
+As built (run 48, ``runs/top_lanes.rst``, and unchanged to run 70), the layout has no fixed repeater sites and splits no net
 itself. What it has is a repeater lane of four rows (1.08 um) along both partition edges in the spine,
 outside the spine clusters' fences: the repairs legalize a cell that they add at once and keep it out
 of every fence, and with the spine fenced from one partition row to the other a buffer on a spine-edge
 pin had been legalized to the partition's far edge, 150 um away. A buffer that stands in a spine fence,
 or over a partition next to one, goes to the lane. Each cluster is sized at 58% of the rows between its
-lanes. Sign-off finds no slew, capacitance or fanout violation on run 48 without the fixed sites.
+lanes. Sign-off finds no slew, capacitance or fanout violation on run 70 without the fixed sites.
 
 Clocks
 ------
@@ -817,10 +817,10 @@ The bound applies to the block as delivered, the eight partitions and the top's 
 because idle is a state of the whole analyzer and its power is what the chip budgets. Each partition
 alone meets it too. The top's own cells are reported but not bounded: their trunk, time bases and
 trigger registers run whatever the partitions do, so their ratio is high, but they draw about 3% of
-the block's standard-cell power. ``make power-ratio`` on the layouts of runs 22 and 48 gives 3.30% for
+the block's standard-cell power. ``make power-ratio`` on the layouts of runs 69 and 70 gives 3.30% for
 the partition in its own testbench (1.259 of 38.118 mW), 3.27% for the eight partitions in the top's
-testbench, 48.2% for the top's own cells (5.216 of 10.815 mW) and 4.81% for the block (15.206 of
-316.248 mW), on the routed netlists and their parasitics at TT.
+testbench, 45.90% for the top's own cells (5.013 of 10.923 mW) and 4.74% for the block (15.004 of
+316.356 mW), on the routed netlists and their parasitics at TT.
 
 Power grid
 ----------
