@@ -160,3 +160,31 @@ stage for its first minutes, passed its 13 steps in about 32 minutes (15:35 to 1
 times); the top's sign-off step took 1,614 s and the clock-gate bench step 1,329 s, in parallel. That
 is over the 20-minute aim and well inside the 180-minute limit; the 17 min 47 s of d6c01e6 was measured
 with the machine otherwise idle.
+
+CI now takes every core unless ``CI_THREADS`` holds it to fewer (e0b2389). ``.ci/run`` on a clean clone
+of 865780e, with an empty HOME, passed its 13 steps in 33 min 12 s of wall time (1,992 s in CI's own
+count, on 15 threads). For its first 28 minutes it shared the machine with the power-ratio step of a
+whole ``make signoff``, whose gate-level simulations kept one or two cores busy.
+
+.. list-table:: Steps of the CI run of 865780e
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - ``signoff-top`` (lock, design, bench, mutants)
+     - 1,989 s
+   * - ``bench-gates``
+     - 1,336 s
+   * - ``signoff-dir``
+     - 805 s
+   * - ``flow``
+     - 676 s
+   * - ``coverage``
+     - 545 s
+   * - unit benches, model, four-state checks
+     - 7 to 128 s each
+
+The top's sign-off step is the longest chain, as before, and took longer than on 8 threads beside the
+other steps (1,614 s on d4079fe), so the extra cores did not shorten it under this load. No run with
+the machine otherwise idle was made on this commit, so whether CI now meets the 20-minute aim alone is
+not measured.
