@@ -250,8 +250,8 @@ Runs 52 and 53: ``make signoff`` from a clean checkout of dd58c77
 (byte for byte the DEF of run 22) and the top (byte for byte the DEF of run 48), the views of both, the
 scan-shift checks, the hand-off (29 files, its check passes) and the pictures, then the partition's
 whole sign-off (run 52) and the top's (run 53), each with ``-j 8``, and then the project's own checks.
-The clone has no ``../shared``, so the ``lock`` check had nothing to compare (N/A); in the working copy
-``signoff lock`` passes.
+The clone has no source of the locked limits beside it, so the ``lock`` check had nothing to compare
+(N/A); in the working copy ``signoff lock`` passes.
 
 Run 52 ended in ``SIGNOFF PASS lrc_dir`` with every figure of runs 23 and 31: setup +78.1 ps at SS, hold
 +10.9 ps at FF, IR drop 0.47%, 94,689 cells, mutants 100% and 100%, coverage 100% and 100%.
@@ -488,5 +488,6 @@ mean at SS; fences at the end 57.8%, 61.3%, 67.4%, 56.9% and 43.7%), ``flat-timi
 45.90%, not bounded). The whole ``make signoff`` took 3 h 55 min of wall time, beside a CI run in its
 last half hour.
 
-The release runs (``signoff run --release``) were not made on this layout: the top's whole run takes
-about two hours, which did not fit after this one.
+The ``lock`` check had nothing to compare in the clean clone (N/A), as in run 53; ``signoff lock``
+passes in the working copy. The release runs (``signoff run --release``) were not made on this layout:
+the top's whole run takes about two hours, which did not fit after this one.
