@@ -185,6 +185,11 @@ whole ``make signoff``, whose gate-level simulations kept one or two cores busy.
      - 7 to 128 s each
 
 The top's sign-off step is the longest chain, as before, and took longer than on 8 threads beside the
-other steps (1,614 s on d4079fe), so the extra cores did not shorten it under this load. No run with
-the machine otherwise idle was made on this commit, so whether CI now meets the 20-minute aim alone is
-not measured.
+other steps (1,614 s on d4079fe), so the extra cores did not shorten it under this load.
+
+A second clean clone, of 0203588, ran with nothing else on the machine and passed its 13 steps in 29 min
+28 s of wall time (1,768 s in CI's own count, on 15 threads): ``signoff-top`` 1,765 s, ``bench-gates``
+1,177 s, ``signoff-dir`` 654 s, ``flow`` 518 s, ``coverage`` 433 s, the rest under 100 s each. That is
+over the 20-minute aim. The top's sign-off step, whose mutant runs follow its bench, is the whole critical
+path, and it has grown from 17 min 24 s on d6c01e6 as the benches gained runs; more cores do not shorten
+it, so meeting the aim needs that step split or its bench runs shortened.
