@@ -38,17 +38,17 @@ checkout, and the partition's that of run 22. The project's own checks in the ta
 | hold, top | slack >= 0 | +39.7 ps at SS, +19.1 ps at TT, +12.2 ps at FF, in both modes | sign-off run 70; flow +41.1 ps at SS, +15.0 ps at FF, run 68 |
 | slew, capacitance, port buffers, top | slew 320 ps; every port buffered | met in every mode and corner | sign-off run 70 |
 | port-register skew, top | 62.5 ps | 18.5 ps | sign-off run 70 |
-| flow against sign-off, port slack by group | within a few ps | open: inputs within 10 ps; outputs about 77 ps more slack in sign-off than in the flow at SS (cause known, the flow is the stricter) | `scripts/port_slack.py` on run 62 beside sign-off's timing of it, `top_clock.rst`; not repeated on runs 67 to 70; `signoff/pending` |
+| flow against sign-off, port slack by group | within a few ps | open: inputs within 10 ps; outputs about 77 ps more slack in sign-off than in the flow at SS (cause known, the flow is the stricter) | `scripts/port_slack.py` on run 62 (layout files of f8bc3fa) beside sign-off's timing of it, `top_clock.rst`; not repeated on runs 67 to 70; `signoff/pending` |
 | partition clock pins, top | within 25 ps of each other | 8.5 ps at SS, 7.4 ps at TT, 7.0 ps at FF | `make measure-top` in run 70's `make signoff`; 27.9 ps at SS on run 67, before the ECO stage's trim |
 | top's port registers about the top's mean | within 30 ps | -23.1 to +2.0 ps at SS, -13.9 to +0.4 at TT, -10.4 to -0.2 at FF | `make measure-top`, run 70 |
 | top's mean about the partitions' flops | within 15 ps | +7.0 ps at SS, +3.9 ps at TT, +1.7 ps at FF | `make flat-timing`, run 70 |
 | flat timing across both levels, both modes | setup and hold met at SS, TT and FF | func setup +35.4 ps and hold +36.0 ps at SS, setup +225.9 and hold +21.6 at TT, setup +328.1 and hold +11.3 at FF; shift met at every corner | `make flat-timing`, run 70 |
 | decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload`, runs 69 and 70 |
 | codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload`, runs 69 and 70 |
-| partition size | about 28,000 instances, 8 SRAMs | 78,724 cells at synthesis, 94,689 routed, 8 memories | run 22 |
+| partition size | about 28,000 instances, 8 SRAMs | 78,724 cells at synthesis, 94,689 routed, 8 memories | sign-off run 69 (run 22's layout, rebuilt in 3eff134) |
 | top size | about 14,000 instances, no SRAM | 22,034 cells at synthesis, 47,409 routed (logic 21,550, clock 2,567, hold 12,958, repeaters 8,538, port buffers 1,796) | sign-off run 70, flow run 68 |
 | outlines | goals `die_area_um2` 32,515 and 304,811 um2 | 32,514.6 um2 (218.16 x 149.04 um) and 304,810.6 um2 (943.92 x 322.92 um) | sign-off runs 69 and 70 |
-| partition utilization | 48% at the start | 53.3% of the core less the memories at the end (59.8% in sign-off's count) | `make measure-dir` on run 22 |
+| partition utilization | 48% at the start | 53.3% of the core less the memories at the end (59.8% in sign-off's count) | `make measure-dir`, run 69 |
 | top utilization | 58% for top logic at the start | at placement west block 46.9%, spine clusters 47.1%, 51.4%, 43.4% and 35.3%; at the end west block 57.8%, spine clusters 61.3%, 67.4%, 56.9% and 43.7% (at most 68%), no logic cell outside its fence | `make check-floorplan` and `make measure-top`, run 70 |
 | channels and spine | at most 12 um | channels 10.8 um, spine 11.88 um | `make measure-top`, run 70 |
 | flops behind clock gates | at least 92% | partition 98.8% (11,680 of 11,826), top 93.4% (7,842 of 8,399) | `make check-gating`, runs 69 and 70 |
