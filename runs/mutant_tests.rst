@@ -99,6 +99,34 @@ compares every flop but the ``second`` flags of stages 2 to 5 and leaves the clo
 base case to depth 10 and gave no induction result within 30 minutes. The mutant therefore stays
 neither caught nor proved equivalent.
 
+Proof on a shadow model
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The attempts above gave the solvers two whole copies of the parser, whose CRC networks they must
+show equal again at every step. The mutant changes only ``second_found``, and a reading of
+``frame_parser.v`` shows that ``second_found`` reaches nothing but ``p2_second`` to ``p5_second``,
+``second_bad_crc`` and the outputs ``crc_event`` and ``crc_errors``; ``crc_event`` also opens the
+parser's clock gate. ``make proof-mutants`` now builds one parser (``tests/proof/shadow.py``) that keeps
+the original and adds a copy of that chain alone, with names ending in ``_m``, driven by the mutated
+line. The script refuses to build the model if any other line of ``frame_parser.v`` names the chain,
+or if lines 350, 354 or 843 are not the ones it expects. Assertions in the model say that the copy's
+``crc_event`` and ``crc_errors`` equal the original's, that a stage-2 phantom frame has its block,
+begin and byte count at zero, and that at stages 3 to 5 a phantom frame is never checked. Since the
+copy's outputs are asserted equal to the original's in every earlier step, the clock gate sees the
+same enable in both. SymbiYosys proves the model by k-induction with Yices (``mode prove``, depth 8,
+multiple clocks, every register starting at zero, the same clock gate cell model as before).
+
+A control model is built the same way, whose copy also drops the phantom frame's length check
+(``p5_second_checked``) from ``second_bad_crc``. A bounded search of depth 40 must fail it on one of the
+two output assertions, and it does at step 12. The same model given to the proof task, in place of the
+mutant's, passed the base case and failed the induction step on the ``crc_errors`` assertion (status
+UNKNOWN), so the script's own failure path was seen too.
+
+On 2026-12-23, on the RTL of 0f8b4eb, ``make proof-mutants`` passed in 20 s of wall time: the mutant's
+model proved by k-induction (15 s), the control failed at step 12 (19 s). The target now runs in CI as
+the ``proof`` step. The mutant is therefore proved to change no output of ``frame_parser``; sign-off,
+whose own proof gives up after about a minute, still counts it as a survivor.
+
 Results
 -------
 
@@ -146,7 +174,7 @@ Results
    * - ``frame_parser.v`` 350
      - ``second_found = 1'b1`` beside ``first_found = 1'b1``
      - survived
-     - none (proof undecided, ``make proof-mutants`` fails on its time limit)
+     - none (proved to change no output by ``make proof-mutants``)
      -
    * - ``frame_parser.v`` 153
      - ``if (i != 0)`` before the shift's write of ``break_low[i]``

@@ -99,9 +99,10 @@ estimate, with the 10% derate that sign-off applies.
   - `issue_beat[0]` stuck at 0 in `rtl/rs_delay_buffer.v` line 77 changes no output from any state that
     reset reaches, which an induction proof shows, so no test can catch it.
   - `rtl/frame_parser.v` line 350 (a second frame found at a block's first terminate) leaves that
-    frame's block, begin and count at zero, so no output should change. This is not shown: neither the
-    equivalence checker nor the SymbiYosys proof of `make proof-mutants` reached an answer within its
-    time limit, so that target fails, and the mutant has no test (`runs/mutant_tests.rst`).
+    frame's block, begin and count at zero, so the frame is never checked and no output changes. A
+    k-induction proof on a shadow model of the parser shows it (`make proof-mutants`, in CI; a control
+    model with an observable change fails it), so no test can catch it; sign-off, whose own proof
+    stops after about a minute, still counts it (`runs/mutant_tests.rst`).
 
   The survivors of earlier runs are caught now: `rtl/time_base.v` line 10 and `rtl/frame_parser.v`
   line 153 by the top's retry and breaks runs, `rtl/pcs_transcode.v` line 103 and
@@ -140,7 +141,7 @@ and Python 3 are used as installed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it): model self-test, unit benches, four-state checks, sign-off's lock, design, bench and coverage checks at both levels with mutants, both benches with the project's clock-gate model, and the partition flow through placement with its equivalence, scan-shift, early and floorplan checks |
+| `make ci` | the test command (CI runs it): model self-test, unit benches, four-state checks, sign-off's lock, design, bench and coverage checks at both levels with mutants, both benches with the project's clock-gate model, the proof of the line-350 mutant, and the partition flow through placement with its equivalence, scan-shift, early and floorplan checks |
 | `make` | every result from the committed files: both levels synthesized and placed, views, equivalence and the project's checks |
 | `make signoff` | both levels from the committed files to GDS and hand-off views, the whole sign-off of each level one after the other (about 36 GB each), then the project's own checks |
 | `make gds-dir abstract-dir` | the partition routed, streamed to GDS, and its LEF and Liberty views at SS, TT and FF |
@@ -155,7 +156,7 @@ and Python 3 are used as installed.
 | `make coverage` | sign-off's line and branch coverage of both benches |
 | `make bench bench-sim` | every run of both benches in Verilator, then in the simulator, with the gated-clock checks that sign-off's runs leave out |
 | `make model` | the Murphi models of the retry protocol (outside CI) |
-| `make proof-mutants` | the proof that the frame parser's line-350 mutant changes no output (outside CI, up to 35 minutes; it fails while the proof is undecided) |
+| `make proof-mutants` | the proof that the frame parser's line-350 mutant changes no output, with a control that must fail (under a minute; CI's `proof` step) |
 | `make -C tests/decoder test-positions` | the decoder bench at every `CHIEN_POSITIONS` from 16 to 20 |
 
 Each own check is seen to fail on a bad input: `make measure-case`, `power-case`, `scan-shift-case`,
