@@ -45,11 +45,9 @@ coverage_both() {
 
 # Steps in the order they start: the threads that each keeps busy, the step
 # that it waits for, and its command. The top's mutants are the longest
-# chain (the sign-off's build of the mutated top alone takes about 17
-# minutes), so they run in a sign-off run of their own that starts first, as
-# soon as the kit is set up, beside the top's bench in another; every other
-# step runs at a lower priority. All the cores of the mutant run serve its
-# mutant runs at the end, once the other steps are done.
+# chain, so they start first, as soon as the kit is set up, and every other
+# step runs at a lower priority. All the cores of the top's sign-off run
+# serve its mutant runs at the end, once the other steps are done.
 names=()
 declare -A weight after command began took verdict step_of
 add() {
@@ -59,8 +57,7 @@ add() {
     command[$1]=$(printf '%q ' "${@:4}")
 }
 add kit 1 - make kit
-add mutants-top 3 kit signoff_only signoff/lrc_top.toml mutants build/signoff/ci_top_mutants $threads
-add signoff-top 2 kit signoff_only signoff/lrc_top.toml lock,design,bench build/signoff/ci_top 4
+add signoff-top 3 kit signoff_only signoff/lrc_top.toml lock,design,bench,mutants build/signoff/ci_top $threads
 add flow 3 kit make -k -j 3 ci-flow
 add coverage 2 kit coverage_both
 add signoff-dir 2 kit signoff_only signoff/lrc_dir.toml lock,design,bench,mutants build/signoff/ci_dir 4
@@ -73,7 +70,7 @@ add unit-top 2 kit make -C tests/top JOBS=2
 add xcheck 1 kit make xcheck
 add proof 1 - make proof-mutants
 add xcheck-case 1 xcheck make xcheck-case
-first=mutants-top
+first=signoff-top
 
 # Keep the named steps only
 if [ $# -gt 0 ]; then
