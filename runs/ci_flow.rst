@@ -193,3 +193,45 @@ A second clean clone, of 0203588, ran with nothing else on the machine and passe
 over the 20-minute aim. The top's sign-off step, whose mutant runs follow its bench, is the whole critical
 path, and it has grown from 17 min 24 s on d6c01e6 as the benches gained runs; more cores do not shorten
 it, so meeting the aim needs that step split or its bench runs shortened.
+
+Clean clone of aa6318e, alone, with the mutant proof
+----------------------------------------------------
+
+The top's sign-off step was split for one commit (e2833d5) into a run of the mutant check and a run of
+the lock, design and bench checks. The CI run of 0203588 shows that sign-off already starts its bench
+and mutant checks in the same second and runs them side by side, so the split could shorten nothing;
+aa6318e puts the step back as it was. It also adds the ``proof`` step (``make proof-mutants``, the
+k-induction proof of the frame parser's line-350 mutant, ``mutant_tests.rst``).
+
+``.ci/run`` on a clean clone of aa6318e, started with ``env -i`` and an empty HOME, with nothing else
+running on the machine, passed its 14 steps in 24 min 40 s of wall time (1,480 s in CI's own count, on
+15 threads).
+
+.. list-table:: Steps of the CI run of aa6318e
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - ``signoff-top`` (lock, design, bench, mutants)
+     - 1,477 s
+   * - ``bench-gates``
+     - 923 s
+   * - ``signoff-dir``
+     - 519 s
+   * - ``flow``
+     - 390 s
+   * - ``coverage``
+     - 365 s
+   * - ``unit-retry``, ``unit-decoder``, ``unit-top``, ``unit-partition``
+     - 83, 63, 56 and 34 s
+   * - ``proof``, ``xcheck``, ``xcheck-case``, ``model``, ``kit``
+     - 18, 7, 6, 4 and 3 s
+
+The top's mutant check is still the whole critical path (1,469 s of the step's 1,477). By its files'
+times, sign-off spent about 2 minutes reading the RTL, 2 more writing the mutated design (a 21 MB
+netlist of all eight partitions with every mutant in place), 7 minutes verilating it, 8 minutes
+compiling the model with its own fixed four jobs, and 4 minutes on the mutant runs. Only the last part
+depends on the bench, and it runs on all cores already; the rest is sign-off's own build of the design,
+which the project can't shorten without dropping the check. The run is 4 min 48 s shorter than the one of
+0203588 on the same files of the bench and the design, so the machine's load explains part of the
+spread between runs. The 20-minute aim is still missed by about 5 minutes.
