@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Kecskemet-LRC is the commit that carries this entry, with the RTL of 0f8b4eb and the
+layout and flow files of 3eff134, as in release 1.1. It adds sign-off's release runs of both levels and
+the proof of the last open mutant. The block is signed off: both levels pass their whole sign-off and
+the release bars, and every check that the project runs passes; three of the project's own plan items
+stay open (below).
+
+What was run
+~~~~~~~~~~~~
+
+- ``make signoff`` on a clean checkout of 3eff134 (release 1.1): runs 69 and 70 and every own check.
+- ``signoff run signoff/lrc_top.toml --release`` on run 70's layout (run 71): ``SIGNOFF PASS lrc_top``,
+  30 checks passed, among them ``record`` (its 19 figures equal run 70's). 2 h 5 min.
+- ``signoff run signoff/lrc_dir.toml --release`` on run 69's layout (run 72): ``SIGNOFF PASS lrc_dir``,
+  29 checks passed, ``record`` with 18 figures. 37 min.
+- ``make proof-mutants``: the frame parser's line-350 mutant is proved to change no output, by
+  k-induction on a shadow model, and a control model with an observable change fails (20 s;
+  ``runs/mutant_tests.rst``). It is a CI step now.
+- ``.ci/run`` on a clean clone of aa6318e, alone, with an empty HOME: 14 of 14 steps passed in 24 min
+  40 s (``runs/ci_flow.rst``).
+
+Both release runs judged the layouts that the clean checkout of 3eff134 built; the records are in
+``runs/top_signoff.rst`` (runs 71 and 72). A second ``make signoff`` from a clean checkout of this
+release's commit was not made: the commits after 3eff134 change no RTL, constraint, layout script or
+sign-off configuration, and the run takes about four hours.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run
+     - Release run
+   * - ``lrc_dir``
+     - ``SIGNOFF PASS`` (run 69)
+     - ``SIGNOFF PASS``, 29 checks (run 72)
+   * - ``lrc_top``
+     - ``SIGNOFF PASS`` (run 70)
+     - ``SIGNOFF PASS``, 30 checks (run 71)
+
+Worst slack in the release runs: top setup +76.1, +243.7 and +333.7 ps and hold +39.7, +19.1 and +12.2
+ps at SS, TT and FF in both modes; partition setup +78.1, +244.8 and +321.8 ps and hold +36.5, +21.8
+and +10.9 ps. IR drop 0.746% (top, VSS) and 0.475% (partition, VSS). The README's targets table gives
+every figure with its run.
+
+What is open
+~~~~~~~~~~~~
+
+- ``signoff/pending`` keeps three of the project's own items, none of them a sign-off check: the flow's
+  timer reads the output ports about 77 ps stricter than sign-off at SS (cause known, not closed), the
+  trim of each top clock leaf's spread above 20 ps is not built (the top's flops spread from 772.0 to
+  876.4 ps at SS), and the fixed repeater sites are not built (no slew violation without them). None
+  has had three attempts.
+- CI takes 24 min 40 s on a clean clone, over the 20-minute aim; sign-off's own build of the mutated top
+  is most of it.
+- Sign-off still counts the top's five mutant survivors (28 of 30 and 17 of 20, above the bars): three
+  are caught by the project's clock-gate benches, and two are proved to change no output
+  (``rs_delay_buffer.v`` line 77 and ``frame_parser.v`` line 350).
+- The known limitations of ``doc/interface.rst`` and the other weaknesses that the README lists.
+
+Hand-off
+~~~~~~~~
+
+As in release 1.1: ``make handoff`` builds it from the layouts of runs 69 and 70 (29 files and a
+manifest, ``runs/handoff.rst``).
+
+How to build it again
+~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of the release commit, ``make signoff`` builds both levels, the hand-off and the
+whole sign-off of each level with the project's own checks. The release runs are then, one after the
+other::
+
+    signoff run signoff/lrc_dir.toml --release --out build/signoff/dir_release -j 8
+    signoff run signoff/lrc_top.toml --release --out build/signoff/top_release -j 8
+
 Release 1.1
 -----------
 

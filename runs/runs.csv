@@ -69,3 +69,5 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 68,lrc_top,top_signoff.rst,eco,+49.7,0,+15.0,,0,47409,7181,run 65 with the ECO stage's trim of the partition feeds (3eff134): partition clock pins 8.5 ps at SS by make measure-top (27.9 before); sign-off --only timing PASS (setup +76.1 ps; hold +12.2 ps)
 69,lrc_dir,top_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,whole sign-off in make signoff from a clean checkout of 3eff134: SIGNOFF PASS
 70,lrc_top,top_signoff.rst,signoff,+76.1,0,+12.2,0,0,47409,7181,whole sign-off of run 68's layout in the same make signoff: SIGNOFF PASS; IR 0.746%; every own check passes (partition clock pins 8.5 ps at SS)
+71,lrc_top,top_signoff.rst,signoff,+76.1,0,+12.2,0,0,47409,7181,release run (--release) of run 70's layout: SIGNOFF PASS; 30 checks passed; record equal to run 70's
+72,lrc_dir,top_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,release run (--release) of run 69's layout: SIGNOFF PASS; 29 checks passed; record equal to run 69's

@@ -491,3 +491,60 @@ last half hour.
 The ``lock`` check had nothing to compare in the clean clone (N/A), as in run 53; ``signoff lock``
 passes in the working copy. The release runs (``signoff run --release``) were not made on this layout:
 the top's whole run takes about two hours, which did not fit after this one.
+
+Runs 71 and 72: the release runs of both levels
+-----------------------------------------------
+
+Both release runs judged the layouts of runs 69 and 70, the build of the clean checkout of 3eff134,
+copied into the working build unchanged (the DEF files and views equal byte for byte; the GDS files
+differ only in the date stamp that the stream writer puts into their headers). sign-off 1.6d ran each
+with the release bars, one after the other: run 71 beside the proof work of ``mutant_tests.rst`` (one
+to two cores) for its first 40 minutes, run 72 with nothing else on the machine.
+
+Run 71 is ``signoff run signoff/lrc_top.toml --release --out build/signoff/top_release -j 8``. It took
+2 h 4 min 32 s of wall time, DRC being the last check to end (7,462 s). Its summary::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 1326 s
+    PASS  clocks       16 of 16 items passed, 2921 s
+    PASS  ir           2 of 2 items passed, 3010 s
+    PASS  routing      6 of 6 items passed, 4196 s
+    PASS  mutants      2 of 2 items passed, 4523 s
+    PASS  drc          3 of 3 items passed, 7462 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lrc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal run 70's: setup +76.1, +243.7 and +333.7 ps and hold +39.7, +19.1 and +12.2 ps at SS,
+TT and FF in both modes (the worst setup path from ``axis_tready`` to ``axis_tlast``'s register, the worst
+hold at FF from ``axis_tready`` to ``axis_tdata[43]``'s); port-register skew 18.5, 9.6 and 6.5 ps at SS,
+TT and FF; IR drop 0.649% on VDD (4.54 mV) and 0.746% on VSS (5.22 mV); no DRC marker from the 258 rules;
+LVS with no short and no open among 52,255 nets; mutants 28 of 30 and 17 of 20; coverage 1,686 of 1,686
+lines and 653 of 653 branches; die area 304,810.6 um2 against its goal; and the ``record`` check found
+each of its 19 figures equal to the one that run 70 wrote into ``signoff.csv``.
+
+Run 72 is ``signoff run signoff/lrc_dir.toml --release --out build/signoff/dir_release -j 8``, on the
+partition of run 22 as rebuilt by the same clean checkout. It took 36 min 32 s and ended::
+
+    PASS  slack        36 of 36 items passed, 814 s
+    PASS  drc          3 of 3 items passed, 2007 s
+    PASS  mutants      2 of 2 items passed, 2097 s
+    PASS  ir           2 of 2 items passed, 2162 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lrc_dir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 69's and run 54's: setup +78.1, +244.8 and +321.8 ps and hold +36.5, +21.8 and
++10.9 ps at SS, TT and FF; port-register skew 49.6, 27.3 and 16.3 ps; IR drop 0.463% on VDD and 0.475%
+on VSS; LVS with no short and no open among 102,679 nets; mutants 30 of 30 and 20 of 20; coverage
+1,195 of 1,195 lines and 416 of 416 branches; and its 18 recorded figures equal those in
+``signoff.csv``. With runs 71 and 72, both levels pass sign-off with the release bars on the layouts
+that ``make signoff`` built from a clean checkout of 3eff134.
+
+The issue's second ``make signoff`` from a clean checkout of the release commit was not made: it takes
+about four hours, and the two release runs, one at a time, took the machine for two and a half. The
+commits after 3eff134 change no RTL, constraint, layout script, make file of the layout, tool script or
+sign-off configuration (``git diff 3eff134`` over ``rtl``, ``constraints``, ``flow``, ``mk/layout.mk``,
+``tools`` and ``signoff`` shows only ``tools/README.rst`` and the wording of ``signoff/pending``), so the
+clean checkout of 3eff134 (runs 69 and 70) is the latest whole rebuild of the release's layouts.

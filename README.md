@@ -19,8 +19,10 @@ Every own check of the project in the same run passes: the clock measurements (p
 within 8.5 ps at SS), flat timing, scan shift, power ratio, gated flops, SLVT, equivalence and the
 floorplan check. Three items stand in `signoff/pending` with their figures and causes: the flow's
 disagreement with sign-off on the output ports, and two parts of the plan that are not built (the clock
-leaves' trim and fixed repeater sites). The release runs of sign-off were not made on this layout
-(`doc/release.rst`). The table below gives the figures of that run.
+leaves' trim and fixed repeater sites). Sign-off's release runs on the same layouts pass too:
+`SIGNOFF PASS lrc_top` with 30 checks (run 71) and `SIGNOFF PASS lrc_dir` with 29 (run 72), each with
+its recorded figures unchanged (`doc/release.rst`, release 1.2). The table below gives the figures of
+runs 69 and 70.
 
 ## Targets and results
 
