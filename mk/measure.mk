@@ -1,6 +1,6 @@
 # Layout measurements: utilization, channels, clock insertion and skew, flat timing
 
-.PHONY: measure measure-dir measure-top flat-timing measure-case top-estimated-spef
+.PHONY: measure measure-dir measure-top flat-timing measure-case top-estimated-spef measure-gates
 
 MEASURE := build/measure
 MEASURE_CORNERS := SS TT FF
@@ -120,3 +120,9 @@ measure-case:
 	$(call measure_expect_fail,LEVEL=lrc_dir CORNER=SS DESIGN=$(DIR_DESIGN) SPEF=$(MEASURE_CASE)/dir_thinned.spef,flow/measure_clock.tcl,dir_clock,FAIL [1-9][0-9]* loaded drivers without parasitics); \
 	$(call measure_expect_fail,MODE=func CORNER=SS TOP_NETLIST=$(TOP_NETLIST) DIR_NETLIST=$(DIR_NETLIST) TOP_SPEF=$(TOP_SPEF) DIR_SPEF=$(MEASURE_CASE)/dir_thinned.spef REPORTS=$(MEASURE_CASE)/flat,flow/flat_timing.tcl,flat_timing,FAIL [1-9][0-9]* loaded nets without parasitics); \
 	exit $$status
+
+# The top's clock gates and the flops behind them at SS, a report for the
+# leaf trim (no target)
+measure-gates: | $(MEASURE)/logs
+	CORNER=SS DESIGN=$(TOP_DESIGN) SPEF=$(TOP_SPEF) BLOCK_LIB=$(DIR_VIEWS)/lrc_dir_SS.lib $(MEASURE_TOP_VIEWS) \
+	    FIGURES=$(MEASURE)/lrc_top/gates_SS.txt $(call MEASURE_RUN,flow/measure_gates.tcl,top_gates_SS)

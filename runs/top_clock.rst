@@ -393,6 +393,32 @@ inputs, which agreed within 10 ps on run 48, were not traced in both timers this
 is the stricter, so no closure rests on the difference; the two still do not agree within a few ps on
 the outputs, and the item stays in ``signoff/pending`` with this cause.
 
+Leaf spread on run 70: the clock gates' clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R13's trim of each leaf's spread is not built (``signoff/pending``, ``top_leaf_spread``). Its cause was
+read on run 70's final layout and extracted parasitics at SS with ``make measure-gates``
+(``flow/measure_gates.tcl``, a report with no target), which lists each clock gate of ``core_clk``, its
+clock pin's late arrival and the sinks below it through clock buffers (late arrivals, where
+``measure-top`` gives the midpoint of early and late). Almost every top flop stands
+behind a clock gate: 1,056 gates with 8,435 sinks below them (flops, and a few gates nested below
+others). 1,011 gates have one buffer below them and 15 none; their sinks arrive 68.4 ps after the
+gate's clock pin on average, with at most a few tenths of a ps between the sinks of one gate. The sink
+means behind the gates run from 806.6 to 939.9 ps, and follow the gates' own clock pins, which arrive
+from 572.9 to 901.8 ps (correlation 0.61; the earliest pins belong to the deep trees below the readout
+and configuration gates, whose sinks the tree builder balanced). The 31 gates whose sinks arrive before
+860 ps (524 sinks) have their clock pins at 772.2 ps on average, against 820.7 ps for the other
+one-buffer gates, with the same 67.5 ps below them; 24 of them are the link pair gates of link 3. So
+the leaf spread comes from where each gate stands on the leaf trees above it, not from the trees below
+the gates: the group balance of the route stage moves each group's mean, and nothing moves a single
+gate.
+
+The trim that follows from this runs after the tree and before hold repair: each gate whose sinks arrive
+more than 10 ps before its group's mean gets buffer stages on its output net (``insert_buffer`` on the
+gate's clock net, about 15 to 20 ps a stage at SS), in the spine fence beside the gate, and the table is
+read again after each stage. It is not built: it changes the top's layout, which then needs a new whole
+``make signoff`` of about four hours, and that did not fit in the time after the release runs.
+
 Attempts that did not hold
 --------------------------
 

@@ -153,6 +153,7 @@ and Python 3 are used as installed.
 | `make model-compare` | the partition's timing models against its routed netlist and parasitics, one corner a session |
 | `make repeater-pitch repeater-spice` | the longest unbuffered wire at SS on each layer, the kit's wire values against the routed top, and those lengths in circuit simulation |
 | `make measure flat-timing` | utilization, channels and clock insertion of both levels, and flat timing of both modes at SS and FF |
+| `make measure-gates` | the top's clock gates at SS: each gate's clock pin and the sinks behind it, a report for the leaf trim with no target (fails on a missing input) |
 | `make power-ratio` | idle and full-load standard-cell power from gate-level activity on the final netlists |
 | `scripts/ir_estimate.tcl` | an estimate of the top's static drop on one rail for comparing supply grids (usage in its header); sign-off's `ir` check judges the layout |
 | `make scan-shift-dir scan-shift-top` | every scan chain traced and shifted in simulation, at each level |
