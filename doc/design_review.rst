@@ -238,4 +238,6 @@ outside CI. On run 70 (``runs/top_signoff.rst``) the tables of R13 to R16 come o
 targets: partition clock pins within 8.5, 7.4 and 7.0 ps at SS, TT and FF, port registers within 30 ps
 of the top's mean and the top's mean within 7.0 ps of the partitions' flops in flat timing. R13's trim of
 each leaf's spread above 20 ps is not built: the top's own flops spread over 104 ps at SS, and only
-the port registers and the means are bounded.
+the port registers and the means are bounded. ``make measure-gates`` traces that spread to the clock
+gates' own clock pins (572.9 to 901.8 ps at SS on run 70), which the sinks behind them follow; the
+per-gate trim that follows from it is described in ``runs/top_clock.rst`` and not built.
