@@ -5,7 +5,7 @@ Release 1.2
 -----------
 
 Release 1.2 of Kecskemet-LRC is the commit that carries this entry, with the RTL of 0f8b4eb and the
-layout and flow files of 3eff134, as in release 1.1. It adds sign-off's release runs of both levels and
+layout of 3eff134, as in release 1.1. It adds sign-off's release runs of both levels and
 the proof of the last open mutant. The block is signed off: both levels pass their whole sign-off and
 the release bars, and every check that the project runs passes; three of the project's own plan items
 stay open (below).
@@ -26,8 +26,9 @@ What was run
 
 Both release runs judged the layouts that the clean checkout of 3eff134 built; the records are in
 ``runs/top_signoff.rst`` (runs 71 and 72). A second ``make signoff`` from a clean checkout of this
-release's commit was not made: the commits after 3eff134 change no RTL, constraint, layout script or
-sign-off configuration, and the run takes about four hours.
+release's commit was not made: it takes about four hours. The commits after 3eff134 change no RTL,
+constraint or sign-off configuration; the layout scripts gained only a leaf-trim trial that runs where
+``LEAF_TRIM`` is set, and without it the tree stage writes the same layout byte for byte.
 
 Verdicts
 ~~~~~~~~

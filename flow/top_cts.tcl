@@ -73,6 +73,10 @@ set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 set offsets [clock_table "tree" $reports/cts_clock_tree.txt]
+if {[info exists ::env(LEAF_TRIM)] && $::env(LEAF_TRIM) ne ""} {
+    source flow/top_leaf_trim.tcl
+    set offsets [clock_table "trimmed" $reports/cts_clock_trimmed.txt]
+}
 balance_groups $offsets
 set offsets [clock_table "balanced once" $reports/cts_clock_balanced_once.txt]
 balance_groups $offsets

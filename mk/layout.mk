@@ -53,7 +53,7 @@ TOP_STAGE = RESULTS=$(TOP)/layout REPORTS=$(TOP)/reports $(TOP_CORNER_VIEWS) $(c
 
 cts-top: $(TOP)/layout/4_cts.odb
 $(TOP)/layout/4_cts.odb: $(TOP)/layout/3_place.odb flow/top_cts.tcl flow/top_trunk.tcl flow/top_balance.tcl flow/top_fences.tcl \
-	flow/top_reports.tcl flow/top_corners.tcl flow/corners.tcl flow/checks.tcl \
+	flow/top_reports.tcl flow/top_corners.tcl flow/corners.tcl flow/checks.tcl flow/top_leaf_trim.tcl \
 	constraints/lrc_top.func.sdc $(DIR)/views/lrc_dir_SS.lib $(DIR)/views/lrc_dir_FF.lib
 	$(call TOP_STAGE,flow/top_cts.tcl,4_cts)
 	$(CHECK_LOG) $(TOP)/logs/4_cts.log

@@ -416,8 +416,64 @@ gate.
 The trim that follows from this runs after the tree and before hold repair: each gate whose sinks arrive
 more than 10 ps before its group's mean gets buffer stages on its output net (``insert_buffer`` on the
 gate's clock net, about 15 to 20 ps a stage at SS), in the spine fence beside the gate, and the table is
-read again after each stage. It is not built: it changes the top's layout, which then needs a new whole
-``make signoff`` of about four hours, and that did not fit in the time after the release runs.
+read again after each stage.
+
+Trials of the trim at the tree stage
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``flow/top_leaf_trim.tcl`` is the trim, sourced by ``flow/top_cts.tcl`` only where ``LEAF_TRIM`` is
+set (``make cts-top LEAF_TRIM=1``); without it the tree stage writes the same ``4_cts.def`` byte for
+byte as the signed-off layout's (checked on 2026-12-23). Each trial below ran the tree stage alone on
+run 68's placement, on 8 threads, and is judged on the stage's own tables (late arrivals at SS on the
+placement's wire estimate, after the group balance) and its hold repair. The stage without the trim
+gives the baseline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage run
+     - Spread of groups west, 0, 1, 2, 3 at SS (ps)
+     - Hold WNS / TNS at FF before hold repair
+     - Hold buffers after it
+     - Setup at SS after it
+   * - baseline (no trim)
+     - 17.5, 16.2, 53.8, 44.4, 103.7
+     - -63.2 / -9,995.8 ps
+     - 2,594
+     - +41.8 ps
+   * - trial 1: after the balance, every gate early by over 10 ps of the moving group mean
+     - 106.0, 49.0, 53.2, 51.5, 89.6
+     - -85.6 / -16,047.8 ps
+     - 2,848
+     - +34.4 ps
+   * - trial 4: before the balance, gates with at most 9 sinks, against each group's mean after the
+       tree, 2 rounds
+     - 17.5, 16.2, 34.1, 30.7, 82.0
+     - -55.9 / -2,504.0 ps
+     - 2,289
+     - +43.1 ps
+   * - trial 5: as trial 4, up to 5 rounds (the fourth found nothing left)
+     - 17.5, 16.2, 34.1, 30.7, 82.4
+     - -56.1 / -2,311.4 ps
+     - 2,273
+     - +44.4 ps
+
+Trial 1 ran away: a buffer ahead of a gate that feeds a deep tree moved hundreds of flops by about 30 ps
+at once, which raised the group's mean, so that the next round found more gates early; three rounds
+buffered 529 gate outputs and the top's mean ended 41.5 ps after the partitions' flops. Trial 2 (a
+fixed target) and trial 3 (before the balance, gates limited by the loads on their own output net) made
+the same first round, since a gate that drives a few large clock buffers has few loads on its net;
+trial 3's group spreads were 83.1, 46.7, 65.8, 60.9 and 82.0 ps. Trial 4 counts each gate's sinks
+instead. Trials 4 and 5 shrink groups 1 and 2 by about 15 to 20 ps and cut the FF hold TNS before
+repair by three quarters and the hold buffers of the stage by 12%, with setup no worse after hold
+repair. They leave group 3's earliest sinks (789.0 ps against a mean of 859.4 ps) and so its spread of
+82 ps: those stand behind gates with more than 9 sinks, whose trees a buffer at the gate would move
+whole. None of the trials reaches R13's 20 ps in groups 1 to 3.
+
+The trim stays out of the signed-off layout: even trial 5 leaves R13 unmet, and a layout with it needs
+the rest of the flow and a new whole ``make signoff`` of about four hours, which did not fit in the
+time after the release runs. The next step is to trim group 3's large gates one level down, at the
+leaf buffers of their trees.
 
 Attempts that did not hold
 --------------------------

@@ -544,7 +544,9 @@ that ``make signoff`` built from a clean checkout of 3eff134.
 
 The issue's second ``make signoff`` from a clean checkout of the release commit was not made: it takes
 about four hours, and the two release runs, one at a time, took the machine for two and a half. The
-commits after 3eff134 change no RTL, constraint, layout script, make file of the layout, tool script or
-sign-off configuration (``git diff 3eff134`` over ``rtl``, ``constraints``, ``flow``, ``mk/layout.mk``,
-``tools`` and ``signoff`` shows only ``tools/README.rst`` and the wording of ``signoff/pending``), so the
-clean checkout of 3eff134 (runs 69 and 70) is the latest whole rebuild of the release's layouts.
+commits after 3eff134 change no RTL, constraint, tool script or sign-off configuration, and in the
+layout scripts only add the leaf-trim trial of ``runs/top_clock.rst``, which runs only where
+``LEAF_TRIM`` is set; without it the tree stage writes the same ``4_cts.def`` byte for byte (``git diff
+3eff134`` over ``rtl``, ``constraints``, ``flow``, ``mk/layout.mk``, ``tools`` and ``signoff`` shows
+that trial, ``flow/measure_gates.tcl``, ``tools/README.rst`` and the wording of ``signoff/pending``).
+So the clean checkout of 3eff134 (runs 69 and 70) is the latest whole rebuild of the release's layouts.
