@@ -235,3 +235,10 @@ depends on the bench, and it runs on all cores already; the rest is sign-off's o
 which the project can't shorten without dropping the check. The run is 4 min 48 s shorter than the one of
 0203588 on the same files of the bench and the design, so the machine's load explains part of the
 spread between runs. The 20-minute aim is still missed by about 5 minutes.
+
+A clean clone of dfcd62d (the same CI steps, with a new measurement script and the opt-in leaf-trim
+trial, which CI does not run), started the same way with nothing else of the project's running,
+passed its 14 steps in 31 min 7 s of wall time (1,867 s in CI's own count): ``signoff-top`` 1,864 s,
+``bench-gates`` 1,258 s, ``signoff-dir`` 646 s, ``flow`` 498 s, ``coverage`` 441 s, ``proof`` 29 s.
+Every step took 20 to 40% longer than on aa6318e an hour before, on the same commands, so two runs
+of the same steps on this machine spread from about 25 to 31 minutes; both are over the 20-minute aim.

@@ -126,8 +126,8 @@ estimate, with the 10% derate that sign-off applies.
   a missing replay on a quiet armed link is flagged only once its NAK is 2^17 cycles old. The top's
   retry run takes such a flag either soon after the NAK's window or exactly at that age, but its
   expected pulse counts per segment come from the model, which flags it by age alone.
-- CI on a clean clone takes 24 min 40 s alone on all 15 cores (aa6318e, 14 of 14 steps) against an aim
-  of 20 minutes. The top's sign-off step is the whole critical path (1,477 s), and most of it is
+- CI on a clean clone takes 24 min 40 s to 31 min 7 s alone on all 15 cores (aa6318e and dfcd62d, 14 of
+  14 steps each) against an aim of 20 minutes. The top's sign-off step is the whole critical path (1,477 s), and most of it is
   sign-off's own build of the mutated top (about 17 minutes of reading, verilating and compiling), which
   no project setting shortens without dropping the check (`runs/ci_flow.rst`).
 
