@@ -21,8 +21,8 @@ What was run
 - ``make proof-mutants``: the frame parser's line-350 mutant is proved to change no output, by
   k-induction on a shadow model, and a control model with an observable change fails (20 s;
   ``runs/mutant_tests.rst``). It is a CI step now.
-- ``.ci/run`` on a clean clone of aa6318e, alone, with an empty HOME: 14 of 14 steps passed in 24 min
-  40 s (``runs/ci_flow.rst``).
+- ``.ci/run`` on clean clones of aa6318e and dfcd62d, alone, with an empty HOME: 14 of 14 steps passed
+  in 24 min 40 s and in 31 min 7 s (``runs/ci_flow.rst``).
 
 Both release runs judged the layouts that the clean checkout of 3eff134 built; the records are in
 ``runs/top_signoff.rst`` (runs 71 and 72). A second ``make signoff`` from a clean checkout of this
@@ -59,8 +59,8 @@ What is open
   trim of each top clock leaf's spread above 20 ps is not built (the top's flops spread from 772.0 to
   876.4 ps at SS), and the fixed repeater sites are not built (no slew violation without them). None
   has had three attempts.
-- CI takes 24 min 40 s on a clean clone, over the 20-minute aim; sign-off's own build of the mutated top
-  is most of it.
+- CI takes 25 to 31 minutes on a clean clone, over the 20-minute aim; sign-off's own build of the
+  mutated top is most of it.
 - Sign-off still counts the top's five mutant survivors (28 of 30 and 17 of 20, above the bars): three
   are caught by the project's clock-gate benches, and two are proved to change no output
   (``rs_delay_buffer.v`` line 77 and ``frame_parser.v`` line 350).
