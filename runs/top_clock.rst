@@ -457,6 +457,17 @@ gives the baseline.
      - -56.1 / -2,311.4 ps
      - 2,273
      - +44.4 ps
+   * - trial 6: ``LEAF_TRIM=leaf``, every leaf net (a clock net whose loads are all sinks) early by
+       over 10 ps, buffered beside its driver, the cell sized to its sinks
+     - 17.5, 16.2, 40.4, 41.4, 33.5
+     - -55.4 / -2,017.0 ps
+     - 2,276
+     - +34.8 ps
+   * - trial 7: as trial 6, early by over 18 ps (about one stage)
+     - 17.5, 16.2, 39.1, 39.6, 40.4
+     - -56.1 / -2,055.1 ps
+     - 2,299
+     - +44.2 ps
 
 Trial 1 ran away: a buffer ahead of a gate that feeds a deep tree moved hundreds of flops by about 30 ps
 at once, which raised the group's mean, so that the next round found more gates early; three rounds
@@ -468,12 +479,21 @@ instead. Trials 4 and 5 shrink groups 1 and 2 by about 15 to 20 ps and cut the F
 repair by three quarters and the hold buffers of the stage by 12%, with setup no worse after hold
 repair. They leave group 3's earliest sinks (789.0 ps against a mean of 859.4 ps) and so its spread of
 82 ps: those stand behind gates with more than 9 sinks, whose trees a buffer at the gate would move
-whole. None of the trials reaches R13's 20 ps in groups 1 to 3.
+whole. Trials 6 and 7 trim one level down, at the leaf nets, so that a large gate's tree is trimmed
+branch by branch. Trial 6 brings group 3 from 103.7 to 33.5 ps, but a stage of about 20 ps on a net
+only 10 to 20 ps early overshoots, which widens groups 1 and 2 and costs 7 ps of setup. Trial 7 trims
+only nets early by more than about one stage: every top register then stands within -22.7 to +21.3 ps
+of the top's mean at SS (-77.2 to +26.5 ps without the trim) and -26.1 to +19.2 ps at FF, group 3
+spreads over 40.4 ps at SS and 42.0 ps at FF (103.7 and 73.8 without), the FF hold TNS before repair
+falls from -9,995.8 to -2,055.1 ps, the stage's hold buffers from 2,594 to 2,299, and setup after hold
+repair is +44.2 ps against +41.8 ps. None of the trials reaches R13's 20 ps in groups 1 to 3 (39 to 40
+ps in trial 7); a stage finer than a BUFx4 with its wire, or a second pass that takes back an
+overshooting stage, would be the next step.
 
-The trim stays out of the signed-off layout: even trial 5 leaves R13 unmet, and a layout with it needs
+The trim stays out of the signed-off layout: even trial 7 leaves R13 unmet, and a layout with it needs
 the rest of the flow and a new whole ``make signoff`` of about four hours, which did not fit in the
-time after the release runs. The next step is to trim group 3's large gates one level down, at the
-leaf buffers of their trees.
+time after the release runs. Trial 7 is the one to carry on with (``make cts-top LEAF_TRIM=leaf
+LEAF_TRIM_MARGIN=18``).
 
 Attempts that did not hold
 --------------------------

@@ -80,9 +80,10 @@ estimate, with the 10% derate that sign-off applies.
   rebuilds run 48 byte for byte, but a new change can lose the closure.
 - Only the top's port registers and the groups' means are balanced: the top's own flops spread over
   104 ps at SS (772.0 to 876.4 ps, run 70). The trim of each leaf's spread above 20 ps (design review R13) is not
-  built. The spread follows the clock gates' own clock pins (`make measure-gates`); a per-gate trim tried
-  at the tree stage (`make cts-top LEAF_TRIM=1`, outside the signed-off layout) shrank two groups by 15
-  to 20 ps but left group 3 at 82 ps (`runs/top_clock.rst`).
+  built. The spread follows the clock gates' own clock pins (`make measure-gates`). Trims tried at the
+  tree stage, outside the signed-off layout, brought every top register within -22.7 to +21.3 ps of the
+  top's mean at SS, with the groups still spreading up to 40.4 ps (`make cts-top LEAF_TRIM=leaf
+  LEAF_TRIM_MARGIN=18`, `runs/top_clock.rst`).
 - The fixed repeater sites and the splitting of nets over the partitions that `doc/plan.rst` derives
   are not built; the repeater lanes in the spine stand in for them, and no slew limit is broken.
 - The top's own cells draw 45.90% of their full-load power when idle (5.013 of 10.923 mW on run 70;
