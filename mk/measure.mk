@@ -126,3 +126,10 @@ measure-case:
 measure-gates: | $(MEASURE)/logs
 	CORNER=SS DESIGN=$(TOP_DESIGN) SPEF=$(TOP_SPEF) BLOCK_LIB=$(DIR_VIEWS)/lrc_dir_SS.lib $(MEASURE_TOP_VIEWS) \
 	    FIGURES=$(MEASURE)/lrc_top/gates_SS.txt $(call MEASURE_RUN,flow/measure_gates.tcl,top_gates_SS)
+
+# The gate report must refuse a missing parasitics file
+.PHONY: measure-gates-case
+measure-gates-case: | $(MEASURE)/logs
+	@mkdir -p $(MEASURE_CASE); status=0; \
+	$(call measure_expect_fail,CORNER=SS DESIGN=$(TOP_DESIGN) SPEF=$(MEASURE_CASE)/missing.spef BLOCK_LIB=$(DIR_VIEWS)/lrc_dir_SS.lib $(MEASURE_TOP_VIEWS) FIGURES=$(MEASURE_CASE)/gates_nospef.txt,flow/measure_gates.tcl,gates_nospef,cannot read); \
+	exit $$status

@@ -60,8 +60,12 @@ checkout, and the partition's that of run 22. The project's own checks in the ta
 | DRC, LVS, routing | clean | clean at both levels: no router violation, LVS passes, DRC judges no marker in the windows that sign-off samples | sign-off runs 69 and 70 |
 | idle power, standard cells | at most 15% of full load | partition 3.30% (1.259 of 38.118 mW); the eight partitions 3.27%; chip 4.74% (15.004 of 316.356 mW); the top's own cells 45.90% (5.013 of 10.923 mW), not bounded (see below) | `make power-ratio`, run 70 |
 | testbench, partition and top | every run passes | every run of both benches passes | sign-off's bench, runs 69 and 70 |
+| sign-off with the release bars | nothing open | `SIGNOFF PASS lrc_top` (30 checks) and `SIGNOFF PASS lrc_dir` (29 checks), recorded figures unchanged | release runs 71 and 72 on the layouts of runs 70 and 69 (configuration as in 3eff134), `top_signoff.rst` |
+| top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 104.4 ps at SS (772.0 to 876.4 ps); trials of a trim at the tree stage, not in the layout, left groups at 17.5 to 40.4 ps | `make measure-top`, run 70; trials with 8657d0b's `flow/top_leaf_trim.tcl`, `top_clock.rst`; `signoff/pending` |
+| fixed repeater sites over the partitions (`doc/plan.rst`) | nets over a partition end each segment at a site | open: not built; the spine's repeater lanes stand in and no slew limit is broken | sign-off run 70; `signoff/pending` |
+| CI on a clean clone | aim 20 minutes (limit 180) | open against the aim: 24 min 40 s and 31 min 7 s, 14 of 14 steps each | `.ci/run` on aa6318e and dfcd62d, `ci_flow.rst` |
 | coverage, lines and branches | 90% each | partition 100% and 100%, top 100% and 100% | sign-off's coverage, runs 69 and 70 |
-| mutants caught | 85% of all, 70% in control | partition 100% and 100%, top 93.3% (28 of 30) and 85.0% (17 of 20) | sign-off's mutants, runs 69 and 70, `mutant_tests.rst` |
+| mutants caught | 85% of all, 70% in control | partition 100% and 100%, top 93.3% (28 of 30) and 85.0% (17 of 20); of the top's five survivors three fail the own clock-gate benches and two are proved to change no output | sign-off's mutants, runs 69 to 72; `make bench`, `make proof-mutants` (a38b802), `mutant_tests.rst` |
 | scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 739 or 740 flops, top 7 chains and one on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top`, run 70; `scan-shift-case` |
 
 The 256x64 and 128x64 memories have typical timing views only, so every figure that includes them is an
@@ -166,9 +170,10 @@ and Python 3 are used as installed.
 | `make proof-mutants` | the proof that the frame parser's line-350 mutant changes no output, with a control that must fail (under a minute; CI's `proof` step) |
 | `make -C tests/decoder test-positions` | the decoder bench at every `CHIEN_POSITIONS` from 16 to 20 |
 
-Each own check is seen to fail on a bad input: `make measure-case`, `power-case`, `scan-shift-case`,
-`check-slvt-case`, `check-gating-case`, `check-log-case`, `check-floorplan-case`, `handoff-case` and
-`repeater-spice-case`.
+Each own check is seen to fail on a bad input: `make measure-case`, `measure-gates-case`, `power-case`,
+`scan-shift-case`, `check-slvt-case`, `check-gating-case`, `check-log-case`, `check-floorplan-case`,
+`handoff-case` and `repeater-spice-case`; `make proof-mutants` fails unless its control model is shown
+to differ.
 
 `build/` holds every result and is never committed.
 
