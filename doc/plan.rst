@@ -688,6 +688,16 @@ pin had been legalized to the partition's far edge, 150 um away. A buffer that s
 or over a partition next to one, goes to the lane. Each cluster is sized at 58% of the rows between its
 lanes. Sign-off finds no slew, capacitance or fanout violation on run 70 without the fixed sites.
 
+``make measure-wires`` (``flow/measure_wires.tcl``, one of ``make signoff``'s own checks) reads the
+routed length of every signal net of the top, clock nets aside, and fails if one is over 175 um. A net's
+routed length is the sum of its segments, so no stretch of it between driver and sink is longer. On run
+70's layout the longest is 145.8 um (``net1347``, three sinks; the farthest sink of any net stands
+115.6 um from its driver), so the bound that the sites serve holds without them. The partition's nets
+are given as figures with no limit, since the bound was derived for the top: 29 of them are over
+175 um, at most 214.9 um: 18 read-data nets of the delay buffer's register file, 6 address nets of the
+capture memories and 5 nets of logic and repair buffers (two in the syndrome unit). Sign-off finds no
+slew violation in the partition (run 69).
+
 Clocks
 ------
 

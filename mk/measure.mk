@@ -1,6 +1,6 @@
 # Layout measurements: utilization, channels, clock insertion and skew, flat timing
 
-.PHONY: measure measure-dir measure-top flat-timing measure-case top-estimated-spef measure-gates
+.PHONY: measure measure-dir measure-top flat-timing measure-case top-estimated-spef measure-gates measure-wires
 
 MEASURE := build/measure
 MEASURE_CORNERS := SS TT FF
@@ -133,3 +133,52 @@ measure-gates-case: | $(MEASURE)/logs
 	@mkdir -p $(MEASURE_CASE); status=0; \
 	$(call measure_expect_fail,CORNER=SS DESIGN=$(TOP_DESIGN) SPEF=$(MEASURE_CASE)/missing.spef BLOCK_LIB=$(DIR_VIEWS)/lrc_dir_SS.lib $(MEASURE_TOP_VIEWS) FIGURES=$(MEASURE_CASE)/gates_nospef.txt,flow/measure_gates.tcl,gates_nospef,cannot read); \
 	exit $$status
+
+# Routed length of every unbuffered signal wire of the top against the plan's
+# repeater limit of 175 um; the partition's figures beside it, with no limit,
+# since the plan derives the bound for the top's layers
+measure-wires: | $(MEASURE)/logs
+	@status=0; \
+	WIRE_LIMIT=none LEVEL=lrc_dir DESIGN=$(DIR_DESIGN) FIGURES=$(MEASURE)/lrc_dir/wires.txt \
+	    $(call MEASURE_RUN,flow/measure_wires.tcl,dir_wires) || status=1; \
+	LEVEL=lrc_top DESIGN=$(TOP_DESIGN) $(MEASURE_TOP_VIEWS) FIGURES=$(MEASURE)/lrc_top/wires.txt \
+	    $(call MEASURE_RUN,flow/measure_wires.tcl,top_wires) || status=1; \
+	exit $$status
+
+# The wire check must fail on a limit that the top's longest nets exceed,
+# on a layout without routed wires, and refuse a missing layout
+.PHONY: measure-wires-case
+measure-wires-case: | $(MEASURE)/logs
+	@mkdir -p $(MEASURE_CASE); status=0; \
+	$(call measure_expect_fail,WIRE_LIMIT=100 DESIGN=$(TOP_DESIGN) FIGURES=$(MEASURE_CASE)/wires_short.txt,flow/measure_wires.tcl,wires_short,FAIL longest routed signal net); \
+	$(call measure_expect_fail,DESIGN=$(TOP)/layout/3_place.odb FIGURES=$(MEASURE_CASE)/wires_placed.txt,flow/measure_wires.tcl,wires_placed,FAIL every signal net judged); \
+	$(call measure_expect_fail,DESIGN=$(MEASURE_CASE)/missing.odb FIGURES=$(MEASURE_CASE)/wires_missing.txt,flow/measure_wires.tcl,wires_missing,cannot read); \
+	exit $$status
+
+# The flow's port timing beside sign-off's, per port group at SS and FF, on
+# one layout (runs/top_clock.rst). Each variant times the top in the router's
+# timer with one corner loaded; "flow" takes the flow's constraints and
+# parasitics, "sdc" sign-off's effective constraints at the corner, "spef"
+# sign-off's parasitics at the corner, and "both" the two. SIGNOFF_TOP names
+# the folder of a whole sign-off run of the same layout. A report with no
+# target; it stops on any missing input.
+SIGNOFF_TOP ?= build/signoff/top_full
+PORTS := $(MEASURE)/ports
+.PHONY: port-compare
+port-compare: | $(MEASURE)/logs
+	@mkdir -p $(PORTS); \
+	for variant in flow sdc spef both; do \
+	    for corner in SS FF; do \
+	        sdc=constraints/lrc_top.func.sdc; units=ps; spef=$(TOP_SPEF); \
+	        case $$variant in sdc|both) sdc=$(SIGNOFF_TOP)/timing/func/$$corner/effective.sdc; units=ns;; esac; \
+	        case $$variant in spef|both) spef=$(SIGNOFF_TOP)/parasitics/$$corner.spef;; esac; \
+	        CORNER=$$corner DESIGN=$(TOP_DESIGN) SDC=$$sdc SDC_UNITS=$$units SPEF=$$spef \
+	            BLOCK_LIB=$(DIR_VIEWS)/lrc_dir_$$corner.lib FIGURES=$(PORTS)/$${variant}_$$corner.txt \
+	            $(call MEASURE_RUN,flow/port_timing.tcl,ports_$${variant}_$$corner) > /dev/null || exit 1; \
+	    done; \
+	    { echo "group way SS_setup SS_hold FF_setup FF_hold"; \
+	      awk 'NR == FNR { ff[$$1 " " $$2] = $$3 " " $$4; next } { print $$0, ff[$$1 " " $$2] }' \
+	          $(PORTS)/$${variant}_FF.txt $(PORTS)/$${variant}_SS.txt; } > $(PORTS)/$${variant}.txt; \
+	    python3 scripts/port_slack.py $(PORTS)/$${variant}.txt $(SIGNOFF_TOP) > $(PORTS)/$${variant}_compare.txt || exit 1; \
+	    echo "port-compare: $$variant"; cat $(PORTS)/$${variant}_compare.txt; \
+	done

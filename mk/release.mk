@@ -22,7 +22,7 @@ signoff-layouts: gds-top top-views scan-shift-dir scan-shift-top handoff picture
 # The project's own checks on the final layouts; every one runs, and the
 # target fails if any of them failed
 OWN_CHECKS := equiv-dir check-slvt check-gating check-floorplan scan-shift-dir scan-shift-top measure-dir measure-top \
-	flat-timing power-ratio
+	measure-wires flat-timing power-ratio
 signoff-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \

@@ -393,6 +393,71 @@ inputs, which agreed within 10 ps on run 48, were not traced in both timers this
 is the stricter, so no closure rests on the difference; the two still do not agree within a few ps on
 the outputs, and the item stays in ``signoff/pending`` with this cause.
 
+Port timing on run 70, one file at a time (make port-compare)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparison above was made on run 48 and traced on run 62. On run 70's layout (the clean-checkout
+``make signoff`` of 3eff134) the flow's final report (``final_ports.txt``) beside sign-off's timing of
+the same run reads differently on the inputs too: the flow reads up to 25.1 ps more hold slack than
+sign-off at SS (``trig_in`` 109.4 against 84.3 ps, ``axis_tready`` 64.3 against 43.4 ps) and up to
+16.5 ps more at FF (``trig_in`` 36.4 against 19.9 ps), and 2 to 21 ps less setup slack. On input hold
+the flow is the more optimistic, which is the side that matters: a port hold that the flow passes by
+less than that could fail in sign-off. Sign-off passes every port on run 70 (worst port hold
++12.2 ps, ``axis_tready`` at FF).
+
+``make port-compare`` (``flow/port_timing.tcl`` and ``scripts/port_slack.py``)
+times the same layout in the router's timer with one corner loaded, as sign-off loads one, and swaps
+the flow's files for sign-off's one at a time: the constraints (sign-off's effective SDC at the
+corner, which names its reference register) and the parasitics (sign-off's extraction at the corner).
+Worst slack of each group less sign-off's, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing in the flow
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs, setup and hold
+   * - the flow's final report: both corners in one session, the flow's constraints and parasitics
+     - -21.2 to -5.3 at SS, -18.7 to -2.1 at FF
+     - +1.4 to +25.1 at SS, +0.3 to +16.5 at FF
+     - -92.0 to -27.9 at SS, -55.7 to -14.1 at FF
+   * - one corner a session, the flow's constraints and parasitics
+     - -19.8 to -5.3 at SS, -10.7 to +0.7 at FF
+     - +1.4 to +26.6 at SS, +0.3 to +11.5 at FF
+     - -90.7 to -27.9 at SS, -51.6 to -14.1 at FF
+   * - one corner a session, sign-off's parasitics
+     - -1.6 to -0.2 at SS, +0.1 to +1.6 at FF
+     - +0.3 to +8.7 at SS, -1.1 to -0.1 at FF
+     - -93.9 to -26.4 at SS, -56.6 to -13.2 at FF
+   * - one corner a session, sign-off's constraints and parasitics
+     - within 0.1
+     - within 0.1
+     - -102.5 to -26.5 at SS, -55.6 to -9.0 at FF
+
+So the differences have four causes:
+
+- The session. The flow's final report loads SS and FF together, and the constraints then name one
+  reference register for both corners; one corner a session, each corner gets its own. That moves the
+  FF figures by up to 8 ps (input setup at FF from -18.7 to -10.7 ps at worst).
+- The parasitics. The flow's extraction gives the top's nets 126.0 pF in all, sign-off's 116.5 pF at
+  both SS and FF (8.2% more in the flow). The clock paths to the port registers and to the reference
+  register are slowed by different amounts, which moves the input checks by up to 18 ps at SS and 12 ps
+  at FF.
+- The reference register. With the same parasitics, the constraints' ``at_mean_arrival`` picks
+  ``u_cfg_fabric.return_data[1][23]`` in the flow's session and
+  ``g_link[0].u_link_pair.g_direction[1].expected_seq[2][8]`` in sign-off's at SS (784.6 and 774.9 ps
+  early), which gives the input hold up to 8.7 ps. At FF the two differ by about 1 ps.
+- The timer's treatment of the reference pin on outputs, as traced on run 62: with sign-off's
+  constraints and parasitics the inputs agree to 0.1 ps, while the outputs stay 26 to 103 ps stricter
+  in the flow at SS and 9 to 56 ps at FF.
+
+The flow's figures therefore do not agree with sign-off's within a few ps, and the difference on input
+hold runs against the flow. What follows for the next layout: the flow's hold repair of the input
+ports needs a margin of at least the 27 ps seen here until its extraction agrees with sign-off's, the
+final report times one corner a session, and it is read beside ``make port-compare``. None of these is
+in run 70's layout.
+
 Leaf spread on run 70: the clock gates' clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

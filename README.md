@@ -18,7 +18,7 @@ passes; 47,409 cells (logic 21,550, clock 2,567, hold 12,958, repeaters 8,538, p
 Every own check of the project in the same run passes: the clock measurements (partition clock pins
 within 8.5 ps at SS), flat timing, scan shift, power ratio, gated flops, SLVT, equivalence and the
 floorplan check. Three items stand in `signoff/pending` with their figures and causes: the flow's
-disagreement with sign-off on the output ports, and two parts of the plan that are not built (the clock
+disagreement with sign-off on the ports, and two parts of the plan that are not built (the clock
 leaves' trim and fixed repeater sites). Sign-off's release runs on the same layouts pass too:
 `SIGNOFF PASS lrc_top` with 30 checks (run 71) and `SIGNOFF PASS lrc_dir` with 29 (run 72), each with
 its recorded figures unchanged (`doc/release.rst`, release 1.2). The table below gives the figures of
@@ -40,7 +40,7 @@ checkout, and the partition's that of run 22. The project's own checks in the ta
 | hold, top | slack >= 0 | +39.7 ps at SS, +19.1 ps at TT, +12.2 ps at FF, in both modes | sign-off run 70; flow +41.1 ps at SS, +15.0 ps at FF, run 68 |
 | slew, capacitance, port buffers, top | slew 320 ps; every port buffered | met in every mode and corner | sign-off run 70 |
 | port-register skew, top | 62.5 ps | 18.5 ps | sign-off run 70 |
-| flow against sign-off, port slack by group | within a few ps | open: inputs within 10 ps; outputs about 77 ps more slack in sign-off than in the flow at SS (cause known, the flow is the stricter) | `scripts/port_slack.py` on run 62 (layout files of f8bc3fa) beside sign-off's timing of it, `top_clock.rst`; not repeated on runs 67 to 70; `signoff/pending` |
+| flow against sign-off, port slack by group | within a few ps | open: outputs 28 to 92 ps more slack in sign-off at SS (the flow the stricter); inputs up to 25.1 ps less hold slack in sign-off at SS and 16.5 ps at FF (the flow the more optimistic); with sign-off's constraints and parasitics the flow's timer gives its input figures within 0.1 ps | `make port-compare` on run 70's layout and sign-off run, `top_clock.rst`; `signoff/pending` |
 | partition clock pins, top | within 25 ps of each other | 8.5 ps at SS, 7.4 ps at TT, 7.0 ps at FF | `make measure-top` in run 70's `make signoff`; 27.9 ps at SS on run 67, before the ECO stage's trim |
 | top's port registers about the top's mean | within 30 ps | -23.1 to +2.0 ps at SS, -13.9 to +0.4 at TT, -10.4 to -0.2 at FF | `make measure-top`, run 70 |
 | top's mean about the partitions' flops | within 15 ps | +7.0 ps at SS, +3.9 ps at TT, +1.7 ps at FF | `make flat-timing`, run 70 |
@@ -62,7 +62,8 @@ checkout, and the partition's that of run 22. The project's own checks in the ta
 | testbench, partition and top | every run passes | every run of both benches passes | sign-off's bench, runs 69 and 70 |
 | sign-off with the release bars | nothing open | `SIGNOFF PASS lrc_top` (30 checks) and `SIGNOFF PASS lrc_dir` (29 checks), recorded figures unchanged | release runs 71 and 72 on the layouts of runs 70 and 69 (configuration as in 3eff134), `top_signoff.rst` |
 | top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 104.4 ps at SS (772.0 to 876.4 ps); trials of a trim at the tree stage, not in the layout, left groups at 17.5 to 40.4 ps | `make measure-top`, run 70; trials with 8657d0b's `flow/top_leaf_trim.tcl`, `top_clock.rst`; `signoff/pending` |
-| fixed repeater sites over the partitions (`doc/plan.rst`) | nets over a partition end each segment at a site | open: not built; the spine's repeater lanes stand in and no slew limit is broken | sign-off run 70; `signoff/pending` |
+| longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 145.8 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 29 nets over 175 um, at most 214.9 um, 24 of them at its memories' pins | `make measure-wires`, run 70's layout |
+| fixed repeater sites over the partitions (`doc/plan.rst`) | nets over a partition end each segment at a site | open: the sites are not built; the spine's repeater lanes stand in, the 175 um bound holds and no slew limit is broken | sign-off run 70, `make measure-wires`; `signoff/pending` |
 | CI on a clean clone | aim 20 minutes (limit 180) | open against the aim: 24 min 40 s and 31 min 7 s, 14 of 14 steps each | `.ci/run` on aa6318e and dfcd62d, `ci_flow.rst` |
 | coverage, lines and branches | 90% each | partition 100% and 100%, top 100% and 100% | sign-off's coverage, runs 69 and 70 |
 | mutants caught | 85% of all, 70% in control | partition 100% and 100%, top 93.3% (28 of 30) and 85.0% (17 of 20); of the top's five survivors three fail the own clock-gate benches and two are proved to change no output | sign-off's mutants, runs 69 to 72; `make bench`, `make proof-mutants` (a38b802), `mutant_tests.rst` |
@@ -77,8 +78,12 @@ estimate, with the 10% derate that sign-off applies.
   balance measures its stages on the placement's estimate, and where the detailed router takes a
   stage's nets down to M2 to M5 (column 2 on run 67) the stage gives about twice its estimate. The trim
   moves such a feed's stages beside its root on the routed layout (`runs/top_signoff.rst`, run 68).
-- The flow's timer reads the output ports about 77 ps stricter than sign-off at SS, from the way each
-  takes the budgets' reference register (`runs/top_clock.rst`).
+- The flow's port timing does not agree with sign-off's (run 70, `make port-compare`,
+  `runs/top_clock.rst`). On outputs the flow is 28 to 92 ps stricter at SS, from the way its timer
+  takes the budgets' reference register. On input hold it is up to 25.1 ps more optimistic at SS and
+  16.5 ps at FF, from its extraction (8.2% more capacitance than sign-off's), from the reference
+  register that each session picks, and from its final report loading both corners at once. Sign-off
+  passes every port; a flow that passes an input hold by less than about 27 ps may not.
 - The top's layout is sensitive to small changes: two legalization calls more or less moved setup at SS
   by 87 ps (runs 48 and 51). Each run repeats exactly at a fixed thread count, and a clean checkout
   rebuilds run 48 byte for byte, but a new change can lose the closure.
@@ -89,7 +94,11 @@ estimate, with the 10% derate that sign-off applies.
   top's mean at SS, with the groups still spreading up to 40.4 ps (`make cts-top LEAF_TRIM=leaf
   LEAF_TRIM_MARGIN=18`, `runs/top_clock.rst`).
 - The fixed repeater sites and the splitting of nets over the partitions that `doc/plan.rst` derives
-  are not built; the repeater lanes in the spine stand in for them, and no slew limit is broken.
+  are not built; the repeater lanes in the spine stand in for them. The longest routed top signal net
+  is 145.8 um against the plan's 175 um (`make measure-wires`, run 70), and no slew limit is broken.
+  The partition routes 29 nets over 175 um (at most 214.9 um), 24 of them at its memories' read-data
+  and address pins; the plan's bound is the top's, and sign-off finds no slew violation in the
+  partition.
 - The top's own cells draw 45.90% of their full-load power when idle (5.013 of 10.923 mW on run 70;
   on run 48, 3.320 of 5.216 mW was in the clock trees), from the trunk and some 620 synthesized clock gates on the
   free-running clock and the trigger combiner's 98 flops. The bound applies to the whole block, whose
@@ -140,7 +149,7 @@ estimate, with the 10% derate that sign-off applies.
 
 The RTL is frozen at 0f8b4eb, the last commit that changed `rtl/`. From here on an RTL change needs a
 reason from a report, a review or a failing test. The misses that remain (the flow's reading of the
-output ports and the unbuilt leaf trim and repeater sites) come from the layout and the flow, and none calls for an
+ports and the unbuilt leaf trim and repeater sites) come from the layout and the flow, and none calls for an
 RTL change; the mutant survivors listed above call for tests, not RTL changes.
 
 ## Using the repository
@@ -160,6 +169,8 @@ and Python 3 are used as installed.
 | `make model-compare` | the partition's timing models against its routed netlist and parasitics, one corner a session |
 | `make repeater-pitch repeater-spice` | the longest unbuffered wire at SS on each layer, the kit's wire values against the routed top, and those lengths in circuit simulation |
 | `make measure flat-timing` | utilization, channels and clock insertion of both levels, and flat timing of both modes at SS and FF |
+| `make measure-wires` | the routed length of every unbuffered signal net: the top's against the plan's 175 um, the partition's as figures |
+| `make port-compare` | the flow's port slack per group at SS and FF beside sign-off's run of the same layout (`SIGNOFF_TOP=`), with sign-off's constraints and parasitics swapped in one at a time; a report with no target |
 | `make measure-gates` | the top's clock gates at SS: each gate's clock pin and the sinks behind it, a report for the leaf trim with no target (fails on a missing input) |
 | `make power-ratio` | idle and full-load standard-cell power from gate-level activity on the final netlists |
 | `scripts/ir_estimate.tcl` | an estimate of the top's static drop on one rail for comparing supply grids (usage in its header); sign-off's `ir` check judges the layout |
@@ -170,7 +181,7 @@ and Python 3 are used as installed.
 | `make proof-mutants` | the proof that the frame parser's line-350 mutant changes no output, with a control that must fail (under a minute; CI's `proof` step) |
 | `make -C tests/decoder test-positions` | the decoder bench at every `CHIEN_POSITIONS` from 16 to 20 |
 
-Each own check is seen to fail on a bad input: `make measure-case`, `measure-gates-case`, `power-case`,
+Each own check is seen to fail on a bad input: `make measure-case`, `measure-gates-case`, `measure-wires-case`, `power-case`,
 `scan-shift-case`, `check-slvt-case`, `check-gating-case`, `check-log-case`, `check-floorplan-case`,
 `handoff-case` and `repeater-spice-case`; `make proof-mutants` fails unless its control model is shown
 to differ.
