@@ -182,3 +182,10 @@ port-compare: | $(MEASURE)/logs
 	    python3 scripts/port_slack.py $(PORTS)/$${variant}.txt $(SIGNOFF_TOP) > $(PORTS)/$${variant}_compare.txt || exit 1; \
 	    echo "port-compare: $$variant"; cat $(PORTS)/$${variant}_compare.txt; \
 	done
+
+# The top's final layout extracted with other settings (RCX_OPTIONS), for
+# make port-compare TOP_SPEF=build/measure/extract/lrc_top.spef
+.PHONY: extract-variant
+extract-variant: | $(MEASURE)/logs
+	DESIGN=$(TOP_DESIGN) RCX_OPTIONS="$(RCX_OPTIONS)" SPEF_OUT=$(MEASURE)/extract/lrc_top.spef \
+	    $(call MEASURE_RUN,flow/extract_variant.tcl,extract_variant)

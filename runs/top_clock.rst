@@ -452,6 +452,15 @@ So the differences have four causes:
   constraints and parasitics the inputs agree to 0.1 ps, while the outputs stay 26 to 103 ps stricter
   in the flow at SS and 9 to 56 ps at FF.
 
+An extraction of the same layout with other settings (``make extract-variant``, ``flow/extract_variant.tcl``,
+then ``make port-compare`` with its SPEF) shows that the total is not what moves the inputs: with
+``RCX_OPTIONS=-context_depth 1`` the top's nets come to 116.6 pF, within 0.2% of sign-off's, yet the
+flow's constraints then give input hold up to 27.4 ps more slack than sign-off at SS and 13.5 ps at FF,
+no closer than before. The clock nets differ most: the leaf net ``clknet_leaf_16_column_west_out``
+(double spacing) has 0.864 fF in the flow's extraction, 0.724 fF with a context depth of 1 and 0.601 fF
+in sign-off's, with resistance within 3% in all three. How sign-off's extraction is set up was not read,
+since the project does not read sign-off's scripts.
+
 The flow's figures therefore do not agree with sign-off's within a few ps, and the difference on input
 hold runs against the flow. What follows for the next layout: the flow's hold repair of the input
 ports needs a margin of at least the 27 ps seen here until its extraction agrees with sign-off's, the

@@ -170,6 +170,7 @@ and Python 3 are used as installed.
 | `make repeater-pitch repeater-spice` | the longest unbuffered wire at SS on each layer, the kit's wire values against the routed top, and those lengths in circuit simulation |
 | `make measure flat-timing` | utilization, channels and clock insertion of both levels, and flat timing of both modes at SS and FF |
 | `make measure-wires` | the routed length of every unbuffered signal net: the top's against the plan's 175 um, the partition's as figures |
+| `make extract-variant` | the top's final layout extracted with other settings (`RCX_OPTIONS=`), for `make port-compare TOP_SPEF=` |
 | `make port-compare` | the flow's port slack per group at SS and FF beside sign-off's run of the same layout (`SIGNOFF_TOP=`), with sign-off's constraints and parasitics swapped in one at a time; a report with no target |
 | `make measure-gates` | the top's clock gates at SS: each gate's clock pin and the sinks behind it, a report for the leaf trim with no target (fails on a missing input) |
 | `make power-ratio` | idle and full-load standard-cell power from gate-level activity on the final netlists |
