@@ -11,6 +11,8 @@
 # are trimmed: a buffer ahead of a gate's whole tree moves hundreds of
 # flops at once.
 # The group balance then brings each group's mean back.
+# LEAF_TRIM=leaf buffers leaf nets instead of gate outputs, and
+# LEAF_TRIM=leaf+size (or size alone) then resizes leaf drivers; see below.
 
 proc gate_sinks {net} {
     set found {}
@@ -135,6 +137,72 @@ proc leaf_net_trim {margin targets} {
     return $added
 }
 
+
+# Leaf sizing (LEAF_TRIM=leaf+size or size): after any buffer rounds, each
+# leaf net driven by a tree buffer whose sinks arrive more than
+# LEAF_SIZE_MARGIN ps before its group's mean at SS gets that buffer one size
+# smaller, and one that arrives as much after it one size larger; up to
+# LEAF_SIZE_ROUNDS rounds. A buffer is never made smaller than its sinks'
+# count allows, so that the clock's slew stays within the tree's bound.
+set ::leaf_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+proc smallest_size {count} {
+    if {$count <= 4} {
+        return 0
+    } elseif {$count <= 8} {
+        return 2
+    } elseif {$count <= 16} {
+        return 5
+    }
+    return 7
+}
+proc leaf_size {margin targets} {
+    set changed 0
+    set db [ord::get_db]
+    foreach net [leaf_nets] {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUFx\w+?)(_ASAP7_75t_[RL])$} $master -> base suffix]} {
+            continue
+        }
+        set index [lsearch -exact $::leaf_sizes $base]
+        if {$index < 0} {
+            continue
+        }
+        set group [clock_group $net]
+        if {![dict exists $targets $group]} {
+            continue
+        }
+        set sinks [gate_sinks $net]
+        if {![llength $sinks]} {
+            continue
+        }
+        set values [lmap iterm $sinks {corner_late [sta::db_to_sta_pin $iterm] SS}]
+        set early [expr {[dict get $targets $group] - [mean $values]}]
+        if {$early > $margin && $index > [smallest_size [llength $sinks]]} {
+            set next [expr {$index - 1}]
+        } elseif {$early < -$margin && $index < [llength $::leaf_sizes] - 1} {
+            set next [expr {$index + 1}]
+        } else {
+            continue
+        }
+        set new [$db findMaster [lindex $::leaf_sizes $next]$suffix]
+        if {$new eq "NULL"} {
+            continue
+        }
+        $driver swapMaster $new
+        incr changed
+    }
+    return $changed
+}
+
 set margin [expr {[info exists ::env(LEAF_TRIM_MARGIN)] ? $::env(LEAF_TRIM_MARGIN) : 10}]
 set ::leaf_trim_loads [expr {[info exists ::env(LEAF_TRIM_LOADS)] ? $::env(LEAF_TRIM_LOADS) : 9}]
 set rounds [expr {[info exists ::env(LEAF_TRIM_ROUNDS)] ? $::env(LEAF_TRIM_ROUNDS) : 5}]
@@ -143,8 +211,11 @@ set targets {}
 foreach group {west 0 1 2 3} {
     dict set targets $group [mean [dict get $arrivals SS,$group]]
 }
+if {$::env(LEAF_TRIM) eq "size"} {
+    set rounds 0
+}
 for {set round 1} {$round <= $rounds} {incr round} {
-    if {$::env(LEAF_TRIM) eq "leaf"} {
+    if {[string match leaf* $::env(LEAF_TRIM)]} {
         set added [leaf_net_trim $margin $targets]
     } else {
         set added [leaf_trim $margin $targets]
@@ -157,4 +228,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
     detailed_placement
     estimate_parasitics -placement
     clock_table "leaf trim $round" $reports/cts_clock_trim_$round.txt
+}
+if {[string match *size $::env(LEAF_TRIM)]} {
+    set size_margin [expr {[info exists ::env(LEAF_SIZE_MARGIN)] ? $::env(LEAF_SIZE_MARGIN) : 6}]
+    set size_rounds [expr {[info exists ::env(LEAF_SIZE_ROUNDS)] ? $::env(LEAF_SIZE_ROUNDS) : 4}]
+    for {set round 1} {$round <= $size_rounds} {incr round} {
+        set changed [leaf_size $size_margin $targets]
+        puts "cts: leaf size round $round, $changed buffers resized"
+        if {$changed == 0} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        clock_table "leaf size $round" $reports/cts_clock_size_$round.txt
+    }
 }

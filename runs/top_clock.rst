@@ -564,6 +564,29 @@ repair is +44.2 ps against +41.8 ps. None of the trials reaches R13's 20 ps in g
 ps in trial 7); a stage finer than a BUFx4 with its wire, or a second pass that takes back an
 overshooting stage, would be the next step.
 
+Two more trials followed on 2026-12-23, on the files of b7d13fd (the sizing of trial 9 added to
+``flow/top_leaf_trim.tcl`` after it), each in a clone of its own on 8 threads:
+
+- Trial 8 is trial 7 carried through the whole flow (``make final-top LEAF_TRIM=leaf
+  LEAF_TRIM_MARGIN=18``, 5 min 22 s), to see whether the trim holds on the routed layout. The flow's
+  final timing gives setup +53.9 ps and hold +37.0 ps at SS, hold +14.7 ps at FF (+49.7, +41.1 and
+  +15.0 ps on run 68's layout, which run 70 rebuilt), with 46,822 cells, 695 hold buffers fewer
+  (12,263 against 12,958). On the extracted layout, ``make measure-top`` finds the top's flops within
+  79.3 ps at SS, 56.5 ps at TT and 48.8 ps at FF (104.4, 83.1 and 71.0 ps on run 70), port registers
+  within 20.0 ps at SS and partition clock pins within 8.9 ps. The flow's final table of late arrivals
+  gives the groups west, 0, 1, 2 and 3 spreads of 23.1, 32.4, 65.4, 48.5 and 35.8 ps at SS (21.5, 28.1,
+  77.1, 60.3 and 91.3 ps on run 70): the routes widen again what the tree stage had trimmed, group 1
+  most. ``make flat-timing`` passes in both modes at SS, TT and FF (func at SS: setup +48.4 ps, hold
+  +36.0 ps; the top's mean +12.4 ps from the partitions' flops at SS, within the 15 ps bound but closer
+  to it than run 70's +7.0 ps). Sign-off did not judge this layout.
+- Trial 9 adds sizing after trial 7's buffers (``LEAF_TRIM=leaf+size LEAF_TRIM_MARGIN=18
+  LEAF_SIZE_MARGIN=6``): each leaf driver more than 6 ps early or late against its group's mean is
+  made one size smaller or larger, never smaller than its sinks' count allows, for four rounds (338,
+  199, 78 and 64 cells). At the tree stage the groups spread 29.8, 31.0, 45.8, 48.3 and 41.7 ps after
+  the balance, wider than trial 7's in every group, with setup after hold repair +37.7 ps; as in the
+  earlier sizing trial, a driver made smaller or larger changes the load on the net above it and moves
+  its siblings. The trial was stopped after the tree stage.
+
 The trim stays out of the signed-off layout: even trial 7 leaves R13 unmet, and a layout with it needs
 the rest of the flow and a new whole ``make signoff`` of about four hours, which did not fit in the
 time after the release runs. Trial 7 is the one to carry on with (``make cts-top LEAF_TRIM=leaf

@@ -61,7 +61,7 @@ checkout, and the partition's that of run 22. The project's own checks in the ta
 | idle power, standard cells | at most 15% of full load | partition 3.30% (1.259 of 38.118 mW); the eight partitions 3.27%; chip 4.74% (15.004 of 316.356 mW); the top's own cells 45.90% (5.013 of 10.923 mW), not bounded (see below) | `make power-ratio`, run 70 |
 | testbench, partition and top | every run passes | every run of both benches passes | sign-off's bench, runs 69 and 70 |
 | sign-off with the release bars | nothing open | `SIGNOFF PASS lrc_top` (30 checks) and `SIGNOFF PASS lrc_dir` (29 checks), recorded figures unchanged | release runs 71 and 72 on the layouts of runs 70 and 69 (configuration as in 3eff134), `top_signoff.rst` |
-| top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 104.4 ps at SS (772.0 to 876.4 ps); trials of a trim at the tree stage, not in the layout, left groups at 17.5 to 40.4 ps | `make measure-top`, run 70; trials with 8657d0b's `flow/top_leaf_trim.tcl`, `top_clock.rst`; `signoff/pending` |
+| top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 104.4 ps at SS (772.0 to 876.4 ps); trials of a trim at the tree stage, not in the layout, left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 70; trials 1 to 7 on 8657d0b's files, 8 and 9 on b7d13fd's (with the sizing added after it), `top_clock.rst`; `signoff/pending` |
 | longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 145.8 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 29 nets over 175 um, at most 214.9 um, 24 of them at its memories' pins | `make measure-wires`, run 70's layout |
 | fixed repeater sites over the partitions (`doc/plan.rst`) | nets over a partition end each segment at a site | open: the sites are not built; the spine's repeater lanes stand in, the 175 um bound holds and no slew limit is broken | sign-off run 70, `make measure-wires`; `signoff/pending` |
 | CI on a clean clone | aim 20 minutes (limit 180) | open against the aim: 24 min 40 s and 31 min 7 s, 14 of 14 steps each | `.ci/run` on aa6318e and dfcd62d, `ci_flow.rst` |
@@ -92,7 +92,9 @@ estimate, with the 10% derate that sign-off applies.
   built. The spread follows the clock gates' own clock pins (`make measure-gates`). Trims tried at the
   tree stage, outside the signed-off layout, brought every top register within -22.7 to +21.3 ps of the
   top's mean at SS, with the groups still spreading up to 40.4 ps (`make cts-top LEAF_TRIM=leaf
-  LEAF_TRIM_MARGIN=18`, `runs/top_clock.rst`).
+  LEAF_TRIM_MARGIN=18`, `runs/top_clock.rst`). Carried through the whole flow, that trim left the top's
+  flops within 79.3 ps at SS on the final layout, since the routes widen the groups again (23.1 to
+  65.4 ps); sizing the leaf drivers widened them. Sign-off has not judged a layout with the trim.
 - The fixed repeater sites and the splitting of nets over the partitions that `doc/plan.rst` derives
   are not built; the repeater lanes in the spine stand in for them. The longest routed top signal net
   is 145.8 um against the plan's 175 um (`make measure-wires`, run 70), and no slew limit is broken.
