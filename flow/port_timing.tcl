@@ -4,8 +4,10 @@
 # sign-off loads one. The constraints and parasitics are given, so that the
 # flow's own files can be swapped one at a time for sign-off's: SDC_UNITS=ns
 # reads a constraints file written in ns (sign-off's effective SDC at the
-# corner), whose loads stay in fF. Writes, for each port group and way, the
-# worst setup and hold slack in ps.
+# corner), whose loads stay in fF. SPEF_FIRST=1 reads the parasitics before
+# the constraints, so that the budgets' reference register is picked on the
+# extracted arrivals. Writes, for each port group and way, the worst setup
+# and hold slack in ps.
 
 set measure ports
 source flow/measure_setup.tcl
@@ -16,6 +18,11 @@ set sdc [readable [setting SDC]]
 set units [setting SDC_UNITS ps]
 set out [setting FIGURES]
 
+set spef [readable [setting SPEF]]
+set spef_first [setting SPEF_FIRST 0]
+if {$spef_first} {
+    read_spef $spef
+}
 set ::clock_tree_built 1
 switch -- $units {
     ps {
@@ -33,7 +40,9 @@ switch -- $units {
 if {[llength [all_clocks]] == 0} {
     unreadable "no clock in $sdc"
 }
-read_spef [readable [setting SPEF]]
+if {!$spef_first} {
+    read_spef $spef
+}
 lassign [unannotated_drivers] loaded
 if {[llength $loaded]} {
     unreadable "[llength $loaded] loaded drivers without parasitics, such as [lrange $loaded 0 2]"

@@ -159,10 +159,12 @@ measure-wires-case: | $(MEASURE)/logs
 # one layout (runs/top_clock.rst). Each variant times the top in the router's
 # timer with one corner loaded; "flow" takes the flow's constraints and
 # parasitics, "sdc" sign-off's effective constraints at the corner, "spef"
-# sign-off's parasitics at the corner, and "both" the two. SIGNOFF_TOP names
+# sign-off's parasitics at the corner, and "both" the two; SPEF_FIRST=1 reads
+# the parasitics before the constraints. SIGNOFF_TOP names
 # the folder of a whole sign-off run of the same layout. A report with no
 # target; it stops on any missing input.
 SIGNOFF_TOP ?= build/signoff/top_full
+SPEF_FIRST ?= 0
 PORTS := $(MEASURE)/ports
 .PHONY: port-compare
 port-compare: | $(MEASURE)/logs
@@ -172,7 +174,7 @@ port-compare: | $(MEASURE)/logs
 	        sdc=constraints/lrc_top.func.sdc; units=ps; spef=$(TOP_SPEF); \
 	        case $$variant in sdc|both) sdc=$(SIGNOFF_TOP)/timing/func/$$corner/effective.sdc; units=ns;; esac; \
 	        case $$variant in spef|both) spef=$(SIGNOFF_TOP)/parasitics/$$corner.spef;; esac; \
-	        CORNER=$$corner DESIGN=$(TOP_DESIGN) SDC=$$sdc SDC_UNITS=$$units SPEF=$$spef \
+	        CORNER=$$corner DESIGN=$(TOP_DESIGN) SDC=$$sdc SDC_UNITS=$$units SPEF=$$spef SPEF_FIRST=$(SPEF_FIRST) \
 	            BLOCK_LIB=$(DIR_VIEWS)/lrc_dir_$$corner.lib FIGURES=$(PORTS)/$${variant}_$$corner.txt \
 	            $(call MEASURE_RUN,flow/port_timing.tcl,ports_$${variant}_$$corner) > /dev/null || exit 1; \
 	    done; \
@@ -189,3 +191,9 @@ port-compare: | $(MEASURE)/logs
 extract-variant: | $(MEASURE)/logs
 	DESIGN=$(TOP_DESIGN) RCX_OPTIONS="$(RCX_OPTIONS)" SPEF_OUT=$(MEASURE)/extract/lrc_top.spef \
 	    $(call MEASURE_RUN,flow/extract_variant.tcl,extract_variant)
+
+# The same layout extracted by OpenROAD's own extractor, from its DEF
+.PHONY: extract-open
+extract-open: | $(MEASURE)/logs
+	DEF=$(basename $(TOP_DESIGN)).def BLOCK_LEF=$(DIR_VIEWS)/lrc_dir.lef SPEF_OUT=$(MEASURE)/extract/lrc_top_open.spef \
+	    $(OPENROAD) flow/extract_open.tcl 2>&1 | tee $(MEASURE)/logs/extract_open.log

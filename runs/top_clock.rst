@@ -434,6 +434,15 @@ Worst slack of each group less sign-off's, in ps:
      - within 0.1
      - within 0.1
      - -102.5 to -26.5 at SS, -55.6 to -9.0 at FF
+   * - one corner a session, the parasitics read before the constraints (``SPEF_FIRST=1``), the
+       flow's constraints and parasitics
+     - -7.7 to +6.5 at SS, -4.7 to +6.7 at FF
+     - +0.7 to +9.7 at SS, -2.9 to +6.7 at FF
+     - -102.4 to -23.4 at SS, -56.4 to -11.8 at FF
+   * - as above, with sign-off's parasitics
+     - 0.0 to +1.0 at SS, -1.8 to 0.0 at FF
+     - 0.0 to +1.0 at SS, -1.8 to 0.0 at FF
+     - -101.6 to -26.5 at SS, -57.3 to -9.0 at FF
 
 So the differences have four causes:
 
@@ -447,7 +456,11 @@ So the differences have four causes:
 - The reference register. With the same parasitics, the constraints' ``at_mean_arrival`` picks
   ``u_cfg_fabric.return_data[1][23]`` in the flow's session and
   ``g_link[0].u_link_pair.g_direction[1].expected_seq[2][8]`` in sign-off's at SS (784.6 and 774.9 ps
-  early), which gives the input hold up to 8.7 ps. At FF the two differ by about 1 ps.
+  early), which gives the input hold up to 8.7 ps. At FF the two differ by about 1 ps. The flow reads
+  its constraints before its parasitics, in its own stages as in this comparison, so the register is
+  picked on arrivals without extracted wires. Read after the parasitics (the last two rows), it gives
+  sign-off's input figures within 1.8 ps with sign-off's parasitics, and within -7.7 to +9.7 ps with
+  the flow's own: most of the input difference was this pick.
 - The timer's treatment of the reference pin on outputs, as traced on run 62: with sign-off's
   constraints and parasitics the inputs agree to 0.1 ps, while the outputs stay 26 to 103 ps stricter
   in the flow at SS and 9 to 56 ps at FF.
@@ -459,13 +472,18 @@ flow's constraints then give input hold up to 27.4 ps more slack than sign-off a
 no closer than before. The clock nets differ most: the leaf net ``clknet_leaf_16_column_west_out``
 (double spacing) has 0.864 fF in the flow's extraction, 0.724 fF with a context depth of 1 and 0.601 fF
 in sign-off's, with resistance within 3% in all three. How sign-off's extraction is set up was not read,
-since the project does not read sign-off's scripts.
+since the project does not read sign-off's scripts. OpenROAD's own extraction (OpenRCX) of the same
+layout from its DEF, with the kit's rules and no other setting, gives every net exactly sign-off's
+capacitance (116.468 pF in all) but about 40% less resistance (12.7 against 21.3 MOhm summed over the
+nets, ``make extract-open``), so sign-off's resistance comes from a setting that was not found here.
 
 The flow's figures therefore do not agree with sign-off's within a few ps, and the difference on input
-hold runs against the flow. What follows for the next layout: the flow's hold repair of the input
-ports needs a margin of at least the 27 ps seen here until its extraction agrees with sign-off's, the
-final report times one corner a session, and it is read beside ``make port-compare``. None of these is
-in run 70's layout.
+hold runs against the flow. What follows for the next layout: the flow's stages read their
+parasitics before their constraints, so that the reference register is picked as sign-off picks it;
+the final report times one corner a session; the input ports' hold repair keeps a margin of the
+remaining 10 ps until the extraction agrees; and the final report is read beside ``make
+port-compare``. None of these is in run 70's layout, since each changes the flow's repair and so the
+layout, which sign-off would have to judge again.
 
 Leaf spread on run 70: the clock gates' clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -40,7 +40,7 @@ checkout, and the partition's that of run 22. The project's own checks in the ta
 | hold, top | slack >= 0 | +39.7 ps at SS, +19.1 ps at TT, +12.2 ps at FF, in both modes | sign-off run 70; flow +41.1 ps at SS, +15.0 ps at FF, run 68 |
 | slew, capacitance, port buffers, top | slew 320 ps; every port buffered | met in every mode and corner | sign-off run 70 |
 | port-register skew, top | 62.5 ps | 18.5 ps | sign-off run 70 |
-| flow against sign-off, port slack by group | within a few ps | open: outputs 28 to 92 ps more slack in sign-off at SS (the flow the stricter); inputs up to 25.1 ps less hold slack in sign-off at SS and 16.5 ps at FF (the flow the more optimistic); with sign-off's constraints and parasitics the flow's timer gives its input figures within 0.1 ps | `make port-compare` on run 70's layout and sign-off run, `top_clock.rst`; `signoff/pending` |
+| flow against sign-off, port slack by group | within a few ps | open: outputs 28 to 92 ps more slack in sign-off at SS (the flow the stricter); inputs up to 25.1 ps less hold slack in sign-off at SS and 16.5 ps at FF (the flow the more optimistic); with the parasitics read before the constraints, inputs within -7.7 to +9.7 ps; with sign-off's constraints and parasitics the flow's timer gives its input figures within 0.1 ps | `make port-compare` on run 70's layout and sign-off run, `top_clock.rst`; `signoff/pending` |
 | partition clock pins, top | within 25 ps of each other | 8.5 ps at SS, 7.4 ps at TT, 7.0 ps at FF | `make measure-top` in run 70's `make signoff`; 27.9 ps at SS on run 67, before the ECO stage's trim |
 | top's port registers about the top's mean | within 30 ps | -23.1 to +2.0 ps at SS, -13.9 to +0.4 at TT, -10.4 to -0.2 at FF | `make measure-top`, run 70 |
 | top's mean about the partitions' flops | within 15 ps | +7.0 ps at SS, +3.9 ps at TT, +1.7 ps at FF | `make flat-timing`, run 70 |
@@ -81,9 +81,12 @@ estimate, with the 10% derate that sign-off applies.
 - The flow's port timing does not agree with sign-off's (run 70, `make port-compare`,
   `runs/top_clock.rst`). On outputs the flow is 28 to 92 ps stricter at SS, from the way its timer
   takes the budgets' reference register. On input hold it is up to 25.1 ps more optimistic at SS and
-  16.5 ps at FF, from its extraction (8.2% more capacitance than sign-off's), from the reference
-  register that each session picks, and from its final report loading both corners at once. Sign-off
-  passes every port; a flow that passes an input hold by less than about 27 ps may not.
+  16.5 ps at FF, mostly because the flow reads its constraints before its parasitics and so picks the
+  budgets' reference register on arrivals without wires; the rest comes from its extraction (8.2% more
+  capacitance than sign-off's) and from its final report loading both corners at once. Read after the
+  parasitics, the flow's inputs come within -7.7 to +9.7 ps of sign-off's. Sign-off passes every port;
+  a flow that passes an input hold by less than about 27 ps may not. The flow is not changed yet,
+  since that changes its repairs and so the signed-off layout.
 - The top's layout is sensitive to small changes: two legalization calls more or less moved setup at SS
   by 87 ps (runs 48 and 51). Each run repeats exactly at a fixed thread count, and a clean checkout
   rebuilds run 48 byte for byte, but a new change can lose the closure.
@@ -173,6 +176,7 @@ and Python 3 are used as installed.
 | `make measure flat-timing` | utilization, channels and clock insertion of both levels, and flat timing of both modes at SS and FF |
 | `make measure-wires` | the routed length of every unbuffered signal net: the top's against the plan's 175 um, the partition's as figures |
 | `make extract-variant` | the top's final layout extracted with other settings (`RCX_OPTIONS=`), for `make port-compare TOP_SPEF=` |
+| `make extract-open` | the same layout extracted by OpenROAD's own extractor from its DEF, for the comparison of parasitics |
 | `make port-compare` | the flow's port slack per group at SS and FF beside sign-off's run of the same layout (`SIGNOFF_TOP=`), with sign-off's constraints and parasitics swapped in one at a time; a report with no target |
 | `make measure-gates` | the top's clock gates at SS: each gate's clock pin and the sinks behind it, a report for the leaf trim with no target (fails on a missing input) |
 | `make power-ratio` | idle and full-load standard-cell power from gate-level activity on the final netlists |
