@@ -13,6 +13,10 @@
 # The group balance then brings each group's mean back.
 # LEAF_TRIM=leaf buffers leaf nets instead of gate outputs, and
 # LEAF_TRIM=leaf+size (or size alone) then resizes leaf drivers; see below.
+# LEAF_TRIM_TAKEBACK=1 removes each trim buffer that left its sinks later
+# after the target than they stood before it, and LEAF_TRIM_TARGET=N aims
+# at N ps before each group's late end (its 99th percentile) instead of its
+# mean.
 
 proc gate_sinks {net} {
     set found {}
@@ -130,11 +134,59 @@ proc leaf_net_trim {margin targets} {
             }
         }
         lassign [$driver getLocation] x y
+        set before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
         insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name leaf_trim \
             -net_name leaf_trim_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set newdriver NULL
+        foreach iterm [[[lindex $sinks 0] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set newdriver [$iterm getInst]
+            }
+        }
+        if {$newdriver ne "NULL"} {
+            dict set ::trim_early [$newdriver getName] [expr {[dict get $targets $group] - [mean $values]}]
+        }
         incr added
     }
     return $added
+}
+
+# Take back a trim buffer whose sinks now stand later after the group's mean
+# than they stood before it without the buffer
+proc leaf_take_back {targets} {
+    set block [ord::get_db_block]
+    set names {}
+    dict for {name early} $::trim_early {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set out NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set out [$iterm getNet]
+            }
+        }
+        if {$out eq "NULL"} {
+            continue
+        }
+        set group [clock_group $out]
+        set sinks [gate_sinks $out]
+        if {![llength $sinks] || ![dict exists $targets $group]} {
+            continue
+        }
+        set late [expr {[mean [lmap iterm $sinks {corner_late [sta::db_to_sta_pin $iterm] SS}]] - [dict get $targets $group]}]
+        if {$late > $early} {
+            lappend names $name
+        }
+    }
+    if {[llength $names]} {
+        remove_buffers {*}$names
+        foreach name $names {
+            set ::trim_early [dict remove $::trim_early $name]
+        }
+    }
+    return [llength $names]
 }
 
 
@@ -206,10 +258,18 @@ proc leaf_size {margin targets} {
 set margin [expr {[info exists ::env(LEAF_TRIM_MARGIN)] ? $::env(LEAF_TRIM_MARGIN) : 10}]
 set ::leaf_trim_loads [expr {[info exists ::env(LEAF_TRIM_LOADS)] ? $::env(LEAF_TRIM_LOADS) : 9}]
 set rounds [expr {[info exists ::env(LEAF_TRIM_ROUNDS)] ? $::env(LEAF_TRIM_ROUNDS) : 5}]
+set ::trim_early {}
 set arrivals [clock_arrivals]
 set targets {}
 foreach group {west 0 1 2 3} {
-    dict set targets $group [mean [dict get $arrivals SS,$group]]
+    set values [lsort -real [dict get $arrivals SS,$group]]
+    if {[info exists ::env(LEAF_TRIM_TARGET)] && $::env(LEAF_TRIM_TARGET) ne ""} {
+        # Towards the group's late end: its 99th percentile less LEAF_TRIM_TARGET ps
+        set late [lindex $values [expr {int(0.99 * ([llength $values] - 1))}]]
+        dict set targets $group [expr {$late - $::env(LEAF_TRIM_TARGET)}]
+    } else {
+        dict set targets $group [mean $values]
+    }
 }
 if {$::env(LEAF_TRIM) eq "size"} {
     set rounds 0
@@ -241,5 +301,14 @@ if {[string match *size $::env(LEAF_TRIM)]} {
         detailed_placement
         estimate_parasitics -placement
         clock_table "leaf size $round" $reports/cts_clock_size_$round.txt
+    }
+}
+if {[info exists ::env(LEAF_TRIM_TAKEBACK)] && $::env(LEAF_TRIM_TAKEBACK) ne ""} {
+    set taken [leaf_take_back $targets]
+    puts "cts: leaf trim take-back, $taken of [expr {$taken + [dict size $::trim_early]}] trim buffers removed"
+    if {$taken} {
+        detailed_placement
+        estimate_parasitics -placement
+        clock_table "take-back" $reports/cts_clock_takeback.txt
     }
 }

@@ -582,8 +582,9 @@ repair is +44.2 ps against +41.8 ps. None of the trials reaches R13's 20 ps in g
 ps in trial 7); a stage finer than a BUFx4 with its wire, or a second pass that takes back an
 overshooting stage, would be the next step.
 
-Two more trials followed on 2026-12-23, on the files of b7d13fd (the sizing of trial 9 added to
-``flow/top_leaf_trim.tcl`` after it), each in a clone of its own on 8 threads:
+More trials followed on 2026-12-23, on the files of b7d13fd with the trial modes of
+``flow/top_leaf_trim.tcl`` that the next commits added (sizing, take-back and the late-end target),
+each in a clone of its own on 8 threads:
 
 - Trial 8 is trial 7 carried through the whole flow (``make final-top LEAF_TRIM=leaf
   LEAF_TRIM_MARGIN=18``, 5 min 22 s), to see whether the trim holds on the routed layout. The flow's
@@ -604,6 +605,18 @@ Two more trials followed on 2026-12-23, on the files of b7d13fd (the sizing of t
   the balance, wider than trial 7's in every group, with setup after hold repair +37.7 ps; as in the
   earlier sizing trial, a driver made smaller or larger changes the load on the net above it and moves
   its siblings. The trial was stopped after the tree stage.
+
+- Trial 11 trims leaf nets early by over 10 ps, as trial 6 did, and then takes back each trim buffer
+  whose sinks ended later after the group's mean than they had stood before it
+  (``LEAF_TRIM_TAKEBACK=1``, 33 of 116 taken back). Groups 1 to 3 spread 39.6, 39.1 and 38.6 ps after
+  the balance, no better than trial 7.
+- Trial 12 aims at 10 ps before each group's late end (its 99th percentile) instead of its mean
+  (``LEAF_TRIM_TARGET=10``), with the take-back. 222 trim buffers went in over three rounds and 117 came
+  out again; groups 1 to 3 spread 38.8, 44.4 and 32.5 ps. Its first round shows why: a trim stage
+  moved its leaf by 25 to 35 ps at SS, so that group 1's latest sinks went from 826.5 to 838.4 ps and
+  group 2's from 779.4 to 800.7 ps. With one stage worth more than the whole band of 20 ps, inserted
+  buffers cannot bring a group within R13's bound, and sizing (trial 9) moves the neighbours. A finer
+  step, such as added load on an early leaf net, was not tried.
 
 The trim stays out of the signed-off layout: even trial 7 leaves R13 unmet, and a layout with it needs
 the rest of the flow and a new whole ``make signoff`` of about four hours, which did not fit in the
