@@ -239,5 +239,10 @@ targets: partition clock pins within 8.5, 7.4 and 7.0 ps at SS, TT and FF, port 
 of the top's mean and the top's mean within 7.0 ps of the partitions' flops in flat timing. R13's trim of
 each leaf's spread above 20 ps is not built: the top's own flops spread over 104 ps at SS, and only
 the port registers and the means are bounded. ``make measure-gates`` traces that spread to the clock
-gates' own clock pins (572.9 to 901.8 ps at SS on run 70), which the sinks behind them follow; the
-per-gate trim that follows from it is described in ``runs/top_clock.rst`` and not built.
+gates' own clock pins (572.9 to 901.8 ps at SS on run 70), which the sinks behind them follow. The
+trials of a trim (``runs/top_clock.rst``, trials 1 to 12) brought groups 1 to 3 to about 39 ps at the
+tree stage at best, since one trim stage moves a leaf by 25 to 35 ps at SS; carried through the whole flow, the best
+left the top's flops within 79.3 ps at SS. None is in the signed-off layout. R14's comparison of the
+flow's port timing with sign-off's was repeated on run 70 (``make port-compare``): the inputs differ
+by up to 25.1 ps on hold at SS, mostly because the flow picks the budgets' reference register before
+it reads its parasitics, and the outputs by up to 92 ps from the timers' treatment of that register.

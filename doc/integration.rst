@@ -16,10 +16,11 @@ built again, and the top of run 68, which that checkout rebuilt. On the top, sig
 setup slacks of +76.1 ps at SS, +243.7 ps at TT and +333.7 ps at FF, hold slacks of +39.7, +19.1 and
 +12.2 ps in both modes, 18.5 ps of skew among the port registers and a static IR drop of 0.746%
 (5.22 mV) on the worse rail. LVS passes, and DRC judges no marker in the 627 of the die's 3,135 windows
-that sign-off samples. Three items stay open, none of which fails a check: the flow's timer reads the
-output ports about 77 ps stricter than sign-off at SS, the top's own flops spread from 772.0 to
-876.4 ps at SS because the planned trim of the clock leaves is not built, and the fixed repeater sites
-are not built either ("Open items").
+that sign-off samples. Three items stay open, none of which fails a check: the flow's port timing
+does not agree with sign-off's (outputs up to 92 ps stricter in the flow at SS, input hold up to
+25.1 ps more optimistic), the top's own flops spread from 772.0 to 876.4 ps at SS because the planned
+trim of the clock leaves is not built, and the fixed repeater sites are not built either ("Open
+items").
 
 Hand-off folder
 ---------------
@@ -419,7 +420,8 @@ pass 250 ps at SS. Each spine cluster leaves four rows free along both partition
 buffers on the partitions' spine-edge pins stand in these lanes. The design plan also asks for fixed
 repeater sites every 114.48 um along the spine, the edge strips and the west block, with every net that
 crosses a partition split at them. Neither is built. Sign-off finds no slew or capacitance violation
-without them on run 70 (worst slew 170.5 ps at SS against 320 ps).
+without them on run 70 (worst slew 170.5 ps at SS against 320 ps), and the longest routed top signal
+net is 145.8 um, within the 175 um bound (``make measure-wires``).
 
 Scan
 ----
@@ -508,19 +510,22 @@ on run 70. Three items stay open. None of them fails a check of the sign-off com
 
    * - Item
      - Figure
-   * - output ports, the flow's timer against sign-off
-     - about 77 ps more slack in sign-off than in the flow at SS on the output ports, in setup and hold
-       alike (``axis_tdata[87]`` on run 62: setup 227.0 against 304.3 ps, hold 162.4 against 238.7 ps).
-       The inputs agree within 10 ps. The flow's timer takes the budgets' reference register early for
-       setup and late for hold with a common-path credit, OpenSTA late for setup and early for hold
-       with none, so the flow is the stricter. The comparison was not repeated on run 70.
+   * - port timing, the flow against sign-off
+     - On run 70 (``make port-compare``): the output ports read 28 to 92 ps more slack in sign-off than
+       in the flow at SS and 14 to 56 ps at FF, in setup and hold alike; the flow's timer takes the
+       budgets' reference register early for setup and late for hold with a common-path credit,
+       OpenSTA late for setup and early for hold with none. The input ports read up to 25.1 ps less
+       hold slack in sign-off at SS and 16.5 ps at FF, mostly because the flow picks the reference
+       register before it reads its parasitics, and partly from its extraction. Sign-off's figures are
+       the ones that bind the chip: every port passes in sign-off (worst port hold +12.2 ps at FF).
    * - spread of the top's own flops
      - 772.0 to 876.4 ps at SS on run 70 (771.8 to 880.2 ps on run 67). The trim of each clock leaf
        whose spread passes 20 ps is not built. Only the port registers (within 30 ps of the top's mean)
        and the means of the groups are balanced.
    * - fixed repeater sites
      - not built, nor the splitting of nets that cross a partition ("Routing"). The repeater lanes in
-       the spine stand in for them, and sign-off finds no slew violation on run 70.
+       the spine stand in for them; sign-off finds no slew violation on run 70, and no top signal net
+       is routed over 145.8 um (the bound is 175 um).
 
 Every check of both sign-off runs passes (runs 69 and 70). So do the project's own checks in the same
 ``make signoff``: equivalence, SLVT, gated flops, floorplan, scan shift of both levels, the
