@@ -31,3 +31,24 @@ signoff-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed (logs in build/logs_*.log)"; exit 1; fi; \
 	echo "signoff-checks: every check passed"
+
+# Two builds' GDS compared record by record, time stamps left out:
+#   make gds-compare OTHER=/path/to/other/build
+OTHER ?=
+.PHONY: gds-compare gds-compare-case
+gds-compare:
+	@[ -n "$(OTHER)" ] || { echo "gds-compare: give OTHER=BUILD_FOLDER"; exit 1; }
+	python3 scripts/gds_compare.py $(DIR)/layout/6_final.gds $(OTHER)/lrc_dir/layout/6_final.gds
+	python3 scripts/gds_compare.py $(TOP)/layout/6_final.gds $(OTHER)/lrc_top/layout/6_final.gds
+
+# The comparison must fail on two different layouts and on a cut file
+gds-compare-case:
+	@status=0; \
+	if python3 scripts/gds_compare.py $(DIR)/layout/6_final.gds $(TOP)/layout/6_final.gds > build/gds_compare_case.log; then \
+	    echo "gds-compare-case: FAIL, the two levels compared equal"; status=1; \
+	else echo "gds-compare-case: ok, the two levels differ"; fi; \
+	head -c 1000 $(DIR)/layout/6_final.gds > build/gds_compare_cut.gds; \
+	python3 scripts/gds_compare.py build/gds_compare_cut.gds $(DIR)/layout/6_final.gds >> build/gds_compare_case.log; \
+	if [ $$? -eq 2 ]; then echo "gds-compare-case: ok, a cut file is refused"; \
+	else echo "gds-compare-case: FAIL, a cut file was not refused"; status=1; fi; \
+	exit $$status

@@ -179,6 +179,7 @@ and Python 3 are used as installed.
 | `make extract-open` | the same layout extracted by OpenROAD's own extractor from its DEF, for the comparison of parasitics |
 | `make port-compare` | the flow's port slack per group at SS and FF beside sign-off's run of the same layout (`SIGNOFF_TOP=`), with sign-off's constraints and parasitics swapped in one at a time; a report with no target |
 | `make measure-gates` | the top's clock gates at SS: each gate's clock pin and the sinks behind it, a report for the leaf trim with no target (fails on a missing input) |
+| `make gds-compare OTHER=...` | both levels' GDS against another build's, record by record with the time stamps left out |
 | `make power-ratio` | idle and full-load standard-cell power from gate-level activity on the final netlists |
 | `scripts/ir_estimate.tcl` | an estimate of the top's static drop on one rail for comparing supply grids (usage in its header); sign-off's `ir` check judges the layout |
 | `make scan-shift-dir scan-shift-top` | every scan chain traced and shifted in simulation, at each level |
@@ -188,7 +189,7 @@ and Python 3 are used as installed.
 | `make proof-mutants` | the proof that the frame parser's line-350 mutant changes no output, with a control that must fail (under a minute; CI's `proof` step) |
 | `make -C tests/decoder test-positions` | the decoder bench at every `CHIEN_POSITIONS` from 16 to 20 |
 
-Each own check is seen to fail on a bad input: `make measure-case`, `measure-gates-case`, `measure-wires-case`, `power-case`,
+Each own check is seen to fail on a bad input: `make measure-case`, `measure-gates-case`, `measure-wires-case`, `gds-compare-case`, `power-case`,
 `scan-shift-case`, `check-slvt-case`, `check-gating-case`, `check-log-case`, `check-floorplan-case`,
 `handoff-case` and `repeater-spice-case`; `make proof-mutants` fails unless its control model is shown
 to differ.
