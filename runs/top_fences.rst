@@ -3,7 +3,7 @@ Top fences from a trial placement
 
 The first top placements put the top logic into its fences by rules on the netlist, and missed the
 clock by up to 1.9 ns. The fences are now filled from a trial placement without fences, and the placed
-top misses by 53 ps, inside the milestone's 62 ps. The top is timed with the views of the placed
+top misses by 53 ps, inside the 62 ps allowed to a placement at this stage. The top is timed with the views of the placed
 partition, so its timing is an estimate.
 
 Cause

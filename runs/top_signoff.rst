@@ -542,7 +542,7 @@ on VSS; LVS with no short and no open among 102,679 nets; mutants 30 of 30 and 2
 ``signoff.csv``. With runs 71 and 72, both levels pass sign-off with the release bars on the layouts
 that ``make signoff`` built from a clean checkout of 3eff134.
 
-The issue's second ``make signoff`` from a clean checkout of the release commit was not made: it takes
+A second ``make signoff`` from a clean checkout of the release commit was not made then: it takes
 about four hours, and the two release runs, one at a time, took the machine for two and a half. The
 commits after 3eff134 change no RTL, constraint, tool script or sign-off configuration, and in the
 layout scripts only add the leaf-trim trial of ``runs/top_clock.rst``, which runs only where
