@@ -8,6 +8,9 @@
 # read a scan path at FF 6.8 ps worse than the flow did on run 62 (+5.1 ps in
 # the flow, -1.7 ps in sign-off run 64), so the flow's own margin must cover
 # that much. A database that meets the bound passes through unchanged.
+# With SDC_AFTER_PARASITICS set (a trial, runs/top_clock.rst), the
+# constraints are read again after each set of parasitics, so that the port
+# budgets' reference register is picked on the extracted arrivals.
 
 source flow/top_corners.tcl
 source flow/checks.tcl
@@ -26,6 +29,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 foreach corner {SS FF} {
     read_spef -corner $corner $results/5_3_balanced.spef
 }
+proc reference_on_parasitics {} {
+    global results
+    if {[info exists ::env(SDC_AFTER_PARASITICS)] && $::env(SDC_AFTER_PARASITICS) ne ""} {
+        read_sdc $results/lrc_top.flow.sdc
+    }
+}
+reference_on_parasitics
 report_slack routed
 
 # Trim the partition feeds whose balance stages came out late on the routes
@@ -42,6 +52,7 @@ if {$moved > 0} {
     foreach corner {SS FF} {
         read_spef -corner $corner $results/5_3_trimmed.spef
     }
+    reference_on_parasitics
     partition_pin_table "trim, after" [partition_pin_arrivals]
     report_slack trimmed
 }
@@ -60,6 +71,7 @@ if {$worst_hold < 10.0} {
     foreach corner {SS FF} {
         read_spef -corner $corner $results/5_4_eco.spef
     }
+    reference_on_parasitics
     report_slack eco
 } else {
     puts [format "eco: hold at SS and FF at least 10 ps (worst %.1f ps), nothing to repair" $worst_hold]

@@ -35,10 +35,19 @@ extract_parasitics -ext_model_file $kit(rcx)
 write_spef $results/6_final.spef
 
 # Time the functional mode as sign-off does, one SPEF a corner
+# With SDC_AFTER_PARASITICS set (a trial), the constraints come after the
+# parasitics, so that the port budgets' reference register is picked on the
+# extracted arrivals.
 set ::clock_tree_built 1
-read_sdc constraints/lrc_top.func.sdc
+set after [expr {[info exists ::env(SDC_AFTER_PARASITICS)] && $::env(SDC_AFTER_PARASITICS) ne ""}]
+if {!$after} {
+    read_sdc constraints/lrc_top.func.sdc
+}
 foreach corner {SS FF} {
     read_spef -corner $corner $results/6_final.spef
+}
+if {$after} {
+    read_sdc constraints/lrc_top.func.sdc
 }
 report_checks -path_delay max -group_path_count 20 -format end > $reports/final_ends.txt
 report_checks -path_delay min -group_path_count 20 -format end > $reports/final_hold_ends.txt

@@ -598,6 +598,14 @@ each in a clone of its own on 8 threads:
   most. ``make flat-timing`` passes in both modes at SS, TT and FF (func at SS: setup +48.4 ps, hold
   +36.0 ps; the top's mean +12.4 ps from the partitions' flops at SS, within the 15 ps bound but closer
   to it than run 70's +7.0 ps). Sign-off did not judge this layout.
+- Trial 10 is trial 8 with the port reference read on the extracted arrivals in the ECO and final
+  stages (``make final-top LEAF_TRIM=leaf LEAF_TRIM_MARGIN=18 SDC_AFTER_PARASITICS=1``; the committed
+  scripts give the same ``6_final.def`` byte for byte, and without either setting they give run 70's).
+  The flow's final timing: setup +53.0 ps and hold +37.0 ps at SS, hold +14.6 ps at FF, 46,845 cells
+  (12,286 hold buffers). ``make measure-top``: the top's flops within 79.8, 56.9 and 48.7 ps at SS, TT
+  and FF, port registers within 20.0 ps at SS, partition clock pins within 8.9 ps. ``make flat-timing``
+  passes in both modes (func setup +48.2, +221.9 and +308.0 ps and hold +36.0, +21.6 and +11.3 ps at
+  SS, TT and FF; the top's mean +12.3 ps from the partitions' flops at SS).
 - Trial 9 adds sizing after trial 7's buffers (``LEAF_TRIM=leaf+size LEAF_TRIM_MARGIN=18
   LEAF_SIZE_MARGIN=6``): each leaf driver more than 6 ps early or late against its group's mean is
   made one size smaller or larger, never smaller than its sinks' count allows, for four rounds (338,
