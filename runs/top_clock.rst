@@ -606,6 +606,18 @@ each in a clone of its own on 8 threads:
   and FF, port registers within 20.0 ps at SS, partition clock pins within 8.9 ps. ``make flat-timing``
   passes in both modes (func setup +48.2, +221.9 and +308.0 ps and hold +36.0, +21.6 and +11.3 ps at
   SS, TT and FF; the top's mean +12.3 ps from the partitions' flops at SS).
+  ``signoff run signoff/lrc_top.toml --only timing`` (own ``--out``, 4 jobs, beside the whole run 74)
+  passed its 8 checks on this layout, ``SIGNOFF PARTIAL`` since the rest was left out, with setup
+  +58.5, +222.2 and +309.5 ps and hold +38.0, +21.7 and +12.7 ps at SS, TT and FF (run 70: +76.1,
+  +243.7, +333.7 and +39.7, +19.1, +12.2 ps), clock skew 80.3 ps by sign-off's measure (101.9 ps on run
+  70) and port-register skew 17.4 ps (18.5 ps). The setup margin at SS falls by 17.6 ps: the worst path
+  is now the readout's ``return_valid[3]`` to ``return_data[2][19]`` (+58.5 ps, +79.2 ps on run 70),
+  and ``axis_tready`` to ``axis_tlast`` follows at +61.7 ps
+  (+76.1 ps). With the reference read on the extracted arrivals, the flow's final report comes within
+  -5.8 to +8.4 ps of sign-off's on every input group at SS and -2.2 to +3.5 ps at FF
+  (``scripts/port_slack.py`` on the two), against up to +25.1 ps on run 70; the outputs stay 12 to 95 ps stricter
+  in the flow. The trial trades 17.6 ps of setup at SS for a narrower clock and closer port figures, and
+  still misses R13; it is not adopted.
 - Trial 9 adds sizing after trial 7's buffers (``LEAF_TRIM=leaf+size LEAF_TRIM_MARGIN=18
   LEAF_SIZE_MARGIN=6``): each leaf driver more than 6 ps early or late against its group's mean is
   made one size smaller or larger, never smaller than its sinks' count allows, for four rounds (338,
