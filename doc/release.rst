@@ -1,6 +1,84 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Kecskemet-LRC is the commit 041ac0d, with the RTL of 0f8b4eb and the layout of 3eff134,
+as in releases 1.1 and 1.2. It is the first release whose own commit was rebuilt from a clean checkout
+and signed off whole: ``make signoff`` on a clean clone of 041ac0d gave ``SIGNOFF PASS`` at both levels
+(runs 73 and 74, ``runs/top_signoff.rst``) with every figure of runs 69 and 70, and the same layouts
+byte for byte. The block is signed off; three of the project's own plan items stay open (below).
+
+What was run
+~~~~~~~~~~~~
+
+- ``make signoff`` on a clean clone of 041ac0d, with an empty build folder: both levels from the
+  committed files to GDS, the hand-off, the whole sign-off of the partition (run 73, 27 checks) and of
+  the top (run 74, 28 checks), then the project's own checks, which all passed (below).
+- The release runs of release 1.2 (runs 71 and 72, ``signoff run --release`` on each level) judged the
+  same layouts: the DEF files, netlists and views of runs 73 and 74 equal those byte for byte, and
+  ``make gds-compare`` finds the GDS files equal with only their time stamps left out. They were not run
+  again.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run from a clean checkout of 041ac0d
+     - Release run on the same layout
+   * - ``lrc_dir``
+     - ``SIGNOFF PASS`` (run 73)
+     - ``SIGNOFF PASS``, 29 checks (run 72)
+   * - ``lrc_top``
+     - ``SIGNOFF PASS`` (run 74)
+     - ``SIGNOFF PASS``, 30 checks (run 71)
+
+Worst slack: top setup +76.1, +243.7 and +333.7 ps and hold +39.7, +19.1 and +12.2 ps at SS, TT and FF
+in both modes; partition setup +78.1, +244.8 and +321.8 ps and hold +36.5, +21.8 and +10.9 ps. Every
+figure of both runs' reports equals that of runs 69 and 70 (the bench's wall time aside), so the
+README's figures stand without correction.
+
+What is open
+~~~~~~~~~~~~
+
+- ``signoff/pending`` keeps three of the project's own items, none of them a sign-off check:
+  - the flow's port timing against sign-off's: outputs 28 to 92 ps stricter in the flow at SS, input
+    hold up to 25.1 ps more optimistic (run 70, ``make port-compare``); the causes are found, and the
+    flow change that brings the inputs within about 10 ps (trials 10 and 13 of ``runs/top_clock.rst``)
+    cost 17.6 to 27 ps of sign-off's SS setup on those trial layouts, so it is not in this release;
+  - the trim of each top clock leaf's spread above 20 ps (design review R13): twelve trials, best groups
+    of about 39 ps at the tree stage, not in the layout;
+  - the fixed repeater sites: not built; the bound that they serve holds (longest top signal net
+    145.8 um against 175 um, ``make measure-wires``) and no slew limit is broken.
+- CI takes 25 to 31 minutes on a clean clone against an aim of 20 (``runs/ci_flow.rst``).
+- Sign-off still counts the top's five mutant survivors (28 of 30 and 17 of 20, above the bars): three
+  are caught by the project's clock-gate benches, and two are proved to change no output.
+- The known limitations of ``doc/interface.rst`` and the other weaknesses that the README lists.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` in the same ``make signoff`` built the folder from the layouts of runs 73 and 74 and
+checked it; its manifest equals release 1.2's but for the two GDS checksums, whose files differ only in
+their time stamps (``runs/handoff.rst``).
+
+How to build it again
+~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of 041ac0d, ``make signoff``; then, one after the other::
+
+    signoff run signoff/lrc_dir.toml --release --out build/signoff/dir_release -j 8
+    signoff run signoff/lrc_top.toml --release --out build/signoff/top_release -j 8
+
+The commits after 041ac0d add checks, comparisons and opt-in trials (``make measure-wires``, ``make
+port-compare``, ``make gds-compare``, and the ``LEAF_TRIM`` and ``SDC_AFTER_PARASITICS`` settings of the
+layout scripts) and the records of this page. Without those settings the layout scripts write the same
+layouts byte for byte (checked on the top, from the tree stage to the final stage, with the scripts of 1558131; the trim file is read only where ``LEAF_TRIM`` is set).
+
 Release 1.2
 -----------
 

@@ -231,3 +231,13 @@ Not checked in this hand-off:
 - An earlier ``make signoff`` of 3bd6b17 ended during the partition's sign-off run, before any verdict.
   Its hand-off had passed the same check with 29 files of 811,319,108 bytes, on the top laid out by the
   flow of e1696a5, as in run 67.
+
+Hand-off of release 1.3 (``make signoff`` of 041ac0d)
+-----------------------------------------------------
+
+The clean-checkout ``make signoff`` of 041ac0d (runs 73 and 74, ``top_signoff.rst``) built and checked
+the folder again: ``check_handoff: PASS, 29 files in build/handoff``. Its manifest equals the one above
+but for the checksums of ``lrc_dir/lrc_dir.gds`` and ``lrc_top/lrc_top.gds``, whose sizes are the same
+and whose records are the same once the stream writer's time stamps are left out (``make gds-compare``).
+The integration notes in that folder are 041ac0d's; the ones in this commit add the port comparison and
+wire figures of run 70 and are the ones to read.

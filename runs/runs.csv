@@ -71,3 +71,7 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 70,lrc_top,top_signoff.rst,signoff,+76.1,0,+12.2,0,0,47409,7181,whole sign-off of run 68's layout in the same make signoff: SIGNOFF PASS; IR 0.746%; every own check passes (partition clock pins 8.5 ps at SS)
 71,lrc_top,top_signoff.rst,signoff,+76.1,0,+12.2,0,0,47409,7181,release run (--release) of run 70's layout: SIGNOFF PASS; 30 checks passed; record equal to run 70's
 72,lrc_dir,top_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,release run (--release) of run 69's layout: SIGNOFF PASS; 29 checks passed; record equal to run 69's
+73,lrc_dir,top_signoff.rst,signoff,+78.1,0,+10.9,0,0,94689,14059,whole sign-off in make signoff from a clean checkout of 041ac0d: SIGNOFF PASS; every figure equal to run 69's
+74,lrc_top,top_signoff.rst,signoff,+76.1,0,+12.2,0,0,47409,7181,whole sign-off in the same make signoff: SIGNOFF PASS; layout and every figure equal to run 70's
+75,lrc_top,top_clock.rst,timing,+58.5,0,+12.7,0,,46845,,trial 10 (leaf trim and port reference on extracted arrivals): sign-off --only timing 8 passed; clock skew 80.3 ps; not adopted
+76,lrc_top,top_clock.rst,timing,+48.8,0,+13.0,0,,47571,,trial 13 (port reference on extracted arrivals alone): sign-off --only timing 8 passed; flow inputs within -5.8 to +11.5 ps of sign-off; 27.3 ps of SS setup lost on axis_tready; not adopted

@@ -618,6 +618,18 @@ each in a clone of its own on 8 threads:
   (``scripts/port_slack.py`` on the two), against up to +25.1 ps on run 70; the outputs stay 12 to 95 ps stricter
   in the flow. The trial trades 17.6 ps of setup at SS for a narrower clock and closer port figures, and
   still misses R13; it is not adopted.
+- Trial 13 reads the port reference on the extracted arrivals alone, without the leaf trim
+  (``make gds-top SDC_AFTER_PARASITICS=1``, from run 70's tree stage). The flow's final timing: setup
+  +36.1 ps and hold +40.4 ps at SS, hold +14.6 ps at FF, 47,571 cells (13,120 hold buffers, 162 more
+  than run 70). ``signoff run signoff/lrc_top.toml --only timing`` (own ``--out``, 4 jobs) passed its 8
+  checks with setup +48.8, +223.0 and +317.1 ps and hold +39.2, +21.6 and +13.0 ps at SS, TT and FF,
+  clock skew 100.7 ps and port-register skew 17.6 ps. The flow's final report comes within -5.8 to
+  +3.4 ps of sign-off's on input setup and +1.2 to +11.5 ps on input hold at SS (-4.7 to +6.8 ps at
+  FF); the outputs stay 18 to 100 ps stricter. The price is on ``axis_tready``: the ECO stage now reads
+  its hold at FF near sign-off's figure, below its 15 ps margin, and its hold buffers take the port's
+  setup at SS from +76.1 to +48.8 ps, while its hold at FF rises from +12.2 to +34.4 ps in sign-off.
+  The setting is therefore not adopted as it stands: the flow would first need a hold margin for that
+  port that spends less of its setup.
 - Trial 9 adds sizing after trial 7's buffers (``LEAF_TRIM=leaf+size LEAF_TRIM_MARGIN=18
   LEAF_SIZE_MARGIN=6``): each leaf driver more than 6 ps early or late against its group's mean is
   made one size smaller or larger, never smaller than its sinks' count allows, for four rounds (338,

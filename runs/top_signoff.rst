@@ -550,3 +550,28 @@ layout scripts only add the leaf-trim trial of ``runs/top_clock.rst``, which run
 3eff134`` over ``rtl``, ``constraints``, ``flow``, ``mk/layout.mk``, ``tools`` and ``signoff`` shows
 that trial, ``flow/measure_gates.tcl``, ``tools/README.rst`` and the wording of ``signoff/pending``).
 So the clean checkout of 3eff134 (runs 69 and 70) is the latest whole rebuild of the release's layouts.
+
+Runs 73 and 74: ``make signoff`` from a clean checkout of 041ac0d
+------------------------------------------------------------------
+
+``make signoff`` ran once more from a clean clone of 041ac0d, the head that carried release record 1.2,
+with an empty build folder. Other work ran beside it: short timing and extraction runs of
+``runs/top_clock.rst``, flow trials (trials 8 to 13, on 8 threads) and the sign-off timing runs of
+trials 10 and 13 (4 jobs each). The clone's flow rebuilt both levels byte for byte: the
+``6_final.def``, the netlists and the partition's views equal those of the clean checkout of 3eff134
+(runs 69 and 70), and ``make gds-compare`` finds both GDS files equal to those record by record, with
+only the stream writer's time stamps left out. The hand-off folder's manifest differs from the earlier
+one in the two GDS checksums alone.
+
+- Run 73: ``SIGNOFF PASS lrc_dir``, 27 checks passed (about 38 min).
+- Run 74: ``SIGNOFF PASS lrc_top``, 28 checks passed (2 h 12 min 48 s; the DRC deck ended last, at
+  7,928 s, slower than run 71's 7,462 s with the trials beside it).
+
+Every figure in both runs' ``report.json`` equals the one of run 69 or 70 (92 figures of the partition,
+100 of the top), the bench's wall time aside (``rtl_simulation_s``): on the top, setup +76.1, +243.7 and
++333.7 ps and hold +39.7, +19.1 and +12.2 ps at SS, TT and FF in both modes, port-register skew 18.5 ps,
+IR drop 0.746% (5.22 mV) on VSS, no DRC marker, mutants 93.3% and 85.0%, coverage 100% and 100%, 47,409
+cells and 7,180.8 um2; on the partition, setup +78.1 ps at SS and hold +10.9 ps at FF. The runs wrote
+the same figures into ``runs/signoff.csv``. The README's figures, which name runs 69 and 70, therefore
+stand for runs 73 and 74 too, and none needed a correction.
+

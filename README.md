@@ -11,7 +11,9 @@ The target is ASAP7 without SLVT at 800 MHz.
 ![Routed top level: eight partitions in two rows of four about the spine, the west block at the left](runs/lrc_top_route.png)
 
 Both levels pass their whole sign-off: `make signoff` from a clean checkout of 3eff134 gave
-`SIGNOFF PASS lrc_dir` (run 69) and `SIGNOFF PASS lrc_top` (run 70), `runs/top_signoff.rst`. On the
+`SIGNOFF PASS lrc_dir` (run 69) and `SIGNOFF PASS lrc_top` (run 70), `runs/top_signoff.rst`, and
+`make signoff` from a clean checkout of 041ac0d (release 1.3) gave both again (runs 73 and 74) on the
+same layouts, byte for byte, with every figure the same. On the
 top: setup +76.1 ps at SS, +243.7 ps at TT, +333.7 ps at FF; hold +39.7 ps at SS, +19.1 ps at TT,
 +12.2 ps at FF in both modes; port-register skew 18.5 ps; static IR drop 0.746%; DRC 0 markers, LVS
 passes; 47,409 cells (logic 21,550, clock 2,567, hold 12,958, repeaters 8,538, port buffers 1,796).
@@ -21,8 +23,8 @@ floorplan check. Three items stand in `signoff/pending` with their figures and c
 disagreement with sign-off on the ports, and two parts of the plan that are not built (the clock
 leaves' trim and fixed repeater sites). Sign-off's release runs on the same layouts pass too:
 `SIGNOFF PASS lrc_top` with 30 checks (run 71) and `SIGNOFF PASS lrc_dir` with 29 (run 72), each with
-its recorded figures unchanged (`doc/release.rst`, release 1.2). The table below gives the figures of
-runs 69 and 70.
+its recorded figures unchanged (`doc/release.rst`, releases 1.2 and 1.3). The table below gives the
+figures of runs 69 and 70, which runs 73 and 74 repeat.
 
 ## Targets and results
 
@@ -60,7 +62,7 @@ checkout, and the partition's that of run 22. The project's own checks in the ta
 | DRC, LVS, routing | clean | clean at both levels: no router violation, LVS passes, DRC judges no marker in the windows that sign-off samples | sign-off runs 69 and 70 |
 | idle power, standard cells | at most 15% of full load | partition 3.30% (1.259 of 38.118 mW); the eight partitions 3.27%; chip 4.74% (15.004 of 316.356 mW); the top's own cells 45.90% (5.013 of 10.923 mW), not bounded (see below) | `make power-ratio`, run 70 |
 | testbench, partition and top | every run passes | every run of both benches passes | sign-off's bench, runs 69 and 70 |
-| sign-off with the release bars | nothing open | `SIGNOFF PASS lrc_top` (30 checks) and `SIGNOFF PASS lrc_dir` (29 checks), recorded figures unchanged | release runs 71 and 72 on the layouts of runs 70 and 69 (configuration as in 3eff134), `top_signoff.rst` |
+| sign-off with the release bars | nothing open | `SIGNOFF PASS lrc_top` (30 checks) and `SIGNOFF PASS lrc_dir` (29 checks), recorded figures unchanged | release runs 71 and 72 on the layouts of runs 70 and 69 (configuration as in 3eff134), which runs 73 and 74 rebuilt byte for byte from 041ac0d, `top_signoff.rst` |
 | top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 104.4 ps at SS (772.0 to 876.4 ps); trials of a trim at the tree stage, not in the layout, left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 70; trials 1 to 7 on 8657d0b's files, 8 and 9 on b7d13fd's (with the sizing added after it), `top_clock.rst`; `signoff/pending` |
 | longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 145.8 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 29 nets over 175 um, at most 214.9 um, 24 of them at its memories' pins | `make measure-wires`, run 70's layout |
 | fixed repeater sites over the partitions (`doc/plan.rst`) | nets over a partition end each segment at a site | open: the sites are not built; the spine's repeater lanes stand in, the 175 um bound holds and no slew limit is broken | sign-off run 70, `make measure-wires`; `signoff/pending` |
