@@ -575,3 +575,11 @@ cells and 7,180.8 um2; on the partition, setup +78.1 ps at SS and hold +10.9 ps 
 the same figures into ``runs/signoff.csv``. The README's figures, which name runs 69 and 70, therefore
 stand for runs 73 and 74 too, and none needed a correction.
 
+Every own check in the same ``make signoff`` passed (``signoff-checks: every check passed``):
+``equiv-dir``, ``check-slvt`` (62 files), ``check-gating``, ``check-floorplan``, ``scan-shift-dir``,
+``scan-shift-top``, ``measure-dir``, ``measure-top`` (its clock and utilization figures equal run 70's
+line for line), ``flat-timing`` and ``power-ratio`` (partition 3.30%, chip 4.74%, the top's own cells
+45.90%). The whole ``make signoff`` took 3 h 59 min 52 s of wall time. ``make measure-wires``, which
+came after 041ac0d, is not among that commit's own checks; on the identical layout it finds the longest
+top signal net at 145.8 um.
+
