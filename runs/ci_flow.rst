@@ -242,3 +242,12 @@ passed its 14 steps in 31 min 7 s of wall time (1,867 s in CI's own count): ``si
 ``bench-gates`` 1,258 s, ``signoff-dir`` 646 s, ``flow`` 498 s, ``coverage`` 441 s, ``proof`` 29 s.
 Every step took 20 to 40% longer than on aa6318e an hour before, on the same commands, so two runs
 of the same steps on this machine spread from about 25 to 31 minutes; both are over the 20-minute aim.
+
+A clean clone of af9aaea (the same CI steps; the commits since dfcd62d add layout measurements,
+comparisons and opt-in trials that CI does not run), started with ``env -i PATH="$PATH" HOME=`` and
+``.ci/run``, passed its 14 steps in 27 min 40 s of wall time (1,660 s in CI's own count). The last
+20 minutes of a ``make signoff`` (its gate-level power runs) shared the machine with its first
+20 minutes. Steps: ``signoff-top`` 1,658 s, ``bench-gates`` 1,105 s, ``signoff-dir`` 699 s, ``flow``
+517 s, ``coverage`` 460 s, ``unit-retry`` 121 s, ``unit-decoder`` 86 s, ``unit-top`` 72 s,
+``unit-partition`` 38 s, ``proof`` 24 s. The 20-minute aim is still missed, by about 8 minutes on this
+run, with the top's sign-off step as the whole critical path.

@@ -66,7 +66,7 @@ checkout, and the partition's that of run 22. The project's own checks in the ta
 | top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 104.4 ps at SS (772.0 to 876.4 ps); trials of a trim at the tree stage, not in the layout, left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 70; trials 1 to 7 on 8657d0b's files, 8 and 9 on b7d13fd's (with the sizing added after it), `top_clock.rst`; `signoff/pending` |
 | longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 145.8 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 29 nets over 175 um, at most 214.9 um, 24 of them at its memories' pins | `make measure-wires`, run 70's layout |
 | fixed repeater sites over the partitions (`doc/plan.rst`) | nets over a partition end each segment at a site | open: the sites are not built; the spine's repeater lanes stand in, the 175 um bound holds and no slew limit is broken | sign-off run 70, `make measure-wires`; `signoff/pending` |
-| CI on a clean clone | aim 20 minutes (limit 180) | open against the aim: 24 min 40 s and 31 min 7 s, 14 of 14 steps each | `.ci/run` on aa6318e and dfcd62d, `ci_flow.rst` |
+| CI on a clean clone | aim 20 minutes (limit 180) | open against the aim: 24 min 40 s, 31 min 7 s and 27 min 40 s, 14 of 14 steps each | `.ci/run` on aa6318e, dfcd62d and af9aaea, `ci_flow.rst` |
 | coverage, lines and branches | 90% each | partition 100% and 100%, top 100% and 100% | sign-off's coverage, runs 69 and 70 |
 | mutants caught | 85% of all, 70% in control | partition 100% and 100%, top 93.3% (28 of 30) and 85.0% (17 of 20); of the top's five survivors three fail the own clock-gate benches and two are proved to change no output | sign-off's mutants, runs 69 to 72; `make bench`, `make proof-mutants` (a38b802), `mutant_tests.rst` |
 | scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 739 or 740 flops, top 7 chains and one on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top`, run 70; `scan-shift-case` |
@@ -148,7 +148,7 @@ estimate, with the 10% derate that sign-off applies.
   retry run takes such a flag either soon after the NAK's window or exactly at that age, but its
   expected pulse counts per segment come from the model, which flags it by age alone.
 - CI on a clean clone takes 24 min 40 s to 31 min 7 s alone on all 15 cores (aa6318e and dfcd62d, 14 of
-  14 steps each) against an aim of 20 minutes. The top's sign-off step is the whole critical path (1,477 s), and most of it is
+  14 steps each; af9aaea 27 min 40 s beside the end of a `make signoff`) against an aim of 20 minutes. The top's sign-off step is the whole critical path (1,477 s), and most of it is
   sign-off's own build of the mutated top (about 17 minutes of reading, verilating and compiling), which
   no project setting shortens without dropping the check (`runs/ci_flow.rst`).
 
