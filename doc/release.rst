@@ -49,7 +49,7 @@ What is open
   - the flow's port timing against sign-off's: outputs 28 to 92 ps stricter in the flow at SS, input
     hold up to 25.1 ps more optimistic (run 70, ``make port-compare``); the causes are found, and the
     flow change that brings the inputs within about 10 ps (trials 10 and 13 of ``runs/top_clock.rst``)
-    cost 17.6 to 27 ps of sign-off's SS setup on those trial layouts, so it is not in this release;
+    cost 17.6 to 27.3 ps of sign-off's SS setup on those trial layouts, so it is not in this release;
   - the trim of each top clock leaf's spread above 20 ps (design review R13): twelve trials, best groups
     of about 39 ps at the tree stage, not in the layout;
   - the fixed repeater sites: not built; the bound that they serve holds (longest top signal net
