@@ -197,3 +197,21 @@ extract-variant: | $(MEASURE)/logs
 extract-open: | $(MEASURE)/logs
 	DEF=$(basename $(TOP_DESIGN)).def BLOCK_LEF=$(DIR_VIEWS)/lrc_dir.lef SPEF_OUT=$(MEASURE)/extract/lrc_top_open.spef \
 	    $(OPENROAD) flow/extract_open.tcl 2>&1 | tee $(MEASURE)/logs/extract_open.log
+
+# The comparison and extraction reports must stop on a missing input
+.PHONY: port-compare-case
+port-compare-case: | $(MEASURE)/logs
+	@mkdir -p $(MEASURE_CASE); status=0; \
+	if $(MAKE) -s port-compare SIGNOFF_TOP=$(MEASURE_CASE)/no_signoff MEASURE=$(MEASURE_CASE)/ports_run > $(MEASURE_CASE)/port_compare.log 2>&1; then \
+	    echo "port-compare-case: FAIL, a comparison without sign-off's run passed"; status=1; \
+	elif grep -q 'port_slack: no ' $(MEASURE_CASE)/port_compare.log; then \
+	    echo "port-compare-case: ok, refused: $$(grep -m1 'port_slack: no ' $(MEASURE_CASE)/port_compare.log)"; \
+	else echo "port-compare-case: FAIL, stopped for another reason, see $(MEASURE_CASE)/port_compare.log"; status=1; fi; \
+	$(call measure_expect_fail,CORNER=SS DESIGN=$(TOP_DESIGN) SDC=constraints/lrc_top.func.sdc SPEF=$(MEASURE_CASE)/missing.spef BLOCK_LIB=$(DIR_VIEWS)/lrc_dir_SS.lib FIGURES=$(MEASURE_CASE)/ports_nospef.txt,flow/port_timing.tcl,ports_nospef,cannot read); \
+	$(call measure_expect_fail,DESIGN=$(MEASURE_CASE)/missing.odb RCX_OPTIONS=-context_depth\ 1 SPEF_OUT=$(MEASURE_CASE)/variant.spef,flow/extract_variant.tcl,extract_missing,cannot read); \
+	if $(MAKE) -s extract-open TOP_DESIGN=$(MEASURE_CASE)/missing.odb MEASURE=$(MEASURE_CASE)/open_run > $(MEASURE_CASE)/extract_open.log 2>&1; then \
+	    echo "port-compare-case: FAIL, extract-open passed on a missing layout"; status=1; \
+	elif grep -q 'FAIL cannot read' $(MEASURE_CASE)/extract_open.log; then \
+	    echo "port-compare-case: ok, extract-open refused: $$(grep -m1 'FAIL cannot read' $(MEASURE_CASE)/extract_open.log)"; \
+	else echo "port-compare-case: FAIL, extract-open stopped for another reason"; status=1; fi; \
+	exit $$status

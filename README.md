@@ -42,7 +42,7 @@ checkout, and the partition's that of run 22. The project's own checks in the ta
 | hold, top | slack >= 0 | +39.7 ps at SS, +19.1 ps at TT, +12.2 ps at FF, in both modes | sign-off run 70; flow +41.1 ps at SS, +15.0 ps at FF, run 68 |
 | slew, capacitance, port buffers, top | slew 320 ps; every port buffered | met in every mode and corner | sign-off run 70 |
 | port-register skew, top | 62.5 ps | 18.5 ps | sign-off run 70 |
-| flow against sign-off, port slack by group | within a few ps | open: outputs 28 to 92 ps more slack in sign-off at SS (the flow the stricter); inputs up to 25.1 ps less hold slack in sign-off at SS and 16.5 ps at FF (the flow the more optimistic); with the parasitics read before the constraints, inputs within -7.7 to +9.7 ps; with sign-off's constraints and parasitics the flow's timer gives its input figures within 0.1 ps | `make port-compare` on run 70's layout and sign-off run, `top_clock.rst`; `signoff/pending` |
+| flow against sign-off, port slack by group | within a few ps | open: outputs 28 to 92 ps more slack in sign-off at SS (the flow the stricter); inputs up to 25.1 ps less hold slack in sign-off at SS and 16.5 ps at FF (the flow the more optimistic); with the parasitics read before the constraints, inputs within -7.7 to +9.7 ps; with sign-off's constraints and parasitics the flow's timer gives its input figures within 0.1 ps | `make port-compare` (b7d13fd; `SPEF_FIRST=1` from 491d58e) on run 70's layout and sign-off run; trials 10 and 13 (runs 75 and 76, 1558131), `top_clock.rst`; `signoff/pending` |
 | partition clock pins, top | within 25 ps of each other | 8.5 ps at SS, 7.4 ps at TT, 7.0 ps at FF | `make measure-top` in run 70's `make signoff`; 27.9 ps at SS on run 67, before the ECO stage's trim |
 | top's port registers about the top's mean | within 30 ps | -23.1 to +2.0 ps at SS, -13.9 to +0.4 at TT, -10.4 to -0.2 at FF | `make measure-top`, run 70 |
 | top's mean about the partitions' flops | within 15 ps | +7.0 ps at SS, +3.9 ps at TT, +1.7 ps at FF | `make flat-timing`, run 70 |
@@ -64,7 +64,7 @@ checkout, and the partition's that of run 22. The project's own checks in the ta
 | testbench, partition and top | every run passes | every run of both benches passes | sign-off's bench, runs 69 and 70 |
 | sign-off with the release bars | nothing open | `SIGNOFF PASS lrc_top` (30 checks) and `SIGNOFF PASS lrc_dir` (29 checks), recorded figures unchanged | release runs 71 and 72 on the layouts of runs 70 and 69 (configuration as in 3eff134), which runs 73 and 74 rebuilt byte for byte from 041ac0d, `top_signoff.rst` |
 | top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 104.4 ps at SS (772.0 to 876.4 ps); trials of a trim at the tree stage, not in the layout, left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 70; trials 1 to 7 on 8657d0b's files, 8 and 9 on b7d13fd's (with the sizing added after it), `top_clock.rst`; `signoff/pending` |
-| longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 145.8 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 29 nets over 175 um, at most 214.9 um, 24 of them at its memories' pins | `make measure-wires`, run 70's layout |
+| longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 145.8 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 29 nets over 175 um, at most 214.9 um, 24 of them at its memories' pins | `make measure-wires` (b7d13fd) on run 70's layout, which run 74 rebuilt byte for byte |
 | fixed repeater sites over the partitions (`doc/plan.rst`) | nets over a partition end each segment at a site | open: the sites are not built; the spine's repeater lanes stand in, the 175 um bound holds and no slew limit is broken | sign-off run 70, `make measure-wires`; `signoff/pending` |
 | CI on a clean clone | aim 20 minutes (limit 180) | open against the aim: 24 min 40 s, 31 min 7 s and 27 min 40 s, 14 of 14 steps each | `.ci/run` on aa6318e, dfcd62d and af9aaea, `ci_flow.rst` |
 | coverage, lines and branches | 90% each | partition 100% and 100%, top 100% and 100% | sign-off's coverage, runs 69 and 70 |
@@ -191,7 +191,7 @@ and Python 3 are used as installed.
 | `make proof-mutants` | the proof that the frame parser's line-350 mutant changes no output, with a control that must fail (under a minute; CI's `proof` step) |
 | `make -C tests/decoder test-positions` | the decoder bench at every `CHIEN_POSITIONS` from 16 to 20 |
 
-Each own check is seen to fail on a bad input: `make measure-case`, `measure-gates-case`, `measure-wires-case`, `gds-compare-case`, `power-case`,
+Each own check is seen to fail on a bad input: `make measure-case`, `measure-gates-case`, `measure-wires-case`, `port-compare-case`, `gds-compare-case`, `power-case`,
 `scan-shift-case`, `check-slvt-case`, `check-gating-case`, `check-log-case`, `check-floorplan-case`,
 `handoff-case` and `repeater-spice-case`; `make proof-mutants` fails unless its control model is shown
 to differ.
