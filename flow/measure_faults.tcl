@@ -39,6 +39,24 @@ switch -- $fault {
         }
         note [format "%d members of spine1 moved %.3f um into spine0" $moved [microns $shift]]
     }
+    crossing {
+        # Run one net's wire on M7 across the second partition of the north
+        # row, from its south edge to its north edge
+        set inst [$block findInst u_dir_a1]
+        set net [$block findNet [setting FAULT_NET net627]]
+        if {$inst eq "NULL" || $net eq "NULL" || [$net getWire] eq "NULL"} {
+            unreadable "no u_dir_a1 or no routed net [setting FAULT_NET net627]"
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        $encoder newPath [[ord::get_db_tech] findLayer M7] ROUTED
+        $encoder addPoint $x [$box yMin]
+        $encoder addPoint $x [$box yMax]
+        $encoder end
+        note "[$net getName] given an M7 wire across u_dir_a1"
+    }
     channel {
         # Move the second partition of the north row 5 um east
         set inst [$block findInst u_dir_a1]

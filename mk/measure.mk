@@ -146,13 +146,18 @@ measure-wires: | $(MEASURE)/logs
 	exit $$status
 
 # The wire check must fail on a limit that the top's longest nets exceed,
-# on a layout without routed wires, and refuse a missing layout
+# on a layout without routed wires and on a net whose wire crosses a
+# partition (with a length limit that the longer net still meets, so that
+# the crossing alone fails it), and refuse a missing layout
 .PHONY: measure-wires-case
 measure-wires-case: | $(MEASURE)/logs
 	@mkdir -p $(MEASURE_CASE); status=0; \
 	$(call measure_expect_fail,WIRE_LIMIT=100 DESIGN=$(TOP_DESIGN) FIGURES=$(MEASURE_CASE)/wires_short.txt,flow/measure_wires.tcl,wires_short,FAIL longest routed signal net); \
 	$(call measure_expect_fail,DESIGN=$(TOP)/layout/3_place.odb FIGURES=$(MEASURE_CASE)/wires_placed.txt,flow/measure_wires.tcl,wires_placed,FAIL every signal net judged); \
 	$(call measure_expect_fail,DESIGN=$(MEASURE_CASE)/missing.odb FIGURES=$(MEASURE_CASE)/wires_missing.txt,flow/measure_wires.tcl,wires_missing,cannot read); \
+	FAULT=crossing DESIGN=$(TOP_DESIGN) OUTPUT=$(MEASURE_CASE)/top_crossing.odb \
+	    $(call route,flow/measure_faults.tcl) > $(MEASURE_CASE)/make_top_crossing.log 2>&1 || exit 1; \
+	$(call measure_expect_fail,WIRE_LIMIT=1000 DESIGN=$(MEASURE_CASE)/top_crossing.odb FIGURES=$(MEASURE_CASE)/wires_crossing.txt,flow/measure_wires.tcl,wires_crossing,FAIL no signal net crosses a block); \
 	exit $$status
 
 # The flow's port timing beside sign-off's, per port group at SS and FF, on
