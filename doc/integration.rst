@@ -16,11 +16,11 @@ built again, and the top of run 68, which that checkout rebuilt. On the top, sig
 setup slacks of +76.1 ps at SS, +243.7 ps at TT and +333.7 ps at FF, hold slacks of +39.7, +19.1 and
 +12.2 ps in both modes, 18.5 ps of skew among the port registers and a static IR drop of 0.746%
 (5.22 mV) on the worse rail. LVS passes, and DRC judges no marker in the 627 of the die's 3,135 windows
-that sign-off samples. Three items stay open, none of which fails a check: the flow's port timing
+that sign-off samples. Two items stay open, neither of which fails a check: the flow's port timing
 does not agree with sign-off's (outputs up to 92 ps stricter in the flow at SS, input hold up to
-25.1 ps more optimistic), the top's own flops spread from 772.0 to 876.4 ps at SS because the planned
-trim of the clock leaves is not built, and the fixed repeater sites are not built either ("Open
-items").
+25.1 ps more optimistic), and the top's own flops spread from 772.0 to 876.4 ps at SS because the
+planned trim of the clock leaves is not built ("Open items"). The fixed repeater sites of the design
+plan are not built either; no top net crosses a partition, so they would split none ("Routing").
 
 Hand-off folder
 ---------------
@@ -419,9 +419,12 @@ The repairs buffer every top wire that runs further than 175 um, because the sle
 pass 250 ps at SS. Each spine cluster leaves four rows free along both partition edges, and the repairs'
 buffers on the partitions' spine-edge pins stand in these lanes. The design plan also asks for fixed
 repeater sites every 114.48 um along the spine, the edge strips and the west block, with every net that
-crosses a partition split at them. Neither is built. Sign-off finds no slew or capacitance violation
-without them on run 70 (worst slew 170.5 ps at SS against 320 ps), and the longest routed top signal
-net is 145.8 um, within the 175 um bound (``make measure-wires``).
+crosses a partition split at them. Neither is built, because no top net crosses a partition: no net's
+wire reaches two opposite edges of one, the most wire of one net over one partition is 110.5 um, and
+none reaches more than 25.7 um into one (``make measure-wires``, which fails on a crossing, run 77 on
+run 70's layout). Sign-off finds no slew or capacitance violation on run 70 (worst slew 170.5 ps at
+SS against 320 ps), and the longest routed top signal net is 145.8 um, within the 175 um bound. An
+integrator who changes the floorplan around the partitions should run the same check.
 
 Scan
 ----
@@ -503,7 +506,7 @@ Open items
 
 The top's static IR drop, which was open on earlier layouts, meets its limit (0.746% against 1.4% on
 runs 67 and 70). The partition clock pins, 27.9 ps apart at SS on the top of run 67, stand 8.5 ps apart
-on run 70. Three items stay open. None of them fails a check of the sign-off command or of the project.
+on run 70. Two items stay open. Neither of them fails a check of the sign-off command or of the project.
 
 .. list-table::
    :header-rows: 1
@@ -522,10 +525,6 @@ on run 70. Three items stay open. None of them fails a check of the sign-off com
      - 772.0 to 876.4 ps at SS on run 70 (771.8 to 880.2 ps on run 67). The trim of each clock leaf
        whose spread passes 20 ps is not built. Only the port registers (within 30 ps of the top's mean)
        and the means of the groups are balanced.
-   * - fixed repeater sites
-     - not built, nor the splitting of nets that cross a partition ("Routing"). The repeater lanes in
-       the spine stand in for them; sign-off finds no slew violation on run 70, and no top signal net
-       is routed over 145.8 um (the bound is 175 um).
 
 Every check of both sign-off runs passes (runs 69 and 70). So do the project's own checks in the same
 ``make signoff``: equivalence, SLVT, gated flops, floorplan, scan shift of both levels, the

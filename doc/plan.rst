@@ -698,6 +698,37 @@ are given as figures with no limit, since the bound was derived for the top: 29 
 capture memories and 5 nets of logic and repair buffers (two in the syndrome unit). Sign-off finds no
 slew violation in the partition (run 69).
 
+Crossings
+~~~~~~~~~
+
+The sites were derived for nets that cross a partition: east to west in its M6 band (up to 228.96 um)
+or north to south on M7 (about 158 um). Such a net is longer than the repair limit, and a buffer that
+the repair put over the partition would have no place to stand. ``make measure-wires`` also reads the
+routed shapes of every signal net over each block (a partition at the top, a memory in the partition)
+and fails if the wire of one net over one block reaches two of the block's opposite edges, that is,
+crosses it. On run 70's layout (run 77, the check of 076f285):
+
+- no top net crosses a partition;
+- 8,135 pairs of a net and a partition have some wire over the partition, most of them within a few
+  microns of its edge, where the router runs the net beside the pins that it serves;
+- the most wire that one net has over one partition is 110.5 um (``net627`` over ``u_dir_a1``, 105.2 um
+  east to west and 2.4 um north to south), and no net reaches more than 25.7 um into a partition.
+
+Every stretch of top wire over a partition therefore starts and ends at a cell or pin at the
+partition's edge, and every top cell stands in the spine, a channel, a strip or the west block, the only
+places where the floorplan lets a cell stand; these are the repeater sites of the architecture's rule
+("a net that crosses over a partition is split so that every segment ends at a repeater site"), which
+the layout meets with no crossing to split. The fixed sites every 114.48 um, and the flow's own split of
+crossing nets at the channels, which this plan derived for crossings, are not built: on this layout
+they would split no net. Should a change of the floorplan or the router bring a crossing, the check
+fails and names the net, and the split at the channel sites is then the fix. In the partition, 684 nets
+cross a memory from edge to edge (figures only; a memory's outline is not a repeater boundary for the
+partition's own rules), with at most 44.2 um of one net's wire over one memory.
+
+``make measure-wires-case`` shows the check failing on a copy of run 70's layout in which ``net627``
+is given an M7 wire across ``u_dir_a1`` from its south edge to its north edge, with a length limit
+that the longer net still meets, so that the crossing alone fails it.
+
 Clocks
 ------
 

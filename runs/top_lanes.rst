@@ -285,3 +285,49 @@ ps spread against 25; 22.4 ps at TT, 20.9 ps at FF). The route stage's balance o
 gave ``partition_a2`` and ``partition_b2`` one stage each for a need of +28.8 ps, measured on the
 placement's estimate of a 40 um stage; on the routes that stage gave about 55 ps. The miss stands in
 ``signoff/pending``.
+
+Run 77: nets over the partitions
+--------------------------------
+
+The design plan derived fixed repeater sites every 114.48 um and a split of every net that crosses a
+partition at them (``doc/plan.rst``, Repeater pitch). Neither is built. Run 77 asks whether the layout
+needs them: ``make measure-wires`` now reads each signal net's routed shapes over each block and fails
+on a net whose wire over one block reaches two opposite edges of it. It ran on run 70's layout (which
+run 74 rebuilt byte for byte) with the check of 076f285; ``build/measure/lrc_top/wires.txt``
+and the check's log give these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top (limit 175 um)
+     - Partition (figures only)
+   * - blocks
+     - 8 partitions
+     - 8 memories
+   * - nets that cross a block from edge to edge
+     - **0**
+     - 684
+   * - pairs of a net and a block with wire over the block
+     - 8,135
+     - 2,094
+   * - most wire of one net over one block
+     - 110.5 um (``net627`` over ``u_dir_a1``: 105.2 um east to west, 2.4 um north to south)
+     - 44.2 um (over ``u_tracker.u_shadow_low.u_macro``)
+   * - deepest reach into a block, north to south
+     - 25.7 um
+     - 41.4 um
+   * - longest routed signal net
+     - 145.8 um (``net1347``)
+     - 214.9 um
+
+The top's nets over the partitions hug the partitions' edges: the router runs a spine net beside the
+partition pins that it serves, a few microns inside the outline on M6 and M7, and leaves on the side
+where it entered. No net crosses a partition, so the sites would split none, and every stretch over a
+partition ends at a cell in the spine, a channel, a strip or the west block. The sites stay unbuilt;
+the check stands in their place and fails, naming the net, if a later floorplan or route brings a
+crossing. A copy of run 70's layout with ``net627`` given an M7 wire from the south edge of
+``u_dir_a1`` to its north edge fails it (``make measure-wires-case``, with a length limit of 1000 um so
+that the crossing alone fails). The partition's nets over its memories are given as figures: a memory
+is not a boundary for repeaters in the partition's own flow, and sign-off finds no slew violation
+there (run 69).

@@ -19,9 +19,10 @@ top: setup +76.1 ps at SS, +243.7 ps at TT, +333.7 ps at FF; hold +39.7 ps at SS
 passes; 47,409 cells (logic 21,550, clock 2,567, hold 12,958, repeaters 8,538, port buffers 1,796).
 Every own check of the project in the same run passes: the clock measurements (partition clock pins
 within 8.5 ps at SS), flat timing, scan shift, power ratio, gated flops, SLVT, equivalence and the
-floorplan check. Three items stand in `signoff/pending` with their figures and causes: the flow's
-disagreement with sign-off on the ports, and two parts of the plan that are not built (the clock
-leaves' trim and fixed repeater sites). Sign-off's release runs on the same layouts pass too:
+floorplan check. Two items stand in `signoff/pending` with their figures and causes: the flow's
+disagreement with sign-off on the ports, and the clock leaves' trim, which is not built. The plan's
+fixed repeater sites are not built either: no top net crosses a partition, so they would split none
+(`make measure-wires`, run 77, `doc/plan.rst`, Crossings). Sign-off's release runs on the same layouts pass too:
 `SIGNOFF PASS lrc_top` with 30 checks (run 71) and `SIGNOFF PASS lrc_dir` with 29 (run 72), each with
 its recorded figures unchanged (`doc/release.rst`, releases 1.2 and 1.3). The table below gives the
 figures of runs 69 and 70, which runs 73 and 74 repeat.
@@ -65,7 +66,7 @@ checkout, and the partition's that of run 22. The project's own checks in the ta
 | sign-off with the release bars | nothing open | `SIGNOFF PASS lrc_top` (30 checks) and `SIGNOFF PASS lrc_dir` (29 checks), recorded figures unchanged | release runs 71 and 72 on the layouts of runs 70 and 69 (configuration as in 3eff134), which runs 73 and 74 rebuilt byte for byte from 041ac0d, `top_signoff.rst` |
 | top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 104.4 ps at SS (772.0 to 876.4 ps); trials of a trim at the tree stage, not in the layout, left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 70; trials 1 to 7 on 8657d0b's files, 8 and 9 on b7d13fd's (with the sizing added after it), `top_clock.rst`; `signoff/pending` |
 | longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 145.8 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 29 nets over 175 um, at most 214.9 um, 24 of them at its memories' pins | `make measure-wires` (b7d13fd) on run 70's layout, which run 74 rebuilt byte for byte |
-| fixed repeater sites over the partitions (`doc/plan.rst`) | nets over a partition end each segment at a site | open: the sites are not built; the spine's repeater lanes stand in, the 175 um bound holds and no slew limit is broken | sign-off run 70, `make measure-wires`; `signoff/pending` |
+| nets over the partitions (`doc/plan.rst`, Crossings) | a net that crosses a partition is split so that each segment ends at a repeater site | met with no crossing: no top net's wire reaches two opposite edges of a partition; the most wire of one net over one partition is 110.5 um, and none reaches more than 25.7 um into one; the fixed sites every 114.48 um are not built, since they would split no net | `make measure-wires` (076f285) on run 70's layout, run 77, `top_lanes.rst` |
 | CI on a clean clone | aim 20 minutes (limit 180) | open against the aim: 24 min 40 s, 31 min 7 s and 27 min 40 s, 14 of 14 steps each | `.ci/run` on aa6318e, dfcd62d and af9aaea, `ci_flow.rst` |
 | coverage, lines and branches | 90% each | partition 100% and 100%, top 100% and 100% | sign-off's coverage, runs 69 and 70 |
 | mutants caught | 85% of all, 70% in control | partition 100% and 100%, top 93.3% (28 of 30) and 85.0% (17 of 20); of the top's five survivors three fail the own clock-gate benches and two are proved to change no output | sign-off's mutants, runs 69 to 72; `make bench`, `make proof-mutants` (a38b802), `mutant_tests.rst` |
@@ -101,8 +102,10 @@ estimate, with the 10% derate that sign-off applies.
   flops within 79.3 ps at SS on the final layout, since the routes widen the groups again (23.1 to
   65.4 ps); sizing the leaf drivers widened them. Sign-off has not judged a layout with the trim.
 - The fixed repeater sites and the splitting of nets over the partitions that `doc/plan.rst` derives
-  are not built; the repeater lanes in the spine stand in for them. The longest routed top signal net
-  is 145.8 um against the plan's 175 um (`make measure-wires`, run 70), and no slew limit is broken.
+  are not built; the repeater lanes in the spine stand in for them. No top net crosses a partition, so
+  they would split none, and the longest routed top signal net is 145.8 um against the plan's 175 um
+  (`make measure-wires`, run 77 on run 70's layout); no slew limit is broken. A floorplan or router
+  change that brought a crossing would need the sites, and the check would then fail.
   The partition routes 29 nets over 175 um (at most 214.9 um), 24 of them at its memories' read-data
   and address pins; the plan's bound is the top's, and sign-off finds no slew violation in the
   partition.
@@ -156,7 +159,7 @@ estimate, with the 10% derate that sign-off applies.
 
 The RTL is frozen at 0f8b4eb, the last commit that changed `rtl/`. From here on an RTL change needs a
 reason from a report, a review or a failing test. The misses that remain (the flow's reading of the
-ports and the unbuilt leaf trim and repeater sites) come from the layout and the flow, and none calls for an
+ports and the unbuilt leaf trim) come from the layout and the flow, and none calls for an
 RTL change; the mutant survivors listed above call for tests, not RTL changes.
 
 ## Using the repository
@@ -176,7 +179,7 @@ and Python 3 are used as installed.
 | `make model-compare` | the partition's timing models against its routed netlist and parasitics, one corner a session |
 | `make repeater-pitch repeater-spice` | the longest unbuffered wire at SS on each layer, the kit's wire values against the routed top, and those lengths in circuit simulation |
 | `make measure flat-timing` | utilization, channels and clock insertion of both levels, and flat timing of both modes at SS and FF |
-| `make measure-wires` | the routed length of every unbuffered signal net: the top's against the plan's 175 um, the partition's as figures |
+| `make measure-wires` | the routed length of every unbuffered signal net, and every net's wire over each block (partition or memory): the top's against the plan's 175 um and with no net crossing a partition, the partition's as figures |
 | `make extract-variant` | the top's final layout extracted with other settings (`RCX_OPTIONS=`), for `make port-compare TOP_SPEF=` |
 | `make extract-open` | the same layout extracted by OpenROAD's own extractor from its DEF, for the comparison of parasitics |
 | `make port-compare` | the flow's port slack per group at SS and FF beside sign-off's run of the same layout (`SIGNOFF_TOP=`), with sign-off's constraints and parasitics swapped in one at a time; a report with no target |
