@@ -251,3 +251,12 @@ comparisons and opt-in trials that CI does not run), started with ``env -i PATH=
 517 s, ``coverage`` 460 s, ``unit-retry`` 121 s, ``unit-decoder`` 86 s, ``unit-top`` 72 s,
 ``unit-partition`` 38 s, ``proof`` 24 s. The 20-minute aim is still missed, by about 8 minutes on this
 run, with the top's sign-off step as the whole critical path.
+
+A clean clone of b970a2c (the crossing check and its case, which CI does not run, and records), started
+with ``env -i PATH="$PATH" HOME= CI_THREADS=8`` and ``.ci/run`` on an otherwise idle machine, passed its
+14 steps in 31 min 26 s of wall time (1,886 s in CI's own count) on 8 of the 15 cores. Steps:
+``signoff-top`` 1,884 s, ``bench-gates`` 1,186 s, ``signoff-dir`` 594 s, ``flow`` 489 s, ``coverage``
+413 s, ``unit-retry`` 72 s, ``unit-decoder`` 71 s, ``unit-top`` 52 s, ``unit-partition`` 42 s,
+``proof`` 17 s. Held to 8 cores, the top's sign-off step is again the whole critical path, and the
+20-minute aim is missed by about 11 minutes; on all 15 cores the earlier runs took 24 min 40 s to
+31 min 7 s.
