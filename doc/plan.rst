@@ -709,8 +709,7 @@ and fails if the wire of one net over one block reaches two of the block's oppos
 crosses it. On run 70's layout (run 77, the check of 076f285):
 
 - no top net crosses a partition;
-- 8,135 pairs of a net and a partition have some wire over the partition, most of them within a few
-  microns of its edge, where the router runs the net beside the pins that it serves;
+- 8,135 pairs of a net and a partition have some wire over the partition;
 - the most wire that one net has over one partition is 110.5 um (``net627`` over ``u_dir_a1``, 105.2 um
   east to west and 2.4 um north to south), and no net reaches more than 25.7 um into a partition.
 

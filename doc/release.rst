@@ -79,8 +79,8 @@ port-compare``, ``make gds-compare``, and the ``LEAF_TRIM`` and ``SDC_AFTER_PARA
 layout scripts) and the records of this page. Without those settings the layout scripts write the same
 layouts byte for byte (checked on the top, from the tree stage to the final stage, with the scripts of 1558131; the trim file is read only where ``LEAF_TRIM`` is set).
 At 076f285 ``make measure-wires`` also fails on a net that crosses a partition; on this release's top it
-finds none (run 77), and the plan's fixed repeater sites, not built, leave the list of open items
-(``doc/plan.rst``, Crossings).
+finds none (run 77), and the plan's fixed repeater sites stay in the list of open items as not built, with that figure
+(``doc/plan.rst``, Crossings). The list also gains CI's time, over its 20-minute aim.
 
 Release 1.2
 -----------

@@ -321,9 +321,8 @@ and the check's log give these figures.
      - 145.8 um (``net1347``)
      - 214.9 um
 
-The top's nets over the partitions hug the partitions' edges: the router runs a spine net beside the
-partition pins that it serves, a few microns inside the outline on M6 and M7, and leaves on the side
-where it entered. No net crosses a partition, so the sites would split none, and every stretch over a
+The top's nets over the partitions stay near the partitions' edges: none reaches more than 25.7 um into
+a partition north to south, and none spans one east to west. No net crosses a partition, so the sites would split none, and every stretch over a
 partition ends at a cell in the spine, a channel, a strip or the west block. The sites stay unbuilt;
 the check stands in their place and fails, naming the net, if a later floorplan or route brings a
 crossing. A copy of run 70's layout with ``net627`` given an M7 wire from the south edge of
