@@ -260,3 +260,7 @@ with ``env -i PATH="$PATH" HOME= CI_THREADS=8`` and ``.ci/run`` on an otherwise 
 ``proof`` 17 s. Held to 8 cores, the top's sign-off step is again the whole critical path, and the
 20-minute aim is missed by about 11 minutes; on all 15 cores the earlier runs took 24 min 40 s to
 31 min 7 s.
+
+A clean clone of d633bae (records and the pending list changed since b970a2c), started with
+``env -i PATH="$PATH" HOME=`` and ``.ci/run`` on all 15 cores of an otherwise idle machine, passed its
+14 steps in 25 min 22 s of wall time; ``signoff-top`` took 1,520 s and ``bench-gates`` 1,018 s.

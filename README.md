@@ -67,7 +67,7 @@ checkout, and the partition's that of run 22. The project's own checks in the ta
 | top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 104.4 ps at SS (772.0 to 876.4 ps); trials of a trim at the tree stage, not in the layout, left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 70; trials 1 to 7 on 8657d0b's files, 8 and 9 on b7d13fd's (with the sizing added after it), `top_clock.rst`; `signoff/pending` |
 | longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 145.8 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 29 nets over 175 um, at most 214.9 um, 24 of them at its memories' pins | `make measure-wires` (b7d13fd) on run 70's layout, which run 74 rebuilt byte for byte |
 | nets over the partitions (`doc/plan.rst`, Crossings) | a net that crosses a partition is split so that each segment ends at a repeater site | met with no crossing: no top net's wire reaches two opposite edges of a partition; the most wire of one net over one partition is 110.5 um, and none reaches more than 25.7 um into one; open as built: the fixed sites every 114.48 um are not built, since they would split no net | `make measure-wires` (076f285) on run 70's layout, run 77, `top_lanes.rst`; `signoff/pending` |
-| CI on a clean clone | aim 20 minutes (limit 180) | open against the aim: 24 min 40 s, 31 min 7 s and 27 min 40 s on all 15 cores, 31 min 26 s on 8, 14 of 14 steps each | `.ci/run` on aa6318e, dfcd62d, af9aaea and b970a2c, `ci_flow.rst`; `signoff/pending` |
+| CI on a clean clone | aim 20 minutes (limit 180) | open against the aim: 24 min 40 s, 31 min 7 s, 27 min 40 s and 25 min 22 s on all 15 cores, 31 min 26 s on 8, 14 of 14 steps each | `.ci/run` on aa6318e, dfcd62d, af9aaea, d633bae and b970a2c, `ci_flow.rst`; `signoff/pending` |
 | coverage, lines and branches | 90% each | partition 100% and 100%, top 100% and 100% | sign-off's coverage, runs 69 and 70 |
 | mutants caught | 85% of all, 70% in control | partition 100% and 100%, top 93.3% (28 of 30) and 85.0% (17 of 20); of the top's five survivors three fail the own clock-gate benches and two are proved to change no output | sign-off's mutants, runs 69 to 72; `make bench`, `make proof-mutants` (a38b802), `mutant_tests.rst` |
 | scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 739 or 740 flops, top 7 chains and one on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top`, run 70; `scan-shift-case` |
