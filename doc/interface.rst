@@ -163,9 +163,13 @@ the synchronized reset that the top distributes, and every flop of the partition
      - out
      - 18
      - arrival time of the codeword in which the frame began
-   * - ``ack_in_valid``, ``ack_in_nak``, ``ack_in_lane``, ``ack_in_seq``
+   * - ``ack_out_end_time``
+     - out
+     - 18
+     - arrival time of the beat that holds the end of the frame's last 257b block
+   * - ``ack_in_valid``, ``ack_in_nak``, ``ack_in_lane``, ``ack_in_seq``, ``ack_in_end_time``
      - in
-     - 1, 1, 3, 12
+     - 1, 1, 3, 12, 18
      - ``ack_out_`` of the opposite partition, ``ACK_ROUTE_CYCLES`` later
    * - ``evt_verdict_valid``
      - out
@@ -733,6 +737,19 @@ otherwise. A replay and a NAK on one timer in one cycle are taken in that order.
 are cleared at the line position of the start beat that changes the applied arm state of either
 partition, behind every NAK and replay of the codewords that arrived before it. Each late result counts
 in ``RETRY_LATE`` and is a trigger source of its link.
+
+A timer whose NAK arrived before an arm change of its link is judged against the first change after
+that arrival, whenever the NAK is reported. It still meets a replay that arrived before that change,
+and fires late by progress from before it. Progress at or after that change, or the NAK's age, ends it
+without a result, and no later arm change or replay reaches it. The link keeps the start-beat times of
+its last five arm changes, so a NAK that arrived before all five starts no timer at all.
+
+Each partition's tracker takes a reply of the opposite partition by its position on the line, the
+arrival time of the beat that holds the end of the reply (``ack_in_end_time``), whatever the gaps in
+either direction. While armed, it takes the replies that end at or after the start beat of the arming.
+While disarmed, it takes the replies that end before the start beat of the disarm and at or after that
+of the arming before it, and applies them to the lane state that the disarm left. A reply that reaches
+the tracker only after the partition has been armed again finds that state cleared and is dropped.
 
 Where requests meet
 -------------------

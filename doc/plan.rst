@@ -252,7 +252,9 @@ Because at most one beat is written a cycle, the buffer holds at most about 106 
 part of a fourth) of its 128. Gaps in ``pcs_valid`` only lower that figure. At the latency bound of 80
 cycles it would be 114 rows, which still fits and covers any stages that timing may add. The write
 address stays less than a full buffer ahead of the read address, and the two ports do not meet on one
-row.
+row. Each row also holds the beat's arrival time in 18 of the third macro's 32 spare bits. The parser
+passes it on with each reply frame as the line time of the frame's end, against which the other
+direction's tracker places its arm changes.
 
 Frames, retry and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -423,8 +423,10 @@ Each stream reads its own fields one stage ahead of its write. This holds becaus
 replies, are at least two cycles apart. The reply of a line cycle writes A and P in S2, and the frame
 of the same line cycle reads them one cycle later in S3. This is how the merge rule is built, with no
 bypass. A NAK of the next line cycle writes P in the same cycle in which a frame's S3 expires it, and
-the NAK wins. Frames and replies in the pipeline are dropped when the tracker is disarmed. Its state is
-cleared at arming, and its clock is gated while it is disarmed.
+the NAK wins. Frames in the pipeline are dropped when the tracker is disarmed. A reply is taken or
+dropped once, in S1, by the line time of its end against the start beats of the arm changes
+(doc/interface.rst, Retry timers), so a reply from before a disarm is still applied after it. The
+state is cleared at arming, and the clock is gated while the tracker is disarmed and takes no reply.
 
 No path chains more than one 12-bit subtraction and comparison within a cycle. The span of a new gap
 is compared in S1 and joined to the range in S2, because the lane's next frame reads the range no

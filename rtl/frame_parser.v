@@ -13,8 +13,10 @@ module frame_parser (
   input  wire [3:0]   blk_data,
   input  wire         blk_error,
   input  wire [17:0]  blk_time,
+  input  wire [17:0]  blk_end_time,
   input  wire         abort,
   input  wire         armed,
+  input  wire [17:0]  line_time,
   input  wire [15:0]  retry_ethertype,
   output reg          frm_valid,
   output reg          frm_intact,
@@ -31,6 +33,7 @@ module frame_parser (
   output reg  [2:0]   ack_lane,
   output reg  [11:0]  ack_seq,
   output reg  [17:0]  ack_time,
+  output reg  [17:0]  ack_end_time,
   output reg          crc_event,
   output reg          nak_event,
   output reg  [2:0]   frames_ended,
@@ -38,7 +41,10 @@ module frame_parser (
   output reg  [1:0]   crc_errors,
   output reg          other_frame,
   output reg  [17:0]  progress_time,
-  output reg          line_armed
+  output reg          line_armed,
+  output reg          line_change,
+  output reg          line_change_level,
+  output reg  [17:0]  line_change_time
 );
 
   localparam [7:0] TYPE_START = 8'h78;
@@ -108,6 +114,7 @@ module frame_parser (
   reg        break_level [0:3];
   reg        break_low [0:3];
   reg [7:0]  break_age [0:3];
+  reg [17:0] break_time [0:3];
 
   wire        break_due;
   wire [2:0]  break_slot;
@@ -131,9 +138,9 @@ module frame_parser (
   end
 
   // Fold a break into the newest one when no codeword can lie between them.
-  // A folded arm change takes the newest break's place, up to 33 cycles early
-  // against the replies of the other direction. Breaks that are not folded lie
-  // at least 34 cycles apart, so four entries cover BREAK_DELAY.
+  // A folded arm change keeps its own start-beat time, against which the
+  // tracker orders the replies of the other direction. Breaks that are not
+  // folded lie at least 34 cycles apart, so four entries cover BREAK_DELAY.
   assign break_merge = break_push & (break_slot != 3'd0) & ((newest_age < BREAK_MERGE) | (break_slot == 3'd4));
   assign break_write = break_push & ~break_merge;
 
@@ -153,18 +160,22 @@ module frame_parser (
         break_level[i] <= armed;
         break_low[i] <= ~armed;
         break_age[i] <= 8'd0;
+        break_time[i] <= line_time - 18'd1;
       end else if (break_due & (i < 3)) begin
         break_drop[i] <= break_drop[(i + 1) % 4] | (break_merge & ({29'd0, newest_slot} == i) & arm_change);
         break_damage[i] <= break_damage[(i + 1) % 4] | (break_merge & ({29'd0, newest_slot} == i) & abort);
         break_level[i] <= (break_merge & ({29'd0, newest_slot} == i)) ? armed : break_level[(i + 1) % 4];
         break_low[i] <= break_low[(i + 1) % 4] | (break_merge & ({29'd0, newest_slot} == i) & ~armed);
         break_age[i] <= break_age[(i + 1) % 4] + 8'd1;
+        break_time[i] <= (break_merge & arm_change & ({29'd0, newest_slot} == i)) ? line_time - 18'd1 : break_time[(i + 1) % 4];
       end else begin
         break_drop[i] <= break_drop[i] | (break_merge & ({29'd0, newest_slot} == i) & arm_change);
         break_damage[i] <= break_damage[i] | (break_merge & ({29'd0, newest_slot} == i) & abort);
         break_level[i] <= (break_merge & ({29'd0, newest_slot} == i)) ? armed : break_level[i];
         break_low[i] <= break_low[i] | (break_merge & ({29'd0, newest_slot} == i) & ~armed);
         break_age[i] <= break_age[i] + 8'd1;
+        if (break_merge & arm_change & ({29'd0, newest_slot} == i))
+          break_time[i] <= line_time - 18'd1;
       end
     end
   end
@@ -177,6 +188,7 @@ module frame_parser (
   reg         p1_break_damage;
   reg         p1_break_level;
   reg         p1_break_low;
+  reg [17:0]  p1_break_time;
   reg [3:0]   p1_start;
   reg [3:0]   p1_term;
   reg [3:0]   p1_bytes;
@@ -187,6 +199,7 @@ module frame_parser (
   reg         p1_first;
   reg         p1_last;
   reg [17:0]  p1_time;
+  reg [17:0]  p1_end_time;
 
   reg [3:0]   class_start;
   reg [3:0]   class_term;
@@ -241,6 +254,7 @@ module frame_parser (
     p1_break_damage <= break_damage[0];
     p1_break_level <= break_level[0];
     p1_break_low <= break_low[0];
+    p1_break_time <= break_time[0];
     if (blk_valid) begin
       p1_start <= class_start;
       p1_term <= class_term;
@@ -252,6 +266,7 @@ module frame_parser (
       p1_first <= blk_first;
       p1_last <= blk_last;
       p1_time <= blk_time;
+      p1_end_time <= blk_end_time;
     end
   end
 
@@ -427,6 +442,8 @@ module frame_parser (
   reg         p2_break;
   reg         p2_level;
   reg         p2_low;
+  reg         p2_change;
+  reg [17:0]  p2_change_time;
   reg         p2_damage_before;
   reg         p2_damage_after;
   reg         p2_progress;
@@ -438,6 +455,7 @@ module frame_parser (
   reg [2:0]   p2_first_count;
   reg [3:0]   p2_first_member;
   reg [17:0]  p2_first_time;
+  reg [17:0]  p2_end_time;
   reg         p2_first_damaged;
   reg [13:0]  p2_first_base;
   reg         p2_first_overflow;
@@ -473,6 +491,8 @@ module frame_parser (
       p2_break <= p1_break;
       p2_level <= p1_break_level;
       p2_low <= p1_break_low;
+      p2_change <= p1_break_drop;
+      p2_change_time <= p1_break_time;
       p2_damage_before <= damage_before;
       p2_damage_after <= damage_after;
       p2_progress <= p1_valid & p1_last;
@@ -484,6 +504,7 @@ module frame_parser (
       p2_first_count <= first_count;
       p2_first_member <= first_member;
       p2_first_time <= first_time;
+      p2_end_time <= p1_end_time;
       p2_first_damaged <= p1_error | (first_carried & damaged_now);
       p2_first_base <= first_carried ? frame_length : 14'd0;
       p2_first_overflow <= first_carried & frame_overflow;
@@ -598,6 +619,8 @@ module frame_parser (
   reg         p3_break;
   reg         p3_level;
   reg         p3_low;
+  reg         p3_change;
+  reg [17:0]  p3_change_time;
   reg         p3_damage_before;
   reg         p3_damage_after;
   reg         p3_progress;
@@ -606,6 +629,7 @@ module frame_parser (
   reg         p3_first_carried;
   reg [2:0]   p3_first_begin;
   reg [17:0]  p3_first_time;
+  reg [17:0]  p3_end_time;
   reg         p3_first_damaged;
   reg         p3_first_retry;
   reg [16:0]  p3_first_fields;
@@ -641,6 +665,8 @@ module frame_parser (
       p3_break <= p2_break;
       p3_level <= p2_level;
       p3_low <= p2_low;
+      p3_change <= p2_change;
+      p3_change_time <= p2_change_time;
       p3_damage_before <= p2_damage_before;
       p3_damage_after <= p2_damage_after;
       p3_progress <= p2_progress;
@@ -649,6 +675,7 @@ module frame_parser (
       p3_first_carried <= p2_first_carried;
       p3_first_begin <= p2_first_begin;
       p3_first_time <= p2_first_time;
+      p3_end_time <= p2_end_time;
       p3_first_damaged <= p2_first_damaged;
       p3_first_retry <= ({fields_first[7:0], fields_first[15:8]} == retry_ethertype);
       p3_first_fields <= {fields_first[27:24], fields_first[39:32], fields_first[20:16]};
@@ -700,12 +727,15 @@ module frame_parser (
   reg         p4_break;
   reg         p4_level;
   reg         p4_low;
+  reg         p4_change;
+  reg [17:0]  p4_change_time;
   reg         p4_damage_before;
   reg         p4_damage_after;
   reg         p4_progress;
   reg [17:0]  p4_progress_time;
   reg         p4_first;
   reg [17:0]  p4_first_time;
+  reg [17:0]  p4_end_time;
   reg         p4_first_damaged;
   reg         p4_first_retry;
   reg [16:0]  p4_first_fields;
@@ -734,12 +764,15 @@ module frame_parser (
       p4_break <= p3_break;
       p4_level <= p3_level;
       p4_low <= p3_low;
+      p4_change <= p3_change;
+      p4_change_time <= p3_change_time;
       p4_damage_before <= p3_damage_before;
       p4_damage_after <= p3_damage_after;
       p4_progress <= p3_progress;
       p4_progress_time <= p3_progress_time;
       p4_first <= p3_first;
       p4_first_time <= p3_first_time;
+      p4_end_time <= p3_end_time;
       p4_first_damaged <= p3_first_damaged;
       p4_first_retry <= p3_first_retry;
       p4_first_fields <= p3_first_fields;
@@ -775,12 +808,15 @@ module frame_parser (
   reg         p5_break;
   reg         p5_level;
   reg         p5_low;
+  reg         p5_change;
+  reg [17:0]  p5_change_time;
   reg         p5_damage_before;
   reg         p5_damage_after;
   reg         p5_progress;
   reg [17:0]  p5_progress_time;
   reg         p5_first;
   reg [17:0]  p5_first_time;
+  reg [17:0]  p5_end_time;
   reg         p5_first_damaged;
   reg         p5_first_retry;
   reg [16:0]  p5_first_fields;
@@ -807,12 +843,15 @@ module frame_parser (
       p5_break <= p4_break;
       p5_level <= p4_level;
       p5_low <= p4_low;
+      p5_change <= p4_change;
+      p5_change_time <= p4_change_time;
       p5_damage_before <= p4_damage_before;
       p5_damage_after <= p4_damage_after;
       p5_progress <= p4_progress;
       p5_progress_time <= p4_progress_time;
       p5_first <= p4_first;
       p5_first_time <= p4_first_time;
+      p5_end_time <= p4_end_time;
       p5_first_damaged <= p4_first_damaged;
       p5_first_retry <= p4_first_retry;
       p5_first_fields <= p4_first_fields;
@@ -860,8 +899,10 @@ module frame_parser (
       other_frame <= 1'b0;
       progress_time <= 18'd0;
       line_armed <= 1'b0;
+      line_change <= 1'b0;
       rearm <= 1'b0;
     end else begin
+      line_change <= p5_valid & p5_break & p5_change;
       rearm <= p5_valid & p5_break & p5_level & p5_low;
       frm_valid <= p5_valid & p5_first;
       damage_seen <= damage_later | (p5_valid & (p5_damage_before | (p5_first & ~intact)));
@@ -885,16 +926,25 @@ module frame_parser (
   end
 
   always @(posedge gated_clk) begin
+    if (p5_valid & p5_break & p5_change) begin
+      line_change_level <= p5_level;
+      line_change_time <= p5_change_time;
+    end
+  end
+
+  always @(posedge gated_clk) begin
     if (!core_rst_n) begin
       ack_nak <= 1'b0;
       ack_lane <= 3'd0;
       ack_seq <= 12'd0;
       ack_time <= 18'd0;
+      ack_end_time <= 18'd0;
     end else if (p5_valid & p5_first) begin
       ack_nak <= (kind == 2'd2);
       ack_lane <= p5_first_fields[4:2];
       ack_seq <= p5_first_fields[16:5];
       ack_time <= p5_first_time;
+      ack_end_time <= p5_end_time;
     end
   end
 
@@ -914,6 +964,6 @@ module frame_parser (
   assign unit_active = blk_valid | abort | arm_change | (break_count != 3'd0)
                      | p1_valid | p1_break | p2_valid | p3_valid | p4_valid | p5_valid
                      | frm_valid | damage_seen | damage_later | ack_valid | crc_event | nak_event
-                     | (frames_ended != 3'd0) | other_frame;
+                     | (frames_ended != 3'd0) | other_frame | line_change;
 
 endmodule

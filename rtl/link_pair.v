@@ -12,10 +12,12 @@ module link_pair (
     input  wire [2:0]  a_ack_out_lane,
     input  wire [11:0] a_ack_out_seq,
     input  wire [17:0] a_ack_out_time,
+    input  wire [17:0] a_ack_out_end_time,
     output wire        a_ack_in_valid,
     output wire        a_ack_in_nak,
     output wire [2:0]  a_ack_in_lane,
     output wire [11:0] a_ack_in_seq,
+    output wire [17:0] a_ack_in_end_time,
     input  wire        a_evt_replay_valid,
     input  wire [2:0]  a_evt_replay_lane,
     input  wire [11:0] a_evt_replay_seq,
@@ -27,10 +29,12 @@ module link_pair (
     input  wire [2:0]  b_ack_out_lane,
     input  wire [11:0] b_ack_out_seq,
     input  wire [17:0] b_ack_out_time,
+    input  wire [17:0] b_ack_out_end_time,
     output wire        b_ack_in_valid,
     output wire        b_ack_in_nak,
     output wire [2:0]  b_ack_in_lane,
     output wire [11:0] b_ack_in_seq,
+    output wire [17:0] b_ack_in_end_time,
     input  wire        b_evt_replay_valid,
     input  wire [2:0]  b_evt_replay_lane,
     input  wire [11:0] b_evt_replay_seq,
@@ -49,11 +53,13 @@ module link_pair (
     reg [2:0]  a_route_lane;
     reg [11:0] a_route_seq;
     reg [17:0] a_route_time;
+    reg [17:0] a_route_end_time;
     reg        b_route_valid;
     reg        b_route_nak;
     reg [2:0]  b_route_lane;
     reg [11:0] b_route_seq;
     reg [17:0] b_route_time;
+    reg [17:0] b_route_end_time;
     reg        a_replay_valid;
     reg [2:0]  a_replay_lane;
     reg [11:0] a_replay_seq;
@@ -75,25 +81,54 @@ module link_pair (
         .time_now     (time_now)
     );
 
-    // Keep the start-beat time of the last arm change for two to the 17 cycles.
-    // armed_change comes two cycles after the start beat, and the partitions
-    // count time from the same reset as time_now.
-    wire       armed_change = armed != armed_before;
-    reg [17:0] change_time;
-    reg        change_recent;
-    wire [17:0] change_age = time_now - change_time;
+    // Keep the start-beat times of the last five arm changes of the link, each
+    // for two to the 17 cycles. armed_change comes two cycles after the start
+    // beat, and the partitions count time from the same reset as time_now.
+    wire        armed_change = armed != armed_before;
+    reg  [17:0] change_time [0:4];
+    reg  [4:0]  change_recent;
+    wire [4:0]  change_old;
 
-    always @(posedge core_clk) begin
-        if (!core_reset_n) begin
-            change_time <= 18'd0;
-            change_recent <= 1'b0;
-        end else begin
-            if (armed_change) begin
-                change_time <= time_now - 18'd2;
-                change_recent <= 1'b1;
-            end else if (change_age[17]) begin
-                change_recent <= 1'b0;
-            end
+    // Clock the history while a change comes in or a kept one is recent
+    wire        history_clk;
+
+    clock_gate u_history_gate (
+        .clk         (core_clk),
+        .rst_n       (core_reset_n),
+        .enable      (armed_change || change_recent != 5'd0),
+        .test_enable (scan_en),
+        .gated_clk   (history_clk)
+    );
+
+    genvar h;
+
+    for (h = 0; h < 5; h = h + 1) begin : g_history
+        wire [17:0] age = time_now - change_time[h];
+        wire        recent_in;
+        wire [17:0] time_in;
+
+        assign change_old[h] = age[17];
+
+        if (h == 0) begin : g_newest
+            assign recent_in = 1'b1;
+            assign time_in = time_now - 18'd2;
+        end else begin : g_older
+            assign recent_in = change_recent[h - 1] && !change_old[h - 1];
+            assign time_in = change_time[h - 1];
+        end
+
+        always @(posedge history_clk) begin
+            if (!core_reset_n)
+                change_recent[h] <= 1'b0;
+            else if (armed_change)
+                change_recent[h] <= recent_in;
+            else
+                change_recent[h] <= change_recent[h] && !change_old[h];
+        end
+
+        always @(posedge history_clk) begin
+            if (armed_change)
+                change_time[h] <= time_in;
         end
     end
 
@@ -123,12 +158,14 @@ module link_pair (
             a_route_lane <= a_ack_out_lane;
             a_route_seq <= a_ack_out_seq;
             a_route_time <= a_ack_out_time;
+            a_route_end_time <= a_ack_out_end_time;
         end
         if (b_ack_out_valid) begin
             b_route_nak <= b_ack_out_nak;
             b_route_lane <= b_ack_out_lane;
             b_route_seq <= b_ack_out_seq;
             b_route_time <= b_ack_out_time;
+            b_route_end_time <= b_ack_out_end_time;
         end
         if (a_evt_replay_valid) begin
             a_replay_lane <= a_evt_replay_lane;
@@ -147,10 +184,12 @@ module link_pair (
     assign b_ack_in_nak = a_route_nak;
     assign b_ack_in_lane = a_route_lane;
     assign b_ack_in_seq = a_route_seq;
+    assign b_ack_in_end_time = a_route_end_time;
     assign a_ack_in_valid = b_route_valid;
     assign a_ack_in_nak = b_route_nak;
     assign a_ack_in_lane = b_route_lane;
     assign a_ack_in_seq = b_route_seq;
+    assign a_ack_in_end_time = b_route_end_time;
 
     // Clock the timers while a partition is armed, a timer runs or an event comes in
     wire [1:0] timer_busy;
@@ -179,12 +218,10 @@ module link_pair (
 
     for (d = 0; d < 2; d = d + 1) begin : g_direction
         wire        nak_valid;
-        wire        nak_before;
         wire [2:0]  nak_lane;
         wire [11:0] nak_seq;
         wire [17:0] nak_arrival;
         wire        replay_valid;
-        wire        replay_before;
         wire [2:0]  replay_lane;
         wire [11:0] replay_seq;
         wire [17:0] replay_arrival;
@@ -213,28 +250,54 @@ module link_pair (
             assign progress = b_progress;
         end
 
-        // Mark the reports that arrived before the last arm change
-        wire [17:0] nak_offset = nak_arrival - change_time;
-        wire [17:0] replay_offset = replay_arrival - change_time;
+        // Find the first arm change after the NAK's arrival. A NAK that
+        // arrived before all five kept changes may lie before an older one
+        // that is no longer kept, so it starts no timer.
+        reg  [4:0]  nak_before_change;
+        reg  [17:0] nak_clear_time;
+        reg  [17:0] nak_offset;
 
-        assign nak_before = change_recent && nak_offset[17];
-        assign replay_before = change_recent && replay_offset[17];
+        integer h_index;
+
+        always @(*) begin
+            for (h_index = 0; h_index < 5; h_index = h_index + 1) begin
+                nak_offset = nak_arrival - change_time[h_index];
+                nak_before_change[h_index] = change_recent[h_index] && nak_offset[17];
+            end
+            nak_clear_time = change_time[0];
+            for (h_index = 1; h_index < 4; h_index = h_index + 1)
+                if (nak_before_change[h_index])
+                    nak_clear_time = change_time[h_index];
+        end
+
+        wire        nak_stale = nak_before_change[0];
+        wire        nak_taken = nak_valid && !nak_before_change[4];
 
         reg  [7:0]  running;
         reg  [7:0]  stale;
         reg  [11:0] expected_seq [0:7];
         reg  [17:0] nak_time [0:7];
+        reg  [17:0] clear_time [0:7];
         wire [7:0]  replay_hit;
-        wire [7:0]  start_mask = nak_valid ? 8'd1 << nak_lane : 8'd0;
+        wire [7:0]  start_mask = nak_taken ? 8'd1 << nak_lane : 8'd0;
         wire [7:0]  replay_select = replay_valid ? 8'd1 << replay_lane : 8'd0;
 
         // Touched lanes, a superset of the lanes that change this cycle
         wire [7:0]  touch = start_mask | replay_select;
 
+        // A replay meets a stale timer only if it arrived before the change
+        // that cleared the timer, and any other timer only if it arrived
+        // after the last change
+        wire [17:0] replay_clear_offset = replay_arrival - clear_time[replay_lane];
+        wire [17:0] replay_change_offset = replay_arrival - change_time[0];
+        wire        replay_before_clear = replay_clear_offset[17];
+        wire        replay_before_change = change_recent[0] && replay_change_offset[17];
+
         genvar v;
 
         for (v = 0; v < 8; v = v + 1) begin : g_lane
-            assign replay_hit[v] = replay_select[v] && running[v] && expected_seq[v] == replay_seq && stale[v] == replay_before;
+            assign replay_hit[v] = replay_select[v] && running[v] && expected_seq[v] == replay_seq
+                                   && (stale[v] ? replay_before_clear : !replay_before_change);
         end
 
         wire        replay_match = replay_hit != 8'd0;
@@ -244,6 +307,7 @@ module link_pair (
         reg         snap_valid;
         reg  [2:0]  snap_lane;
         reg  [17:0] snap_time;
+        reg  [17:0] snap_clear_time;
         reg         diff_valid;
         reg  [2:0]  diff_lane;
         reg  [17:0] elapsed;
@@ -252,17 +316,17 @@ module link_pair (
         reg         fire_valid;
         reg         fire_silent;
         reg  [2:0]  fire_lane;
-        reg         progress_after;
 
         // A NAK half the time line old can no longer be ordered, so its timer fires
         wire        passed = !elapsed[17] && elapsed > window;
         wire        expired = age[17];
 
-        // A stale timer fires only by progress from before the arm change. It is
-        // dropped without a result once progress has passed the change or by age.
+        // A stale timer fires only by progress from before the change that
+        // cleared it, and is dropped without a result once the progress has
+        // reached that change or by age
         wire        diff_stale = stale[diff_lane];
         wire        diff_late = diff_stale ? passed && !diff_after : passed || expired;
-        wire        diff_drop = diff_stale && (expired || (diff_after && progress_after));
+        wire        diff_drop = diff_stale && (expired || diff_after);
         wire [7:0]  fire_select = fire_valid ? 8'd1 << fire_lane : 8'd0;
 
         // Take at most one result a cycle, a replay before the scan
@@ -276,29 +340,25 @@ module link_pair (
                 running <= start_mask | (running & ~replay_hit & ~scan_hit);
         end
 
-        // Mark as stale every timer whose NAK arrived before the last arm change.
-        // Such a timer is cleared in line order, but it still meets the replays
-        // that arrived before the change.
+        // Mark a timer stale at the first arm change after its NAK arrived,
+        // and keep that change's time for it
+        integer lane;
+
         always @(posedge timer_clk) begin
             if (!core_reset_n)
                 stale <= 8'd0;
-            else if (armed_change)
-                stale <= 8'hff;
             else
-                stale <= (start_mask & {8{nak_before}}) | (stale & ~start_mask);
+                stale <= (start_mask & {8{nak_stale}}) | (stale & ~start_mask) | {8{armed_change}};
         end
-
-        // Note whether progress has reached the last arm change
-        wire [17:0] progress_offset = progress - change_time;
 
         always @(posedge timer_clk) begin
-            if (!core_reset_n || armed_change)
-                progress_after <= 1'b0;
-            else
-                progress_after <= !change_recent || !progress_offset[17];
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                if (start_mask[lane] && nak_stale)
+                    clear_time[lane] <= nak_clear_time;
+                else if (armed_change && (start_mask[lane] || !stale[lane]))
+                    clear_time[lane] <= time_now - 18'd2;
+            end
         end
-
-        integer lane;
 
         always @(posedge timer_clk) begin
             for (lane = 0; lane < 8; lane = lane + 1) begin
@@ -309,6 +369,8 @@ module link_pair (
             end
         end
 
+        // An arm change restarts the scan, since it may change the state of
+        // the lanes in flight
         always @(posedge timer_clk) begin
             if (!core_reset_n) begin
                 scan_lane <= 3'd0;
@@ -317,27 +379,33 @@ module link_pair (
                 fire_valid <= 1'b0;
             end else begin
                 scan_lane <= scan_lane + 3'd1;
-                snap_valid <= running[scan_lane] && !touch[scan_lane];
-                diff_valid <= snap_valid && !touch[snap_lane];
-                fire_valid <= diff_valid && !touch[diff_lane] && (diff_late || diff_drop);
+                snap_valid <= running[scan_lane] && !touch[scan_lane] && !armed_change;
+                diff_valid <= snap_valid && !touch[snap_lane] && !armed_change;
+                fire_valid <= diff_valid && !touch[diff_lane] && !armed_change && (diff_late || diff_drop);
             end
         end
+
+        wire [17:0] progress_offset = progress - snap_clear_time;
 
         always @(posedge timer_clk) begin
             snap_lane <= scan_lane;
             snap_time <= nak_time[scan_lane];
+            snap_clear_time <= clear_time[scan_lane];
             diff_lane <= snap_lane;
             elapsed <= progress - snap_time;
-            diff_after <= !change_recent || !progress_offset[17];
+            diff_after <= !progress_offset[17];
             age <= time_now - snap_time;
             fire_lane <= diff_lane;
             fire_silent <= !diff_late;
         end
 
         // A NAK that restarts a running timer first judges the old one against
-        // the progress time, because the scan may not have reached it yet
-        wire [7:0]  restart_hit = start_mask & running & ~replay_hit & ~(stale ^ {8{nak_before}});
+        // the progress time, because the scan may not have reached it yet. Only
+        // a timer cleared by the same change, or neither, is judged.
+        wire        restart_same = stale[nak_lane] ? nak_stale && clear_time[nak_lane] == nak_clear_time : !nak_stale;
+        wire [7:0]  restart_hit = start_mask & running & ~replay_hit & {8{restart_same}};
         wire        restart = restart_hit != 8'd0;
+        wire [17:0] restart_offset = progress - clear_time[nak_lane];
 
         // Judge closed and restarted timers over two cycles
         reg         close_valid;
@@ -376,7 +444,7 @@ module link_pair (
             judge_scan <= close_scan;
             judge_delay <= close_arrival - close_nak_time;
             restart_nak_time <= nak_time[nak_lane];
-            restart_dropped <= nak_before && (!change_recent || !progress_offset[17]);
+            restart_dropped <= stale[nak_lane] && !restart_offset[17];
             restart_progress <= progress;
             restart_elapsed <= restart_progress - restart_nak_time;
             restart_judge_dropped <= restart_dropped;

@@ -28,10 +28,12 @@ module lrc_dir (
   output wire [2:0]   ack_out_lane,
   output wire [11:0]  ack_out_seq,
   output wire [17:0]  ack_out_time,
+  output wire [17:0]  ack_out_end_time,
   input  wire         ack_in_valid,
   input  wire         ack_in_nak,
   input  wire [2:0]   ack_in_lane,
   input  wire [11:0]  ack_in_seq,
+  input  wire [17:0]  ack_in_end_time,
   output reg          evt_verdict_valid,
   output reg          evt_verdict_fail,
   output reg  [3:0]   evt_verdict_count,
@@ -61,6 +63,7 @@ module lrc_dir (
   wire [159:0] beat_data;
   wire [17:0]  beat_time;
   wire         armed;
+  wire [17:0]  line_time;
 
   dir_input u_input (
     .core_clk   (core_clk),
@@ -78,7 +81,7 @@ module lrc_dir (
     .beat_data  (beat_data),
     .beat_time  (beat_time),
     .armed      (armed),
-    .cycle_time ()
+    .cycle_time (line_time)
   );
 
   assign evt_armed = armed;
@@ -94,6 +97,7 @@ module lrc_dir (
   wire [159:0] dec_data;
   wire         dec_fail;
   wire [17:0]  dec_time;
+  wire [17:0]  dec_beat_time;
   wire         decoder_busy;
 
   rs_decoder u_decoder (
@@ -106,6 +110,7 @@ module lrc_dir (
     .beat_abort    (beat_abort),
     .beat_data     (beat_data),
     .beat_time     (beat_time),
+    .beat_line_time (line_time - 18'd1),
     .verdict_valid (verdict_valid),
     .verdict_fail  (verdict_fail),
     .verdict_count (verdict_count),
@@ -116,6 +121,7 @@ module lrc_dir (
     .dec_data      (dec_data),
     .dec_fail      (dec_fail),
     .dec_time      (dec_time),
+    .dec_beat_time (dec_beat_time),
     .busy          (decoder_busy)
   );
 
@@ -146,6 +152,7 @@ module lrc_dir (
   wire [3:0]   blk_data;
   wire         blk_error;
   wire [17:0]  blk_time;
+  wire [17:0]  blk_end_time;
   wire         marker_found;
 
   pcs_transcode u_transcode (
@@ -159,6 +166,7 @@ module lrc_dir (
     .dec_data     (dec_data),
     .dec_fail     (dec_fail),
     .dec_time     (dec_time),
+    .dec_beat_time (dec_beat_time),
     .blk_valid    (blk_valid),
     .blk_first    (blk_first),
     .blk_last     (blk_last),
@@ -166,6 +174,7 @@ module lrc_dir (
     .blk_data     (blk_data),
     .blk_error    (blk_error),
     .blk_time     (blk_time),
+    .blk_end_time (blk_end_time),
     .marker_found (marker_found)
   );
 
@@ -188,6 +197,9 @@ module lrc_dir (
   wire [1:0]  crc_errors;
   wire        other_frame;
   wire        line_armed;
+  wire        line_change;
+  wire        line_change_level;
+  wire [17:0] line_change_time;
   wire [17:0] parser_progress_time;
 
   frame_parser u_parser (
@@ -201,8 +213,10 @@ module lrc_dir (
     .blk_data        (blk_data),
     .blk_error       (blk_error),
     .blk_time        (blk_time),
+    .blk_end_time    (blk_end_time),
     .abort           (beat_abort),
     .armed           (armed),
+    .line_time       (line_time),
     .retry_ethertype (retry_ethertype),
     .frm_valid       (frm_valid),
     .frm_intact      (frm_intact),
@@ -219,6 +233,7 @@ module lrc_dir (
     .ack_lane        (ack_out_lane),
     .ack_seq         (ack_out_seq),
     .ack_time        (ack_out_time),
+    .ack_end_time    (ack_out_end_time),
     .crc_event       (crc_event),
     .nak_event       (nak_event),
     .frames_ended    (frames_ended),
@@ -226,7 +241,10 @@ module lrc_dir (
     .crc_errors      (crc_errors),
     .other_frame     (other_frame),
     .progress_time   (parser_progress_time),
-    .line_armed      (line_armed)
+    .line_armed        (line_armed),
+    .line_change       (line_change),
+    .line_change_level (line_change_level),
+    .line_change_time  (line_change_time)
   );
 
   // Register the ACKs and NAKs of the opposite direction
@@ -234,6 +252,7 @@ module lrc_dir (
   reg        ack_nak_in;
   reg [2:0]  ack_lane_in;
   reg [11:0] ack_seq_in;
+  reg [17:0] ack_end_time_in;
   wire       ack_clk;
 
   clock_gate u_ack_gate (
@@ -256,6 +275,7 @@ module lrc_dir (
     ack_nak_in <= ack_in_nak;
     ack_lane_in <= ack_in_lane;
     ack_seq_in <= ack_in_seq;
+    ack_end_time_in <= ack_in_end_time;
   end
 
   // Track the retry protocol
@@ -274,6 +294,10 @@ module lrc_dir (
     .core_rst_n           (core_rst_n),
     .scan_en              (scan_en),
     .armed                (line_armed),
+    .line_change          (line_change),
+    .line_change_level    (line_change_level),
+    .line_change_time     (line_change_time),
+    .line_time            (line_time),
     .lane_share           (lane_share),
     .frm_valid            (frm_valid),
     .frm_intact           (frm_intact),
@@ -289,6 +313,7 @@ module lrc_dir (
     .ack_in_nak           (ack_nak_in),
     .ack_in_lane          (ack_lane_in),
     .ack_in_seq           (ack_seq_in),
+    .ack_in_end_time      (ack_end_time_in),
     .frm_progress_time    (parser_progress_time),
     .evt_replay_valid     (evt_replay_valid),
     .evt_replay_lane      (evt_replay_lane),

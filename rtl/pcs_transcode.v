@@ -10,6 +10,7 @@ module pcs_transcode (
   input  wire [159:0] dec_data,
   input  wire         dec_fail,
   input  wire [17:0]  dec_time,
+  input  wire [17:0]  dec_beat_time,
   output reg          blk_valid,
   output reg          blk_first,
   output reg          blk_last,
@@ -17,6 +18,7 @@ module pcs_transcode (
   output reg  [3:0]   blk_data,
   output reg          blk_error,
   output reg  [17:0]  blk_time,
+  output reg  [17:0]  blk_end_time,
   output reg          marker_found
 );
 
@@ -88,6 +90,7 @@ module pcs_transcode (
   reg        w_last;
   reg        w_fail;
   reg [17:0] w_time;
+  reg [17:0] w_end_time;
 
   always @(posedge gated_clk) begin
     if (!core_rst_n) begin
@@ -106,6 +109,7 @@ module pcs_transcode (
       w_last <= (dec_beat == LAST_BLOCK_BEAT);
       w_fail <= dec_fail;
       w_time <= dec_time;
+      w_end_time <= dec_beat_time;
     end
   end
 
@@ -122,6 +126,7 @@ module pcs_transcode (
   reg         x_last;
   reg         x_fail;
   reg [17:0]  x_time;
+  reg [17:0]  x_end_time;
 
   always @(posedge gated_clk) begin
     if (!core_rst_n) begin
@@ -139,6 +144,7 @@ module pcs_transcode (
       x_last <= w_last;
       x_fail <= w_fail;
       x_time <= w_time;
+      x_end_time <= w_end_time;
     end
   end
 
@@ -223,6 +229,7 @@ module pcs_transcode (
       blk_last <= x_last;
       blk_error <= x_fail;
       blk_time <= x_time;
+      blk_end_time <= x_end_time;
     end
   end
 

@@ -7,6 +7,10 @@ module retry_tracker (
   input  wire                      core_rst_n,
   input  wire                      scan_en,
   input  wire                      armed,
+  input  wire                      line_change,
+  input  wire                      line_change_level,
+  input  wire [`LRC_TIME_BITS-1:0] line_change_time,
+  input  wire [`LRC_TIME_BITS-1:0] line_time,
   input  wire [103:0]              lane_share,
 
   // frames from the parser
@@ -27,6 +31,7 @@ module retry_tracker (
   input  wire                      ack_in_nak,
   input  wire [2:0]                ack_in_lane,
   input  wire [11:0]               ack_in_seq,
+  input  wire [`LRC_TIME_BITS-1:0] ack_in_end_time,
 
   // reports
   output reg                       evt_replay_valid,
@@ -62,15 +67,19 @@ module retry_tracker (
   integer stage;
   genvar lane;
 
-  // Clock gate, open while armed and for one cycle after
+  // Clock gate, open while armed and for one cycle after, and while a reply
+  // from before a disarm is taken
   wire gated_clk;
   reg  armed_q;
   wire arm_start;
+  wire reply_take;
+  reg  a2_valid;
+  reg  a3_valid;
 
   clock_gate u_clock_gate (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .enable      (armed | armed_q),
+    .enable      (armed | armed_q | line_change | reply_take | a2_valid | a3_valid),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -538,6 +547,60 @@ module retry_tracker (
   assign s3_replay_order_error = (s3_leave_check & ~s3_leave_ok) | (s3_repeat_check & ~s3_restart_ok);
   assign expire_write = armed & s3_data & s3_new & s3_pending & s3_restart_to_low[11];
 
+  // Arrival-time bounds of the replies taken: from the start beat of the
+  // arming that opened the current or last armed period, and while disarmed,
+  // until the start beat of the disarm that closed it
+  reg [TIME_BITS-1:0] reply_from;
+  reg [TIME_BITS-1:0] reply_until;
+  reg                 reply_window;
+
+  always @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      reply_window <= 1'b0;
+    end else if (line_change) begin
+      if (line_change_level) begin
+        reply_from <= line_change_time;
+        reply_window <= 1'b0;
+      end else begin
+        reply_until <= line_change_time;
+        reply_window <= armed_q;
+      end
+    end
+  end
+
+  // Age out each bound after two to the 17 cycles, when it can no longer be
+  // ordered. These flops run on the free clock, since the gate may be shut.
+  reg                 from_recent;
+  reg                 until_recent;
+  wire [TIME_BITS-1:0] from_age;
+  wire [TIME_BITS-1:0] until_age;
+
+  assign from_age = line_time - reply_from;
+  assign until_age = line_time - reply_until;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      from_recent <= 1'b0;
+      until_recent <= 1'b0;
+    end else begin
+      from_recent <= (line_change & line_change_level) | (from_recent & ~from_age[TIME_BITS-1]);
+      until_recent <= (line_change & ~line_change_level) | (until_recent & ~until_age[TIME_BITS-1]);
+    end
+  end
+
+  // Take a reply of the current armed period, or while disarmed one that
+  // arrived before the disarm's start beat in the last armed period
+  wire [TIME_BITS-1:0] reply_from_offset;
+  wire [TIME_BITS-1:0] reply_until_offset;
+  wire                 reply_after_from;
+  wire                 reply_before_until;
+
+  assign reply_from_offset = ack_in_end_time - reply_from;
+  assign reply_until_offset = ack_in_end_time - reply_until;
+  assign reply_after_from = ~from_recent | ~reply_from_offset[TIME_BITS-1];
+  assign reply_before_until = until_recent & reply_until_offset[TIME_BITS-1];
+  assign reply_take = ack_in_valid & reply_after_from & (armed | (reply_window & reply_before_until));
+
   // Reply S1: compare with the last reply. In the cycle of arming the lanes
   // are being cleared, so the reply sees none.
   wire [11:0] a1_from_acked;
@@ -545,15 +608,17 @@ module retry_tracker (
   assign a1_from_acked = ack_in_seq - lane_acked[ack_in_lane];
 
   // Reply S2: registers
-  reg a2_valid;
   reg a2_nak;
   reg a2_backwards;
 
   always @(posedge gated_clk) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       a2_valid <= 1'b0;
-    else
-      a2_valid <= armed & ack_in_valid;
+      a3_valid <= 1'b0;
+    end else begin
+      a2_valid <= reply_take;
+      a3_valid <= a2_valid;
+    end
   end
 
   always @(posedge gated_clk) begin
@@ -581,8 +646,8 @@ module retry_tracker (
   assign a2_error = (a2_ahead & ~lane_unsure[a2_lane]) | a2_backwards;
   assign a2_unverifiable = ~a2_error & ~a2_known;
 
-  assign reply_write = armed & a2_valid & ~a2_error;
-  assign nak_write = armed & a2_valid & a2_nak;
+  assign reply_write = a2_valid & ~a2_error;
+  assign nak_write = a2_valid & a2_nak;
 
   // Reports
   wire frame_report;
@@ -592,8 +657,8 @@ module retry_tracker (
 
   assign frame_report = armed & s3_data & s3_report;
   assign frame_unverifiable = frame_report & (s3_result == UNVERIFIABLE);
-  assign reply_unverifiable = armed & a2_valid & a2_unverifiable;
-  assign reply_error = armed & a2_valid & a2_error;
+  assign reply_unverifiable = a2_valid & a2_unverifiable;
+  assign reply_error = a2_valid & a2_error;
 
   always @(posedge gated_clk) begin
     if (!core_rst_n) begin

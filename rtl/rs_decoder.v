@@ -12,6 +12,7 @@ module rs_decoder (
   input  wire                      beat_abort,
   input  wire [159:0]              beat_data,
   input  wire [`LRC_TIME_BITS-1:0] beat_time,
+  input  wire [`LRC_TIME_BITS-1:0] beat_line_time,
   output wire                      verdict_valid,
   output wire                      verdict_fail,
   output wire [3:0]                verdict_count,
@@ -22,6 +23,7 @@ module rs_decoder (
   output reg  [159:0]              dec_data,
   output reg                       dec_fail,
   output reg  [`LRC_TIME_BITS-1:0] dec_time,
+  output reg  [`LRC_TIME_BITS-1:0] dec_beat_time,
   output wire                      busy
 );
 
@@ -96,6 +98,7 @@ module rs_decoder (
   wire         read_last;
   wire [5:0]   read_beat;
   wire [159:0] read_data;
+  wire [`LRC_TIME_BITS-1:0] read_time;
 
   rs_delay_buffer u_delay_buffer (
     .core_clk    (core_clk),
@@ -104,6 +107,7 @@ module rs_decoder (
     .write_valid (beat_valid),
     .write_start (beat_start),
     .write_data  (beat_data),
+    .write_time  (beat_line_time),
     .start_row   (start_row),
     .read_start  (release_start),
     .read_row    (release_row),
@@ -113,7 +117,8 @@ module rs_decoder (
     .read_first  (read_first),
     .read_last   (read_last),
     .read_beat   (read_beat),
-    .read_data   (read_data)
+    .read_data   (read_data),
+    .read_time   (read_time)
   );
 
   // Codeword row and arrival time, handed from stage to stage. Each stage
@@ -187,6 +192,7 @@ module rs_decoder (
 
   always @(posedge output_clk) begin
     dec_data <= read_data ^ (verdict_fail ? 160'd0 : correction);
+    dec_beat_time <= read_time;
   end
 
   // Codewords between their start beat and their last released beat

@@ -7,6 +7,7 @@ module rs_delay_buffer (
   input  wire         write_valid,
   input  wire         write_start,
   input  wire [159:0] write_data,
+  input  wire [17:0]  write_time,
   output reg  [6:0]   start_row,
   input  wire         read_start,
   input  wire [6:0]   read_row,
@@ -16,7 +17,8 @@ module rs_delay_buffer (
   output reg          read_first,
   output reg          read_last,
   output reg  [5:0]   read_beat,
-  output reg  [159:0] read_data
+  output reg  [159:0] read_data,
+  output reg  [17:0]  read_time
 );
 
   // Rows are used in turn, and an abandoned codeword leaves its rows
@@ -40,6 +42,7 @@ module rs_delay_buffer (
   reg          macro_write;
   reg  [6:0]   macro_write_row;
   reg  [159:0] macro_write_data;
+  reg  [17:0]  macro_write_time;
 
   always @(posedge core_clk) begin
     if (!core_rst_n)
@@ -59,6 +62,7 @@ module rs_delay_buffer (
   always @(posedge write_clk) begin
     macro_write_row <= write_row;
     macro_write_data <= write_data;
+    macro_write_time <= write_time;
   end
 
   // Read sequence: 34 consecutive rows from read_row. issue_beat names the
@@ -81,13 +85,14 @@ module rs_delay_buffer (
     end
   end
 
-  // Macros side by side; the top 32 bits of the third are unused
+  // Macros side by side. The third holds each beat's arrival time above the
+  // data, and its top 14 bits are unused.
   wire [191:0] macro_read_data;
   wire [191:0] row_data;
   wire [191:0] row_mask;
 
-  assign row_data = {32'd0, macro_write_data};
-  assign row_mask = {32'd0, {160{1'b1}}};
+  assign row_data = {14'd0, macro_write_time, macro_write_data};
+  assign row_mask = {14'd0, {178{1'b1}}};
 
   genvar column;
   generate
@@ -140,6 +145,7 @@ module rs_delay_buffer (
 
   always @(posedge data_clk) begin
     read_data <= macro_read_data[159:0];
+    read_time <= macro_read_data[177:160];
   end
 
 endmodule

@@ -71,10 +71,12 @@ module lrc_dir_tb;
   logic [2:0]   ack_out_lane;
   logic [11:0]  ack_out_seq;
   logic [17:0]  ack_out_time;
+  logic [17:0]  ack_out_end_time;
   logic         ack_in_valid;
   logic         ack_in_nak;
   logic [2:0]   ack_in_lane;
   logic [11:0]  ack_in_seq;
+  logic [17:0]  ack_in_end_time;
   logic         evt_verdict_valid;
   logic         evt_verdict_fail;
   logic [3:0]   evt_verdict_count;
@@ -127,10 +129,12 @@ module lrc_dir_tb;
     .ack_out_lane         (ack_out_lane),
     .ack_out_seq          (ack_out_seq),
     .ack_out_time         (ack_out_time),
+    .ack_out_end_time     (ack_out_end_time),
     .ack_in_valid         (ack_in_valid),
     .ack_in_nak           (ack_in_nak),
     .ack_in_lane          (ack_in_lane),
     .ack_in_seq           (ack_in_seq),
+    .ack_in_end_time      (ack_in_end_time),
     .evt_verdict_valid    (evt_verdict_valid),
     .evt_verdict_fail     (evt_verdict_fail),
     .evt_verdict_count    (evt_verdict_count),
@@ -216,6 +220,7 @@ module lrc_dir_tb;
     ack_in_nak = 1'b0;
     ack_in_lane = '0;
     ack_in_seq = '0;
+    ack_in_end_time = '0;
   end
 
   always @(posedge core_clk) begin
@@ -223,6 +228,7 @@ module lrc_dir_tb;
     ack_in_nak <= ack_out_nak;
     ack_in_lane <= ack_out_lane;
     ack_in_seq <= ack_out_seq;
+    ack_in_end_time <= ack_out_end_time;
   end
 
   // Configuration requests and their responses. Requests that the stream's

@@ -47,6 +47,7 @@ class Timer:
     seq: int
     started: int
     stale: bool = False
+    clear_time: int = 0
 
 
 @dataclass
@@ -73,43 +74,61 @@ class RetryTimers:
     compared by signed 18-bit difference.
 
     An arm change of either partition clears the timers in line order, at
-    the arrival time of its start beat. Timers whose NAK arrived before the
-    change turn stale: they still meet the replays that arrived before it and
-    fire by progress from before it, and are dropped without a result once
-    the progress passes the change or by age. The change time is used for
-    2^17 cycles.
+    the arrival time of its start beat. A timer whose NAK arrived before a
+    change turns stale at the first change after the NAK: it still meets the
+    replays that arrived before that change and fires by progress from
+    before it, and is dropped without a result once the progress passes that
+    change or by age. The last HISTORY changes are kept, each for 2^17
+    cycles. A NAK that arrived before all of them may lie before an older
+    change that is no longer kept, so it starts no timer.
     """
 
     AGE_LIMIT = 1 << (c.TIME_BITS - 1)
+    HISTORY = 5
 
     def __init__(self, link):
         self.link = link
         self.timers = {}
         self.progress_time = [None, None]
-        self.change_time = None
-        self.change_cycle = None
+        self.changes = []
 
     def clear(self):
         self.timers.clear()
 
     def arm_change(self, cycle, arrival_time):
+        if self.changes and self.changes[0][1] == cycle:
+            return
+        time = arrival_time & c.TIME_MASK
         for timer in self.timers.values():
-            timer.stale = True
-        self.change_cycle = cycle
-        self.change_time = arrival_time & c.TIME_MASK
+            if not timer.stale:
+                timer.stale = True
+                timer.clear_time = time
+        self.changes.insert(0, (time, cycle))
+        del self.changes[self.HISTORY:]
 
-    def _before_change(self, arrival_time, cycle):
-        if self.change_cycle is None or cycle - self.change_cycle >= self.AGE_LIMIT:
-            return False
-        return c.time_difference(arrival_time, self.change_time) < 0
+    def _recent(self, index, cycle):
+        return index < len(self.changes) and cycle - self.changes[index][1] < self.AGE_LIMIT
 
-    def _progress_after_change(self, direction, cycle):
-        progress = self.progress_time[direction]
-        return not self._before_change(0 if progress is None else progress, cycle)
+    def _before(self, arrival_time, index, cycle):
+        return self._recent(index, cycle) and c.time_difference(arrival_time, self.changes[index][0]) < 0
+
+    def _first_change_after(self, arrival_time, cycle):
+        """(taken, stale, clear_time) of a NAK that arrived at arrival_time."""
+        before = [self._before(arrival_time, index, cycle) for index in range(self.HISTORY)]
+        if before[self.HISTORY - 1]:
+            return False, False, 0
+        if not before[0]:
+            return True, False, 0
+        clear_time = self.changes[0][0]
+        for index in range(1, self.HISTORY - 1):
+            if before[index]:
+                clear_time = self.changes[index][0]
+        return True, True, clear_time
 
     def _overdue(self, timer, direction, window, now_time, cycle=None):
         progress = self.progress_time[direction]
-        after = timer.stale and cycle is not None and self._progress_after_change(direction, cycle)
+        after = (timer.stale and cycle is not None
+                 and c.time_difference(0 if progress is None else progress, timer.clear_time) >= 0)
         if progress is not None and not after and c.time_difference(progress, timer.nak_time) > window:
             return "progress"
         if timer.stale:
@@ -123,21 +142,26 @@ class RetryTimers:
 
     def nak(self, cycle, direction, lane, seq, nak_time, window=c.RETRY_WINDOW_RESET, now_time=None):
         fired = []
-        stale = self._before_change(nak_time, cycle)
+        taken, stale, clear_time = self._first_change_after(nak_time, cycle)
+        if not taken:
+            return fired
         old = self.timers.get((direction, lane))
-        if old is not None and old.stale == stale:
+        if old is not None and old.stale == stale and (not stale or old.clear_time == clear_time):
             cause = self._overdue(old, direction, window, now_time, cycle)
             if cause in ("progress", "age"):
                 fired.append(TimerOutcome(cycle, self.link, direction, lane, False, old.nak_time, old.seq,
                                           None, cause))
-        self.timers[(direction, lane)] = Timer(nak_time, seq, cycle, stale)
+        self.timers[(direction, lane)] = Timer(nak_time, seq, cycle, stale, clear_time)
         return fired
 
     def replay(self, cycle, direction, lane, seq, replay_time, window):
         timer = self.timers.get((direction, lane))
         if timer is None or seq != (timer.seq + 1) & 0xFFF:
             return []
-        if timer.stale != self._before_change(replay_time, cycle):
+        if timer.stale:
+            if c.time_difference(replay_time, timer.clear_time) >= 0:
+                return []
+        elif self._before(replay_time, 0, cycle):
             return []
         del self.timers[(direction, lane)]
         timely = c.time_difference(replay_time, timer.nak_time) <= window
@@ -355,7 +379,7 @@ class Top:
         name = event.name
         fields = event.fields
         if name == "ack_out":
-            ack = {key: fields[key] for key in ("nak", "lane", "seq", "time")}
+            ack = {key: fields[key] for key in ("nak", "lane", "seq", "time", "end_time")}
             self.partitions[opposite(n)].ack_in(ack, event.cycle + c.ACK_ROUTE_CYCLES)
             if fields["nak"]:
                 self._queue(event.cycle + c.ACK_ROUTE_CYCLES, 1, "nak", (n, ack))

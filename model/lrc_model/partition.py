@@ -102,6 +102,10 @@ def expected_capture(rows, first_after_freeze, capture_post):
     return held
 
 
+# A reply's arrival time can be ordered against a bound for 2^17 cycles
+REPLY_AGE_LIMIT = 1 << (c.TIME_BITS - 1)
+
+
 class Partition:
     """One link direction, stepped one core_clk cycle at a time.
 
@@ -117,7 +121,10 @@ class Partition:
     applied arm state is 1 at the event's stamp. Capture rows are written
     only while the applied arm state is 1 when the beat leaves. The
     tracker takes each arm change in line order, behind the frames of the
-    codewords before it, and drops what reaches it while disarmed.
+    codewords before it, and drops the frames that reach it while disarmed.
+    It takes a reply of the opposite partition by the reply's arrival time:
+    one that arrived in the current armed period, and while disarmed one
+    that arrived in the last armed period, before the disarm's start beat.
     """
 
     def __init__(self, index=0, chien_positions=c.CHIEN_POSITIONS, tracker_factory=None,
@@ -147,6 +154,9 @@ class Partition:
         self.capture = Capture()
         self.tracker = self.tracker_factory() if self.tracker_factory else None
         self.tracker_armed = False
+        self.reply_from = None
+        self.reply_until = None
+        self.reply_window = False
         self.events = []
         self.busy_until = -1
         self.in_flight = 0
@@ -251,10 +261,12 @@ class Partition:
                 if self.armed and self.capture.stopped:
                     self.capture.discard()
             if self.armed:
-                self.open_codeword = {"arrival_time": now & c.TIME_MASK, "start_cycle": now, "beats": []}
+                self.open_codeword = {"arrival_time": now & c.TIME_MASK, "start_cycle": now, "beats": [],
+                                      "beat_cycles": []}
         if self.open_codeword is None:
             return
         self.open_codeword["beats"].append(data)
+        self.open_codeword["beat_cycles"].append(now)
         if len(self.open_codeword["beats"]) == rs.BEATS:
             job = dict(self.open_codeword, last_cycle=now)
             self.open_codeword = None
@@ -304,14 +316,15 @@ class Partition:
 
         for end_bit in self.parser.damage_seen:
             self._damage(now + end_bit // 10 // rs.SYMBOLS_PER_BEAT)
-        self._frames(now, ended)
+        self._frames(now, ended, job["beat_cycles"])
         self._event(now + rs.BEATS - 1, "progress", time=self.parser.progress_time)
 
-    def _frames(self, verdict_cycle, ended):
+    def _frames(self, verdict_cycle, ended, beat_cycles):
         for record in ended:
-            self._frame(verdict_cycle + record.end_bit // 10 // rs.SYMBOLS_PER_BEAT, record)
+            end_beat = record.end_bit // 10 // rs.SYMBOLS_PER_BEAT
+            self._frame(verdict_cycle + end_beat, record, beat_cycles[end_beat] & c.TIME_MASK)
 
-    def _frame(self, stamp, record):
+    def _frame(self, stamp, record, end_time=0):
         self._event(stamp, "frame", record=record)
         self._count("FRAMES", 1, True)
         if not record.intact:
@@ -324,7 +337,7 @@ class Partition:
         if record.intact and record.retry and record.kind in (frames.KIND_ACK, frames.KIND_NAK):
             nak = record.kind == frames.KIND_NAK
             self._event(stamp, "ack_out", nak=nak, lane=record.lane, seq=record.seq,
-                        time=record.arrival_time)
+                        time=record.arrival_time, end_time=end_time)
             if nak:
                 self._trigger(stamp, c.TRIG_NAK)
         heapq.heappush(self.tracker_queue,
@@ -354,17 +367,41 @@ class Partition:
         # disarm drops only what comes after it.
         stamp = now + self.decode_latency + rs.BEATS - 1
         heapq.heappush(self.tracker_queue,
-                       (stamp + c.ACK_ROUTE_CYCLES, 0, next(self.sequence), "arm", armed))
+                       (stamp + c.ACK_ROUTE_CYCLES, 0, next(self.sequence), "arm", (armed, now)))
+
+    def _bound_recent(self, bound, now):
+        return bound is not None and now - bound[1] < REPLY_AGE_LIMIT
+
+    def _reply_taken(self, arrival_time, now):
+        after_from = (not self._bound_recent(self.reply_from, now)
+                      or c.time_difference(arrival_time, self.reply_from[0]) >= 0)
+        if self.tracker_armed:
+            return after_from
+        before_until = (self._bound_recent(self.reply_until, now)
+                        and c.time_difference(arrival_time, self.reply_until[0]) < 0)
+        return self.reply_window and after_from and before_until
 
     def _run_tracker(self, now):
         while self.tracker_queue and self.tracker_queue[0][0] <= now:
             due, _, _, kind, payload = heapq.heappop(self.tracker_queue)
             if kind == "arm":
-                self.tracker_armed = payload
-                if payload and self.tracker is not None:
+                armed, start = payload
+                bound = (start & c.TIME_MASK, start)
+                if armed:
+                    self.reply_from = bound
+                    self.reply_window = False
+                else:
+                    self.reply_until = bound
+                    self.reply_window = self.tracker_armed
+                self.tracker_armed = armed
+                if armed and self.tracker is not None:
                     self.tracker.arm(list(self.lane_share))
                 continue
-            if self.tracker is None or not self.tracker_armed:
+            if self.tracker is None:
+                continue
+            if kind == "ack" and not self._reply_taken(payload.get("end_time", payload["time"]), now):
+                continue
+            if kind != "ack" and not self.tracker_armed:
                 continue
             if kind == "ack":
                 outcomes = self.tracker.apply_ack(payload["nak"], payload["lane"], payload["seq"],

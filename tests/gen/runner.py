@@ -121,7 +121,7 @@ class PartitionRun:
                 self.events.append([(self.epoch, event.cycle), 2, fields["lane"], fields["seq"], int(fields["nak"]),
                                     NO_TIME, self.timeline.line(fields["time"]), False])
                 if self.loopback:
-                    ack = {key: fields[key] for key in ("nak", "lane", "seq", "time")}
+                    ack = {key: fields[key] for key in ("nak", "lane", "seq", "time", "end_time")}
                     self.model.ack_in(ack, event.cycle + c.ACK_ROUTE_CYCLES)
             elif event.name == "replay":
                 self.seen["replays"] += 1

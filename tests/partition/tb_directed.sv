@@ -36,6 +36,7 @@ module tb_directed;
   logic [3:0]   blk_data;
   logic         blk_error;
   logic [17:0]  blk_time;
+  logic [17:0]  blk_end_time;
   logic         marker_found;
 
   logic         frm_valid;
@@ -73,6 +74,7 @@ module tb_directed;
     .dec_data     (dec_data),
     .dec_fail     (1'b0),
     .dec_time     (dec_time),
+    .dec_beat_time (dec_time),
     .blk_valid    (blk_valid),
     .blk_first    (blk_first),
     .blk_last     (blk_last),
@@ -80,8 +82,13 @@ module tb_directed;
     .blk_data     (blk_data),
     .blk_error    (blk_error),
     .blk_time     (blk_time),
+    .blk_end_time (blk_end_time),
     .marker_found (marker_found)
   );
+
+  logic [17:0] line_time = 18'd0;
+
+  always @(posedge core_clk) line_time <= line_time + 18'd1;
 
   frame_parser u_parser (
     .core_clk        (core_clk),
@@ -94,8 +101,10 @@ module tb_directed;
     .blk_data        (blk_data),
     .blk_error       (blk_error),
     .blk_time        (blk_time),
+    .blk_end_time    (blk_end_time),
     .abort           (abort),
     .armed           (armed),
+    .line_time       (line_time),
     .retry_ethertype (16'h88B5),
     .frm_valid       (frm_valid),
     .frm_intact      (frm_intact),
@@ -112,6 +121,7 @@ module tb_directed;
     .ack_lane        (ack_lane),
     .ack_seq         (ack_seq),
     .ack_time        (ack_time),
+    .ack_end_time    (),
     .crc_event       (crc_event),
     .nak_event       (nak_event),
     .frames_ended    (frames_ended),
@@ -119,7 +129,10 @@ module tb_directed;
     .crc_errors      (crc_errors),
     .other_frame     (other_frame),
     .progress_time   (progress_time),
-    .line_armed      (line_armed)
+    .line_armed      (line_armed),
+    .line_change     (),
+    .line_change_level (),
+    .line_change_time  ()
   );
 
   // A 66b block without its sync header

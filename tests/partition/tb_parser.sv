@@ -40,6 +40,7 @@ module tb_parser;
   logic [3:0]   blk_data;
   logic         blk_error;
   logic [17:0]  blk_time;
+  logic [17:0]  blk_end_time;
   logic         marker_found;
 
   logic         frm_valid;
@@ -77,6 +78,7 @@ module tb_parser;
     .dec_data     (dec_data),
     .dec_fail     (dec_fail),
     .dec_time     (dec_time),
+    .dec_beat_time (dec_time),
     .blk_valid    (blk_valid),
     .blk_first    (blk_first),
     .blk_last     (blk_last),
@@ -84,8 +86,13 @@ module tb_parser;
     .blk_data     (blk_data),
     .blk_error    (blk_error),
     .blk_time     (blk_time),
+    .blk_end_time (blk_end_time),
     .marker_found (marker_found)
   );
+
+  logic [17:0] line_time = 18'd0;
+
+  always @(posedge core_clk) line_time <= line_time + 18'd1;
 
   frame_parser u_parser (
     .core_clk        (core_clk),
@@ -98,8 +105,10 @@ module tb_parser;
     .blk_data        (blk_data),
     .blk_error       (blk_error),
     .blk_time        (blk_time),
+    .blk_end_time    (blk_end_time),
     .abort           (abort),
     .armed           (armed),
+    .line_time       (line_time),
     .retry_ethertype (16'h88B5),
     .frm_valid       (frm_valid),
     .frm_intact      (frm_intact),
@@ -116,6 +125,7 @@ module tb_parser;
     .ack_lane        (ack_lane),
     .ack_seq         (ack_seq),
     .ack_time        (ack_time),
+    .ack_end_time    (),
     .crc_event       (crc_event),
     .nak_event       (nak_event),
     .frames_ended    (frames_ended),
@@ -123,7 +133,10 @@ module tb_parser;
     .crc_errors      (crc_errors),
     .other_frame     (other_frame),
     .progress_time   (progress_time),
-    .line_armed      (line_armed)
+    .line_armed      (line_armed),
+    .line_change     (),
+    .line_change_level (),
+    .line_change_time  ()
   );
 
   int errors = 0;

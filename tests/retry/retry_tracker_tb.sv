@@ -59,6 +59,10 @@ module retry_tracker_tb;
     .core_rst_n           (rst_n),
     .scan_en              (1'b0),
     .armed                (armed),
+    .line_change          (1'b0),
+    .line_change_level    (1'b0),
+    .line_change_time     (18'd0),
+    .line_time            (18'd0),
     .lane_share           (lane_share),
     .frm_valid            (frm_valid),
     .frm_intact           (frm_intact),
@@ -75,6 +79,7 @@ module retry_tracker_tb;
     .ack_in_nak           (ack_in_nak),
     .ack_in_lane          (ack_in_lane),
     .ack_in_seq           (ack_in_seq),
+    .ack_in_end_time      (18'd0),
     .evt_replay_valid     (evt_replay_valid),
     .evt_replay_lane      (evt_replay_lane),
     .evt_replay_seq       (evt_replay_seq),
@@ -137,6 +142,7 @@ module retry_tracker_tb;
   tracker_model model;
   line_t        line_history [HISTORY];
   bit           effective [HISTORY];
+  bit           out_of_reset [HISTORY];
   bit           armed_before;
   outputs_t     expected [longint];
   frame_outcome_t held_outcome;
@@ -216,9 +222,9 @@ module retry_tracker_tb;
     frame_ok = 1;
     for (longint y = t; y <= cycle; y++)
       frame_ok &= effective[y % HISTORY];
-    reply_ok = 1;
-    for (longint y = t + FRAME_DELAY; y <= cycle; y++)
-      reply_ok &= effective[y % HISTORY];
+    // a reply is taken or dropped in the cycle it reaches the tracker, and
+    // only a reset clears it after that
+    reply_ok = effective[(t + FRAME_DELAY) % HISTORY] && out_of_reset[cycle % HISTORY];
 
     if (l.reply && reply_ok) begin
       r = model.reply(l.reply_lane, l.nak, l.reply_seq);
@@ -302,6 +308,7 @@ module retry_tracker_tb;
     armed = armed_next;
     line_history[cycle % HISTORY] = next_line;
     effective[cycle % HISTORY] = armed && rst_n;
+    out_of_reset[cycle % HISTORY] = rst_n;
 
     frm_valid = next_line.frame;
     frm_intact = next_line.intact;

@@ -22,6 +22,7 @@ module dir_xcheck_tb;
   reg          ack_in_nak = 1'b0;
   reg  [2:0]   ack_in_lane = 3'd0;
   reg  [11:0]  ack_in_seq = 12'd0;
+  reg  [17:0]  ack_in_end_time = 18'd0;
   reg          scan_en = 1'b0;
   reg  [15:0]  scan_in = 16'd0;
 
@@ -37,6 +38,7 @@ module dir_xcheck_tb;
   wire [2:0]   ack_out_lane;
   wire [11:0]  ack_out_seq;
   wire [17:0]  ack_out_time;
+  wire [17:0]  ack_out_end_time;
   wire         evt_verdict_valid;
   wire         evt_verdict_fail;
   wire [3:0]   evt_verdict_count;
@@ -77,10 +79,12 @@ module dir_xcheck_tb;
     .ack_out_lane         (ack_out_lane),
     .ack_out_seq          (ack_out_seq),
     .ack_out_time         (ack_out_time),
+    .ack_out_end_time     (ack_out_end_time),
     .ack_in_valid         (ack_in_valid),
     .ack_in_nak           (ack_in_nak),
     .ack_in_lane          (ack_in_lane),
     .ack_in_seq           (ack_in_seq),
+    .ack_in_end_time      (ack_in_end_time),
     .evt_verdict_valid    (evt_verdict_valid),
     .evt_verdict_fail     (evt_verdict_fail),
     .evt_verdict_count    (evt_verdict_count),

@@ -148,14 +148,16 @@ estimate, with the 10% derate that sign-off applies.
   last armed codeword, and the partition's resets run paused before each disarm to avoid it. The model
   now takes arm changes in line order, the run disarms right after codewords that end replayed frames,
   and the RTL agrees.
-- Arm changes are put in line order with four limits (`runs/rtl_repairs.rst`). Two arm changes of one
-  link within one decode latency are merged into the later one in the link pair, so a replay that
-  arrived between them can meet the timer of a NAK from before the first. A break that the parser
-  folds into the one before it (at most 33 cycles apart) takes that break's place, so such an arm change
-  can be up to 33 cycles early against the other direction's replies. A reply carried by a codeword with
-  gaps between its beats reaches the tracker later than the fixed break delay assumes, so it can land
-  behind an arm change that followed it on the line. A timer that a disarm made stale ends only at the
-  2^17-cycle age while its direction stays disarmed, with its clock running and no result.
+- Arm changes are put in line order, against the other direction's NAKs, replays and replies, with
+  these limits. The link keeps the start-beat times of its last five arm changes, so a NAK reported
+  after five or more arm changes of its link since its arrival starts no timer. A reply that reaches
+  the tracker only after its partition has been disarmed and armed again is dropped, since the arming
+  cleared the lanes of the reply's armed period; its codeword must pause for longer than the partition
+  stays disarmed, or the two changes must fall into one break of the parser (at most 33 cycles apart),
+  which applies the arming up to 33 cycles before its own line position. An arming and a disarm in one
+  such break leave the tracker no armed period for the replies between them. A timer that a disarm
+  made stale ends only at the 2^17-cycle age while its direction stays disarmed, with its clock running
+  and no result.
 - An ACK or NAK that is damaged at the tap alone is lost to the tracker but reaches the sender, so the
   tracker can count a false window or replay order error (`doc/interface.rst`, Known limitations). No
   test covers it, since the case generators' senders drop damaged replies too.
