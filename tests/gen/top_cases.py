@@ -31,12 +31,17 @@ class TopCase:
         self.lines_files = list(self.files)
         self.setup = []
         self.actions = []
+        self.model_actions = []
         self.checks = {}
         self.tail_cycles = 0
         self.run = None
 
-    def action(self, kind, value=0, address=0, line=None):
-        self.actions.append((self.streams[0].cycle if line is None else line, kind, address, value))
+    def action(self, kind, value=0, address=0, line=None, lands=0):
+        """A bench action at a stream line. The model takes it `lands` lines
+        later, where a register write reaches the core."""
+        at = self.streams[0].cycle if line is None else line
+        self.actions.append((at, kind, address, value))
+        self.model_actions.append((at + lands, kind, address, value))
 
     def all(self, method, *arguments, **options):
         for stream in self.streams:
@@ -49,7 +54,7 @@ class TopCase:
             stream.idle(length - stream.cycle)
 
     def finish(self):
-        self.run = TopRun(self.streams, self.setup, self.actions, self.checks, self.tail_cycles).run()
+        self.run = TopRun(self.streams, self.setup, self.model_actions, self.checks, self.tail_cycles).run()
         return self
 
     def write(self, out, streams=True):
