@@ -832,6 +832,7 @@ module lrc_top_tb;
       "breaks": test_breaks();
       "shares": test_shares();
       "arm_order": test_arm_order();
+      "arm_timers": test_arm_timers();
       "reset_ack": test_reset_ack();
       default: fail($sformatf("unknown test %s", test));
     endcase
@@ -1289,6 +1290,24 @@ module lrc_top_tb;
     run_segment("arm order: disarm under the other direction's ACK");
     segment = 2;
     run_segment("arm order: retry timers across an arm change", AGE_LIMIT + 400);
+  endtask
+
+  // NAKs whose timers a disarm leaves running, then the link armed again
+  // with one partition's start beat ahead of the other's
+  task automatic test_arm_timers();
+    watchdog_cycles = 80000;
+    use_streams("", "top_timers");
+    start_case("top_timers");
+    segment = 0;
+    run_segment("arm timers: a side first by 1 to 32 cycles, window 300");
+    segment = 1;
+    run_segment("arm timers: a side first by 9 to 33 cycles, b side first by 17, window 300");
+    segment = 2;
+    run_segment("arm timers: a side first by 4 to 31 cycles, window 300");
+    segment = 3;
+    run_segment("arm timers: a side first by 7 to 28 cycles, b side first by 1, window 300");
+    segment = 4;
+    run_segment("arm timers: first armed codeword replays the NAK's frame, window 20000");
   endtask
 
   localparam logic [31:0] TOP_INFO_VALUE = DECODE_LATENCY | (PARTITIONS << 8);

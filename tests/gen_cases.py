@@ -38,6 +38,7 @@ def main():
         "top_breaks": lambda rng: top_cases.breaks(args.out, rng),
         "top_shares": lambda rng: top_cases.shares(args.out, rng),
         "top_order": lambda rng: top_cases.order(args.out, rng),
+        "top_timers": lambda rng: top_cases.timers(args.out, rng),
     }
     chosen = args.names or list(cases)
     for number, name in enumerate(cases):

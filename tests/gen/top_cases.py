@@ -651,3 +651,143 @@ def order(out, rng):
     if ack_frame.end_slot != 0 or not 8 <= ack_frame.last_block < 12:
         raise AssertionError("top_order: the ACK frame does not end in beat 3 or 4 of its codeword")
     return case
+
+
+# Lines from an ARM write's action line to the first line whose start beat
+# applies it, for an action line a multiple of 8 lines into its segment
+ARM_WRITE_LANDS = 28
+
+
+def take_rules(case, rules):
+    """Replace the model's figures with the ones that the rules give, and say
+    where the model differs."""
+    expected = []
+    for segment, address, value in case.run.expected:
+        wanted = rules.get((segment, address), value)
+        if wanted != value:
+            print(f"{case.name}: segment {segment} address 0x{address:04x} expects {wanted}, "
+                  f"the model gives {value}")
+        expected.append((segment, address, wanted))
+    case.run.expected = expected
+
+
+def arm_write(case, value, first_line, landing):
+    """Write ARM so that the start beats from about `landing` on apply it.
+
+    A segment starts at a fixed phase of reg_clk, since the register
+    accesses before it end on a reg_clk edge, and reg_clk is eight core
+    cycles. An action line a multiple of 8 lines into the segment therefore
+    puts the write at the partitions exactly ARM_WRITE_LANDS lines later,
+    and the model takes it there. Returns that line.
+    """
+    line = first_line + (landing - ARM_WRITE_LANDS - first_line) // 8 * 8
+    case.action(ACT_ARM, value, line=line, lands=ARM_WRITE_LANDS)
+    return line + ARM_WRITE_LANDS
+
+
+def timers(out, rng):
+    """Retry timers of NAKs that a disarm leaves running, with the link armed
+    again one partition ahead of the other.
+
+    In every segment a_k carries data frames of one lane and b_k then a NAK
+    of the last of them. About 400 cycles later all eight partitions take
+    the disarm at one start beat, so that each link's timer is running and
+    a_k has carried no codeword since the NAK. The arming start beats come
+    1,000 to 3,000 cycles later, a_k's `lead` cycles ahead of b_k's (behind
+    it where negative). In the last segment a_k's first armed codeword holds
+    frames f, f + 3 and f + 1 of the lane, and f + 1 is reported as a replay
+    of the NAK's restart point. No timer may count or trigger.
+    """
+    case = TopCase("top_timers")
+    streams = case.streams
+    idle_words = Script(rng, 1).build(4).directions[0].slots
+    segments = [
+        (300, 1000, (1, 2, 17, 32), False),
+        (300, 2200, (33, 9, 25, -17), False),
+        (300, 1600, (4, 12, 24, 31), False),
+        (300, 2800, (7, 20, 28, -1), False),
+        (20000, 3000, (1, 17, 33, -17), True),
+    ]
+
+    def send(n, slot):
+        streams[n].codeword(slot.received, clean=slot.clean)
+
+    for segment, (window, gap, leads, replays) in enumerate(segments):
+        first_line = streams[0].cycle
+
+        # One codeword on every partition, which arms it in the first segment
+        case.all("idle", 40)
+        for n in range(8):
+            send(n, idle_words[0])
+
+        # Data frames of one lane on a_k, then the NAK of the last on b_k
+        armed_words = []
+        for k in range(c.LINKS):
+            lane = (3 * segment + k) % 8
+            first = rng.randrange(16, 4000)
+            script = Script(rng, 2)
+            script.data(0, 0, lane, first - 2, count=3)
+            script.nak(1, 1, lane, first, name="nak")
+            if replays:
+                script.replay(2, 0, lane, first)
+                script.data(2, 0, lane, first + 3)
+                script.data(2, 0, lane, first + 1)
+            traffic = script.build(3)
+            if script.named["nak"].start_slot != 1 or any(
+                    frame.start_slot != frame.end_slot for frame in traffic.directions[0].frames):
+                raise AssertionError("top_timers: a frame left its codeword")
+            send(k, traffic.directions[0].slots[0])
+            streams[k + 4].idle(50)
+            send(k + 4, traffic.directions[1].slots[1])
+            armed_words.append(traffic.directions[0].slots[2] if replays else idle_words[2])
+
+        # Disarm every partition at one start beat 400 cycles after the NAKs
+        nak_line = streams[4].cycle - rs.BEATS
+        disarming = nak_line + 400
+        arm_write(case, 0x0, first_line, disarming - 60)
+        for n in range(8):
+            streams[n].idle(disarming - streams[n].cycle)
+            send(n, idle_words[1])
+
+        # Arm again, a_k lead cycles ahead of b_k
+        arming = streams[0].cycle + gap
+        arm_write(case, 0xF, first_line, arming - 100)
+        for k, lead in enumerate(leads):
+            streams[k].idle(arming - max(lead, 0) - streams[k].cycle)
+            streams[k + 4].idle(arming - max(-lead, 0) - streams[k + 4].cycle)
+            for word in (armed_words[k], idle_words[3], idle_words[0]):
+                send(k, word)
+            for word in (idle_words[2], idle_words[3], idle_words[0]):
+                send(k + 4, word)
+        case.align()
+        case.all("idle", 100)
+        case.all("hold")
+
+        case.setup += [
+            (segment, TOP | c.ARM, 0xF),
+            (segment, TOP | c.RETRY_WINDOW, window),
+            (segment, TOP | c.TRIG_OUT_SEL, 0xCBA9),
+            (segment, TOP | c.TRIG_CTRL, 0xF0),
+            (segment, TOP | c.TRIG_STATUS, 0x1FF),
+        ]
+        for k in range(c.LINKS):
+            case.setup += [(segment, TOP | (c.RETRY_LATE + k), 0), (segment, TOP | (c.RETRY_TIMELY + k), 0)]
+
+    counters = [c.COUNTER_ADDRESS[name] for name in
+                ("CODEWORDS", "FRAMING_ERRORS", "FRAMES", "ORDER_ERRORS", "REPLAYS_UNVERIFIED", "UNVERIFIABLE")]
+    for segment in range(len(segments)):
+        case.checks[segment] = {"counters": counters,
+                                "top": TOP_COUNTERS + [TOP | c.TRIG_STATUS, TOP | c.ARM_STATUS]}
+    case.finish()
+
+    # Take the timer results from the rules: the disarm cleared every timer,
+    # so nothing counts, fires or freezes, whichever side arms first
+    rules = {}
+    for segment in range(len(segments)):
+        rules[(segment, TOP | c.TRIG_STATUS)] = 0
+        for k in range(c.LINKS):
+            rules[(segment, TOP | (c.RETRY_LATE + k))] = 0
+            rules[(segment, TOP | (c.RETRY_TIMELY + k))] = 0
+            rules[(segment, SEEN_PULSES + k)] = 0
+    take_rules(case, rules)
+    return case
