@@ -833,6 +833,7 @@ module lrc_top_tb;
       "shares": test_shares();
       "arm_order": test_arm_order();
       "arm_timers": test_arm_timers();
+      "arm_replies": test_arm_replies();
       "reset_ack": test_reset_ack();
       default: fail($sformatf("unknown test %s", test));
     endcase
@@ -1308,6 +1309,20 @@ module lrc_top_tb;
     run_segment("arm timers: a side first by 7 to 28 cycles, b side first by 1, window 300");
     segment = 4;
     run_segment("arm timers: first armed codeword replays the NAK's frame, window 20000");
+  endtask
+
+  // Disarms against the other direction's ACKs: folded into an earlier
+  // break, and during a pause of the other direction's codeword
+  task automatic test_arm_replies();
+    watchdog_cycles = 30000;
+    use_streams("", "top_replies");
+    start_case("top_replies");
+    segment = 0;
+    run_segment("arm replies: disarm folded into an earlier break, p 10 to 32");
+    segment = 1;
+    run_segment("arm replies: disarm folded into an earlier break, p 11 to 29");
+    segment = 2;
+    run_segment("arm replies: disarm during a pause of the other direction's codeword");
   endtask
 
   localparam logic [31:0] TOP_INFO_VALUE = DECODE_LATENCY | (PARTITIONS << 8);

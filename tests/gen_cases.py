@@ -39,6 +39,7 @@ def main():
         "top_shares": lambda rng: top_cases.shares(args.out, rng),
         "top_order": lambda rng: top_cases.order(args.out, rng),
         "top_timers": lambda rng: top_cases.timers(args.out, rng),
+        "top_replies": lambda rng: top_cases.replies(args.out, rng),
     }
     chosen = args.names or list(cases)
     for number, name in enumerate(cases):
