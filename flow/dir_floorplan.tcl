@@ -131,8 +131,20 @@ set grid_y 2.16
 set grid_x 0.432
 set core_height [expr {ceil($height / $grid_y) * $grid_y}]
 set core_width [expr {ceil(($cell_area / $utilization + $blocked) / $core_height / $grid_x) * $grid_x}]
+puts [format "floorplan: %.3f x %.3f um of core for %.0f%% of the rows" $core_width $core_height [expr {100 * $utilization}]]
+
+# Hold the outline that was fixed at RTL freeze, 218.16 x 149.04 um. Later
+# RTL changes fill its rows a little more, up to the bound below.
+set core_width 213.84
+set core_height 144.72
 set west [pack_columns $west_groups $core_height $stack_gap]
 set east [pack_columns $east_groups $core_height $stack_gap]
+set blocked [expr {[blocked_area $west $halo $pin_channel $core_height] + [blocked_area $east $halo $pin_channel $core_height]}]
+set fill [expr {$cell_area / ($core_width * $core_height - $blocked)}]
+puts [format "floorplan: the fixed outline's rows start %.1f%% full" [expr {100 * $fill}]]
+if {$fill > 0.50} {
+    error "floorplan: the cells need more than 50% of the fixed outline's rows"
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, %d west and %d east macro columns" \
