@@ -740,10 +740,10 @@ in ``RETRY_LATE`` and is a trigger source of its link.
 
 A timer whose NAK arrived before an arm change of its link is judged against the first change after
 that arrival, whenever the NAK is reported. It still meets a replay that arrived before that change,
-and fires late by progress from before it. Progress at or after that change, the NAK's age, or a
-second arm change after that change ends it without a result, and no replay from after that change
-reaches it. The link keeps the start-beat times of its last three arm changes. A NAK that arrived
-before all three starts no timer, since the change that should clear it may no longer be kept.
+and fires late by progress from before it. Progress at or after that change, the NAK's age, or the
+next arm change of the link ends it without a result, so that no progress or replay from after its
+change reaches it. A NAK that is reported only after two arm changes of its link have followed its
+arrival starts no timer, for the same reason.
 
 Each partition's tracker takes a reply of the opposite partition by its position on the line, the
 arrival time of the beat that holds the end of the reply (``ack_in_end_time``), whatever the gaps in

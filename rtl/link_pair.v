@@ -81,14 +81,13 @@ module link_pair (
         .time_now     (time_now)
     );
 
-    // Keep the start-beat times of the last three arm changes of the link,
-    // each for two to the 17 cycles. armed_change comes two cycles after the
-    // start beat, and the partitions count time from the same reset as
-    // time_now.
+    // Keep the start-beat times of the last two arm changes of the link, each
+    // for two to the 17 cycles. armed_change comes two cycles after the start
+    // beat, and the partitions count time from the same reset as time_now.
     wire        armed_change = armed != armed_before;
-    reg  [17:0] change_time [0:2];
-    reg  [2:0]  change_recent;
-    wire [2:0]  change_old;
+    reg  [17:0] change_time [0:1];
+    reg  [1:0]  change_recent;
+    wire [1:0]  change_old;
 
     // Clock the history while a change comes in or a kept one is recent
     wire        history_clk;
@@ -96,14 +95,14 @@ module link_pair (
     clock_gate u_history_gate (
         .clk         (core_clk),
         .rst_n       (core_reset_n),
-        .enable      (armed_change || change_recent != 3'd0),
+        .enable      (armed_change || change_recent != 2'd0),
         .test_enable (scan_en),
         .gated_clk   (history_clk)
     );
 
     genvar h;
 
-    for (h = 0; h < 3; h = h + 1) begin : g_history
+    for (h = 0; h < 2; h = h + 1) begin : g_history
         wire [17:0] age = time_now - change_time[h];
         wire        recent_in;
         wire [17:0] time_in;
@@ -251,45 +250,36 @@ module link_pair (
             assign progress = b_progress;
         end
 
-        // Order the NAK, the replay and the progress time against the kept
-        // changes
-        wire [2:0]  nak_before_change;
-        wire [1:0]  replay_before_change;
-        wire [1:0]  progress_after_change;
+        // Order the NAK against both kept changes, and the replay and the
+        // progress time against the last one
+        wire [1:0]  nak_before_change;
+        wire [17:0] replay_offset = replay_arrival - change_time[0];
+        wire [17:0] progress_offset = progress - change_time[0];
+        wire        replay_before_change = change_recent[0] && replay_offset[17];
+        wire        progress_after_change = !change_recent[0] || !progress_offset[17];
 
-        for (h = 0; h < 3; h = h + 1) begin : g_order
+        for (h = 0; h < 2; h = h + 1) begin : g_order
             wire [17:0] nak_offset = nak_arrival - change_time[h];
 
             assign nak_before_change[h] = change_recent[h] && nak_offset[17];
-
-            if (h < 2) begin : g_newer
-                wire [17:0] replay_offset = replay_arrival - change_time[h];
-                wire [17:0] progress_offset = progress - change_time[h];
-
-                assign replay_before_change[h] = change_recent[h] && replay_offset[17];
-                assign progress_after_change[h] = !change_recent[h] || !progress_offset[17];
-            end
         end
 
-        // A stale timer names the change that cleared it, the first after its
-        // NAK's arrival, by its place among the two newest. It is dropped
-        // without a result once two later changes have come. A NAK that arrived
-        // before the third kept change starts no timer, since an older change
-        // that is no longer kept may lie after it.
+        // A timer whose NAK arrived before the last change is stale: that
+        // change cleared it. It is dropped without a result at the next
+        // change, so that nothing from after its own change reaches it. A NAK
+        // that arrived before both kept changes, or whose change is pushed
+        // back in the cycle it comes, starts no timer for the same reason.
         wire        nak_stale = nak_before_change[0];
-        wire        nak_clear_index = nak_before_change[1];
-        wire        nak_lost = nak_clear_index && armed_change;
-        wire        nak_taken = nak_valid && !nak_before_change[2] && !nak_lost;
+        wire        nak_taken = nak_valid && !nak_before_change[1] && !(nak_stale && armed_change);
 
         reg  [7:0]  running;
         reg  [7:0]  stale;
-        reg  [7:0]  clear_index;
         reg  [11:0] expected_seq [0:7];
         reg  [17:0] nak_time [0:7];
         wire [7:0]  replay_hit;
         wire [7:0]  start_mask = nak_taken ? 8'd1 << nak_lane : 8'd0;
         wire [7:0]  replay_select = replay_valid ? 8'd1 << replay_lane : 8'd0;
-        wire [7:0]  history_drop = {8{armed_change}} & stale & clear_index;
+        wire [7:0]  history_drop = {8{armed_change}} & stale;
 
         // Touched lanes, a superset of the lanes that change this cycle
         wire [7:0]  touch = start_mask | replay_select;
@@ -301,7 +291,7 @@ module link_pair (
 
         for (v = 0; v < 8; v = v + 1) begin : g_lane
             assign replay_hit[v] = replay_select[v] && running[v] && expected_seq[v] == replay_seq
-                                   && (stale[v] ? replay_before_change[clear_index[v]] : !replay_before_change[0]);
+                                   && stale[v] == replay_before_change;
         end
 
         wire        replay_match = replay_hit != 8'd0;
@@ -311,7 +301,6 @@ module link_pair (
         reg         snap_valid;
         reg  [2:0]  snap_lane;
         reg  [17:0] snap_time;
-        reg         snap_clear_index;
         reg         diff_valid;
         reg  [2:0]  diff_lane;
         reg  [17:0] elapsed;
@@ -344,8 +333,7 @@ module link_pair (
                 running <= start_mask | (running & ~replay_hit & ~scan_hit & ~history_drop);
         end
 
-        // Mark a timer stale at the first arm change after its NAK arrived,
-        // and follow that change's place as the history moves on
+        // Mark a timer stale at the first arm change after its NAK arrived
         integer lane;
 
         always @(posedge timer_clk) begin
@@ -353,13 +341,6 @@ module link_pair (
                 stale <= 8'd0;
             else
                 stale <= (start_mask & {8{nak_stale}}) | (stale & ~start_mask) | {8{armed_change}};
-        end
-
-        always @(posedge timer_clk) begin
-            if (armed_change)
-                clear_index <= (start_mask & {8{nak_stale}}) | (stale & ~start_mask);
-            else
-                clear_index <= (start_mask & {8{nak_clear_index}}) | (clear_index & ~start_mask);
         end
 
         always @(posedge timer_clk) begin
@@ -390,10 +371,9 @@ module link_pair (
         always @(posedge timer_clk) begin
             snap_lane <= scan_lane;
             snap_time <= nak_time[scan_lane];
-            snap_clear_index <= clear_index[scan_lane];
             diff_lane <= snap_lane;
             elapsed <= progress - snap_time;
-            diff_after <= progress_after_change[snap_clear_index];
+            diff_after <= progress_after_change;
             age <= time_now - snap_time;
             fire_lane <= diff_lane;
             fire_silent <= !diff_late;
@@ -402,8 +382,7 @@ module link_pair (
         // A NAK that restarts a running timer first judges the old one against
         // the progress time, because the scan may not have reached it yet. Only
         // a timer cleared by the same change, or neither, is judged.
-        wire        restart_same = stale[nak_lane] ? nak_stale && clear_index[nak_lane] == nak_clear_index : !nak_stale;
-        wire [7:0]  restart_hit = start_mask & running & ~replay_hit & {8{restart_same}};
+        wire [7:0]  restart_hit = start_mask & running & ~replay_hit & ~(stale ^ {8{nak_stale}});
         wire        restart = restart_hit != 8'd0;
 
         // Judge closed and restarted timers over two cycles
@@ -443,7 +422,7 @@ module link_pair (
             judge_scan <= close_scan;
             judge_delay <= close_arrival - close_nak_time;
             restart_nak_time <= nak_time[nak_lane];
-            restart_dropped <= stale[nak_lane] && progress_after_change[clear_index[nak_lane]];
+            restart_dropped <= stale[nak_lane] && progress_after_change;
             restart_progress <= progress;
             restart_elapsed <= restart_progress - restart_nak_time;
             restart_judge_dropped <= restart_dropped;

@@ -48,7 +48,6 @@ class Timer:
     started: int
     stale: bool = False
     clear_time: int = 0
-    clear_index: int = 0
 
 
 @dataclass
@@ -79,15 +78,12 @@ class RetryTimers:
     change turns stale at the first change after the NAK: it still meets the
     replays that arrived before that change and fires by progress from
     before it, and is dropped without a result once the progress passes that
-    change, by age, or once two later changes have come. The last HISTORY
-    changes are kept, each for 2^17 cycles. A NAK that arrived before the
-    oldest of them may lie before an older change that is no longer kept, so
-    it starts no timer, and so does one whose first later change is the
-    oldest.
+    change, by age, or at the next change. The last two changes are kept,
+    each for 2^17 cycles. A NAK that arrived before both starts no timer.
     """
 
     AGE_LIMIT = 1 << (c.TIME_BITS - 1)
-    HISTORY = 3
+    HISTORY = 2
 
     def __init__(self, link):
         self.link = link
@@ -103,14 +99,11 @@ class RetryTimers:
             return
         time = arrival_time & c.TIME_MASK
         for key, timer in list(self.timers.items()):
-            if not timer.stale:
-                timer.stale = True
-                timer.clear_time = time
-                timer.clear_index = 0
-            elif timer.clear_index + 1 >= self.HISTORY - 1:
+            if timer.stale:
                 del self.timers[key]
             else:
-                timer.clear_index += 1
+                timer.stale = True
+                timer.clear_time = time
         self.changes.insert(0, (time, cycle))
         del self.changes[self.HISTORY:]
 
@@ -121,17 +114,12 @@ class RetryTimers:
         return self._recent(index, cycle) and c.time_difference(arrival_time, self.changes[index][0]) < 0
 
     def _first_change_after(self, arrival_time, cycle):
-        """(taken, stale, clear_time, clear_index) of a NAK that arrived at arrival_time."""
-        before = [self._before(arrival_time, index, cycle) for index in range(self.HISTORY)]
-        if before[self.HISTORY - 1]:
-            return False, False, 0, 0
-        if not before[0]:
-            return True, False, 0, 0
-        clear_index = 0
-        for index in range(1, self.HISTORY - 1):
-            if before[index]:
-                clear_index = index
-        return True, True, self.changes[clear_index][0], clear_index
+        """(taken, stale, clear_time) of a NAK that arrived at arrival_time."""
+        if self._before(arrival_time, 1, cycle):
+            return False, False, 0
+        if not self._before(arrival_time, 0, cycle):
+            return True, False, 0
+        return True, True, self.changes[0][0]
 
     def _overdue(self, timer, direction, window, now_time, cycle=None):
         progress = self.progress_time[direction]
@@ -150,16 +138,16 @@ class RetryTimers:
 
     def nak(self, cycle, direction, lane, seq, nak_time, window=c.RETRY_WINDOW_RESET, now_time=None):
         fired = []
-        taken, stale, clear_time, clear_index = self._first_change_after(nak_time, cycle)
+        taken, stale, clear_time = self._first_change_after(nak_time, cycle)
         if not taken:
             return fired
         old = self.timers.get((direction, lane))
-        if old is not None and old.stale == stale and (not stale or old.clear_index == clear_index):
+        if old is not None and old.stale == stale:
             cause = self._overdue(old, direction, window, now_time, cycle)
             if cause in ("progress", "age"):
                 fired.append(TimerOutcome(cycle, self.link, direction, lane, False, old.nak_time, old.seq,
                                           None, cause))
-        self.timers[(direction, lane)] = Timer(nak_time, seq, cycle, stale, clear_time, clear_index)
+        self.timers[(direction, lane)] = Timer(nak_time, seq, cycle, stale, clear_time)
         return fired
 
     def replay(self, cycle, direction, lane, seq, replay_time, window):

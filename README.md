@@ -149,10 +149,9 @@ estimate, with the 10% derate that sign-off applies.
   now takes arm changes in line order, the run disarms right after codewords that end replayed frames,
   and the RTL agrees.
 - Arm changes are put in line order, against the other direction's NAKs, replays and replies, with
-  these limits. The link keeps the start-beat times of its last three arm changes. A NAK reported
-  after three or more arm changes of its link since its arrival starts no timer, and a timer that an arm
-  change made stale ends without a result at the second change after it, even if progress from before
-  that change could still have made it late. A reply that reaches
+  these limits. A timer that an arm change made stale ends without a result at the next arm change of
+  its link, and a NAK reported after two arm changes of its link since its arrival starts no timer,
+  even where progress from before the first of them could still have made it late. A reply that reaches
   the tracker only after its partition has been disarmed and armed again is dropped, since the arming
   cleared the lanes of the reply's armed period; its codeword must pause for longer than the partition
   stays disarmed, or the two changes must fall into one break of the parser (at most 33 cycles apart),
