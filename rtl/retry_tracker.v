@@ -589,17 +589,28 @@ module retry_tracker (
   end
 
   // Take a reply of the current armed period, or while disarmed one that
-  // arrived before the disarm's start beat in the last armed period
+  // arrived before the disarm's start beat in the last armed period. A reply
+  // in the cycle of a change takes the bounds that the change sets.
+  wire [TIME_BITS-1:0] from_now;
+  wire [TIME_BITS-1:0] until_now;
+  wire                 from_recent_now;
+  wire                 until_recent_now;
+  wire                 window_now;
   wire [TIME_BITS-1:0] reply_from_offset;
   wire [TIME_BITS-1:0] reply_until_offset;
   wire                 reply_after_from;
   wire                 reply_before_until;
 
-  assign reply_from_offset = ack_in_end_time - reply_from;
-  assign reply_until_offset = ack_in_end_time - reply_until;
-  assign reply_after_from = ~from_recent | ~reply_from_offset[TIME_BITS-1];
-  assign reply_before_until = until_recent & reply_until_offset[TIME_BITS-1];
-  assign reply_take = ack_in_valid & reply_after_from & (armed | (reply_window & reply_before_until));
+  assign from_now = (line_change & line_change_level) ? line_change_time : reply_from;
+  assign until_now = (line_change & ~line_change_level) ? line_change_time : reply_until;
+  assign from_recent_now = (line_change & line_change_level) | from_recent;
+  assign until_recent_now = (line_change & ~line_change_level) | until_recent;
+  assign window_now = line_change ? armed_q & ~line_change_level : reply_window;
+  assign reply_from_offset = ack_in_end_time - from_now;
+  assign reply_until_offset = ack_in_end_time - until_now;
+  assign reply_after_from = ~from_recent_now | ~reply_from_offset[TIME_BITS-1];
+  assign reply_before_until = until_recent_now & reply_until_offset[TIME_BITS-1];
+  assign reply_take = ack_in_valid & reply_after_from & (armed | (window_now & reply_before_until));
 
   // Reply S1: compare with the last reply. In the cycle of arming the lanes
   // are being cleared, so the reply sees none.
