@@ -270,12 +270,27 @@ set spine [ports_like {
     trig_event* cfg_rdata* cfg_rvalid cfg_wdata* cfg_addr* cfg_write cfg_req cfg_arm
     core_rst_n core_clk scan_en
     evt_armed evt_busy evt_verdict* evt_progress_time*
-    ack_out* ack_in* evt_replay*
+    ack_out_lane* ack_out_nak ack_out_seq* ack_out_time* ack_out_valid
+    ack_in_lane* ack_in_nak ack_in_seq* ack_in_valid evt_replay*
 }]
 set spine_pitch [place_row $spine $core_lx $core_ux 0]
 puts [format "floorplan: %d spine pins %.3f um apart" [llength $spine] $spine_pitch]
-if {[llength $spine] + 194 != [llength [$block getBTerms]]} {
-    error "floorplan: [expr {[llength [$block getBTerms]] - [llength $spine] - 194}] ports have no side"
+
+# The reply end times came after the top's clock tree was built about the
+# other pins' places, so they take the half-pitch places between the retry
+# event pins and leave every other pin where it was
+set end_times [ports_like {ack_out_end_time* ack_in_end_time*}]
+set first [lsearch -exact $spine "ack_out_lane\[0\]"]
+set index 0
+foreach name $end_times {
+    set x [expr {$core_lx + ($first + $index + 1) * $spine_pitch}]
+    set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+    incr index
+}
+puts [format "floorplan: %d reply end time pins between the retry event pins" [llength $end_times]]
+if {[llength $spine] + [llength $end_times] + 194 != [llength [$block getBTerms]]} {
+    error "floorplan: [expr {[llength [$block getBTerms]] - [llength $spine] - [llength $end_times] - 194}] ports have no side"
 }
 
 # Taps within 30 um of every cell, rows kept out of the macro halos
