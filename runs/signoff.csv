@@ -3,18 +3,18 @@ lrc_dir,bench_codeword_cycles,34
 lrc_dir,bench_decode_latency_cycles,72
 lrc_dir,bench_power_from_ns,18
 lrc_dir,bench_power_to_ns,7674
-lrc_dir,cell_area_um2,14243.5
-lrc_dir,core_area_um2,31259.5
-lrc_dir,die_area_um2,32836.5
+lrc_dir,cell_area_um2,14223.5
+lrc_dir,core_area_um2,30946.9
+lrc_dir,die_area_um2,32514.6
 lrc_dir,excepted_endpoints,0
 lrc_dir,exceptions,2
-lrc_dir,hold_slack_ns,0.006458
+lrc_dir,hold_slack_ns,0.011783
 lrc_dir,period_ns,1.25
-lrc_dir,power_mw,84.5612
-lrc_dir,setup_slack_ns,0.135445
+lrc_dir,power_mw,84.6518
+lrc_dir,setup_slack_ns,0.086686
 lrc_dir,synth_cells,79694
 lrc_dir,timed_endpoints,53000
-lrc_dir,wire_length_um,669001
+lrc_dir,wire_length_um,690321
 lrc_top,bench_codeword_cycles,34
 lrc_top,bench_decode_latency_cycles,72
 lrc_top,bench_power_from_ns,376
