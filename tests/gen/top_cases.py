@@ -830,7 +830,9 @@ def replies(out, rng):
     it, and the next starts 10 cycles after it, so that no ACK straddles the
     disarm. Segment 2: b_k's last armed codeword ends four ACKs by beat 17
     and drops valid after beat 20 for 250 to 500 cycles, and a_k's disarming
-    start beat comes about 100 cycles after that codeword's start. Every ACK
+    start beat comes about 100 cycles after that codeword's start. Segment 3:
+    the disarm folds into the newest break in the cycle in which an older
+    one is applied, which sets the fold's arm change apart. Every ACK
     that ends on the line before a_k's disarming start beat, in a codeword
     that arrived before it, is due in a_k's UNVERIFIABLE.
     """
@@ -916,9 +918,48 @@ def replies(out, rng):
     case.all("idle", 100)
     case.all("hold")
 
+    # Segment 3: a_k's disarm folds into the newest break in the cycle in
+    # which the break 106 to 109 cycles before it is applied. The ACKs that
+    # end between the newest break and the disarm reach the tracker after
+    # the folded disarm has taken effect.
+    segment = len(folded) + 1
+    landing = arm_write(case, 0x0, streams[0].cycle, streams[0].cycle + 420)
+    case.all("idle", 40)
+    for k in range(c.LINKS):
+        disarming = landing + 10
+        newest = disarming - 28
+        oldest = disarming - (106 + k)
+        send(k, idle_words[0])
+        streams[k].idle(oldest - 20 - rs.BEATS - streams[k].cycle)
+        send(k, idle_words[1])
+        send(k, idle_words[2], stop_after=20)
+        send(k, idle_words[2], stop_after=20)
+        streams[k].idle(newest - streams[k].cycle)
+        send(k, idle_words[2], stop_after=disarming - newest)
+        send(k, idle_words[3])
+
+        open_line = disarming - 24
+        first = open_line - 9 * rs.BEATS
+        numbers = [rng.randrange(4096) for _ in range(8)]
+        slots, ends = ack_codewords(rng, [7] * 9 + [4, 7], numbers)
+        streams[k + 4].idle(first - streams[k + 4].cycle)
+        append_slots(streams[k + 4], slots)
+        lines = [first + index * rs.BEATS + beat for index in range(len(slots)) for beat in ends[index]]
+        arrived = [first + index * rs.BEATS < disarming for index in range(len(slots)) for _ in ends[index]]
+        if any(arrive != (line < disarming - 6) for line, arrive in zip(lines, arrived)):
+            raise AssertionError("top_replies: an ACK ends near the disarming start beat")
+        due[(segment, k)] = sum(arrived)
+        between = sum(newest < line < disarming for line in lines)
+        print(f"top_replies: link {k}: disarm at line {disarming}, {disarming - oldest} cycles after the break "
+              f"at {oldest}, folded into the break at {newest}; {due[(segment, k)]} ACKs due, {between} of them "
+              f"ending between the last two")
+    case.align()
+    case.all("idle", 200)
+    case.all("hold")
+
     counters = [c.COUNTER_ADDRESS[name] for name in
                 ("CODEWORDS", "FRAMING_ERRORS", "FRAMES", "ACK_ERRORS", "UNVERIFIABLE")]
-    for segment in range(len(folded) + 1):
+    for segment in range(len(folded) + 2):
         case.setup.append((segment, TOP | c.ARM, 0xF))
         for k in range(c.LINKS):
             case.setup.append((segment, (k << 12) | unverifiable, 0))
