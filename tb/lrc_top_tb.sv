@@ -1312,7 +1312,8 @@ module lrc_top_tb;
   endtask
 
   // Disarms against the other direction's ACKs: folded into an earlier
-  // break, and during a pause of the other direction's codeword
+  // break, during a pause of the other direction's codeword, and folded in
+  // the cycle in which an older break is applied
   task automatic test_arm_replies();
     watchdog_cycles = 30000;
     use_streams("", "top_replies");
@@ -1323,6 +1324,8 @@ module lrc_top_tb;
     run_segment("arm replies: disarm folded into an earlier break, p 11 to 29");
     segment = 2;
     run_segment("arm replies: disarm during a pause of the other direction's codeword");
+    segment = 3;
+    run_segment("arm replies: disarm folded in the cycle in which an older break is applied");
   endtask
 
   localparam logic [31:0] TOP_INFO_VALUE = DECODE_LATENCY | (PARTITIONS << 8);

@@ -1,4 +1,4 @@
-"""Shadow model of the frame parser's line-350 mutant, for its proof.
+"""Shadow model of the frame parser's line-365 mutant, for its proof.
 
     python3 tests/proof/shadow.py rtl/frame_parser.v OUT_DIR
 
@@ -27,17 +27,17 @@ lines = open(source).read().split("\n")
 chain = ["second_found", "p2_second", "p3_second", "p4_second", "p5_second",
          "second_bad_crc", "crc_event", "crc_errors"]
 word = re.compile(r"\b(" + "|".join(chain) + r")\b")
-expected = [34, 38, 287, 310, 362, 444, 490, 617, 660, 717, 751, 791, 823, 834,
-            845, 855, 859, 870, 874, 916]
+expected = [37, 41, 302, 325, 377, 462, 511, 641, 687, 747, 784, 827, 862, 873,
+            884, 894, 898, 911, 915, 966]
 found = [n + 1 for n, line in enumerate(lines) if word.search(line)]
 if found != expected:
     sys.exit("shadow: the lines that name the chain moved: %s" % found)
-if lines[349].strip() != "if (p1_term[q]) begin" or lines[353].strip() != "first_found = 1'b1;":
-    sys.exit("shadow: frame_parser.v lines 350 and 354 are not the ones that the mutant changes")
-if lines[844].strip() != "assign second_bad_crc = p5_valid & p5_second & p5_second_checked & ~p5_second_good;":
-    sys.exit("shadow: frame_parser.v line 845 is not the check of the second frame")
-if lines[918].strip() != "endmodule":
-    sys.exit("shadow: frame_parser.v does not end at line 919")
+if lines[364].strip() != "if (p1_term[q]) begin" or lines[368].strip() != "first_found = 1'b1;":
+    sys.exit("shadow: frame_parser.v lines 365 and 369 are not the ones that the mutant changes")
+if lines[883].strip() != "assign second_bad_crc = p5_valid & p5_second & p5_second_checked & ~p5_second_good;":
+    sys.exit("shadow: frame_parser.v line 884 is not the check of the second frame")
+if lines[968].strip() != "endmodule":
+    sys.exit("shadow: frame_parser.v does not end at line 969")
 
 
 def shadow(line):
@@ -51,21 +51,21 @@ def indent_of(line):
 def model(control):
     text = []
     for number, line in enumerate(lines, 1):
-        if number in (34, 38):
+        if number in (37, 41):
             text.append(line)
             continue
-        if number == 916 or number == 919:
-            if number == 919:
+        if number == 966 or number == 969:
+            if number == 969:
                 text += ASSERTIONS
             text.append(line)
             continue
         text.append(line)
         if number in expected:
             copy = shadow(line)
-            if control and number == 845:
+            if control and number == 884:
                 copy = copy.replace(" & p5_second_checked", "")
             text.append(copy)
-        if number == 354:
+        if number == 369:
             text.append(indent_of(line) + "second_found_m = 1'b1;")
     # The outputs' copies are module registers
     at = text.index("  reg        second_found;")
