@@ -234,16 +234,19 @@ Status of the covering runs
 ---------------------------
 
 Every run named above exists. The Murphi models (``make model``) and the layout runs of the top run
-outside CI. On run 82 (``runs/rtl_repairs.rst``) the tables of R13 to R16 come out within their targets:
-partition clock pins within 13.0, 9.0 and 9.0 ps at SS, TT and FF, port registers within 30 ps of the
-top's mean and the top's mean within 12.6 ps of the partitions' flops in flat timing. R13's trim of each
-leaf's spread above 20 ps is not built: the top's own flops spread over 109.4 ps at SS, and only the
-port registers and the means are bounded. ``make measure-gates`` traced that spread to the clock gates'
-own clock pins on run 70 (572.9 to 901.8 ps at SS), which the sinks behind them follow, and was not run
-again on run 82. The trials of a trim (``runs/top_clock.rst``, trials 1 to 12) brought groups 1 to 3 to
+outside CI. On run 91 (``runs/line_order.rst``) two rows of R13 to R16 miss their targets at SS: the
+partition clock pins stand 33.2 ps apart (25.0 and 20.9 ps at TT and FF, against 25) and the port
+registers up to 34.0 ps from the top's mean (against 30), because the ECO stage's trim found no feed
+without a balance stage to measure the others against. The top's mean stands within 8.9 ps of the
+partitions' flops in flat timing. Both misses stand in ``signoff/pending``; sign-off's port skew (34.5
+ps against 62.5) passes. On run 82 every row was met (13.0 ps for the pins at SS). R13's trim of each
+leaf's spread above 20 ps is not built: the top's own flops spread over 108.4 ps at SS on run 91, and
+only the port registers and the means are bounded. ``make measure-gates`` traced that spread to the
+clock gates' own clock pins on run 70 (572.9 to 901.8 ps at SS), which the sinks behind them follow, and
+was not run again. The trials of a trim (``runs/top_clock.rst``, trials 1 to 12) brought groups 1 to 3 to
 about 39 ps at the tree stage at best, since one trim stage moves a leaf by 25 to 35 ps at SS; carried
 through the whole flow, the best left the top's flops within 79.3 ps at SS. None is in the signed-off
-layout. R14's comparison of the flow's port timing with sign-off's was repeated on run 82 against
-sign-off run 83 (``make port-compare``): the inputs differ by up to 21.3 ps on hold at SS, mostly
+layout. R14's comparison of the flow's port timing with sign-off's was repeated on run 91 against
+sign-off run 92 (``make port-compare``): the inputs differ by up to 23.2 ps on hold at SS, mostly
 because the flow picks the budgets' reference register before it reads its parasitics, and the outputs
-by up to 93 ps from the timers' treatment of that register.
+by up to 88.1 ps from the timers' treatment of that register.

@@ -9,25 +9,26 @@ on its west edge, except the core clock, which enters on the north edge ("Outlin
 supply pair, VDD and VSS, fed from a flip-chip bump array on M9. The ports and registers are specified
 in doc/interface.rst, which is part of the hand-off.
 
-Both levels are signed off by the sign-off command. A ``make signoff`` from a clean clone of 6536286
-gave ``SIGNOFF PASS lrc_dir`` (run 80). The top was then laid out again by the ECO and final stages of
-c8fd1a5 from the routed database of that ``make signoff`` (run 82) and gave ``SIGNOFF PASS lrc_top``
-(run 83). The project's own checks on those layouts all passed. The hand-off is built from those
-layouts: the partition of run 78, which that clone rebuilt byte for byte, and the top of run 82. On the
-top, sign-off run 83 reads setup slacks of +53.7 ps at SS, +226.7 ps at TT and +318.5 ps at FF, hold
-slacks of +43.2, +23.9 and +13.3 ps in both modes, 15.4 ps of skew among the port registers and a static
-IR drop of 0.739% (5.17 mV) on the worse rail. LVS passes, and DRC judges no marker in the 627 of the
-die's 3,135 windows that sign-off samples. Two items stay open, neither of which fails a check: the
-flow's port timing does not agree with sign-off's (outputs up to 93 ps stricter in the flow at SS, input
-hold up to 21.3 ps more optimistic), and the top's own flops spread from 794.8 to 904.2 ps at SS because
-the planned trim of the clock leaves is not built ("Open items"). The fixed repeater sites of the design
-plan are not built either; no top net crosses a partition, so they would split none ("Routing").
+Both levels are signed off by the sign-off command. The flow laid both out from the files of 337129f
+(runs 90 and 91, ``runs/line_order.rst``), and one ``make signoff`` gave ``SIGNOFF PASS lrc_dir`` (run
+90) and ``SIGNOFF PASS lrc_top`` (run 92). The hand-off is built from those layouts. On the top, sign-off
+run 92 reads setup slacks of +36.8 ps at SS, +237.9 ps at TT and +327.7 ps at FF, hold slacks of +40.8,
++22.5 and +7.1 ps in both modes, 34.5 ps of skew among the port registers and a static IR drop of 0.751%
+(5.25 mV) on the worse rail. LVS passes, and DRC judges no marker in the 627 of the die's 3,135 windows
+that sign-off samples. Two of the project's own clock checks fail at SS on that top, the partition clock
+pins 33.2 ps apart against 25 ps and the port registers up to 34.0 ps from the top's mean against 30 ps,
+though sign-off's port skew passes. The flow's port timing does not agree with sign-off's (outputs up to
+88.1 ps stricter in the flow at SS, input hold up to 23.2 ps more optimistic), and the top's own flops
+spread from 768.6 to 877.0 ps at SS because the planned trim of the clock leaves is not built ("Open
+items"). The fixed repeater sites of the design plan are not built either; no top net crosses a
+partition, so they would split none ("Routing"). Figures below that name runs 80, 82 and 83 were
+measured on the layouts before ``runs/line_order.rst`` and were not measured again.
 
 Hand-off folder
 ---------------
 
 ``make handoff`` builds the folder from the closed layouts of both levels and checks it. Every view of
-a level comes from one routed database. The folder of runs 80 and 82 holds 29 files of 825.6 MB and the
+a level comes from one routed database. The folder of runs 90 and 91 holds 29 files of 857.1 MB and the
 manifest.
 
 .. list-table::
@@ -384,14 +385,14 @@ The bumps sit on M9, 126 for each rail: in columns 45.792 um apart, one on each 
 at y = 25, 75 ... 275 um and VSS on those at y = 50, 100 ... 300 um. Each bump's pad is 16 um square and
 joins, through V9, every M9 strap of its own rail under it. The chip draws the pads and V9. Sign-off is
 given each pad as points 4 um apart along each of those straps, five a strap over the pad's height.
-``lrc_top/lrc_top.bumps.csv`` lists these points (1,620 on VDD and 1,770 on VSS in the folder of runs 80
-and 82), not the bumps, and a bump's centre is the middle of its group of points, at the column and row
+``lrc_top/lrc_top.bumps.csv`` lists these points (1,620 on VDD and 1,770 on VSS in the folder of runs 90
+and 91), not the bumps, and a bump's centre is the middle of its group of points, at the column and row
 given above. Sign-off feeds the grid only at the pads, so the package must land all 252 bumps.
 
 The static drop may be 2% per rail, 0.6% inside the partitions and 1.4% in the top from the bumps down.
-Sign-off run 80 reads 0.461% (VDD, 3.23 mV) and 0.474% (VSS, 3.31 mV) in the partition, and run 83
-reads 0.643% (VDD, 4.50 mV) and 0.739% (VSS, 5.17 mV) in the top, each partition drawing the 84.01 mW
-of run 80. Runs 69 and 70 read 0.475% and 0.746% on the worse rail. The memories' power
+Sign-off run 90 reads 0.462% (VDD, 3.23 mV) and 0.474% (VSS, 3.32 mV) in the partition, and run 92
+reads 0.653% (VDD, 4.57 mV) and 0.751% (VSS, 5.25 mV) in the top, each partition drawing the 85.30 mW
+of run 90. Runs 69 and 70 read 0.475% and 0.746% on the worse rail. The memories' power
 rests on the assumed 3 mW for each 256x64 and 4 mW for each 128x64 memory and on their typical-only
 views, so these drops are estimates.
 
@@ -487,10 +488,10 @@ After reset every link is disarmed. A disarmed partition ignores its PCS beats, 
 disarmed and not decoding the block is idle while line data still arrives. Its input registers and
 decoders are then gated off, and only the time bases, configuration and reset logic stay clocked. Idle
 standard-cell power is at most 15% of full load. On the routed netlists and their parasitics at TT,
-with simulated activity, ``make power-ratio`` on the layouts of runs 80 and 82 gives 4.42% for
-the whole block (13.693 of 309.760 mW), 3.10% for the eight partitions in the top's testbench and 3.13%
-for one partition in its own (1.169 of 37.308 mW). The top's own cells alone idle at 40.94% of their
-full load (4.422 of 10.800 mW), because their clock trunk, time bases and trigger registers run whatever
+with simulated activity, ``make power-ratio`` on the layouts of runs 90 and 91 gives 4.83% for
+the whole block (15.609 of 322.929 mW), 3.22% for the eight partitions in the top's testbench and 3.25%
+for one partition in its own (1.261 of 38.825 mW). The top's own cells alone idle at 47.11% of their
+full load (5.601 of 11.889 mW), because their clock trunk, time bases and trigger registers run whatever
 the partitions do. The bound applies to the whole block, in which these cells draw about 3.5% of the
 full-load power.
 
@@ -506,29 +507,33 @@ levels.
 Open items
 ----------
 
-The top's static IR drop, which was open on earlier layouts, meets its limit (0.739% against 1.4% on
-run 83). The partition clock pins, 27.9 ps apart at SS on the top of run 67, stand 13.0 ps apart
-on run 82. Two items stay open. Neither of them fails a check of the sign-off command or of the project.
+The top's static IR drop meets its limit (0.751% against 1.4% on run 92). Four items stay open. The
+first two fail checks of the project, and none fails a check of the sign-off command.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
+   * - partition clock pins
+     - 33.2 ps apart at SS on run 91 (25.0 ps at TT, 20.9 ps at FF) against 25 ps; 13.0 ps on run 82.
+       Every partition feed got a balance stage at the route stage, so the ECO stage's trim had no feed
+       to measure the others against.
+   * - port registers about the top's mean
+     - -34.0 to -0.2 ps at SS on run 91 against 30 ps; sign-off's port skew is 34.5 ps against 62.5.
    * - port timing, the flow against sign-off
-     - On run 82 against sign-off run 83 (``make port-compare``): the ``core_clk`` output ports read
-       69 to 93 ps more slack in sign-off than in the flow at SS and 39 to 46 ps at FF, and the ``reg_``
-       outputs 14 to 32 ps and 7 to 14 ps, in setup and hold alike; the flow's timer takes the
-       budgets' reference register early for setup and late for hold with a common-path credit,
-       OpenSTA late for setup and early for hold with none. The input ports read up to 21.3 ps less
-       hold slack in sign-off at SS and 7.4 ps at FF, mostly because the flow picks the reference
-       register before it reads its parasitics, and partly from its extraction. Sign-off's figures are
-       the ones that bind the chip: every port passes in sign-off (worst port hold +17.1 ps at FF).
+     - On run 91 against sign-off run 92 (``make port-compare``): the output ports read 22.5 to 88.1 ps
+       more slack in sign-off than in the flow at SS and 11.1 to 54.0 ps at FF, in setup and hold
+       alike; the flow's timer takes the budgets' reference register early for setup and late for hold
+       with a common-path credit, OpenSTA late for setup and early for hold with none. The input ports
+       read up to 23.2 ps less hold slack in sign-off at SS and 9.6 ps at FF, mostly because the flow
+       picks the reference register before it reads its parasitics. Sign-off's figures are the ones
+       that bind the chip, and every port passes in sign-off.
    * - spread of the top's own flops
-     - 794.8 to 904.2 ps at SS on run 82 (772.0 to 876.4 ps on run 70). The trim of each clock leaf
-       whose spread passes 20 ps is not built. Only the port registers (within 30 ps of the top's mean)
-       and the means of the groups are balanced.
+     - 768.6 to 877.0 ps at SS on run 91 (794.8 to 904.2 ps on run 82). The trim of each clock leaf
+       whose spread passes 20 ps is not built. Only the port registers and the means of the groups are
+       balanced.
 
-Every check of both sign-off runs passes (runs 80 and 83). So do the project's own checks on the same
-layouts: equivalence, SLVT, gated flops, floorplan, scan shift of both levels, the
-measurements of both levels, flat timing and the power ratio.
+Every check of both sign-off runs passes (runs 90 and 92). So do the project's own checks on the same
+layouts but the two clock rows above: equivalence, SLVT, gated flops, floorplan, scan shift of both
+levels, the partition's measurements, the wire check, flat timing and the power ratio.

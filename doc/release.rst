@@ -4,14 +4,16 @@ Releases
 After release 1.3
 -----------------
 
-The RTL of 6536286 mends five faults that release 1.3 carries: the Clause 91 type nibble in the
+The RTL of 1270ff8 mends five faults that release 1.3 carries, the Clause 91 type nibble in the
 transcoding, the retry timers' clear and the tracker's arm changes in line order, abandoned codewords
-under a frame, and the core reset's assertion into ``reg_clk`` (``runs/rtl_repairs.rst``). Both levels
-were laid out again and signed off whole: ``SIGNOFF PASS lrc_dir`` (run 80, ``make signoff`` from a clean
-clone of 6536286) and ``SIGNOFF PASS lrc_top`` (run 83, on the layout that the ECO stage of c8fd1a5
-makes), and every own check passes on those layouts. Sign-off's release runs (``--release``) have not
-been run on them, so no release number is given yet, and the hand-off of release 1.3 does not carry the
-repairs.
+under a frame, and the core reset's assertion into ``reg_clk`` (``runs/rtl_repairs.rst``), and puts
+every arm change in line order against the other direction's NAKs, replays and replies
+(``runs/line_order.rst``). Both levels were laid out again from the files of 337129f and signed off
+whole in one ``make signoff``: ``SIGNOFF PASS lrc_dir`` (run 90) and ``SIGNOFF PASS lrc_top`` (run 92).
+Two of the project's own clock checks fail on that top at SS (the partition clock pins 33.2 ps apart
+against 25, the port registers up to 34.0 ps from the top's mean against 30), and stand in
+``signoff/pending``. Sign-off's release runs (``--release``) have not been run on these layouts, so no
+release number is given yet, and the hand-off of release 1.3 does not carry the repairs.
 
 Release 1.3
 -----------

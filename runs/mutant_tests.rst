@@ -302,3 +302,38 @@ top, so the README's top score is still that of the CI run of 35e1610. Sign-off'
 the kit's clock gate model, which does not count edges, so the gated-clock checks run only in
 ``make bench`` and ``make bench-sim``, and sign-off still counts the three clock-gate mutants as
 survivors.
+
+After the second pass of the line-order repairs
+-----------------------------------------------
+
+Sign-off's whole runs 90 and 92 (``runs/line_order.rst``) left two survivors at the partition and six at
+the top. Sign-off's top bench then held the nine earlier runs only. Each survivor below was applied by
+hand to a copy of the tree, and the named runs of ``tests/run_bench.sh`` were run on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Run on the mutated copy
+   * - ``frame_parser.v`` line 165, the drop flag of an arm change folded in the cycle in which the
+       oldest break is applied (the former line 157)
+     - ``arm_replies`` fails in segment 3: ``register 0x201d reads 0x0000003e, expected 0x00000043``. The
+       entry now also carries the arm change's own time, and without the drop flag the tracker never
+       applies it, so the argument of the section above no longer holds. Segments 0 to 2 pass on it, and
+       the segment was added for it.
+   * - ``clock_gate.v`` line 17 at ``u_history_gate`` of the link pair, gate enable inverted (top)
+     - ``arm_order`` fails: ``retry timers across an arm change segment 2: 1 pulses on trig_out[0],
+       expected 0``
+   * - ``retry_tracker.v`` line 561, ``line_change_level`` inverted in the reply bounds (top control)
+     - ``arm_replies`` fails in segments 0 and 1 (61 to 63 of 67 ACKs counted)
+   * - ``retry_tracker.v`` line 82, the tracker's clock enable held on (partition control)
+     - the partition bench's ``idle`` run fails: ``the gated clock of lrc_dir_tb.dut.u_tracker.u_clock_gate.u_cell
+       rose 6125 times``
+   * - ``dir_input.v`` line 96, ``rs_chien_forney.v`` line 129
+     - the idle runs, as before
+   * - ``rs_delay_buffer.v`` line 81, ``frame_parser.v`` line 365 (the former lines 77 and 350)
+     - proved to change no output, as before; ``make proof-mutants`` now names line 365, and its
+       shadow model stopped on the moved lines until its line numbers followed the RTL
+
+76da91e adds ``arm_order``, ``arm_timers`` and ``arm_replies`` to sign-off's top bench, so its next run
+meets the first three. No sign-off run has been made with that bench.

@@ -82,3 +82,12 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 81,lrc_top,rtl_repairs.rst,signoff,,,,,,47874,7188,whole sign-off of run 79's layout in the same make signoff: stopped after 45 minutes with 25 checks passed; make flat-timing failed on that layout (setup -2.6 ps at SS; top's mean +19.6 ps)
 82,lrc_top,rtl_repairs.rst,final,+16.3,0,+14.8,,0,47439,7154,run 79 through the ECO stage's group and scan-output trims (c8fd1a5): every own check passes (flat setup +7.8 ps; top's mean +12.6 ps at SS)
 83,lrc_top,rtl_repairs.rst,signoff,+53.7,0,+13.3,0,0,47439,7154,whole sign-off of run 82's layout: SIGNOFF PASS (28 checks); IR 0.739%; mutants 93.3% and 85.0%
+84,lrc_dir,line_order.rst,final,+136.6,0,+10.6,,,,,flow on e110851 (beat and reply times): closed but 220.32 um wide; the floorplan sized the core for 48% of the rows
+85,lrc_top,line_order.rst,global,,,,,,,,flow on e110851 with five kept arm changes: global route failed (GRT-0232; 2213 nets over 2162 tracks at the spine's west mouth)
+86,lrc_dir,line_order.rst,signoff,,,,,,,,whole sign-off of run 84: SIGNOFF FAIL (die_area_um2 32836 against 32515; IR 0.654% against 0.6%)
+87,lrc_top,line_order.rst,global,-134.4,,,,,,,flow with three kept arm changes on the fixed outline (6faa27c): stopped at global route on the readout chain
+88,lrc_dir,line_order.rst,signoff,,,,0,0,,,whole sign-off of the fixed outline with the pins spread anew: SIGNOFF PASS (28 checks); not kept
+89,lrc_top,line_order.rst,final,-38.2,-485.2,+26.9,,0,55112,,flow with two kept arm changes on run 88's partition: partition clock pins 75.2 ps apart at SS; 17183 hold buffers; not kept
+90,lrc_dir,line_order.rst,signoff,+89.8,0,+10.7,0,0,95228,14187,whole sign-off of 337129f's partition (flow setup +81.5 ps at SS): SIGNOFF PASS (28 checks); IR 0.474%; mutants 96.7% and 95.0%
+91,lrc_top,line_order.rst,final,+28.2,0,+13.6,,0,50421,,flow of 337129f over run 90's views: hold +38.8 ps at SS; logic 23929 clock 2788 hold 11742 repeaters 10166 port buffers 1796
+92,lrc_top,line_order.rst,signoff,+36.8,0,+7.1,0,0,50421,7535,whole sign-off of run 91 in the same make signoff: SIGNOFF PASS (29 checks); port skew 34.5 ps; IR 0.751%; mutants 93.3% and 80.0%; make measure-top fails at SS (pins 33.2 ps; port registers -34.0 ps)

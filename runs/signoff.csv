@@ -3,32 +3,32 @@ lrc_dir,bench_codeword_cycles,34
 lrc_dir,bench_decode_latency_cycles,72
 lrc_dir,bench_power_from_ns,18
 lrc_dir,bench_power_to_ns,7674
-lrc_dir,cell_area_um2,14223.5
+lrc_dir,cell_area_um2,14187
 lrc_dir,core_area_um2,30946.9
 lrc_dir,die_area_um2,32514.6
 lrc_dir,excepted_endpoints,0
 lrc_dir,exceptions,2
-lrc_dir,hold_slack_ns,0.011783
+lrc_dir,hold_slack_ns,0.0107
 lrc_dir,period_ns,1.25
-lrc_dir,power_mw,84.6518
-lrc_dir,setup_slack_ns,0.086686
-lrc_dir,synth_cells,79694
+lrc_dir,power_mw,85.298
+lrc_dir,setup_slack_ns,0.0898
+lrc_dir,synth_cells,80075
 lrc_dir,timed_endpoints,53000
-lrc_dir,wire_length_um,690321
+lrc_dir,wire_length_um,721428
 lrc_top,bench_codeword_cycles,34
 lrc_top,bench_decode_latency_cycles,72
 lrc_top,bench_power_from_ns,376
 lrc_top,bench_power_to_ns,6758
-lrc_top,cell_area_um2,7153.72
+lrc_top,cell_area_um2,7534.81
 lrc_top,core_area_um2,299357
 lrc_top,die_area_um2,304811
 lrc_top,excepted_endpoints,368
 lrc_top,exceptions,14
-lrc_top,hold_slack_ns,0.013338
+lrc_top,hold_slack_ns,0.007051
 lrc_top,max_delays_ns,11.25
 lrc_top,period_ns,1.25
-lrc_top,power_mw,681.052
-lrc_top,setup_slack_ns,0.053652
-lrc_top,synth_cells,23939
-lrc_top,timed_endpoints,41080
-lrc_top,wire_length_um,657638
+lrc_top,power_mw,691.979
+lrc_top,setup_slack_ns,0.036843
+lrc_top,synth_cells,24365
+lrc_top,timed_endpoints,42296
+lrc_top,wire_length_um,759663

@@ -10,66 +10,67 @@ The target is ASAP7 without SLVT at 800 MHz.
 
 ![Routed top level: eight partitions in two rows of four about the spine, the west block at the left](runs/lrc_top_route.png)
 
-Both levels pass their whole sign-off on the RTL of 6536286, which mends five faults found at the
-top's pins (`runs/rtl_repairs.rst`): `make signoff` from a clean clone of 6536286 gave
-`SIGNOFF PASS lrc_dir` (run 80), and the top, laid out again with the ECO stage of c8fd1a5, gave
-`SIGNOFF PASS lrc_top` (run 83). On the top: setup +53.7 ps at SS, +226.7 ps at TT, +318.5 ps at FF;
-hold +43.2 ps at SS, +23.9 ps at TT, +13.3 ps at FF in both modes; port-register skew 15.4 ps; static
-IR drop 0.739%; DRC 0 markers, LVS passes; 47,439 cells (logic 23,360, clock 2,746, hold 10,469,
-repeaters 9,068, port buffers 1,796). Every own check of the project on the same layouts passes: the
-clock measurements (partition clock pins within 13.0 ps at SS), flat timing, scan shift, power ratio,
-gated flops, SLVT, equivalence, the floorplan check and the wire check. Four items stand in
-`signoff/pending` with their figures and causes: the flow's disagreement with sign-off on the ports;
-the clock leaves' trim, which is not built; the plan's fixed repeater sites, not built either, since
-no top net crosses a partition and they would split none (`doc/plan.rst`, Crossings); and sign-off's
-release runs (`--release`), not run on these layouts, whose bars release 1.3 met on the layouts before
-the repairs (`doc/release.rst`).
+Both levels pass their whole sign-off on the RTL of 1270ff8, which puts every arm change in line
+order against the other direction's NAKs, replays and replies (`runs/line_order.rst`, after the five
+repairs of `runs/rtl_repairs.rst`). `make signoff` on 7cc24e7's files gave `SIGNOFF PASS lrc_dir`
+(run 90) and `SIGNOFF PASS lrc_top` (run 92, 29 checks) on the layouts of 337129f (runs 90 and 91). On
+the top: setup +36.8 ps at SS, +237.9 ps at TT, +327.7 ps at FF; hold +40.8 ps at SS, +22.5 ps at TT,
++7.1 ps at FF in both modes; port-register skew 34.5 ps; static IR drop 0.751%; DRC 0 markers, LVS
+passes; 50,421 cells (logic 23,929, clock 2,788, hold 11,742, repeaters 10,166, port buffers 1,796).
+Two of the project's own clock checks fail on the top at SS, and they stand in `signoff/pending`: the
+partition clock pins stand 33.2 ps apart against 25, and the port registers up to 34.0 ps from the
+top's mean against 30. The other own checks pass. Four further items stand in `signoff/pending` with
+their figures and causes: the flow's disagreement with sign-off on the ports; the clock leaves' trim,
+which is not built; the plan's fixed repeater sites, not built either, since no top net crosses a
+partition (`doc/plan.rst`, Crossings); and sign-off's release runs (`--release`), not run on these
+layouts (`doc/release.rst`).
 
 ## Targets and results
 
 Each figure names its run record under `runs/` (the table of runs is `runs/runs.csv`) and the commit
-whose files made it. Run 80 is the partition's whole sign-off in `make signoff` from a clean clone of
-6536286, on run 78's layout, which that clone rebuilt byte for byte. Run 83 is the top's whole sign-off
-of run 82, the layout that the ECO and final stages of c8fd1a5 make from run 79's routed database. The
-project's own checks in the table ran on those two layouts (`make signoff-checks`, `runs/rtl_repairs.rst`).
-A row marked open is a miss that stands in `signoff/pending`.
+whose files made it. Runs 90 and 91 are the layouts of 337129f, which the flow builds from the RTL of
+1270ff8 (`runs/line_order.rst`). Runs 90 and 92 are their whole sign-off runs in one `make signoff` on
+7cc24e7's files, whose project's own checks (`make signoff-checks`) gave the rows that name
+`make measure-*`, `flat-timing`, `power-ratio` and the other own checks. Sign-off's top bench then held
+the nine earlier runs; 76da91e adds `arm_order`, `arm_timers` and `arm_replies` to it. A row marked open
+is a miss that stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, partition | 800 MHz, slack >= 0 | +75.0 ps (+233.1 ps at TT, +313.1 ps at FF) | sign-off run 80, `rtl_repairs.rst` |
-| hold, partition | slack >= 0 | +12.5 ps at FF, +24.1 ps at TT, +40.6 ps at SS | sign-off run 80 |
-| setup at SS, top | 800 MHz, slack >= 0 | +53.7 ps (+226.7 ps at TT, +318.5 ps at FF) | sign-off run 83; flow +16.3 ps, run 82 |
-| hold, top | slack >= 0 | +43.2 ps at SS, +23.9 ps at TT, +13.3 ps at FF, in both modes | sign-off run 83; flow +42.2 ps at SS, +14.8 ps at FF, run 82 |
-| slew, capacitance, port buffers, top | slew 320 ps; every port buffered | met in every mode and corner | sign-off run 83 |
-| port-register skew, top | 62.5 ps | 15.4 ps | sign-off run 83 |
-| flow against sign-off, port slack by group | within a few ps | open: outputs 69 to 93 ps more slack in sign-off at SS and 39 to 46 ps at FF (the flow the stricter); inputs up to 21.3 ps less hold slack in sign-off at SS and 7.4 ps at FF (the flow the more optimistic) and 3 to 23 ps more setup slack | `make port-compare` on run 82's layout and sign-off run 83; trials 10 and 13 on run 70 (runs 75 and 76, 1558131), `top_clock.rst`; `signoff/pending` |
-| partition clock pins, top | within 25 ps of each other | 13.0 ps at SS, 9.0 ps at TT, 9.0 ps at FF | `make measure-top`, run 82 |
-| top's port registers about the top's mean | within 30 ps | -11.4 to +15.0 ps at SS, -9.1 to +16.5 at TT, -8.3 to +14.6 at FF | `make measure-top`, run 82 |
-| top's mean about the partitions' flops | within 15 ps | +12.6 ps at SS, +11.8 ps at TT, +10.2 ps at FF (+19.6, +17.8 and +15.5 ps on run 79, before the ECO stage's group trim) | `make flat-timing`, run 82 |
-| flat timing across both levels, both modes | setup and hold met at SS, TT and FF | func setup +7.8 ps and hold +41.0 ps at SS, setup +209.9 and hold +23.9 at TT, setup +315.6 and hold +13.1 at FF; shift met at every corner | `make flat-timing`, run 82 |
-| decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload`, runs 80 and 83 |
-| codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload`, runs 80 and 83 |
-| partition size | about 28,000 instances, 8 SRAMs | 78,529 cells at synthesis, 94,274 routed, 8 memories | sign-off run 80 |
-| top size | about 14,000 instances, no SRAM | 23,939 cells at synthesis, 47,439 routed (logic 23,360, clock 2,746, hold 10,469, repeaters 9,068, port buffers 1,796) | sign-off run 83, flow run 82 |
-| outlines | goals `die_area_um2` 32,515 and 304,811 um2 | 32,514.6 um2 (218.16 x 149.04 um) and 304,810.6 um2 (943.92 x 322.92 um) | sign-off runs 80 and 83 |
-| partition utilization | 48% at the start | 53.0% of the core less the memories at the end (59.6% in sign-off's count) | `make measure-dir`, run 80's layout |
-| top utilization | 58% for top logic at the start | at placement west block 47.2%, spine clusters 50.8%, 50.6%, 46.6% and 38.1%; at the end west block 55.8%, spine clusters 68.0%, 64.7%, 59.3% and 45.9% (at most 68%), no logic cell outside its fence | `make check-floorplan` and `make measure-top`, run 82 |
-| channels and spine | at most 12 um | channels 10.8 um, spine 11.88 um | `make measure-top`, run 82 |
-| flops behind clock gates | at least 92% | partition 98.8% (11,608 of 11,754), top 93.4% (8,018 of 8,586) | `make check-gating`, runs 80 and 82 |
-| SLVT instances | zero at every level | zero in each of the 64 netlists, parasitics and library lists that a step read | `make check-slvt`, runs 80 and 82 |
-| static IR drop, partition | 0.6% per rail | 0.47% | sign-off run 80 |
-| static IR drop, top | 1.4% per rail | 0.739% (5.17 mV) on the worse rail | sign-off run 83 |
-| DRC, LVS, routing | clean | clean at both levels: no router violation, LVS passes, DRC judges no marker in the windows that sign-off samples | sign-off runs 80 and 83 |
-| idle power, standard cells | at most 15% of full load | partition 3.13% (1.169 of 37.308 mW); the eight partitions 3.10%; chip 4.42% (13.693 of 309.760 mW); the top's own cells 40.94% (4.422 of 10.800 mW), not bounded (see below) | `make power-ratio`, runs 80 and 82 |
-| testbench, partition and top | every run passes | every run of both benches passes | sign-off's bench, runs 80 and 83 |
+| setup at SS, partition | 800 MHz, slack >= 0 | +89.8 ps (+243.3 ps at TT, +322.6 ps at FF) | sign-off run 90, `line_order.rst`; flow +81.5 ps |
+| hold, partition | slack >= 0 | +10.7 ps at FF, +20.4 ps at TT, +30.5 ps at SS | sign-off run 90 |
+| setup at SS, top | 800 MHz, slack >= 0 | +36.8 ps (+237.9 ps at TT, +327.7 ps at FF) | sign-off run 92; flow +28.2 ps, run 91 |
+| hold, top | slack >= 0 | +40.8 ps at SS, +22.5 ps at TT, +7.1 ps at FF, in both modes | sign-off run 92; flow +38.8 ps at SS, +13.6 ps at FF, run 91 |
+| slew, capacitance, port buffers, top | slew 320 ps; every port buffered | met in every mode and corner | sign-off run 92 |
+| port-register skew, top | 62.5 ps | 34.5 ps | sign-off run 92 |
+| flow against sign-off, port slack by group | within a few ps | open: outputs 22.5 to 88.1 ps more slack in sign-off at SS and 11.1 to 54.0 ps at FF (the flow the stricter); inputs up to 23.2 ps less hold slack in sign-off at SS and 9.6 ps at FF (the flow the more optimistic) and up to 31.9 ps more setup slack | `make port-compare` on run 91's layout and sign-off run 92; trials 10 and 13 on run 70, `top_clock.rst`; `signoff/pending` |
+| partition clock pins, top | within 25 ps of each other | open: 33.2 ps at SS, 25.0 ps at TT, 20.9 ps at FF (13.0 ps at SS on run 82) | `make measure-top`, run 91; `signoff/pending` |
+| top's port registers about the top's mean | within 30 ps | open: -34.0 to -0.2 ps at SS; -24.8 to +6.1 at TT, -19.4 to +8.3 at FF | `make measure-top`, run 91; `signoff/pending` |
+| top's mean about the partitions' flops | within 15 ps | -8.9 ps at SS, -8.1 ps at TT, -8.3 ps at FF | `make flat-timing`, run 91 |
+| flat timing across both levels, both modes | setup and hold met at SS, TT and FF | func setup +5.4 ps and hold +31.6 ps at SS, setup +174.4 and hold +20.8 at TT, setup +283.6 and hold +11.1 at FF; shift met at every corner | `make flat-timing`, run 91 |
+| decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload`, runs 90 and 92 |
+| codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload`, runs 90 and 92 |
+| partition size | about 28,000 instances, 8 SRAMs | 80,075 cells at synthesis, 95,228 placed, 8 memories | sign-off run 90 |
+| top size | about 14,000 instances, no SRAM | 24,365 cells at synthesis, 50,421 routed (logic 23,929, clock 2,788, hold 11,742, repeaters 10,166, port buffers 1,796) | sign-off run 92, flow run 91 |
+| outlines | goals `die_area_um2` 32,515 and 304,811 um2 | 32,514.6 um2 (218.16 x 149.04 um) and 304,810.6 um2 (943.92 x 322.92 um); the partition's rows start 48.6% full in the outline fixed at RTL freeze | sign-off runs 90 and 92 |
+| partition utilization | 48% at the start | 48.6% of the rows at the floorplan, 53.7% at the end (`make measure-dir`'s count) | `flow/dir_floorplan.tcl` and `make measure-dir`, run 90's layout |
+| top utilization | 58% for top logic at the start | at placement west block 47.3%, spine clusters 50.9%, 51.1%, 50.3% and 40.5%; at the end west block 56.5%, spine clusters 61.2%, 65.5%, 62.4% and 50.7% (at most 68%), no logic cell outside its fence | `make check-floorplan` and `make measure-top`, run 91 |
+| channels and spine | at most 12 um | channels 10.8 um, spine 11.88 um | `flow/top_floorplan.tcl`, run 91 |
+| flops behind clock gates | at least 92% | partition 98.8% (12,066 of 12,214), top 93.6% (8,234 of 8,798) | `make check-gating`, runs 90 and 91 |
+| SLVT instances | zero at every level | zero in every netlist, parasitics file and library list that a step read | `make check-slvt`, runs 90 and 91 |
+| static IR drop, partition | 0.6% per rail | 0.474% (3.32 mV) | sign-off run 90 |
+| static IR drop, top | 1.4% per rail | 0.751% (5.26 mV) on the worse rail | sign-off run 92 |
+| DRC, LVS, routing | clean | clean at both levels: no router violation, LVS passes, DRC judges no marker in the windows that sign-off samples | sign-off runs 90 and 92 |
+| idle power, standard cells | at most 15% of full load | partition 3.25% (1.261 of 38.825 mW); the eight partitions 3.22%; chip 4.83% (15.609 of 322.929 mW); the top's own cells 47.11% (5.601 of 11.889 mW), not bounded (see below) | `make power-ratio`, runs 90 and 91 |
+| testbench, partition and top | every run passes | every run of both benches passes: in sign-off (runs 90 and 92, the nine earlier top runs) and in `make bench` on 912945c (13 top runs) | sign-off's bench; `make bench` |
 | sign-off with the release bars | nothing open | open: not judged, since the release runs were not run on these layouts; on the layouts before the repairs `SIGNOFF PASS lrc_top` (30 checks) and `SIGNOFF PASS lrc_dir` (29 checks) | release runs 71 and 72, `top_signoff.rst`; `signoff/pending` |
 | top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 109.4 ps at SS (794.8 to 904.2 ps); trials of a trim at the tree stage on run 70's files left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 82; trials 1 to 9, `top_clock.rst`; `signoff/pending` |
-| longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 163.3 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 8 nets over 175 um, at most 208.3 um | `make measure-wires`, runs 80 and 82 |
-| nets over the partitions (`doc/plan.rst`, Crossings) | a net that crosses a partition is split so that each segment ends at a repeater site | met with no crossing: no top net's wire reaches two opposite edges of a partition; the most wire of one net over one partition is 132.8 um, and none reaches more than 35.8 um into one; open as built: the fixed sites every 114.48 um are not built, since they would split no net | `make measure-wires`, run 82, `top_lanes.rst`; `signoff/pending` |
+| longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 174.3 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 9 nets over 175 um, at most 208.2 um | `make measure-wires`, runs 90 and 91 |
+| nets over the partitions (`doc/plan.rst`, Crossings) | a net that crosses a partition is split so that each segment ends at a repeater site | met with no crossing: no top net's wire reaches two opposite edges of a partition; the most wire of one net over one partition is 150.4 um, and none reaches more than 39.3 um into one; open as built: the fixed sites every 114.48 um are not built, since they would split no net | `make measure-wires`, run 91, `top_lanes.rst`; `signoff/pending` |
 | CI on a clean clone | aim 20 minutes (limit 180) | 15 min 30 s on all 15 cores, 14 of 14 steps (24 min 40 s to 31 min 26 s on the previous machine, aa6318e to d633bae) | `.ci/run` on b28a70f, `ci_flow.rst` |
-| coverage, lines and branches | 90% each | partition 99.92% and 99.52%, top 99.94% and 99.70%; the two points missed are the break queue's (`rtl_repairs.rst`) | sign-off's coverage, runs 80 and 83 |
-| mutants caught | 85% of all, 70% in control | partition 96.7% (29 of 30) and 100%, top 93.3% (28 of 30) and 85.0% (17 of 20); the partition's survivor changes no output by the argument in `mutant_tests.rst`, two of the top's five are proved to change none, and three fail the own clock-gate benches | sign-off's mutants, runs 80 and 83; `make bench`, `make proof-mutants` (a38b802), `mutant_tests.rst` |
-| scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 734 or 735 flops, top 7 chains of 1,212 or 1,213 and one of 84 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top`, runs 80 and 82; `scan-shift-case` |
+| coverage, lines and branches | 90% each | partition 99.92% and 99.31%, top 99.94% and 99.56%; the points missed are the break queue's (`line_order.rst`) | sign-off's coverage, runs 90 and 92 |
+| mutants caught | 85% of all, 70% in control | partition 96.7% (29 of 30) and 95.0% (19 of 20), top 93.3% (28 of 30) and 80.0% (16 of 20); of the eight survivors, two are proved to change no output, three fail the project's line-order runs (outside sign-off's top bench until 76da91e), and three fail the clock-gate idle checks (`mutant_tests.rst`) | sign-off's mutants, runs 90 and 92; `make bench`, `make proof-mutants` |
+| scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 763 or 764 flops, top 7 chains of 1,242 or 1,243 and one of 84 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top`, runs 90 and 91; `scan-shift-case` |
 
 The 256x64 and 128x64 memories have typical timing views only, so every figure that includes them is an
 estimate, with the 10% derate that sign-off applies.
@@ -79,25 +80,28 @@ estimate, with the 10% derate that sign-off applies.
 - The partition clock pins meet their target only through the ECO stage's trim: the route stage's
   balance measures its stages on the placement's estimate, and where the detailed router takes a
   stage's nets down to M2 to M5 (column 2 on run 67) the stage gives about twice its estimate. The trim
-  moves such a feed's stages beside its root on the routed layout (`runs/top_signoff.rst`, run 68).
-  That trim brings the partitions' flops earlier, so the ECO stage then moves the farthest balance
-  stage of the latest register group beside its root until the top's registers stand within 15 ps of
-  them, and takes a hold buffer off the scan outputs that this leaves short of setup (run 82,
-  `runs/rtl_repairs.rst`). The top's mean stands 12.6 ps from the partitions' at SS, with 2.4 ps left.
-- The flow's port timing does not agree with sign-off's (`make port-compare`, run 82 against sign-off
-  run 83; the causes were found on run 70, `runs/top_clock.rst`). On outputs the flow is 69 to 93 ps
+  moves such a feed's stages beside its root on the routed layout, against a feed without stages
+  (`runs/top_signoff.rst`, run 68). On run 91 every feed had a stage, so the trim did nothing and the
+  pins stand 33.2 ps apart at SS, and the port registers up to 34.0 ps from the top's mean
+  (`signoff/pending`, `runs/line_order.rst`). The ECO stage's group trim and its scan-output hold-buffer
+  removal (run 82, `runs/rtl_repairs.rst`) found nothing to do on run 91; the top's mean stands 8.9 ps
+  from the partitions' flops at SS in flat timing.
+- The flow's port timing does not agree with sign-off's (`make port-compare`, run 91 against sign-off
+  run 92; the causes were found on run 70, `runs/top_clock.rst`). On outputs the flow is 22.5 to 88.1 ps
   stricter at SS, from the way its timer takes the budgets' reference register. On input hold it is up
-  to 21.3 ps more optimistic at SS and 7.4 ps at FF (25.1 and 16.5 ps on run 70), mostly because the flow reads its constraints before its parasitics and so picks the
-  budgets' reference register on arrivals without wires; the rest comes from its extraction (8.2% more
-  capacitance than sign-off's) and from its final report loading both corners at once. Read after the
-  parasitics, the flow's inputs came within -7.7 to +9.7 ps of sign-off's on run 70. Sign-off passes
-  every port; a flow that passes an input hold by less than about 27 ps may not. The flow is not changed yet,
-  since that changes its repairs and so the signed-off layout.
+  to 23.2 ps more optimistic at SS and 9.6 ps at FF, mostly because the flow reads its constraints
+  before its parasitics and so picks the budgets' reference register on arrivals without wires; with
+  sign-off's constraints the flow's inputs come within -2.9 to +5.7 ps of sign-off's on run 91. The
+  rest comes from its extraction and from its final report loading both corners at once. Sign-off
+  passes every port; a flow that passes an input hold by less than about 27 ps may not. The flow is not
+  changed yet, since that changes its repairs and so the signed-off layout.
 - The top's layout is sensitive to small changes: two legalization calls more or less moved setup at SS
-  by 87 ps (runs 48 and 51). Each run repeats exactly at a fixed thread count, and a clean checkout
-  rebuilds run 48 byte for byte, but a new change can lose the closure.
+  by 87 ps (runs 48 and 51), and the partition's pins shifting by up to 11.4 um along the spine edge
+  left the partition clock pins 75.2 ps apart and setup at -38.2 ps at SS (run 89,
+  `runs/line_order.rst`). Each run repeats exactly at a fixed thread count, but a new change can lose
+  the closure.
 - Only the top's port registers and the groups' means are balanced: the top's own flops spread over
-  109.4 ps at SS (794.8 to 904.2 ps, run 82). The trim of each leaf's spread above 20 ps (design review R13) is not
+  108.4 ps at SS (768.6 to 877.0 ps, run 91). The trim of each leaf's spread above 20 ps (design review R13) is not
   built. The spread follows the clock gates' own clock pins (`make measure-gates`). Trims tried at the
   tree stage on run 70's files, outside any signed-off layout, brought every top register within -22.7 to +21.3 ps of the
   top's mean at SS, with the groups still spreading up to 40.4 ps (`make cts-top LEAF_TRIM=leaf
@@ -106,40 +110,41 @@ estimate, with the 10% derate that sign-off applies.
   65.4 ps); sizing the leaf drivers widened them. Sign-off has not judged a layout with the trim.
 - The fixed repeater sites and the splitting of nets over the partitions that `doc/plan.rst` derives
   are not built; the repeater lanes in the spine stand in for them. No top net crosses a partition, so
-  they would split none, and the longest routed top signal net is 163.3 um against the plan's 175 um
-  (`make measure-wires`, run 82); no slew limit is broken. A floorplan or router
+  they would split none, and the longest routed top signal net is 174.3 um against the plan's 175 um
+  (`make measure-wires`, run 91); no slew limit is broken. A floorplan or router
   change that brought a crossing would need the sites, and the check would then fail.
-  The partition routes 8 nets over 175 um (at most 208.3 um, run 80's layout); the plan's bound is the top's, and sign-off finds no slew violation in the
-  partition.
-- The top's own cells draw 40.94% of their full-load power when idle (4.422 of 10.800 mW on run 82;
-  on run 48, 3.320 of 5.216 mW was in the clock trees), from the trunk and some 620 synthesized clock gates on the
-  free-running clock and the trigger combiner's 98 flops. The bound applies to the whole block, whose
-  ratio is 4.42% (`doc/plan.rst`, Clock gating and idle).
-- The memories' clock pins arrive 29.0 to 71.2 ps after the mean of the partition's flops at FF (run 80's layout); they are reported,
-  not bounded.
-- Sign-off's mutants (runs 80 and 83): the top's five survivors are those of runs 52 to 72, and the
-  partition has one.
-  - `rtl/frame_parser.v` line 157 at the partition (an arm change folded into the break queue in the
-    cycle in which the oldest break is applied does not set the drop flag) changes no output, since no
-    block can be parsed before the next arm change sets the flag again. An argument and a random check
-    outside the tree show it, no proof, so sign-off still counts it (`runs/mutant_tests.rst`).
-  - The three clock-gate enables held on (`rtl/dir_input.v` line 96, `rtl/clock_gate.v` line 15,
-    `rtl/rs_chien_forney.v` line 129) fail the idle runs of both benches, which check that no gated
-    clock rises while every partition is disarmed and line data arrives. The two on the Chien
-    polynomial gate also fail the partition's check that the decoding units stand still between
-    codewords. Only the project's clock gate model counts the edges. Sign-off simulates the kit's
-    model and reports the check as left out, so these checks run in `make bench` and `make bench-sim`
-    and in CI's `bench-gates` step, and sign-off still counts the three as survivors.
-  - `issue_beat[0]` stuck at 0 in `rtl/rs_delay_buffer.v` line 77 changes no output from any state that
+  The partition routes 9 nets over 175 um (at most 208.2 um, run 90's layout); the plan's bound is the
+  top's, and sign-off finds no slew violation in the partition.
+- The top's own cells draw 47.11% of their full-load power when idle (5.601 of 11.889 mW on run 91;
+  on run 48, 3.320 of 5.216 mW was in the clock trees), from the trunk and the synthesized clock gates
+  on the free-running clock and the trigger combiner's 98 flops. The bound applies to the whole block,
+  whose ratio is 4.83% (`doc/plan.rst`, Clock gating and idle).
+- The memories' clock pins arrive 20.4 to 68.0 ps after the mean of the partition's flops at FF
+  (run 90's layout); they are reported, not bounded.
+- Sign-off's mutants (runs 90 and 92): the partition has two survivors and the top six. Sign-off's
+  top bench held the nine earlier runs only; the line-order runs that catch three of them join it in
+  76da91e, after these runs. Each of the following was run by hand on a mutated copy of the tree.
+  - `rtl/frame_parser.v` line 165 at the partition (an arm change folded into the break queue in the
+    cycle in which the oldest break is applied does not set the drop flag): the arm change's reply
+    bounds are then never applied, and segment 3 of the top's `arm_replies` run fails on it (62 of 67
+    ACKs counted on link 2). The earlier argument that it changes no output no longer holds.
+  - The link pair's history gate held shut (`rtl/clock_gate.v` line 17 at `u_history_gate`, the top)
+    fails `arm_order`, and the tracker's arm-change level inverted in its reply bounds
+    (`rtl/retry_tracker.v` line 561, top control) fails `arm_replies`.
+  - The clock-gate enables held on (`rtl/dir_input.v` line 96, `rtl/rs_chien_forney.v` line 129, and
+    now `rtl/retry_tracker.v` line 82 at the partition) fail the idle runs of the benches, which check
+    that no gated clock rises while every partition is disarmed and line data arrives. Only the
+    project's clock gate model counts the edges. Sign-off simulates the kit's model and reports the
+    check as left out, so these checks run in `make bench` and `make bench-sim` and in CI's
+    `bench-gates` step, and sign-off still counts them as survivors.
+  - `issue_beat[0]` stuck at 0 in `rtl/rs_delay_buffer.v` line 81 changes no output from any state that
     reset reaches, which an induction proof shows, so no test can catch it.
-  - `rtl/frame_parser.v` line 350 (a second frame found at a block's first terminate) leaves that
+  - `rtl/frame_parser.v` line 365 (a second frame found at a block's first terminate) leaves that
     frame's block, begin and count at zero, so the frame is never checked and no output changes. A
     k-induction proof on a shadow model of the parser shows it (`make proof-mutants`, in CI; a control
     model with an observable change fails it), so no test can catch it; sign-off, whose own proof
     stops after about a minute, still counts it (`runs/mutant_tests.rst`).
 
-  The survivors of earlier runs are caught now by the top's retry and breaks runs and the partition's
-  errors and capture runs.
   The commands and results are in `runs/mutant_tests.rst`.
 - The top bench reaches the re-arm after a line broken while disarmed (`rtl/frame_parser.v` line 881)
   in its breaks run. That case needs the bench's arm write to land within 32 cycles through the
@@ -174,13 +179,14 @@ estimate, with the 10% derate that sign-off applies.
 
 ## RTL freeze
 
-The RTL is frozen at 6536286, the last commit that changed `rtl/`. It mends five faults found at the
-top's pins on the earlier release: the Clause 91 type nibble, the retry timers' clear and the
-tracker's arm changes in line order, abandoned codewords under a frame, and the core reset's assertion
-into `reg_clk` (`runs/rtl_repairs.rst`). From here on an RTL change needs a reason from a report, a
-review or a failing test. The misses that remain (the flow's reading of the ports and the unbuilt leaf
-trim) come from the layout and the flow, and none calls for an RTL change. The mutant survivors call
-for tests or proofs, not RTL changes.
+The RTL is frozen at 1270ff8, the last commit that changed `rtl/`. It puts every arm change in line
+order against the other direction's NAKs, replays and replies (`runs/line_order.rst`), after the five
+repairs of `runs/rtl_repairs.rst`: the Clause 91 type nibble, the retry timers' clear and the
+tracker's arm changes, abandoned codewords under a frame, and the core reset's assertion into
+`reg_clk`. From here on an RTL change needs a reason from a report, a review or a failing test. The
+misses that remain (the flow's reading of the ports, the partition clock pins and port registers at
+SS, and the unbuilt leaf trim) come from the layout and the flow, and none calls for an RTL change. The
+mutant survivors call for tests or proofs, not RTL changes.
 
 ## Using the repository
 
@@ -190,7 +196,7 @@ and Python 3 are used as installed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it): model self-test, unit benches, four-state checks, sign-off's lock, design, bench and coverage checks at both levels with mutants, both benches with the project's clock-gate model, the proof of the line-350 mutant, and the partition flow through placement with its equivalence, scan-shift, early and floorplan checks |
+| `make ci` | the test command (CI runs it): model self-test, unit benches, four-state checks, sign-off's lock, design, bench and coverage checks at both levels with mutants, both benches with the project's clock-gate model, the proof of the line-365 mutant, and the partition flow through placement with its equivalence, scan-shift, early and floorplan checks |
 | `make` | every result from the committed files: both levels synthesized and placed, views, equivalence and the project's checks |
 | `make signoff` | both levels from the committed files to GDS and hand-off views, the whole sign-off of each level one after the other (about 36 GB each), then the project's own checks |
 | `make gds-dir abstract-dir` | the partition routed, streamed to GDS, and its LEF and Liberty views at SS, TT and FF |
@@ -211,7 +217,7 @@ and Python 3 are used as installed.
 | `make coverage` | sign-off's line and branch coverage of both benches |
 | `make bench bench-sim` | every run of both benches in Verilator, then in the simulator, with the gated-clock checks that sign-off's runs leave out |
 | `make model` | the Murphi models of the retry protocol (outside CI) |
-| `make proof-mutants` | the proof that the frame parser's line-350 mutant changes no output, with a control that must fail (under a minute; CI's `proof` step) |
+| `make proof-mutants` | the proof that the frame parser's line-365 mutant changes no output, with a control that must fail (under a minute; CI's `proof` step) |
 | `make -C tests/decoder test-positions` | the decoder bench at every `CHIEN_POSITIONS` from 16 to 20 |
 
 Each own check is seen to fail on a bad input: `make eco-port-case` (the ECO stage's port slack reader on a top without constraints), `make measure-case`, `measure-gates-case`, `measure-wires-case`, `port-compare-case`, `gds-compare-case`, `power-case`,
