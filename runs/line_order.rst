@@ -197,6 +197,11 @@ then held the nine earlier runs, not ``arm_order``, ``arm_timers`` or ``arm_repl
      - 99.92 / 99.52%, 99.94 / 99.70%
      - 99.92 / 99.31%, 99.94 / 99.56%
 
+Coverage misses the same points at both levels, all in the break queue of ``frame_parser.v``: line 135
+(the full queue's fifth entry, which the spacing of breaks rules out) and the taken branches of lines
+167 and 170, an arm change folded in the cycle in which the oldest break is applied. Sign-off's runs
+did not play ``arm_replies``, whose segment 3 reaches that fold on one link.
+
 From sign-off's summaries:
 
 .. code-block:: text

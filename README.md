@@ -146,7 +146,7 @@ estimate, with the 10% derate that sign-off applies.
     stops after about a minute, still counts it (`runs/mutant_tests.rst`).
 
   The commands and results are in `runs/mutant_tests.rst`.
-- The top bench reaches the re-arm after a line broken while disarmed (`rtl/frame_parser.v` line 881)
+- The top bench reaches the re-arm after a line broken while disarmed (`rtl/frame_parser.v` line 923)
   in its breaks run. That case needs the bench's arm write to land within 32 cycles through the
   register port, which it does at seven of the eight phases of `reg_clk`; the run fails if it does not.
 - The reference model took a disarm at once and dropped the tracker reports of frames that end in the
