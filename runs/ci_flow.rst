@@ -274,3 +274,7 @@ wall time (930 s in CI's own count). Only a small document edit ran beside it. S
 top's sign-off step 928 s against 1,520 s). This run meets the 20-minute aim. It is one run, and
 the earlier ones on the previous machine did not.
 
+
+``.ci/run`` on a clean clone of 684a81c, with an empty HOME, passed all 14 steps in 19 min 16 s (1,156 s
+in CI's own count, on 15 threads), inside the 20-minute aim. No other run shared the machine.
+``bench-gates`` (1,153 s) was the critical path, with the three new top runs; ``signoff-top`` took 920 s.

@@ -67,7 +67,7 @@ is a miss that stands in `signoff/pending`.
 | top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 109.4 ps at SS (794.8 to 904.2 ps); trials of a trim at the tree stage on run 70's files left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 82; trials 1 to 9, `top_clock.rst`; `signoff/pending` |
 | longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 174.3 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 9 nets over 175 um, at most 208.2 um | `make measure-wires`, runs 90 and 91 |
 | nets over the partitions (`doc/plan.rst`, Crossings) | a net that crosses a partition is split so that each segment ends at a repeater site | met with no crossing: no top net's wire reaches two opposite edges of a partition; the most wire of one net over one partition is 150.4 um, and none reaches more than 39.3 um into one; open as built: the fixed sites every 114.48 um are not built, since they would split no net | `make measure-wires`, run 91, `top_lanes.rst`; `signoff/pending` |
-| CI on a clean clone | aim 20 minutes (limit 180) | 15 min 30 s on all 15 cores, 14 of 14 steps (24 min 40 s to 31 min 26 s on the previous machine, aa6318e to d633bae) | `.ci/run` on b28a70f, `ci_flow.rst` |
+| CI on a clean clone | aim 20 minutes (limit 180) | 19 min 16 s on all 15 cores, 14 of 14 steps (15 min 30 s on b28a70f, before the three new top runs) | `.ci/run` on 684a81c, `ci_flow.rst` |
 | coverage, lines and branches | 90% each | partition 99.92% and 99.31%, top 99.94% and 99.56%; the points missed are the break queue's (`line_order.rst`) | sign-off's coverage, runs 90 and 92 |
 | mutants caught | 85% of all, 70% in control | partition 96.7% (29 of 30) and 95.0% (19 of 20), top 93.3% (28 of 30) and 80.0% (16 of 20); of the eight survivors, two are proved to change no output, three fail the project's line-order runs (outside sign-off's top bench until 76da91e), and three fail the clock-gate idle checks (`mutant_tests.rst`) | sign-off's mutants, runs 90 and 92; `make bench`, `make proof-mutants` |
 | scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 763 or 764 flops, top 7 chains of 1,242 or 1,243 and one of 84 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top`, runs 90 and 91; `scan-shift-case` |
@@ -171,11 +171,10 @@ estimate, with the 10% derate that sign-off applies.
   a missing replay on a quiet armed link is flagged only once its NAK is 2^17 cycles old. The top's
   retry run takes such a flag either soon after the NAK's window or exactly at that age, but its
   expected pulse counts per segment come from the model, which flags it by age alone.
-- CI's time depends on the machine. A clean clone of b28a70f passed in 15 min 30 s on all 15 cores,
-  within the 20-minute aim, where clones on the previous machine took 24 min 40 s to 31 min 26 s
-  (`runs/ci_flow.rst`). The top's sign-off step with its mutants is the whole critical path (928 s),
-  and most of it is sign-off's own build of the mutated top, which no project setting shortens without
-  dropping the check.
+- CI's time depends on the machine. A clean clone of 684a81c passed in 19 min 16 s on all 15 cores,
+  within the 20-minute aim by 44 s (b28a70f took 15 min 30 s), where clones on the previous machine took 24 min 40 s to 31 min 26 s
+  (`runs/ci_flow.rst`). The critical path is now `bench-gates` (1,153 s), both benches with the
+  project's clock-gate model, ahead of the top's sign-off step with its mutants (920 s).
 
 ## RTL freeze
 
