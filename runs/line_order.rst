@@ -146,6 +146,11 @@ The first layouts of the mended RTL failed, each for a cause that the next chang
 The floorplan's stop at more than 50% of the fixed outline's rows was seen to fail once, on a copy of
 the script with the bound at 40%: ``floorplan: the fixed outline's rows start 48.6% full``, then
 ``Error: ... floorplan: the cells need more than 50% of the fixed outline's rows``.
+Its count of the ports that have a side, which now adds the reply end-time pins, was seen to fail on a
+copy that places only ``ack_out_end_time``: ``floorplan: 18 reply end time pins between the retry event
+pins``, then ``Error: ... floorplan: 18 ports have no side``. The proof's shadow model stopped in CI on
+the moved lines of ``frame_parser.v`` (``shadow: the lines that name the chain moved``) until its line
+numbers followed the RTL (bde1e46).
 
 The signed-off layouts
 ----------------------

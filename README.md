@@ -64,7 +64,7 @@ is a miss that stands in `signoff/pending`.
 | idle power, standard cells | at most 15% of full load | partition 3.25% (1.261 of 38.825 mW); the eight partitions 3.22%; chip 4.83% (15.609 of 322.929 mW); the top's own cells 47.11% (5.601 of 11.889 mW), not bounded (see below) | `make power-ratio`, runs 90 and 91 |
 | testbench, partition and top | every run passes | every run of both benches passes: in sign-off (runs 90 and 92, the nine earlier top runs) and in `make bench` on 912945c (13 top runs) | sign-off's bench; `make bench` |
 | sign-off with the release bars | nothing open | open: not judged, since the release runs were not run on these layouts; on the layouts before the repairs `SIGNOFF PASS lrc_top` (30 checks) and `SIGNOFF PASS lrc_dir` (29 checks) | release runs 71 and 72, `top_signoff.rst`; `signoff/pending` |
-| top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 109.4 ps at SS (794.8 to 904.2 ps); trials of a trim at the tree stage on run 70's files left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 82; trials 1 to 9, `top_clock.rst`; `signoff/pending` |
+| top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 108.4 ps at SS (768.6 to 877.0 ps); trials of a trim at the tree stage on run 70's files left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 91; trials 1 to 9 on run 70, `top_clock.rst`; `signoff/pending` |
 | longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 174.3 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 9 nets over 175 um, at most 208.2 um | `make measure-wires`, runs 90 and 91 |
 | nets over the partitions (`doc/plan.rst`, Crossings) | a net that crosses a partition is split so that each segment ends at a repeater site | met with no crossing: no top net's wire reaches two opposite edges of a partition; the most wire of one net over one partition is 150.4 um, and none reaches more than 39.3 um into one; open as built: the fixed sites every 114.48 um are not built, since they would split no net | `make measure-wires`, run 91, `top_lanes.rst`; `signoff/pending` |
 | CI on a clean clone | aim 20 minutes (limit 180) | 19 min 16 s on all 15 cores, 14 of 14 steps (15 min 30 s on b28a70f, before the three new top runs) | `.ci/run` on 684a81c, `ci_flow.rst` |
