@@ -81,13 +81,17 @@ module link_pair (
         .time_now     (time_now)
     );
 
-    // Keep the start-beat times of the last two arm changes of the link, each
-    // for two to the 17 cycles. armed_change comes two cycles after the start
-    // beat, and the partitions count time from the same reset as time_now.
+    // Keep the start-beat times of the last three arm changes of the link,
+    // each for two to the 17 cycles, to order each NAK against them when it
+    // is reported. armed_change comes two cycles after the start beat, and
+    // the partitions count time from the same reset as time_now.
+    localparam HISTORY = 3;
+
     wire        armed_change = armed != armed_before;
-    reg  [17:0] change_time [0:1];
-    reg  [1:0]  change_recent;
-    wire [1:0]  change_old;
+    wire [17:0] change_now = time_now - 18'd2;
+    reg  [17:0] change_time [0:HISTORY-1];
+    reg  [HISTORY-1:0] change_recent;
+    wire [HISTORY-1:0] change_old;
 
     // Clock the history while a change comes in or a kept one is recent
     wire        history_clk;
@@ -95,14 +99,14 @@ module link_pair (
     clock_gate u_history_gate (
         .clk         (core_clk),
         .rst_n       (core_reset_n),
-        .enable      (armed_change || change_recent != 2'd0),
+        .enable      (armed_change || change_recent != {HISTORY{1'b0}}),
         .test_enable (scan_en),
         .gated_clk   (history_clk)
     );
 
     genvar h;
 
-    for (h = 0; h < 2; h = h + 1) begin : g_history
+    for (h = 0; h < HISTORY; h = h + 1) begin : g_history
         wire [17:0] age = time_now - change_time[h];
         wire        recent_in;
         wire [17:0] time_in;
@@ -111,7 +115,7 @@ module link_pair (
 
         if (h == 0) begin : g_newest
             assign recent_in = 1'b1;
-            assign time_in = time_now - 18'd2;
+            assign time_in = change_now;
         end else begin : g_older
             assign recent_in = change_recent[h - 1] && !change_old[h - 1];
             assign time_in = change_time[h - 1];
@@ -250,48 +254,61 @@ module link_pair (
             assign progress = b_progress;
         end
 
-        // Order the NAK against both kept changes, and the replay and the
-        // progress time against the last one
-        wire [1:0]  nak_before_change;
+        // Order the NAK against the kept changes, and a replay against the
+        // last one
+        wire [HISTORY-1:0] nak_before_change;
         wire [17:0] replay_offset = replay_arrival - change_time[0];
-        wire [17:0] progress_offset = progress - change_time[0];
         wire        replay_before_change = change_recent[0] && replay_offset[17];
-        wire        progress_after_change = !change_recent[0] || !progress_offset[17];
 
-        for (h = 0; h < 2; h = h + 1) begin : g_order
+        for (h = 0; h < HISTORY; h = h + 1) begin : g_order
             wire [17:0] nak_offset = nak_arrival - change_time[h];
 
             assign nak_before_change[h] = change_recent[h] && nak_offset[17];
         end
 
-        // A timer whose NAK arrived before the last change is stale: that
-        // change cleared it. It is dropped without a result at the next
-        // change, so that nothing from after its own change reaches it. A NAK
-        // that arrived before both kept changes, or whose change is pushed
-        // back in the cycle it comes, starts no timer for the same reason.
+        // A timer whose NAK arrived before an arm change is stale: the first
+        // change after the NAK's arrival cleared it, and the timer keeps that
+        // change's start-beat time as its clear time. A later change neither
+        // ends it nor moves its clear time. A NAK that arrived before the
+        // oldest kept change starts no timer, since its clear time is not
+        // known. A running timer that is not stale takes the time of a change
+        // that comes in.
         wire        nak_stale = nak_before_change[0];
-        wire        nak_taken = nak_valid && !nak_before_change[1] && !(nak_stale && armed_change);
+        wire        nak_taken = nak_valid && !nak_before_change[HISTORY-1];
+        reg  [17:0] nak_clear;
+
+        integer k;
+
+        always @(*) begin
+            nak_clear = change_now;
+            for (k = 0; k < HISTORY - 1; k = k + 1)
+                if (nak_before_change[k])
+                    nak_clear = change_time[k];
+        end
 
         reg  [7:0]  running;
         reg  [7:0]  stale;
         reg  [11:0] expected_seq [0:7];
         reg  [17:0] nak_time [0:7];
+        reg  [17:0] clear_time [0:7];
         wire [7:0]  replay_hit;
         wire [7:0]  start_mask = nak_taken ? 8'd1 << nak_lane : 8'd0;
         wire [7:0]  replay_select = replay_valid ? 8'd1 << replay_lane : 8'd0;
-        wire [7:0]  history_drop = {8{armed_change}} & stale;
 
         // Touched lanes, a superset of the lanes that change this cycle
         wire [7:0]  touch = start_mask | replay_select;
 
-        // A replay meets a stale timer only if it arrived before the change
-        // that cleared the timer, and any other timer only if it arrived
-        // after the last change
+        // A replay meets a stale timer only if it arrived before the timer's
+        // clear time, and any other timer only if it arrived after the last
+        // change
+        wire [17:0] replay_clear_offset = replay_arrival - clear_time[replay_lane];
+        wire        replay_before_clear = replay_clear_offset[17];
+
         genvar v;
 
         for (v = 0; v < 8; v = v + 1) begin : g_lane
             assign replay_hit[v] = replay_select[v] && running[v] && expected_seq[v] == replay_seq
-                                   && stale[v] == replay_before_change;
+                                   && (stale[v] ? replay_before_clear : !replay_before_change);
         end
 
         wire        replay_match = replay_hit != 8'd0;
@@ -314,9 +331,9 @@ module link_pair (
         wire        passed = !elapsed[17] && elapsed > window;
         wire        expired = age[17];
 
-        // A stale timer fires only by progress from before the change that
-        // cleared it, and is dropped without a result once the progress has
-        // reached that change or by age
+        // A stale timer fires only by progress from before its clear time, and
+        // is dropped without a result once the progress has reached that time
+        // or by age
         wire        diff_stale = stale[diff_lane];
         wire        diff_late = diff_stale ? passed && !diff_after : passed || expired;
         wire        diff_drop = diff_stale && (expired || diff_after);
@@ -330,10 +347,11 @@ module link_pair (
             if (!core_reset_n)
                 running <= 8'd0;
             else
-                running <= start_mask | (running & ~replay_hit & ~scan_hit & ~history_drop);
+                running <= start_mask | (running & ~replay_hit & ~scan_hit);
         end
 
-        // Mark a timer stale at the first arm change after its NAK arrived
+        // Mark a timer stale at the first arm change after its NAK arrived,
+        // and keep that change's time
         integer lane;
 
         always @(posedge timer_clk) begin
@@ -349,6 +367,15 @@ module link_pair (
                     expected_seq[lane] <= nak_seq + 12'd1;
                     nak_time[lane] <= nak_arrival;
                 end
+            end
+        end
+
+        always @(posedge timer_clk) begin
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                if (start_mask[lane])
+                    clear_time[lane] <= nak_clear;
+                else if (armed_change && !stale[lane])
+                    clear_time[lane] <= change_now;
             end
         end
 
@@ -368,21 +395,23 @@ module link_pair (
             end
         end
 
+        wire [17:0] progress_clear_offset = progress - clear_time[snap_lane];
+
         always @(posedge timer_clk) begin
             snap_lane <= scan_lane;
             snap_time <= nak_time[scan_lane];
             diff_lane <= snap_lane;
             elapsed <= progress - snap_time;
-            diff_after <= progress_after_change;
+            diff_after <= !progress_clear_offset[17];
             age <= time_now - snap_time;
             fire_lane <= diff_lane;
             fire_silent <= !diff_late;
         end
 
         // A NAK that restarts a running timer first judges the old one against
-        // the progress time, because the scan may not have reached it yet. Only
-        // a timer cleared by the same change, or neither, is judged.
-        wire [7:0]  restart_hit = start_mask & running & ~replay_hit & ~(stale ^ {8{nak_stale}});
+        // the progress time, because the scan may not have reached it yet
+        wire [7:0]  restart_hit = start_mask & running & ~replay_hit;
+        wire [17:0] restart_clear_offset = progress - clear_time[nak_lane];
         wire        restart = restart_hit != 8'd0;
 
         // Judge closed and restarted timers over two cycles
@@ -422,7 +451,7 @@ module link_pair (
             judge_scan <= close_scan;
             judge_delay <= close_arrival - close_nak_time;
             restart_nak_time <= nak_time[nak_lane];
-            restart_dropped <= stale[nak_lane] && progress_after_change;
+            restart_dropped <= stale[nak_lane] && !restart_clear_offset[17];
             restart_progress <= progress;
             restart_elapsed <= restart_progress - restart_nak_time;
             restart_judge_dropped <= restart_dropped;
