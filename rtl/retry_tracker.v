@@ -148,6 +148,7 @@ module retry_tracker (
   reg  [11:0] s2_sync_first;
   reg  [11:0] a2_seq;
   reg  [11:0] a2_plus1;
+  reg         a2_prior;
 
   generate
     for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
@@ -167,9 +168,9 @@ module retry_tracker (
         .hole_first_in  (hole_first_write),
         .hole_last_in   (s2_minus1),
         .damage         (damage_write),
-        .reply_write    (reply_write & (a2_lane == lane)),
+        .reply_write    (reply_write & ~a2_prior & (a2_lane == lane)),
         .reply_in       (a2_seq),
-        .nak_write      (nak_write & (a2_lane == lane)),
+        .nak_write      (nak_write & ~a2_prior & (a2_lane == lane)),
         .restart_in     (a2_plus1),
         .restart_expire (expire_write & (s3_lane == lane)),
         .based          (lane_based[lane]),
@@ -588,9 +589,51 @@ module retry_tracker (
     end
   end
 
+  // Bounds of the armed period before the current one, kept from the
+  // arming that ended the disarmed time after it, with their own ages
+  wire                 arming;
+  reg [TIME_BITS-1:0]  prior_from;
+  reg [TIME_BITS-1:0]  prior_until;
+  reg                  prior_window;
+  reg                  prior_from_recent;
+  reg                  prior_until_recent;
+  wire [TIME_BITS-1:0] prior_from_age;
+  wire [TIME_BITS-1:0] prior_until_age;
+
+  assign arming = line_change & line_change_level;
+
+  always @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      prior_window <= 1'b0;
+    end else if (arming) begin
+      prior_from <= reply_from;
+      prior_until <= reply_until;
+      prior_window <= reply_window;
+    end
+  end
+
+  assign prior_from_age = line_time - prior_from;
+  assign prior_until_age = line_time - prior_until;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      prior_from_recent <= 1'b0;
+      prior_until_recent <= 1'b0;
+    end else if (arming) begin
+      prior_from_recent <= from_recent;
+      prior_until_recent <= until_recent;
+    end else begin
+      prior_from_recent <= prior_from_recent & ~prior_from_age[TIME_BITS-1];
+      prior_until_recent <= prior_until_recent & ~prior_until_age[TIME_BITS-1];
+    end
+  end
+
   // Take a reply of the current armed period, or while disarmed one that
-  // arrived before the disarm's start beat in the last armed period. A reply
-  // in the cycle of a change takes the bounds that the change sets.
+  // arrived before the disarm's start beat in the last armed period, against
+  // the lanes. Take one that arrived in the armed period before the current
+  // one, before the start beat of the disarm that closed it, against the
+  // copy of the lanes that the next arming left. A reply in the cycle of a
+  // change takes the bounds that the change sets.
   wire [TIME_BITS-1:0] from_now;
   wire [TIME_BITS-1:0] until_now;
   wire                 from_recent_now;
@@ -600,23 +643,84 @@ module retry_tracker (
   wire [TIME_BITS-1:0] reply_until_offset;
   wire                 reply_after_from;
   wire                 reply_before_until;
+  wire                 current_take;
+  wire [TIME_BITS-1:0] prior_from_now;
+  wire [TIME_BITS-1:0] prior_until_now;
+  wire                 prior_from_recent_now;
+  wire                 prior_until_recent_now;
+  wire                 prior_window_now;
+  wire [TIME_BITS-1:0] prior_from_offset;
+  wire [TIME_BITS-1:0] prior_until_offset;
+  wire                 prior_take;
 
-  assign from_now = (line_change & line_change_level) ? line_change_time : reply_from;
+  assign from_now = arming ? line_change_time : reply_from;
   assign until_now = (line_change & ~line_change_level) ? line_change_time : reply_until;
-  assign from_recent_now = (line_change & line_change_level) | from_recent;
+  assign from_recent_now = arming | from_recent;
   assign until_recent_now = (line_change & ~line_change_level) | until_recent;
   assign window_now = line_change ? armed_q & ~line_change_level : reply_window;
   assign reply_from_offset = ack_in_end_time - from_now;
   assign reply_until_offset = ack_in_end_time - until_now;
   assign reply_after_from = ~from_recent_now | ~reply_from_offset[TIME_BITS-1];
   assign reply_before_until = until_recent_now & reply_until_offset[TIME_BITS-1];
-  assign reply_take = ack_in_valid & reply_after_from & (armed | (window_now & reply_before_until));
+  assign current_take = reply_after_from & (armed | (window_now & reply_before_until));
+
+  assign prior_from_now = arming ? reply_from : prior_from;
+  assign prior_until_now = arming ? reply_until : prior_until;
+  assign prior_from_recent_now = arming ? from_recent : prior_from_recent;
+  assign prior_until_recent_now = arming ? until_recent : prior_until_recent;
+  assign prior_window_now = arming ? reply_window : prior_window;
+  assign prior_from_offset = ack_in_end_time - prior_from_now;
+  assign prior_until_offset = ack_in_end_time - prior_until_now;
+  assign prior_take = prior_window_now & (~prior_from_recent_now | ~prior_from_offset[TIME_BITS-1])
+                      & prior_until_recent_now & prior_until_offset[TIME_BITS-1];
+
+  assign reply_take = ack_in_valid & (current_take | prior_take);
+
+  // Copy of the replies' view of the lanes, taken at arming, with a reply
+  // that writes the lanes in that cycle. A reply of the armed period before
+  // the current one reads and writes it from the next cycle on.
+  reg         prior_based [0:7];
+  reg         prior_unsure [0:7];
+  reg [11:0]  prior_low [0:7];
+  reg [11:0]  prior_next [0:7];
+  reg         prior_seen [0:7];
+  reg [11:0]  prior_acked [0:7];
+  wire        prior_write;
+
+  generate
+    for (lane = 0; lane < 8; lane = lane + 1) begin : g_prior
+      always @(posedge gated_clk) begin
+        if (arm_start) begin
+          prior_based[lane] <= lane_based[lane];
+          prior_unsure[lane] <= lane_unsure[lane];
+          prior_low[lane] <= lane_low[lane];
+          prior_next[lane] <= lane_next[lane];
+          if (reply_write & ~a2_prior & (a2_lane == lane)) begin
+            prior_seen[lane] <= 1'b1;
+            prior_acked[lane] <= a2_seq;
+          end else begin
+            prior_seen[lane] <= lane_reply_seen[lane];
+            prior_acked[lane] <= lane_acked[lane];
+          end
+        end else if (prior_write & (a2_lane == lane)) begin
+          prior_seen[lane] <= 1'b1;
+          prior_acked[lane] <= a2_seq;
+        end
+      end
+    end
+  endgenerate
 
   // Reply S1: compare with the last reply. In the cycle of arming the lanes
-  // are being cleared, so the reply sees none.
+  // are being cleared, so a reply of the new armed period sees none, and one
+  // of the armed period before it still reads them.
   wire [11:0] a1_from_acked;
+  wire [11:0] a1_from_prior;
+  wire        a1_backwards;
 
   assign a1_from_acked = ack_in_seq - lane_acked[ack_in_lane];
+  assign a1_from_prior = ack_in_seq - prior_acked[ack_in_lane];
+  assign a1_backwards = (prior_take & ~arm_start) ? prior_seen[ack_in_lane] & a1_from_prior[11] :
+                        (prior_take | ~arm_start) & lane_reply_seen[ack_in_lane] & a1_from_acked[11];
 
   // Reply S2: registers
   reg a2_nak;
@@ -637,28 +741,33 @@ module retry_tracker (
     a2_lane <= ack_in_lane;
     a2_seq <= ack_in_seq;
     a2_plus1 <= ack_in_seq + 12'd1;
-    a2_backwards <= ~arm_start & lane_reply_seen[ack_in_lane] & a1_from_acked[11];
+    a2_prior <= prior_take & ~current_take;
+    a2_backwards <= a1_backwards;
   end
 
-  // Reply S2: compare with the frame-owned state before this cycle's frame
+  // Reply S2: compare with the frame-owned state before this cycle's frame,
+  // or with its copy for a reply of the armed period before the current one
   wire [11:0] a2_from_next;
   wire [11:0] a2_from_low;
   wire        a2_based;
+  wire        a2_unsure;
   wire        a2_ahead;
   wire        a2_known;
   wire        a2_error;
   wire        a2_unverifiable;
 
-  assign a2_based = lane_based[a2_lane];
-  assign a2_from_next = a2_seq - lane_next[a2_lane];
-  assign a2_from_low = a2_seq - lane_low[a2_lane];
+  assign a2_based = a2_prior ? prior_based[a2_lane] : lane_based[a2_lane];
+  assign a2_unsure = a2_prior ? prior_unsure[a2_lane] : lane_unsure[a2_lane];
+  assign a2_from_next = a2_seq - (a2_prior ? prior_next[a2_lane] : lane_next[a2_lane]);
+  assign a2_from_low = a2_seq - (a2_prior ? prior_low[a2_lane] : lane_low[a2_lane]);
   assign a2_ahead = a2_based & ~a2_from_next[11];
   assign a2_known = a2_based & ~a2_ahead & ~a2_from_low[11];
-  assign a2_error = (a2_ahead & ~lane_unsure[a2_lane]) | a2_backwards;
+  assign a2_error = (a2_ahead & ~a2_unsure) | a2_backwards;
   assign a2_unverifiable = ~a2_error & ~a2_known;
 
   assign reply_write = a2_valid & ~a2_error;
   assign nak_write = a2_valid & a2_nak;
+  assign prior_write = reply_write & a2_prior;
 
   // Reports
   wire frame_report;
