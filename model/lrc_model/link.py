@@ -75,15 +75,16 @@ class RetryTimers:
 
     An arm change of either partition clears the timers in line order, at
     the arrival time of its start beat. A timer whose NAK arrived before a
-    change turns stale at the first change after the NAK: it still meets the
-    replays that arrived before that change and fires by progress from
-    before it, and is dropped without a result once the progress passes that
-    change, by age, or at the next change. The last two changes are kept,
-    each for 2^17 cycles. A NAK that arrived before both starts no timer.
+    change turns stale and keeps the time of the first change after the NAK
+    as its clear time: it still meets the replays that arrived before that
+    time and fires by progress from before it, and is dropped without a
+    result once the progress passes that time, or by age. Later changes
+    leave it as it is. The last three changes are kept, each for 2^17
+    cycles, and a NAK that arrived before all three starts no timer.
     """
 
     AGE_LIMIT = 1 << (c.TIME_BITS - 1)
-    HISTORY = 2
+    HISTORY = 3
 
     def __init__(self, link):
         self.link = link
@@ -98,10 +99,8 @@ class RetryTimers:
         if self.changes and self.changes[0][1] == cycle:
             return
         time = arrival_time & c.TIME_MASK
-        for key, timer in list(self.timers.items()):
-            if timer.stale:
-                del self.timers[key]
-            else:
+        for timer in self.timers.values():
+            if not timer.stale:
                 timer.stale = True
                 timer.clear_time = time
         self.changes.insert(0, (time, cycle))
@@ -115,11 +114,12 @@ class RetryTimers:
 
     def _first_change_after(self, arrival_time, cycle):
         """(taken, stale, clear_time) of a NAK that arrived at arrival_time."""
-        if self._before(arrival_time, 1, cycle):
+        if self._before(arrival_time, self.HISTORY - 1, cycle):
             return False, False, 0
         if not self._before(arrival_time, 0, cycle):
             return True, False, 0
-        return True, True, self.changes[0][0]
+        index = max(i for i in range(self.HISTORY) if self._before(arrival_time, i, cycle))
+        return True, True, self.changes[index][0]
 
     def _overdue(self, timer, direction, window, now_time, cycle=None):
         progress = self.progress_time[direction]
@@ -142,7 +142,7 @@ class RetryTimers:
         if not taken:
             return fired
         old = self.timers.get((direction, lane))
-        if old is not None and old.stale == stale:
+        if old is not None:
             cause = self._overdue(old, direction, window, now_time, cycle)
             if cause in ("progress", "age"):
                 fired.append(TimerOutcome(cycle, self.link, direction, lane, False, old.nak_time, old.seq,

@@ -1,5 +1,6 @@
 """Event model of one lrc_dir partition."""
 
+import copy
 import heapq
 import itertools
 from dataclasses import dataclass, field
@@ -124,7 +125,10 @@ class Partition:
     codewords before it, and drops the frames that reach it while disarmed.
     It takes a reply of the opposite partition by the reply's arrival time:
     one that arrived in the current armed period, and while disarmed one
-    that arrived in the last armed period, before the disarm's start beat.
+    that arrived in the last armed period, before the disarm's start beat,
+    against the lanes. One that arrived in the armed period before the
+    current one, before the start beat of the disarm that closed it, is
+    taken against a copy of the lanes as the next arming found them.
     """
 
     def __init__(self, index=0, chien_positions=c.CHIEN_POSITIONS, tracker_factory=None,
@@ -157,6 +161,10 @@ class Partition:
         self.reply_from = None
         self.reply_until = None
         self.reply_window = False
+        self.prior_tracker = None
+        self.prior_from = None
+        self.prior_until = None
+        self.prior_window = False
         self.events = []
         self.busy_until = -1
         self.in_flight = 0
@@ -372,14 +380,20 @@ class Partition:
     def _bound_recent(self, bound, now):
         return bound is not None and now - bound[1] < REPLY_AGE_LIMIT
 
+    def _in_period(self, arrival_time, now, start, end):
+        after_from = not self._bound_recent(start, now) or c.time_difference(arrival_time, start[0]) >= 0
+        before_until = self._bound_recent(end, now) and c.time_difference(arrival_time, end[0]) < 0
+        return after_from and before_until
+
     def _reply_taken(self, arrival_time, now):
         after_from = (not self._bound_recent(self.reply_from, now)
                       or c.time_difference(arrival_time, self.reply_from[0]) >= 0)
         if self.tracker_armed:
             return after_from
-        before_until = (self._bound_recent(self.reply_until, now)
-                        and c.time_difference(arrival_time, self.reply_until[0]) < 0)
-        return self.reply_window and after_from and before_until
+        return self.reply_window and self._in_period(arrival_time, now, self.reply_from, self.reply_until)
+
+    def _prior_reply_taken(self, arrival_time, now):
+        return self.prior_window and self._in_period(arrival_time, now, self.prior_from, self.prior_until)
 
     def _run_tracker(self, now):
         while self.tracker_queue and self.tracker_queue[0][0] <= now:
@@ -388,6 +402,9 @@ class Partition:
                 armed, start = payload
                 bound = (start & c.TIME_MASK, start)
                 if armed:
+                    self.prior_from = self.reply_from
+                    self.prior_until = self.reply_until
+                    self.prior_window = self.reply_window
                     self.reply_from = bound
                     self.reply_window = False
                 else:
@@ -395,17 +412,22 @@ class Partition:
                     self.reply_window = self.tracker_armed
                 self.tracker_armed = armed
                 if armed and self.tracker is not None:
+                    self.prior_tracker = copy.copy(self.tracker)
                     self.tracker.arm(list(self.lane_share))
                 continue
             if self.tracker is None:
                 continue
-            if kind == "ack" and not self._reply_taken(payload.get("end_time", payload["time"]), now):
-                continue
-            if kind != "ack" and not self.tracker_armed:
+            tracker = self.tracker
+            if kind == "ack":
+                end_time = payload.get("end_time", payload["time"])
+                if not self._reply_taken(end_time, now):
+                    if not self._prior_reply_taken(end_time, now) or self.prior_tracker is None:
+                        continue
+                    tracker = self.prior_tracker
+            elif not self.tracker_armed:
                 continue
             if kind == "ack":
-                outcomes = self.tracker.apply_ack(payload["nak"], payload["lane"], payload["seq"],
-                                                  payload["time"])
+                outcomes = tracker.apply_ack(payload["nak"], payload["lane"], payload["seq"], payload["time"])
             elif kind == "damage":
                 outcomes = self.tracker.apply_damage()
             else:

@@ -66,6 +66,37 @@ class TimerTest(unittest.TestCase):
         [outcome] = self.timers.replay(2, 0, 0, 0, 50, 4096)
         self.assertTrue(outcome.timely)
 
+    def test_stale_timer_outlives_the_next_change(self):
+        self.timers.nak(1400, 0, 2, 40, 1282)
+        self.timers.arm_change(1352, 1352)
+        self.timers.arm_change(1379, 1379)
+        [outcome] = self.timers.replay(1450, 0, 2, 41, 1293, 20000)
+        self.assertTrue(outcome.timely)
+
+    def test_nak_after_two_changes_clears_at_the_first(self):
+        self.timers.arm_change(3497, 3497)
+        self.timers.arm_change(3509, 3509)
+        self.timers.nak(3520, 0, 5, 9, 3396)
+        self.assertEqual(self.timers.progress(3521, 0, 3400, 7), [])
+        self.assertEqual(self.timers.scan(3522, 7, 3522), [])
+        [outcome] = self.timers.progress(3530, 0, 3440, 7)
+        self.assertEqual((outcome.timely, outcome.lane, outcome.cause), (False, 5, "progress"))
+
+    def test_stale_timer_drops_once_progress_passes_its_change(self):
+        self.timers.arm_change(3497, 3497)
+        self.timers.arm_change(3509, 3509)
+        self.timers.nak(3520, 0, 5, 9, 3396)
+        self.assertEqual(self.timers.progress(3530, 0, 3497, 20000), [])
+        self.assertEqual(self.timers.timers, {})
+
+    def test_nak_before_three_changes_starts_no_timer(self):
+        for cycle in (100, 200, 300):
+            self.timers.arm_change(cycle, cycle)
+        self.assertEqual(self.timers.nak(400, 0, 1, 3, 99), [])
+        self.assertEqual(self.timers.timers, {})
+        self.timers.nak(401, 0, 1, 3, 150)
+        self.assertEqual(self.timers.timers[(0, 1)].clear_time, 200)
+
 
 class TopTest(unittest.TestCase):
 
