@@ -293,8 +293,11 @@ proc balance_extracted {spef} {
 # estimate. In column 2 of run 65 the detailed router took the tap net and
 # the stage's net partly down to M2 to M5 in the crowded spine, and the one
 # stage gave +55.8 ps at SS for a need of +28.8 ps. A feed that ends more
-# than 10 ps after the latest feed without stages has its stages moved
-# beside its root, which leaves the cell delay and drops the wire.
+# than 10 ps after the reference has its stages that stand away from its
+# root moved beside it, which leaves the cell delay and drops the wire. The
+# reference is the latest feed with no stage away from its root, since the
+# trim cannot bring such a feed earlier. Where every feed has one, the
+# earliest feed is the reference.
 proc partition_pin_arrivals {} {
     set arrivals {}
     foreach row {a b} {
@@ -327,37 +330,76 @@ proc feed_stages {copy} {
     return $stages
 }
 
+proc partition_pin_spread {arrivals corner} {
+    set values [lmap {copy figures} $arrivals {dict get $figures $corner}]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# Stop where the partition pins spread over 25 ps at SS or FF
+proc check_partition_pins {arrivals} {
+    foreach corner {SS FF} {
+        set spread [partition_pin_spread $arrivals $corner]
+        if {$spread > 25.0} {
+            error [format "trim: partition pins spread %.1f ps at %s, over 25 ps" $spread $corner]
+        }
+    }
+}
+
+proc root_distance {inst root} {
+    lassign [$inst getLocation] x y
+    lassign [$root getLocation] rx ry
+    return [ord::dbu_to_microns [expr {abs($x - $rx) + abs($y - $ry)}]]
+}
+
 proc balance_trim {} {
+    set block [ord::get_db_block]
     set arrivals [partition_pin_arrivals]
     partition_pin_table "trim, before" $arrivals
-    set plain {}
+
+    # Find each feed's stages away from its root
+    set away {}
+    set settled {}
     foreach {copy figures} $arrivals {
-        if {[llength [feed_stages $copy]] == 0} {
-            lappend plain [dict get $figures SS]
+        set root [$block findInst partition_$copy]
+        dict set away $copy {}
+        foreach inst [feed_stages $copy] {
+            if {[root_distance $inst $root] > 3.0} {
+                dict lappend away $copy $inst
+            }
+        }
+        if {![llength [dict get $away $copy]]} {
+            lappend settled [dict get $figures SS]
         }
     }
-    if {[llength $plain] == 0} {
-        puts "trim: every partition feed has stages, nothing to compare with"
-        return 0
+
+    # Pick the reference
+    if {[llength $settled]} {
+        set reference [tcl::mathfunc::max {*}$settled]
+        puts [format "trim: reference %.1f ps at SS, the latest feed without stages away from its root" $reference]
+    } else {
+        set reference [tcl::mathfunc::min {*}[lmap {copy figures} $arrivals {dict get $figures SS}]]
+        puts [format "trim: every feed has stages away from its root; reference %.1f ps at SS, the earliest feed" $reference]
     }
-    set latest [tcl::mathfunc::max {*}$plain]
+
+    # Move the late feeds' stages beside their roots
+    set step [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set moved 0
     foreach {copy figures} $arrivals {
-        set stages [feed_stages $copy]
-        set late [expr {[dict get $figures SS] - $latest}]
-        if {[llength $stages] == 0 || $late <= 10.0} {
+        set stages [dict get $away $copy]
+        set late [expr {[dict get $figures SS] - $reference}]
+        if {![llength $stages] || $late <= 10.0} {
             continue
         }
-        set root [[ord::get_db_block] findInst partition_$copy]
+        set root [$block findInst partition_$copy]
         lassign [$root getLocation] x y
-        set step [[[ord::get_db] getTech] getDbUnitsPerMicron]
         foreach inst $stages {
             $inst setLocation $x [expr {$y + round(1.08 * $step)}]
             $inst setPlacementStatus PLACED
         }
         incr moved [llength $stages]
-        puts [format "trim: partition_%s ends %.1f ps after the latest plain feed at SS; its %d stages move beside the root" \
+        puts [format "trim: partition_%s ends %.1f ps after the reference at SS; its stages away from the root (%d) move beside it" \
             $copy $late [llength $stages]]
     }
     return $moved
 }
+

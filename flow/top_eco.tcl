@@ -10,7 +10,8 @@
 # that much. A database that meets the bound passes through unchanged.
 # Before that, the stage trims the partition feeds and the latest register
 # groups on the routes, and takes a hold buffer off the scan outputs that
-# the group trim leaves short of setup.
+# the group trim leaves short of setup. It stops where the partition pins
+# still spread over 25 ps at SS or FF.
 # With SDC_AFTER_PARASITICS set (a trial, runs/top_clock.rst), the
 # constraints are read again after each set of parasitics, so that the port
 # budgets' reference register is picked on the extracted arrivals.
@@ -56,9 +57,13 @@ if {$moved > 0} {
         read_spef -corner $corner $results/5_3_trimmed.spef
     }
     reference_on_parasitics
-    partition_pin_table "trim, after" [partition_pin_arrivals]
     report_slack trimmed
 }
+
+# Stop where the partition pins still spread too far
+set arrivals [partition_pin_arrivals]
+partition_pin_table "trim, after" $arrivals
+check_partition_pins $arrivals
 
 # Trim the latest group while the top's registers stand late
 # Trimming the partition feeds brings the partitions' flops earlier, and the
