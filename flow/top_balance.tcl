@@ -403,3 +403,120 @@ proc balance_trim {} {
     return $moved
 }
 
+# Port registers: the first registers that an input port reaches through
+# logic, and the last ahead of an output port, as the clock measurement
+# takes them. scan_en reaches every scan flop and is held in the functional
+# mode, so it is passed by.
+proc port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "scan_en"} {
+            continue
+        }
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets [list $net]
+        set seen {}
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] == $forward} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master isBlock] || [dict exists $seen $inst]} {
+                        continue
+                    }
+                    dict set seen $inst 1
+                    if {[$master isSequential]} {
+                        dict set found [$inst getName] 1
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        set onward [$other getNet]
+                        if {[$other isOutputSignal] == $forward && $onward ne "NULL" && [$onward getSigType] eq "SIGNAL"} {
+                            lappend next $onward
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return $found
+}
+
+# Late arrival of the port registers' clock pins against the mean of the
+# top's registers at one corner: {mean offsets}, the offsets by pin
+proc port_register_offsets {corner} {
+    set ports [port_registers]
+    set values {}
+    set found {}
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set late [corner_late $pin $corner]
+        lappend values $late
+        if {[dict exists $ports [$inst getName]]} {
+            dict set found $pin $late
+        }
+    }
+    set top [mean $values]
+    return [list $top [dict map {pin late} $found {expr {$late - $top}}]]
+}
+
+proc port_register_table {stage} {
+    set table {}
+    foreach corner {SS FF} {
+        lassign [port_register_offsets $corner] top offsets
+        set values [dict values $offsets]
+        puts [format "%s: %s %d port registers from %+.1f to %+.1f ps of the top's mean %.1f ps" $stage $corner \
+            [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $top]
+        dict set table $corner $offsets
+    }
+    return $table
+}
+
+# Delay the port registers that stand early on the top's mean
+# Sign-off counts the port budgets from a register near the top's mean, and
+# the clock measurement holds the port registers within 30 ps of it. A port
+# register that stands more than the margin before the mean at SS gets a
+# buffer ahead of its clock pin, one for those on the same leaf net, which
+# adds about 26 ps at SS and 13 ps at FF.
+proc port_register_trim {offsets margin} {
+    set leaves {}
+    foreach {pin offset} $offsets {
+        if {$offset >= -$margin} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend leaves [$net getName] $pin
+        puts [format "port registers: %s stands %+.1f ps from the top's mean at SS" [get_full_name $pin] $offset]
+    }
+    foreach {net pins} $leaves {
+        set sink [sta::sta_to_db_inst [get_property [lindex $pins 0] instance]]
+        lassign [$sink getLocation] x y
+        set inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name balance_port -net_name balance_port]
+        set_dont_touch $inst
+        puts "port registers: [get_full_name $inst] drives [llength $pins] of the port registers on $net"
+    }
+    return [dict size $leaves]
+}
+
+# Stop where a port register stands over 30 ps from the top's mean at SS or FF
+proc check_port_registers {table} {
+    foreach corner {SS FF} {
+        foreach {pin offset} [dict get $table $corner] {
+            if {abs($offset) > 30.0} {
+                error [format "port registers: %s stands %+.1f ps from the top's mean at %s, over 30 ps" \
+                    [get_full_name $pin] $offset $corner]
+            }
+        }
+    }
+}

@@ -8,10 +8,11 @@
 # read a scan path at FF 6.8 ps worse than the flow did on run 62 (+5.1 ps in
 # the flow, -1.7 ps in sign-off run 64), so the flow's own margin must cover
 # that much. A database that meets the bound passes through unchanged.
-# Before that, the stage trims the partition feeds and the latest register
-# groups on the routes, and takes a hold buffer off the scan outputs that
-# the group trim leaves short of setup. It stops where the partition pins
-# still spread over 25 ps at SS or FF.
+# Before that, the stage trims the partition feeds, the latest register
+# groups and the early port registers on the routes, and takes a hold buffer
+# off the scan outputs that the group trim leaves short of setup. It stops
+# where the partition pins still spread over 25 ps, or a port register
+# stands over 30 ps from the top's mean, at SS or FF.
 # With SDC_AFTER_PARASITICS set (a trial, runs/top_clock.rst), the
 # constraints are read again after each set of parasitics, so that the port
 # budgets' reference register is picked on the extracted arrivals.
@@ -115,6 +116,35 @@ for {set round 1} {$round <= 4} {incr round} {
     reference_on_parasitics
     report_slack "group trim $round"
 }
+
+# Delay the early port registers, and measure them again on the routes
+for {set round 1} {$round <= 3} {incr round} {
+    set table [port_register_table "port registers $round"]
+    if {$round == 3} {
+        break
+    }
+    global_route -start_incremental
+    set added [port_register_trim [dict get $table SS] 20.0]
+    if {$added > 0} {
+        fence_new_cells
+        detailed_placement
+    }
+    global_route -end_incremental
+    if {$added == 0} {
+        break
+    }
+    detailed_route -output_drc $reports/port_register_drc.rpt -verbose 1
+    extract_parasitics -ext_model_file $kit(rcx)
+    write_spef $results/5_3_port_registers.spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $results/5_3_port_registers.spef
+    }
+    reference_on_parasitics
+    report_slack "port registers $round"
+}
+
+# Stop where a port register stands too far from the top's mean
+check_port_registers $table
 
 # Take a hold buffer off the tightest scan outputs
 # The scan outputs carry hold buffers for their FF hold budget, and the same
