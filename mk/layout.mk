@@ -75,6 +75,12 @@ $(TOP)/layout/5_eco.odb: $(TOP)/layout/5_route.odb flow/top_eco.tcl flow/top_fen
 eco-port-case:
 	$(call TOP_STAGE,flow/eco_port_case.tcl,eco_port_case)
 
+# The ECO stage must stop on a feed that the trim cannot bring back, and on a
+# port register far from the top's mean
+.PHONY: eco-trim-case
+eco-trim-case:
+	$(call TOP_STAGE,flow/eco_trim_case.tcl,eco_trim_case)
+
 final-top: $(TOP)/layout/6_final.def
 $(TOP)/layout/6_final.def: $(TOP)/layout/5_eco.odb flow/top_finish.tcl flow/top_reports.tcl flow/top_balance.tcl \
 	flow/top_corners.tcl flow/checks.tcl
