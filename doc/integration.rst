@@ -249,7 +249,8 @@ The trunk runs from the north entry down the channel to the spine and forms an H
 four equal paths to the column taps at the x of the partition clock pins and a tap buffer of its own
 for the west block at the branch point between links 0 and 1. The flow balances the partition clock
 pins on the routed wires and trims any feed that comes out late. The top's registers are balanced
-against the partitions' own mean flop arrival. No delay cell stands in a clock path.
+against the partitions' own mean flop arrival, and a port register that stands more than 20 ps before
+the top's mean at SS is given a buffer ahead of its clock pin. No delay cell stands in a clock path.
 
 .. list-table:: Clock insertion, mean arrival from the clock pin (runs 80 and 82)
    :header-rows: 1

@@ -80,12 +80,19 @@ estimate, with the 10% derate that sign-off applies.
 - The partition clock pins meet their target only through the ECO stage's trim: the route stage's
   balance measures its stages on the placement's estimate, and where the detailed router takes a
   stage's nets down to M2 to M5 (column 2 on run 67) the stage gives about twice its estimate. The trim
-  moves such a feed's stages beside its root on the routed layout, against a feed without stages
-  (`runs/top_signoff.rst`, run 68). On run 91 every feed had a stage, so the trim did nothing and the
-  pins stand 33.2 ps apart at SS, and the port registers up to 34.0 ps from the top's mean
-  (`signoff/pending`, `runs/line_order.rst`). The ECO stage's group trim and its scan-output hold-buffer
-  removal (run 82, `runs/rtl_repairs.rst`) found nothing to do on run 91; the top's mean stands 8.9 ps
-  from the partitions' flops at SS in flat timing.
+  moves the stages that stand away from a late feed's root beside it on the routed layout. It measures
+  the feeds against the latest feed with no stage away from its root, or against the earliest feed
+  where every feed has one (`runs/top_signoff.rst`, run 68). The ECO stage also puts a buffer ahead of
+  the clock pin of each port register that stands more than 20 ps before the top's mean at SS. It stops
+  where the pins still spread over 25 ps, or a port register stands over 30 ps from the mean, at SS or
+  FF (`make eco-trim-case`). Run 91's final top, laid out before these steps, has its pins 33.2 ps
+  apart at SS and its port registers up to 34.0 ps from the top's mean (`signoff/pending`,
+  `runs/line_order.rst`). The ECO and final stages run again on run 91's routed top with these steps
+  give 5.2, 5.7 and 6.8 ps of pin spread and port registers from -15.3 to +10.1, -7.0 to +5.8 and -6.6
+  to +8.1 ps at SS, TT and FF (`make measure-top`), and sign-off has not judged that layout. The ECO
+  stage's group trim and its scan-output hold-buffer removal (run 82, `runs/rtl_repairs.rst`) found
+  nothing to do on run 91; the top's mean stands 8.9 ps from the partitions' flops at SS in flat
+  timing.
 - The flow's port timing does not agree with sign-off's (`make port-compare`, run 91 against sign-off
   run 92; the causes were found on run 70, `runs/top_clock.rst`). On outputs the flow is 22.5 to 88.1 ps
   stricter at SS, from the way its timer takes the budgets' reference register. On input hold it is up
@@ -219,7 +226,7 @@ and Python 3 are used as installed.
 | `make proof-mutants` | the proof that the frame parser's line-365 mutant changes no output, with a control that must fail (under a minute; CI's `proof` step) |
 | `make -C tests/decoder test-positions` | the decoder bench at every `CHIEN_POSITIONS` from 16 to 20 |
 
-Each own check is seen to fail on a bad input: `make eco-port-case` (the ECO stage's port slack reader on a top without constraints), `make measure-case`, `measure-gates-case`, `measure-wires-case`, `port-compare-case`, `gds-compare-case`, `power-case`,
+Each own check is seen to fail on a bad input: `make eco-port-case` (the ECO stage's port slack reader on a top without constraints), `make eco-trim-case` (the ECO stage's stops on the final top with a feed two stages late and a port register three buffers late), `make measure-case`, `measure-gates-case`, `measure-wires-case`, `port-compare-case`, `gds-compare-case`, `power-case`,
 `scan-shift-case`, `check-slvt-case`, `check-gating-case`, `check-log-case`, `check-floorplan-case`,
 `handoff-case` and `repeater-spice-case`; `make proof-mutants` fails unless its control model is shown
 to differ.
