@@ -293,8 +293,11 @@ proc balance_extracted {spef} {
 # estimate. In column 2 of run 65 the detailed router took the tap net and
 # the stage's net partly down to M2 to M5 in the crowded spine, and the one
 # stage gave +55.8 ps at SS for a need of +28.8 ps. A feed that ends more
-# than 10 ps after the latest feed without stages has its stages moved
-# beside its root, which leaves the cell delay and drops the wire.
+# than 10 ps after the reference has its stages that stand away from its
+# root moved beside it, which leaves the cell delay and drops the wire. The
+# reference is the latest feed with no stage away from its root, since the
+# trim cannot bring such a feed earlier. Where every feed has one, the
+# earliest feed is the reference.
 proc partition_pin_arrivals {} {
     set arrivals {}
     foreach row {a b} {
@@ -327,37 +330,193 @@ proc feed_stages {copy} {
     return $stages
 }
 
+proc partition_pin_spread {arrivals corner} {
+    set values [lmap {copy figures} $arrivals {dict get $figures $corner}]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# Stop where the partition pins spread over 25 ps at SS or FF
+proc check_partition_pins {arrivals} {
+    foreach corner {SS FF} {
+        set spread [partition_pin_spread $arrivals $corner]
+        if {$spread > 25.0} {
+            error [format "trim: partition pins spread %.1f ps at %s, over 25 ps" $spread $corner]
+        }
+    }
+}
+
+proc root_distance {inst root} {
+    lassign [$inst getLocation] x y
+    lassign [$root getLocation] rx ry
+    return [ord::dbu_to_microns [expr {abs($x - $rx) + abs($y - $ry)}]]
+}
+
 proc balance_trim {} {
+    set block [ord::get_db_block]
     set arrivals [partition_pin_arrivals]
     partition_pin_table "trim, before" $arrivals
-    set plain {}
+
+    # Find each feed's stages away from its root
+    set away {}
+    set settled {}
     foreach {copy figures} $arrivals {
-        if {[llength [feed_stages $copy]] == 0} {
-            lappend plain [dict get $figures SS]
+        set root [$block findInst partition_$copy]
+        dict set away $copy {}
+        foreach inst [feed_stages $copy] {
+            if {[root_distance $inst $root] > 3.0} {
+                dict lappend away $copy $inst
+            }
+        }
+        if {![llength [dict get $away $copy]]} {
+            lappend settled [dict get $figures SS]
         }
     }
-    if {[llength $plain] == 0} {
-        puts "trim: every partition feed has stages, nothing to compare with"
-        return 0
+
+    # Pick the reference
+    if {[llength $settled]} {
+        set reference [tcl::mathfunc::max {*}$settled]
+        puts [format "trim: reference %.1f ps at SS, the latest feed without stages away from its root" $reference]
+    } else {
+        set reference [tcl::mathfunc::min {*}[lmap {copy figures} $arrivals {dict get $figures SS}]]
+        puts [format "trim: every feed has stages away from its root; reference %.1f ps at SS, the earliest feed" $reference]
     }
-    set latest [tcl::mathfunc::max {*}$plain]
+
+    # Move the late feeds' stages beside their roots
+    set step [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set moved 0
     foreach {copy figures} $arrivals {
-        set stages [feed_stages $copy]
-        set late [expr {[dict get $figures SS] - $latest}]
-        if {[llength $stages] == 0 || $late <= 10.0} {
+        set stages [dict get $away $copy]
+        set late [expr {[dict get $figures SS] - $reference}]
+        if {![llength $stages] || $late <= 10.0} {
             continue
         }
-        set root [[ord::get_db_block] findInst partition_$copy]
+        set root [$block findInst partition_$copy]
         lassign [$root getLocation] x y
-        set step [[[ord::get_db] getTech] getDbUnitsPerMicron]
         foreach inst $stages {
             $inst setLocation $x [expr {$y + round(1.08 * $step)}]
             $inst setPlacementStatus PLACED
         }
         incr moved [llength $stages]
-        puts [format "trim: partition_%s ends %.1f ps after the latest plain feed at SS; its %d stages move beside the root" \
+        puts [format "trim: partition_%s ends %.1f ps after the reference at SS; its stages away from the root (%d) move beside it" \
             $copy $late [llength $stages]]
     }
     return $moved
+}
+
+# Port registers: the first registers that an input port reaches through
+# logic, and the last ahead of an output port, as the clock measurement
+# takes them. scan_en reaches every scan flop and is held in the functional
+# mode, so it is passed by.
+proc port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "scan_en"} {
+            continue
+        }
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets [list $net]
+        set seen {}
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] == $forward} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master isBlock] || [dict exists $seen $inst]} {
+                        continue
+                    }
+                    dict set seen $inst 1
+                    if {[$master isSequential]} {
+                        dict set found [$inst getName] 1
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        set onward [$other getNet]
+                        if {[$other isOutputSignal] == $forward && $onward ne "NULL" && [$onward getSigType] eq "SIGNAL"} {
+                            lappend next $onward
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return $found
+}
+
+# Late arrival of the port registers' clock pins against the mean of the
+# top's registers at one corner: {mean offsets}, the offsets by pin
+proc port_register_offsets {corner} {
+    set ports [port_registers]
+    set values {}
+    set found {}
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set late [corner_late $pin $corner]
+        lappend values $late
+        if {[dict exists $ports [$inst getName]]} {
+            dict set found $pin $late
+        }
+    }
+    set top [mean $values]
+    return [list $top [dict map {pin late} $found {expr {$late - $top}}]]
+}
+
+proc port_register_table {stage} {
+    set table {}
+    foreach corner {SS FF} {
+        lassign [port_register_offsets $corner] top offsets
+        set values [dict values $offsets]
+        puts [format "%s: %s %d port registers from %+.1f to %+.1f ps of the top's mean %.1f ps" $stage $corner \
+            [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $top]
+        dict set table $corner $offsets
+    }
+    return $table
+}
+
+# Delay the port registers that stand early on the top's mean
+# Sign-off counts the port budgets from a register near the top's mean, and
+# the clock measurement holds the port registers within 30 ps of it. A port
+# register that stands more than the margin before the mean at SS gets a
+# buffer ahead of its clock pin, one for those on the same leaf net, which
+# adds about 26 ps at SS and 13 ps at FF.
+proc port_register_trim {offsets margin} {
+    set leaves {}
+    foreach {pin offset} $offsets {
+        if {$offset >= -$margin} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend leaves [$net getName] $pin
+        puts [format "port registers: %s stands %+.1f ps from the top's mean at SS" [get_full_name $pin] $offset]
+    }
+    foreach {net pins} $leaves {
+        set sink [sta::sta_to_db_inst [get_property [lindex $pins 0] instance]]
+        lassign [$sink getLocation] x y
+        set inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name balance_port -net_name balance_port]
+        set_dont_touch $inst
+        puts "port registers: [get_full_name $inst] drives [llength $pins] of the port registers on $net"
+    }
+    return [dict size $leaves]
+}
+
+# Stop where a port register stands over 30 ps from the top's mean at SS or FF
+proc check_port_registers {table} {
+    foreach corner {SS FF} {
+        foreach {pin offset} [dict get $table $corner] {
+            if {abs($offset) > 30.0} {
+                error [format "port registers: %s stands %+.1f ps from the top's mean at %s, over 30 ps" \
+                    [get_full_name $pin] $offset $corner]
+            }
+        }
+    }
 }
