@@ -81,11 +81,12 @@ module link_pair (
         .time_now     (time_now)
     );
 
-    // Keep the start-beat times of the last three arm changes of the link,
-    // each for two to the 17 cycles, to order each NAK against them when it
-    // is reported. armed_change comes two cycles after the start beat, and
-    // the partitions count time from the same reset as time_now.
-    localparam HISTORY = 3;
+    // Keep the start-beat times of the last four arm changes of the link,
+    // each for two to the 17 cycles. armed_change comes two cycles after the
+    // start beat, and the partitions count time from the same reset as
+    // time_now.
+    localparam HISTORY = 4;
+    localparam [1:0] OLDEST = 2'd3;
 
     wire        armed_change = armed != armed_before;
     wire [17:0] change_now = time_now - 18'd2;
@@ -268,29 +269,33 @@ module link_pair (
 
         // A timer whose NAK arrived before an arm change is stale: the first
         // change after the NAK's arrival cleared it, and the timer keeps that
-        // change's start-beat time as its clear time. A later change neither
-        // ends it nor moves its clear time. A NAK that arrived before the
-        // oldest kept change starts no timer, since its clear time is not
-        // known. A running timer that is not stale takes the time of a change
-        // that comes in.
+        // change's place in the history as its clear time. A later change
+        // neither ends it nor moves its clear time until the change leaves
+        // the history, and the timer is then dropped without a result. A NAK
+        // that arrived before the oldest kept change starts no timer, since
+        // its clear time is not known.
         wire        nak_stale = nak_before_change[0];
         wire        nak_taken = nak_valid && !nak_before_change[HISTORY-1];
-        reg  [17:0] nak_clear;
+        reg  [1:0]  nak_index;
 
         integer k;
 
         always @(*) begin
-            nak_clear = change_now;
-            for (k = 0; k < HISTORY - 1; k = k + 1)
+            nak_index = 2'd0;
+            for (k = 1; k < HISTORY - 1; k = k + 1)
                 if (nak_before_change[k])
-                    nak_clear = change_time[k];
+                    nak_index = k[1:0];
         end
+
+        // A change in the same cycle moves every kept place one step older
+        wire [1:0]  nak_index_in = armed_change ? (nak_stale ? nak_index + 2'd1 : 2'd0) : nak_index;
 
         reg  [7:0]  running;
         reg  [7:0]  stale;
         reg  [11:0] expected_seq [0:7];
         reg  [17:0] nak_time [0:7];
-        reg  [17:0] clear_time [0:7];
+        reg  [1:0]  clear_index [0:7];
+        wire [7:0]  history_drop;
         wire [7:0]  replay_hit;
         wire [7:0]  start_mask = nak_taken ? 8'd1 << nak_lane : 8'd0;
         wire [7:0]  replay_select = replay_valid ? 8'd1 << replay_lane : 8'd0;
@@ -301,7 +306,7 @@ module link_pair (
         // A replay meets a stale timer only if it arrived before the timer's
         // clear time, and any other timer only if it arrived after the last
         // change
-        wire [17:0] replay_clear_offset = replay_arrival - clear_time[replay_lane];
+        wire [17:0] replay_clear_offset = replay_arrival - change_time[clear_index[replay_lane]];
         wire        replay_before_clear = replay_clear_offset[17];
 
         genvar v;
@@ -320,16 +325,12 @@ module link_pair (
         reg  [17:0] snap_time;
         reg         diff_valid;
         reg  [2:0]  diff_lane;
-        reg  [17:0] elapsed;
-        reg  [17:0] age;
+        reg         passed;
+        reg         expired;
         reg         diff_after;
         reg         fire_valid;
         reg         fire_silent;
         reg  [2:0]  fire_lane;
-
-        // A NAK half the time line old can no longer be ordered, so its timer fires
-        wire        passed = !elapsed[17] && elapsed > window;
-        wire        expired = age[17];
 
         // A stale timer fires only by progress from before its clear time, and
         // is dropped without a result once the progress has reached that time
@@ -347,7 +348,7 @@ module link_pair (
             if (!core_reset_n)
                 running <= 8'd0;
             else
-                running <= start_mask | (running & ~replay_hit & ~scan_hit);
+                running <= start_mask | (running & ~replay_hit & ~scan_hit & ~history_drop);
         end
 
         // Mark a timer stale at the first arm change after its NAK arrived,
@@ -373,10 +374,14 @@ module link_pair (
         always @(posedge timer_clk) begin
             for (lane = 0; lane < 8; lane = lane + 1) begin
                 if (start_mask[lane])
-                    clear_time[lane] <= nak_clear;
-                else if (armed_change && !stale[lane])
-                    clear_time[lane] <= change_now;
+                    clear_index[lane] <= nak_index_in;
+                else if (armed_change)
+                    clear_index[lane] <= stale[lane] ? clear_index[lane] + 2'd1 : 2'd0;
             end
+        end
+
+        for (v = 0; v < 8; v = v + 1) begin : g_drop
+            assign history_drop[v] = armed_change && stale[v] && clear_index[v] == OLDEST;
         end
 
         // An arm change restarts the scan, since it may change the state of
@@ -395,15 +400,18 @@ module link_pair (
             end
         end
 
-        wire [17:0] progress_clear_offset = progress - clear_time[snap_lane];
+        // A NAK half the time line old can no longer be ordered, so its timer fires
+        wire [17:0] elapsed = progress - snap_time;
+        wire [17:0] age = time_now - snap_time;
+        wire [17:0] progress_clear_offset = progress - change_time[clear_index[snap_lane]];
 
         always @(posedge timer_clk) begin
             snap_lane <= scan_lane;
             snap_time <= nak_time[scan_lane];
             diff_lane <= snap_lane;
-            elapsed <= progress - snap_time;
+            passed <= !elapsed[17] && elapsed > window;
+            expired <= age[17];
             diff_after <= !progress_clear_offset[17];
-            age <= time_now - snap_time;
             fire_lane <= diff_lane;
             fire_silent <= !diff_late;
         end
@@ -411,24 +419,21 @@ module link_pair (
         // A NAK that restarts a running timer first judges the old one against
         // the progress time, because the scan may not have reached it yet
         wire [7:0]  restart_hit = start_mask & running & ~replay_hit;
-        wire [17:0] restart_clear_offset = progress - clear_time[nak_lane];
+        wire [17:0] restart_clear_offset = progress - change_time[clear_index[nak_lane]];
         wire        restart = restart_hit != 8'd0;
 
         // Judge closed and restarted timers over two cycles
         reg         close_valid;
         reg         close_scan;
-        reg  [17:0] close_nak_time;
-        reg  [17:0] close_arrival;
+        reg  [17:0] close_delay;
         reg         judge_valid;
         reg         judge_scan;
-        reg  [17:0] judge_delay;
+        reg         judge_over;
         reg         restart_valid;
         reg         restart_dropped;
-        reg         restart_judge_dropped;
-        reg  [17:0] restart_nak_time;
-        reg  [17:0] restart_progress;
-        reg         restart_judge_valid;
         reg  [17:0] restart_elapsed;
+        reg         restart_judge_valid;
+        reg         restart_over;
 
         always @(posedge timer_clk) begin
             if (!core_reset_n) begin
@@ -446,24 +451,21 @@ module link_pair (
 
         always @(posedge timer_clk) begin
             close_scan <= scan_close;
-            close_nak_time <= nak_time[replay_lane];
-            close_arrival <= replay_arrival;
+            close_delay <= replay_arrival - nak_time[replay_lane];
             judge_scan <= close_scan;
-            judge_delay <= close_arrival - close_nak_time;
-            restart_nak_time <= nak_time[nak_lane];
+            judge_over <= !close_delay[17] && close_delay > window;
             restart_dropped <= stale[nak_lane] && !restart_clear_offset[17];
-            restart_progress <= progress;
-            restart_elapsed <= restart_progress - restart_nak_time;
-            restart_judge_dropped <= restart_dropped;
+            restart_elapsed <= progress - nak_time[nak_lane];
+            restart_over <= !restart_elapsed[17] && restart_elapsed > window && !restart_dropped;
         end
 
         // A replay that arrived before its NAK counts as timely
-        wire        replay_late = judge_valid && (judge_scan || (!judge_delay[17] && judge_delay > window));
-        wire        restart_late = restart_judge_valid && !restart_elapsed[17] && restart_elapsed > window && !restart_judge_dropped;
+        wire        replay_late = judge_valid && (judge_scan || judge_over);
+        wire        restart_late = restart_judge_valid && restart_over;
 
         assign late[2 * d] = replay_late;
         assign late[2 * d + 1] = restart_late;
-        assign timely[d] = judge_valid && !judge_scan && (judge_delay[17] || judge_delay <= window);
+        assign timely[d] = judge_valid && !judge_scan && !judge_over;
         assign timer_busy[d] = running != 8'd0 || snap_valid || diff_valid || fire_valid || close_valid || judge_valid || restart_valid || restart_judge_valid;
     end
 
