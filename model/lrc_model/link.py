@@ -48,6 +48,7 @@ class Timer:
     started: int
     stale: bool = False
     clear_time: int = 0
+    clear_index: int = 0
 
 
 @dataclass
@@ -78,13 +79,14 @@ class RetryTimers:
     change turns stale and keeps the time of the first change after the NAK
     as its clear time: it still meets the replays that arrived before that
     time and fires by progress from before it, and is dropped without a
-    result once the progress passes that time, or by age. Later changes
-    leave it as it is. The last three changes are kept, each for 2^17
-    cycles, and a NAK that arrived before all three starts no timer.
+    result once the progress passes that time, or by age. The last four
+    changes are kept, each for 2^17 cycles. Later changes leave a stale
+    timer as it is until its own change leaves the history, which drops it
+    without a result. A NAK that arrived before all four starts no timer.
     """
 
     AGE_LIMIT = 1 << (c.TIME_BITS - 1)
-    HISTORY = 3
+    HISTORY = 4
 
     def __init__(self, link):
         self.link = link
@@ -99,10 +101,15 @@ class RetryTimers:
         if self.changes and self.changes[0][1] == cycle:
             return
         time = arrival_time & c.TIME_MASK
-        for timer in self.timers.values():
+        for key, timer in list(self.timers.items()):
             if not timer.stale:
                 timer.stale = True
                 timer.clear_time = time
+                timer.clear_index = 0
+            elif timer.clear_index == self.HISTORY - 1:
+                del self.timers[key]
+            else:
+                timer.clear_index += 1
         self.changes.insert(0, (time, cycle))
         del self.changes[self.HISTORY:]
 
@@ -113,13 +120,13 @@ class RetryTimers:
         return self._recent(index, cycle) and c.time_difference(arrival_time, self.changes[index][0]) < 0
 
     def _first_change_after(self, arrival_time, cycle):
-        """(taken, stale, clear_time) of a NAK that arrived at arrival_time."""
+        """(taken, stale, clear_time, clear_index) of a NAK that arrived at arrival_time."""
         if self._before(arrival_time, self.HISTORY - 1, cycle):
-            return False, False, 0
+            return False, False, 0, 0
         if not self._before(arrival_time, 0, cycle):
-            return True, False, 0
+            return True, False, 0, 0
         index = max(i for i in range(self.HISTORY) if self._before(arrival_time, i, cycle))
-        return True, True, self.changes[index][0]
+        return True, True, self.changes[index][0], index
 
     def _overdue(self, timer, direction, window, now_time, cycle=None):
         progress = self.progress_time[direction]
@@ -138,7 +145,7 @@ class RetryTimers:
 
     def nak(self, cycle, direction, lane, seq, nak_time, window=c.RETRY_WINDOW_RESET, now_time=None):
         fired = []
-        taken, stale, clear_time = self._first_change_after(nak_time, cycle)
+        taken, stale, clear_time, clear_index = self._first_change_after(nak_time, cycle)
         if not taken:
             return fired
         old = self.timers.get((direction, lane))
@@ -147,7 +154,7 @@ class RetryTimers:
             if cause in ("progress", "age"):
                 fired.append(TimerOutcome(cycle, self.link, direction, lane, False, old.nak_time, old.seq,
                                           None, cause))
-        self.timers[(direction, lane)] = Timer(nak_time, seq, cycle, stale, clear_time)
+        self.timers[(direction, lane)] = Timer(nak_time, seq, cycle, stale, clear_time, clear_index)
         return fired
 
     def replay(self, cycle, direction, lane, seq, replay_time, window):

@@ -89,13 +89,21 @@ class TimerTest(unittest.TestCase):
         self.assertEqual(self.timers.progress(3530, 0, 3497, 20000), [])
         self.assertEqual(self.timers.timers, {})
 
-    def test_nak_before_three_changes_starts_no_timer(self):
-        for cycle in (100, 200, 300):
+    def test_nak_before_four_changes_starts_no_timer(self):
+        for cycle in (100, 200, 300, 400):
             self.timers.arm_change(cycle, cycle)
-        self.assertEqual(self.timers.nak(400, 0, 1, 3, 99), [])
+        self.assertEqual(self.timers.nak(500, 0, 1, 3, 99), [])
         self.assertEqual(self.timers.timers, {})
-        self.timers.nak(401, 0, 1, 3, 150)
+        self.timers.nak(501, 0, 1, 3, 150)
         self.assertEqual(self.timers.timers[(0, 1)].clear_time, 200)
+
+    def test_stale_timer_leaves_with_its_change(self):
+        self.timers.nak(90, 1, 4, 3, 50)
+        for cycle in (100, 200, 300, 400):
+            self.timers.arm_change(cycle, cycle)
+        self.assertIn((1, 4), self.timers.timers)
+        self.timers.arm_change(500, 500)
+        self.assertEqual(self.timers.timers, {})
 
 
 class TopTest(unittest.TestCase):
