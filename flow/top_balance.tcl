@@ -293,8 +293,9 @@ proc balance_extracted {spef} {
 # estimate. In column 2 of run 65 the detailed router took the tap net and
 # the stage's net partly down to M2 to M5 in the crowded spine, and the one
 # stage gave +55.8 ps at SS for a need of +28.8 ps. A feed that ends more
-# than 10 ps after the reference has its stages that stand away from its
-# root moved beside it, which leaves the cell delay and drops the wire. The
+# than 5 ps after the reference has its stages that stand away from its
+# root moved beside it, which leaves the cell delay and drops the wire. With
+# 10 ps, a3 stayed 7.0 ps after the reference and 25.1 ps after b1. The
 # reference is the latest feed with no stage away from its root, since the
 # trim cannot bring such a feed earlier. Where every feed has one, the
 # earliest feed is the reference.
@@ -387,7 +388,7 @@ proc balance_trim {} {
     foreach {copy figures} $arrivals {
         set stages [dict get $away $copy]
         set late [expr {[dict get $figures SS] - $reference}]
-        if {![llength $stages] || $late <= 10.0} {
+        if {![llength $stages] || $late <= 5.0} {
             continue
         }
         set root [$block findInst partition_$copy]
