@@ -40,6 +40,8 @@ def main():
         "top_order": lambda rng: top_cases.order(args.out, rng),
         "top_timers": lambda rng: top_cases.timers(args.out, rng),
         "top_replies": lambda rng: top_cases.replies(args.out, rng),
+        "top_disarm": lambda rng: top_cases.disarm_timers(args.out, rng),
+        "top_rearm": lambda rng: top_cases.rearm_replies(args.out, rng),
     }
     chosen = args.names or list(cases)
     for number, name in enumerate(cases):

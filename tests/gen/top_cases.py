@@ -967,3 +967,258 @@ def replies(out, rng):
     case.finish()
     take_rules(case, {(segment, (k << 12) | unverifiable): count for (segment, k), count in due.items()})
     return case
+
+
+def model_changes(case, n, armed):
+    """Model cycles of the start beats at which partition n applied an arming (or a disarm)."""
+    return [event.cycle for event in case.run.model.partitions[n].events
+            if event.name == "armed" and event.fields["armed"] == armed]
+
+
+def disarm_timers(out, rng):
+    """Retry timers whose NAK arrived before a disarm that the two
+    partitions of the link apply `d` cycles apart.
+
+    In every segment a_k carries data frames f to f + 2 of one lane, and the
+    line stays quiet until b_k's NAK of f + 1. ARM is then written 0, and
+    a_k and b_k take it at their next start beats, 4 and 4 + |d| cycles
+    after it lands (a_k first where d is positive). Three kinds of segment:
+
+    * replay: a_k's codeword 6 cycles after the NAK replays f + 2, and both
+      are reported after the second disarming start beat. RETRY_TIMELY
+      counts 1.
+    * progress: RETRY_WINDOW is 7 and a_k's codeword 10 cycles after the
+      NAK carries no replay, so its progress passes the NAK's deadline
+      before the disarm. The NAK is reported after both disarming start
+      beats. RETRY_LATE counts 1 and the link's timer output pulses once.
+    * split: the NAK comes 110 cycles earlier, so that it is reported
+      before the first disarming start beat, and the replay after the
+      second. RETRY_TIMELY counts 1.
+    """
+    case = TopCase("top_disarm")
+    streams = case.streams
+    idle_words = Script(rng, 1).build(4).directions[0].slots
+    segments = [
+        ("replay", (1, 12, 25, 33)),
+        ("replay", (-1, -9, -20, -33)),
+        ("progress", (3, -5, 17, -33)),
+        ("progress", (-2, 8, -24, 33)),
+        ("split", (2, -14, 29, -33)),
+        ("split", (-3, 6, -27, 31)),
+    ]
+    # Keep every report 12 cycles clear of the disarms, as the timers
+    # scan their lanes one a cycle
+    margin = 12
+    report_checks = []
+
+    def send(n, slot):
+        streams[n].codeword(slot.received, clean=slot.clean)
+
+    for segment, (kind, distances) in enumerate(segments):
+        first_line = streams[0].cycle
+
+        # Arm every partition with one codeword
+        case.all("idle", 40)
+        for n in range(8):
+            send(n, idle_words[0])
+
+        # Place the disarm write, then each link's traffic around it
+        landing = arm_write(case, 0x0, first_line, first_line + 460)
+        for k, distance in enumerate(distances):
+            lane = (3 * segment + k) % 8
+            first = rng.randrange(16, 4000)
+            script = Script(rng, 2)
+            script.data(0, 0, lane, first, count=3)
+            script.nak(1, 1, lane, first + 1, name="nak")
+            if kind != "progress":
+                script.replay(2, 0, lane, first + 2)
+            traffic = script.build(3)
+            if script.named["nak"].start_slot != 1 or any(
+                    frame.start_slot != frame.end_slot for frame in traffic.directions[0].frames):
+                raise AssertionError("top_disarm: a frame left its codeword")
+            answer = traffic.directions[0].slots[2] if kind != "progress" else idle_words[1]
+
+            # Lines of the NAK, of a_k's codeword after it and of the disarming start beats
+            nak_line = landing - {"replay": 36, "progress": 40, "split": 140}[kind]
+            answer_line = landing - 30
+            earlier = landing + 4
+            later = earlier + abs(distance)
+            a_disarm, b_disarm = (earlier, later) if distance > 0 else (later, earlier)
+            if not (answer_line + rs.BEATS <= a_disarm and nak_line + rs.BEATS <= b_disarm
+                    and max(answer_line, nak_line) < landing):
+                raise AssertionError(f"top_disarm: link {k} does not take the disarm at the planned start beats")
+
+            streams[k].idle(10)
+            send(k, traffic.directions[0].slots[0])
+            streams[k].idle(answer_line - streams[k].cycle)
+            send(k, answer)
+            streams[k].idle(a_disarm - streams[k].cycle)
+            send(k, idle_words[2])
+            streams[k + 4].idle(nak_line - streams[k + 4].cycle)
+            send(k + 4, traffic.directions[1].slots[1])
+            streams[k + 4].idle(b_disarm - streams[k + 4].cycle)
+            send(k + 4, idle_words[2])
+            report_checks.append((segment, k, kind, distance, earlier, later))
+        case.align()
+        case.all("idle", 100)
+        case.all("hold")
+
+        window = 7 if kind == "progress" else 20000
+        case.setup += [
+            (segment, TOP | c.ARM, 0xF),
+            (segment, TOP | c.RETRY_WINDOW, window),
+            (segment, TOP | c.TRIG_OUT_SEL, 0xCBA9),
+            (segment, TOP | c.TRIG_CTRL, 0xF0),
+            (segment, TOP | c.TRIG_STATUS, 0x1FF),
+        ]
+        for k in range(c.LINKS):
+            case.setup += [(segment, TOP | (c.RETRY_LATE + k), 0), (segment, TOP | (c.RETRY_TIMELY + k), 0)]
+
+    counters = [c.COUNTER_ADDRESS[name] for name in
+                ("CODEWORDS", "FRAMING_ERRORS", "FRAMES", "ORDER_ERRORS", "REPLAYS_MATCHED", "UNVERIFIABLE")]
+    for segment in range(len(segments)):
+        case.checks[segment] = {"counters": counters,
+                                "top": TOP_COUNTERS + [TOP | c.TRIG_STATUS, TOP | c.ARM_STATUS]}
+    case.finish()
+
+    # Check the order of reports and disarms in the model
+    top = case.run.model
+    for segment, k, kind, distance, earlier, later in report_checks:
+        disarms = sorted(model_changes(case, n, False)[segment] for n in (k, k + 4))
+        starts = [event.cycle for event in top.events_named("timer_start") if event.fields["link"] == k]
+        outcomes = [event.cycle for event in top.events_named("timer") if event.fields["outcome"].link == k]
+        if len(starts) <= segment or len(outcomes) <= segment:
+            raise AssertionError(f"top_disarm: segment {segment} link {k} lacks a disarm, NAK or timer result")
+        nak_report, outcome = starts[segment], outcomes[segment]
+        if kind == "split":
+            planned = nak_report + margin <= disarms[0] and outcome >= disarms[1] + margin
+        else:
+            planned = nak_report >= disarms[1] + margin
+        if not planned or disarms[1] - disarms[0] != later - earlier:
+            raise AssertionError(f"top_disarm: segment {segment} link {k}: NAK reported at {nak_report}, result at "
+                                 f"{outcome}, disarms at {disarms}")
+        print(f"top_disarm: segment {segment} link {k} ({kind}, d = {distance}): disarms "
+              f"{disarms[0] - nak_report:+d} and {disarms[1] - nak_report:+d} cycles from the NAK's report, "
+              f"result {outcome - disarms[1]} cycles after the second")
+
+    # Require the counts of the rules from the model
+    values = {(segment, address): value for segment, address, value in case.run.expected}
+    pulses = [0] * c.LINKS
+    for segment, (kind, _) in enumerate(segments):
+        late = int(kind == "progress")
+        for k in range(c.LINKS):
+            pulses[k] += late
+            wanted = {TOP | (c.RETRY_TIMELY + k): 1 - late, TOP | (c.RETRY_LATE + k): late,
+                      SEEN_PULSES + k: pulses[k]}
+            for address, count in wanted.items():
+                if values[(segment, address)] != count:
+                    raise AssertionError(f"top_disarm: segment {segment} address 0x{address:04x}: the model gives "
+                                         f"{values[(segment, address)]}, the rules {count}")
+        if (values[(segment, TOP | c.TRIG_STATUS)] >> 5) != (0xF if late else 0):
+            raise AssertionError(f"top_disarm: segment {segment}: TRIG_STATUS 0x{values[(segment, TOP | c.TRIG_STATUS)]:x}")
+    return case
+
+
+def rearm_replies(out, rng):
+    """ACKs of b_k whose codeword pauses across a_k's disarm and the next
+    arming, so that they reach a_k's tracker in its next armed period.
+
+    b_k's codeword starts while the link is armed, ends four ACKs on lanes
+    that a_k has not based by beat 17 and drops valid after beat 20 for
+    `pause` cycles. ARM is written 0 and then 1 during the pause, so that
+    a_k is disarmed for `disarmed` cycles, while b_k sees no start beat
+    until ARM is 1 again. Every ACK is due in a_k's UNVERIFIABLE. In the
+    last segment the codeword ends before a_k is armed again.
+    """
+    case = TopCase("top_rearm")
+    streams = case.streams
+    idle_words = Script(rng, 1).build(4).directions[0].slots
+    unverifiable = c.COUNTER_ADDRESS["UNVERIFIABLE"]
+    ack_errors = c.COUNTER_ADDRESS["ACK_ERRORS"]
+    segments = [
+        ((700, 820, 950, 1200), (200, 221, 243, 260), (2, 7, 13, 19)),
+        ((1100, 760, 1030, 880), (260, 237, 208, 249), (17, 3, 11, 5)),
+        ((140, 150, 160, 170), (230, 245, 215, 260), (4, 9, 14, 19)),
+    ]
+    control = len(segments) - 1
+    timing = []
+
+    def send(n, slot, **options):
+        streams[n].codeword(slot.received, clean=slot.clean, **options)
+
+    for segment, (pauses, disarmed_times, delays) in enumerate(segments):
+        first_line = streams[0].cycle
+
+        # Arm every partition with one codeword
+        case.all("idle", 40)
+        for n in range(8):
+            send(n, idle_words[0])
+
+        # Write ARM 0 during b_k's pauses and 1 before a_k's arming start beats
+        disarm_landing = arm_write(case, 0x0, first_line, first_line + 300)
+        arm_landing = arm_write(case, 0xF, first_line, disarm_landing + 120)
+        for k in range(c.LINKS):
+            pause, disarmed, delay = pauses[k], disarmed_times[k], delays[k]
+            a_disarm = disarm_landing + delay
+            a_arm = a_disarm + disarmed
+            b_start = disarm_landing - 22 - delay // 4
+            numbers = [rng.randrange(4096) for _ in range(8)]
+            slots, ends = ack_codewords(rng, [4], numbers)
+            b_resume = b_start + 21 + pause
+            b_end = b_resume + rs.BEATS - 22
+            b_next = max(b_end + 1, arm_landing + 40)
+            if not (len(ends[0]) == 4 and max(ends[0]) <= 17 and b_start + 17 < a_disarm - 6
+                    and b_start + 20 < disarm_landing <= a_disarm < arm_landing <= a_arm
+                    and 200 <= disarmed <= 260 and (b_end < a_arm) == (segment == control)):
+                raise AssertionError(f"top_rearm: segment {segment} link {k} does not hold its timing")
+
+            # a_k: disarming and arming start beats, then one codeword more
+            streams[k].idle(a_disarm - streams[k].cycle)
+            send(k, idle_words[1])
+            streams[k].idle(a_arm - streams[k].cycle)
+            send(k, idle_words[2])
+            send(k, idle_words[3])
+
+            # b_k: the ACKs' codeword paused after beat 20, then an idle codeword
+            streams[k + 4].idle(b_start - streams[k + 4].cycle)
+            send(k + 4, slots[0], gaps={21: pause})
+            streams[k + 4].idle(b_next - streams[k + 4].cycle)
+            send(k + 4, idle_words[2])
+            timing.append((segment, k, pause, disarmed, b_start, ends[0]))
+        case.align()
+        case.all("idle", 100)
+        case.all("hold")
+
+        case.setup.append((segment, TOP | c.ARM, 0xF))
+        for k in range(c.LINKS):
+            case.setup.append((segment, (k << 12) | unverifiable, 0))
+
+    counters = [c.COUNTER_ADDRESS[name] for name in
+                ("CODEWORDS", "FRAMING_ERRORS", "FRAMES", "ACK_ERRORS", "UNVERIFIABLE")]
+    for segment in range(len(segments)):
+        case.checks[segment] = {"counters": counters, "top": [TOP | c.ARM_STATUS, TOP | c.TRIG_STATUS]}
+    case.finish()
+
+    # Check in the model that the ACKs reach a_k's tracker after the arming,
+    # except in the control segment, and require the counts of the rules
+    values = {(segment, address): value for segment, address, value in case.run.expected}
+    for segment, k, pause, disarmed, b_start, ends in timing:
+        # ARM stays 1 from one segment into the next, so a_k is armed at
+        # the start of the first segment only
+        arming = model_changes(case, k, True)[segment + 1]
+        arm_taken = arming + case.run.model.decode_latency + rs.BEATS
+        acks = [event.cycle for event in case.run.model.partitions[k + 4].events if event.name == "ack_out"]
+        taken = [cycle + c.ACK_ROUTE_CYCLES for cycle in acks[4 * segment:4 * segment + 4]]
+        if len(model_changes(case, k + 4, True)) != len(model_changes(case, k + 4, False)) + 1:
+            raise AssertionError(f"top_rearm: segment {segment} b{k} changed its arm state more than once")
+        if (min(taken) > arm_taken) == (segment == control):
+            raise AssertionError(f"top_rearm: segment {segment} link {k}: ACKs reach the tracker at {taken}, "
+                                 f"the arming at {arm_taken}")
+        for n, address, count in ((k, unverifiable, 4), (k, ack_errors, 0)):
+            if values[(segment, (n << 12) | address)] != count:
+                raise AssertionError(f"top_rearm: segment {segment} link {k}: the model gives "
+                                     f"{values[(segment, (n << 12) | address)]} at 0x{address:02x}, the rules {count}")
+        print(f"top_rearm: segment {segment} link {k}: pause {pause}, disarmed {disarmed} cycles, ACKs end in beats "
+              f"{', '.join(map(str, ends))} and reach a{k}'s tracker {min(taken) - arm_taken:+d} cycles from the "
+              f"arming")
+    return case
