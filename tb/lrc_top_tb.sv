@@ -834,6 +834,8 @@ module lrc_top_tb;
       "arm_order": test_arm_order();
       "arm_timers": test_arm_timers();
       "arm_replies": test_arm_replies();
+      "disarm_timers": test_disarm_timers();
+      "rearm_replies": test_rearm_replies();
       "reset_ack": test_reset_ack();
       default: fail($sformatf("unknown test %s", test));
     endcase
@@ -1326,6 +1328,40 @@ module lrc_top_tb;
     run_segment("arm replies: disarm during a pause of the other direction's codeword");
     segment = 3;
     run_segment("arm replies: disarm folded in the cycle in which an older break is applied");
+  endtask
+
+  // NAKs and replays of the codewords before a disarm that the two
+  // partitions of a link apply 1 to 33 cycles apart
+  task automatic test_disarm_timers();
+    watchdog_cycles = 60000;
+    use_streams("", "top_disarm");
+    start_case("top_disarm");
+    segment = 0;
+    run_segment("disarm timers: NAK and replay reported after both disarms, a side first");
+    segment = 1;
+    run_segment("disarm timers: NAK and replay reported after both disarms, b side first");
+    segment = 2;
+    run_segment("disarm timers: progress past the window before the disarms, window 7");
+    segment = 3;
+    run_segment("disarm timers: progress past the window before the disarms, window 7, other order");
+    segment = 4;
+    run_segment("disarm timers: NAK reported before the first disarm, replay after the second");
+    segment = 5;
+    run_segment("disarm timers: NAK reported before the first disarm, replay after the second, other order");
+  endtask
+
+  // ACKs of a codeword that pauses across the a side's disarm and its next
+  // arming, then a control with the codeword ending before the arming
+  task automatic test_rearm_replies();
+    watchdog_cycles = 30000;
+    use_streams("", "top_rearm");
+    start_case("top_rearm");
+    segment = 0;
+    run_segment("rearm replies: pause 700 to 1200, disarmed 200 to 260 cycles");
+    segment = 1;
+    run_segment("rearm replies: pause 760 to 1100, disarmed 208 to 260 cycles");
+    segment = 2;
+    run_segment("rearm replies: codeword ends before the arming");
   endtask
 
   localparam logic [31:0] TOP_INFO_VALUE = DECODE_LATENCY | (PARTITIONS << 8);
