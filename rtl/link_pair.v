@@ -81,12 +81,12 @@ module link_pair (
         .time_now     (time_now)
     );
 
-    // Keep the start-beat times of the last four arm changes of the link,
+    // Keep the start-beat times of the last three arm changes of the link,
     // each for two to the 17 cycles. armed_change comes two cycles after the
     // start beat, and the partitions count time from the same reset as
     // time_now.
-    localparam HISTORY = 4;
-    localparam [1:0] OLDEST = 2'd3;
+    localparam HISTORY = 3;
+    localparam [1:0] OLDEST = 2'd2;
 
     wire        armed_change = armed != armed_before;
     wire [17:0] change_now = time_now - 18'd2;
@@ -230,7 +230,7 @@ module link_pair (
         wire [2:0]  replay_lane;
         wire [11:0] replay_seq;
         wire [17:0] replay_arrival;
-        wire [17:0] progress;
+        wire [17:0] progress_in;
 
         // Direction 0 is partition a's traffic, named by the NAKs that b parses
         if (d == 0) begin : g_a
@@ -242,7 +242,7 @@ module link_pair (
             assign replay_lane = a_replay_lane;
             assign replay_seq = a_replay_seq;
             assign replay_arrival = a_replay_time;
-            assign progress = a_progress;
+            assign progress_in = a_progress;
         end else begin : g_b
             assign nak_valid = a_route_valid && a_route_nak;
             assign nak_lane = a_route_lane;
@@ -252,7 +252,43 @@ module link_pair (
             assign replay_lane = b_replay_lane;
             assign replay_seq = b_replay_seq;
             assign replay_arrival = b_replay_time;
-            assign progress = b_progress;
+            assign progress_in = b_progress;
+        end
+
+        // Hold the progress that the timers judge for two scan rounds before
+        // it passes a kept change, so that every stale timer of that change
+        // is judged against the last progress from before it
+        reg  [17:0] progress_held;
+        reg  [HISTORY-1:0] progress_below;
+        reg  [3:0]  progress_hold;
+        wire [HISTORY-1:0] incoming_below;
+
+        for (h = 0; h < HISTORY; h = h + 1) begin : g_below
+            wire [17:0] incoming_offset = progress_in - change_time[h];
+
+            assign incoming_below[h] = incoming_offset[17];
+        end
+
+        wire        crossing = (progress_below & ~incoming_below & change_recent) != {HISTORY{1'b0}};
+        wire        progress_load = progress_hold == 4'd1 || (progress_hold == 4'd0 && !crossing);
+        wire [HISTORY-1:0] below_next = progress_load ? incoming_below : progress_below;
+        wire [17:0] progress = progress_load ? progress_in : progress_held;
+
+        always @(posedge timer_clk) begin
+            if (!core_reset_n) begin
+                progress_hold <= 4'd0;
+                progress_below <= {HISTORY{1'b0}};
+            end else begin
+                if (progress_hold != 4'd0)
+                    progress_hold <= progress_hold - 4'd1;
+                else if (crossing)
+                    progress_hold <= 4'd15;
+                progress_below <= armed_change ? {below_next[HISTORY-2:0], 1'b1} : below_next;
+            end
+        end
+
+        always @(posedge timer_clk) begin
+            progress_held <= progress;
         end
 
         // Order the NAK against the kept changes, and a replay against the
