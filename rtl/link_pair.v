@@ -358,7 +358,6 @@ module link_pair (
         reg  [2:0]  scan_lane;
         reg         snap_valid;
         reg  [2:0]  snap_lane;
-        reg  [17:0] snap_time;
         reg         diff_valid;
         reg  [2:0]  diff_lane;
         reg         passed;
@@ -437,13 +436,13 @@ module link_pair (
         end
 
         // A NAK half the time line old can no longer be ordered, so its timer fires
+        wire [17:0] snap_time = nak_time[snap_lane];
         wire [17:0] elapsed = progress - snap_time;
         wire [17:0] age = time_now - snap_time;
         wire [17:0] progress_clear_offset = progress - change_time[clear_index[snap_lane]];
 
         always @(posedge timer_clk) begin
             snap_lane <= scan_lane;
-            snap_time <= nak_time[scan_lane];
             diff_lane <= snap_lane;
             passed <= !elapsed[17] && elapsed > window;
             expired <= age[17];
@@ -455,19 +454,21 @@ module link_pair (
         // A NAK that restarts a running timer first judges the old one against
         // the progress time, because the scan may not have reached it yet
         wire [7:0]  restart_hit = start_mask & running & ~replay_hit;
+        wire [17:0] restart_elapsed = progress - nak_time[nak_lane];
+        wire [17:0] close_delay = replay_arrival - nak_time[replay_lane];
         wire [17:0] restart_clear_offset = progress - change_time[clear_index[nak_lane]];
         wire        restart = restart_hit != 8'd0;
 
         // Judge closed and restarted timers over two cycles
         reg         close_valid;
         reg         close_scan;
-        reg  [17:0] close_delay;
+        reg         close_over;
         reg         judge_valid;
         reg         judge_scan;
         reg         judge_over;
         reg         restart_valid;
         reg         restart_dropped;
-        reg  [17:0] restart_elapsed;
+        reg         restart_passed;
         reg         restart_judge_valid;
         reg         restart_over;
 
@@ -487,12 +488,12 @@ module link_pair (
 
         always @(posedge timer_clk) begin
             close_scan <= scan_close;
-            close_delay <= replay_arrival - nak_time[replay_lane];
+            close_over <= !close_delay[17] && close_delay > window;
             judge_scan <= close_scan;
-            judge_over <= !close_delay[17] && close_delay > window;
+            judge_over <= close_over;
             restart_dropped <= stale[nak_lane] && !restart_clear_offset[17];
-            restart_elapsed <= progress - nak_time[nak_lane];
-            restart_over <= !restart_elapsed[17] && restart_elapsed > window && !restart_dropped;
+            restart_passed <= !restart_elapsed[17] && restart_elapsed > window;
+            restart_over <= restart_passed && !restart_dropped;
         end
 
         // A replay that arrived before its NAK counts as timely
