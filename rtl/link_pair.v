@@ -358,6 +358,7 @@ module link_pair (
         reg  [2:0]  scan_lane;
         reg         snap_valid;
         reg  [2:0]  snap_lane;
+        reg  [17:0] snap_time;
         reg         diff_valid;
         reg  [2:0]  diff_lane;
         reg         passed;
@@ -436,17 +437,16 @@ module link_pair (
         end
 
         // A NAK half the time line old can no longer be ordered, so its timer fires
-        wire [17:0] snap_time = nak_time[snap_lane];
         wire [17:0] elapsed = progress - snap_time;
         wire [17:0] age = time_now - snap_time;
-        wire [17:0] progress_clear_offset = progress - change_time[clear_index[snap_lane]];
 
         always @(posedge timer_clk) begin
             snap_lane <= scan_lane;
+            snap_time <= nak_time[scan_lane];
             diff_lane <= snap_lane;
             passed <= !elapsed[17] && elapsed > window;
             expired <= age[17];
-            diff_after <= !progress_clear_offset[17];
+            diff_after <= !below_next[clear_index[snap_lane]];
             fire_lane <= diff_lane;
             fire_silent <= !diff_late;
         end
@@ -454,21 +454,24 @@ module link_pair (
         // A NAK that restarts a running timer first judges the old one against
         // the progress time, because the scan may not have reached it yet
         wire [7:0]  restart_hit = start_mask & running & ~replay_hit;
-        wire [17:0] restart_elapsed = progress - nak_time[nak_lane];
-        wire [17:0] close_delay = replay_arrival - nak_time[replay_lane];
-        wire [17:0] restart_clear_offset = progress - change_time[clear_index[nak_lane]];
+
         wire        restart = restart_hit != 8'd0;
 
         // Judge closed and restarted timers over two cycles
+        wire [17:0] close_delay;
+        wire [17:0] restart_elapsed;
+
         reg         close_valid;
         reg         close_scan;
-        reg         close_over;
+        reg  [17:0] close_nak_time;
+        reg  [17:0] close_arrival;
         reg         judge_valid;
         reg         judge_scan;
         reg         judge_over;
         reg         restart_valid;
         reg         restart_dropped;
-        reg         restart_passed;
+        reg  [17:0] restart_nak_time;
+        reg  [17:0] restart_progress;
         reg         restart_judge_valid;
         reg         restart_over;
 
@@ -488,13 +491,18 @@ module link_pair (
 
         always @(posedge timer_clk) begin
             close_scan <= scan_close;
-            close_over <= !close_delay[17] && close_delay > window;
+            close_nak_time <= nak_time[replay_lane];
+            close_arrival <= replay_arrival;
             judge_scan <= close_scan;
-            judge_over <= close_over;
-            restart_dropped <= stale[nak_lane] && !restart_clear_offset[17];
-            restart_passed <= !restart_elapsed[17] && restart_elapsed > window;
-            restart_over <= restart_passed && !restart_dropped;
+            judge_over <= !close_delay[17] && close_delay > window;
+            restart_nak_time <= nak_time[nak_lane];
+            restart_dropped <= stale[nak_lane] && !below_next[clear_index[nak_lane]];
+            restart_progress <= progress;
+            restart_over <= !restart_elapsed[17] && restart_elapsed > window && !restart_dropped;
         end
+
+        assign close_delay = close_arrival - close_nak_time;
+        assign restart_elapsed = restart_progress - restart_nak_time;
 
         // A replay that arrived before its NAK counts as timely
         wire        replay_late = judge_valid && (judge_scan || judge_over);
