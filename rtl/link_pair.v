@@ -81,12 +81,12 @@ module link_pair (
         .time_now     (time_now)
     );
 
-    // Keep the start-beat times of the last three arm changes of the link,
+    // Keep the start-beat times of the last four arm changes of the link,
     // each for two to the 17 cycles. armed_change comes two cycles after the
     // start beat, and the partitions count time from the same reset as
     // time_now.
-    localparam HISTORY = 3;
-    localparam [1:0] OLDEST = 2'd2;
+    localparam HISTORY = 4;
+    localparam [1:0] OLDEST = 2'd3;
 
     wire        armed_change = armed != armed_before;
     wire [17:0] change_now = time_now - 18'd2;
@@ -230,7 +230,7 @@ module link_pair (
         wire [2:0]  replay_lane;
         wire [11:0] replay_seq;
         wire [17:0] replay_arrival;
-        wire [17:0] progress_in;
+        wire [17:0] progress;
 
         // Direction 0 is partition a's traffic, named by the NAKs that b parses
         if (d == 0) begin : g_a
@@ -242,7 +242,7 @@ module link_pair (
             assign replay_lane = a_replay_lane;
             assign replay_seq = a_replay_seq;
             assign replay_arrival = a_replay_time;
-            assign progress_in = a_progress;
+            assign progress = a_progress;
         end else begin : g_b
             assign nak_valid = a_route_valid && a_route_nak;
             assign nak_lane = a_route_lane;
@@ -252,43 +252,7 @@ module link_pair (
             assign replay_lane = b_replay_lane;
             assign replay_seq = b_replay_seq;
             assign replay_arrival = b_replay_time;
-            assign progress_in = b_progress;
-        end
-
-        // Hold the progress that the timers judge for two scan rounds before
-        // it passes a kept change, so that every stale timer of that change
-        // is judged against the last progress from before it
-        reg  [17:0] progress_held;
-        reg  [HISTORY-1:0] progress_below;
-        reg  [3:0]  progress_hold;
-        wire [HISTORY-1:0] incoming_below;
-
-        for (h = 0; h < HISTORY; h = h + 1) begin : g_below
-            wire [17:0] incoming_offset = progress_in - change_time[h];
-
-            assign incoming_below[h] = incoming_offset[17];
-        end
-
-        wire        crossing = (progress_below & ~incoming_below & change_recent) != {HISTORY{1'b0}};
-        wire        progress_load = progress_hold == 4'd1 || (progress_hold == 4'd0 && !crossing);
-        wire [HISTORY-1:0] below_next = progress_load ? incoming_below : progress_below;
-        wire [17:0] progress = progress_load ? progress_in : progress_held;
-
-        always @(posedge timer_clk) begin
-            if (!core_reset_n) begin
-                progress_hold <= 4'd0;
-                progress_below <= {HISTORY{1'b0}};
-            end else begin
-                if (progress_hold != 4'd0)
-                    progress_hold <= progress_hold - 4'd1;
-                else if (crossing)
-                    progress_hold <= 4'd15;
-                progress_below <= armed_change ? {below_next[HISTORY-2:0], 1'b1} : below_next;
-            end
-        end
-
-        always @(posedge timer_clk) begin
-            progress_held <= progress;
+            assign progress = b_progress;
         end
 
         // Order the NAK against the kept changes, and a replay against the
@@ -439,6 +403,7 @@ module link_pair (
         // A NAK half the time line old can no longer be ordered, so its timer fires
         wire [17:0] elapsed = progress - snap_time;
         wire [17:0] age = time_now - snap_time;
+        wire [17:0] progress_clear_offset = progress - change_time[clear_index[snap_lane]];
 
         always @(posedge timer_clk) begin
             snap_lane <= scan_lane;
@@ -446,7 +411,7 @@ module link_pair (
             diff_lane <= snap_lane;
             passed <= !elapsed[17] && elapsed > window;
             expired <= age[17];
-            diff_after <= !below_next[clear_index[snap_lane]];
+            diff_after <= !progress_clear_offset[17];
             fire_lane <= diff_lane;
             fire_silent <= !diff_late;
         end
@@ -454,24 +419,19 @@ module link_pair (
         // A NAK that restarts a running timer first judges the old one against
         // the progress time, because the scan may not have reached it yet
         wire [7:0]  restart_hit = start_mask & running & ~replay_hit;
-
+        wire [17:0] restart_clear_offset = progress - change_time[clear_index[nak_lane]];
         wire        restart = restart_hit != 8'd0;
 
         // Judge closed and restarted timers over two cycles
-        wire [17:0] close_delay;
-        wire [17:0] restart_elapsed;
-
         reg         close_valid;
         reg         close_scan;
-        reg  [17:0] close_nak_time;
-        reg  [17:0] close_arrival;
+        reg  [17:0] close_delay;
         reg         judge_valid;
         reg         judge_scan;
         reg         judge_over;
         reg         restart_valid;
         reg         restart_dropped;
-        reg  [17:0] restart_nak_time;
-        reg  [17:0] restart_progress;
+        reg  [17:0] restart_elapsed;
         reg         restart_judge_valid;
         reg         restart_over;
 
@@ -491,18 +451,13 @@ module link_pair (
 
         always @(posedge timer_clk) begin
             close_scan <= scan_close;
-            close_nak_time <= nak_time[replay_lane];
-            close_arrival <= replay_arrival;
+            close_delay <= replay_arrival - nak_time[replay_lane];
             judge_scan <= close_scan;
             judge_over <= !close_delay[17] && close_delay > window;
-            restart_nak_time <= nak_time[nak_lane];
-            restart_dropped <= stale[nak_lane] && !below_next[clear_index[nak_lane]];
-            restart_progress <= progress;
+            restart_dropped <= stale[nak_lane] && !restart_clear_offset[17];
+            restart_elapsed <= progress - nak_time[nak_lane];
             restart_over <= !restart_elapsed[17] && restart_elapsed > window && !restart_dropped;
         end
-
-        assign close_delay = close_arrival - close_nak_time;
-        assign restart_elapsed = restart_progress - restart_nak_time;
 
         // A replay that arrived before its NAK counts as timely
         wire        replay_late = judge_valid && (judge_scan || judge_over);
