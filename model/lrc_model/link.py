@@ -79,14 +79,14 @@ class RetryTimers:
     change turns stale and keeps the time of the first change after the NAK
     as its clear time: it still meets the replays that arrived before that
     time and fires by progress from before it, and is dropped without a
-    result once the progress passes that time, or by age. The last three
+    result once the progress passes that time, or by age. The last four
     changes are kept, each for 2^17 cycles. Later changes leave a stale
     timer as it is until its own change leaves the history, which drops it
-    without a result. A NAK that arrived before all three starts no timer.
+    without a result. A NAK that arrived before all four starts no timer.
     """
 
     AGE_LIMIT = 1 << (c.TIME_BITS - 1)
-    HISTORY = 3
+    HISTORY = 4
 
     def __init__(self, link):
         self.link = link

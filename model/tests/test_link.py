@@ -89,8 +89,8 @@ class TimerTest(unittest.TestCase):
         self.assertEqual(self.timers.progress(3530, 0, 3497, 20000), [])
         self.assertEqual(self.timers.timers, {})
 
-    def test_nak_before_three_changes_starts_no_timer(self):
-        for cycle in (100, 200, 300):
+    def test_nak_before_four_changes_starts_no_timer(self):
+        for cycle in (100, 200, 300, 400):
             self.timers.arm_change(cycle, cycle)
         self.assertEqual(self.timers.nak(500, 0, 1, 3, 99), [])
         self.assertEqual(self.timers.timers, {})
@@ -99,10 +99,10 @@ class TimerTest(unittest.TestCase):
 
     def test_stale_timer_leaves_with_its_change(self):
         self.timers.nak(90, 1, 4, 3, 50)
-        for cycle in (100, 200, 300):
+        for cycle in (100, 200, 300, 400):
             self.timers.arm_change(cycle, cycle)
         self.assertIn((1, 4), self.timers.timers)
-        self.timers.arm_change(400, 400)
+        self.timers.arm_change(500, 500)
         self.assertEqual(self.timers.timers, {})
 
 
