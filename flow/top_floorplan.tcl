@@ -211,15 +211,12 @@ set port_logic [west_port_logic]
 # plan. Left free, the trial drew the packer into the first spine cluster,
 # whose horizontal tracks it then overfilled. Registers that feed the
 # columns (resets, trigger and row-count stages) stay free, since they were
-# late when held here. The links' retry counters are read only through the
-# register port and take five bits a link, so they are held here too, which
-# leaves their columns' clusters room for the link pairs.
+# late when held here.
 set west_registers {
     u_capture_readout.fifo_row* u_capture_readout.carry* u_capture_readout.skid_*
     u_capture_readout.axis_* u_capture_readout.phase* u_capture_readout.tail*
     u_capture_readout.write_pointer* u_capture_readout.read_pointer* u_capture_readout.fifo_count*
     u_capture_readout.popped* u_capture_readout.received* u_reg_port.* u_*reset_sync.* core_reset_west_n*
-    u_cfg_fabric.retry_late* u_cfg_fabric.retry_timely*
 }
 set trial_region [odb::dbRegion_create $block west_trial]
 $trial_region setRegionType EXCLUSIVE
