@@ -739,18 +739,26 @@ partition, behind every NAK and replay of the codewords that arrived before it. 
 in ``RETRY_LATE`` and is a trigger source of its link.
 
 A timer whose NAK arrived before an arm change of its link is judged against the first change after
-that arrival, whenever the NAK is reported. It still meets a replay that arrived before that change,
-and fires late by progress from before it. Progress at or after that change, the NAK's age, or the
-next arm change of the link ends it without a result, so that no progress or replay from after its
-change reaches it. A NAK that is reported only after two arm changes of its link have followed its
-arrival starts no timer, for the same reason.
+that arrival, its clear time, whenever the NAK is reported. It still meets a replay that arrived before
+its clear time, and fires late by progress from before it. Progress at or after its clear time or the
+NAK's age ends it without a result. The link keeps its last four arm changes, each for 2^17 cycles. A
+stale timer is dropped without a result when its clear time leaves them, at the fourth change after it,
+and a NAK that arrived before all four kept changes starts no timer. One disarm and one arming bring at
+most four changes. The timers judge each lane against the progress time once in eight cycles, so a
+stale timer whose direction's ``evt_progress_time`` passes its deadline and reaches its clear time
+within one such round is dropped without a result.
 
 Each partition's tracker takes a reply of the opposite partition by its position on the line, the
 arrival time of the beat that holds the end of the reply (``ack_in_end_time``), whatever the gaps in
 either direction. While armed, it takes the replies that end at or after the start beat of the arming.
 While disarmed, it takes the replies that end before the start beat of the disarm and at or after that
-of the arming before it, and applies them to the lane state that the disarm left. A reply that reaches
-the tracker only after the partition has been armed again finds that state cleared and is dropped.
+of the arming before it, and applies them to the lane state that the disarm left. At each arming the
+tracker keeps a copy of that lane state with the bounds of its armed period, and a reply of that period
+that reaches the tracker after the arming is taken against the copy. The copy holds one armed period,
+so a reply that reaches the tracker after a second arming since its period is dropped. A disarm and an
+arming that the parser folds into one break (which it does only with its break queue full) leave no
+bounds for the period before them, and its replies that reach the tracker after the break are dropped
+as well.
 
 Where requests meet
 -------------------
