@@ -49,8 +49,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=idle", "+test=errors", "+test=retry", "+test=resets", "+test=arm",
-                 "+test=readout", "+test=breaks", "+test=shares", "+test=arm_order", "+test=arm_timers", "+test=arm_replies",
-                 "+test=disarm_timers", "+test=rearm_replies"]
+                 "+test=readout", "+test=breaks", "+test=shares", "+test=arm_order", "+test=arm_timers", "+test=arm_replies"]
   },
   "spec": "doc/interface.rst",
   "model": "model/lrc_model/link.py",

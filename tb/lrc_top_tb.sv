@@ -832,8 +832,14 @@ module lrc_top_tb;
       "breaks": test_breaks();
       "shares": test_shares();
       "arm_order": test_arm_order();
-      "arm_timers": test_arm_timers();
-      "arm_replies": test_arm_replies();
+      "arm_timers": begin
+        test_arm_timers();
+        test_disarm_timers();
+      end
+      "arm_replies": begin
+        test_arm_replies();
+        test_rearm_replies();
+      end
       "disarm_timers": test_disarm_timers();
       "rearm_replies": test_rearm_replies();
       "reset_ack": test_reset_ack();
@@ -1333,7 +1339,7 @@ module lrc_top_tb;
   // NAKs and replays of the codewords before a disarm that the two
   // partitions of a link apply 1 to 33 cycles apart
   task automatic test_disarm_timers();
-    watchdog_cycles = 60000;
+    watchdog_cycles = int'(cycle) + 60000;
     use_streams("", "top_disarm");
     start_case("top_disarm");
     segment = 0;
@@ -1353,7 +1359,7 @@ module lrc_top_tb;
   // ACKs of a codeword that pauses across the a side's disarm and its next
   // arming, then a control with the codeword ending before the arming
   task automatic test_rearm_replies();
-    watchdog_cycles = 30000;
+    watchdog_cycles = int'(cycle) + 30000;
     use_streams("", "top_rearm");
     start_case("top_rearm");
     segment = 0;
@@ -1362,6 +1368,8 @@ module lrc_top_tb;
     run_segment("rearm replies: pause 760 to 1100, disarmed 208 to 260 cycles");
     segment = 2;
     run_segment("rearm replies: codeword ends before the arming");
+    segment = 3;
+    run_segment("rearm replies: the last ACK of the paused codeword goes backwards");
   endtask
 
   localparam logic [31:0] TOP_INFO_VALUE = DECODE_LATENCY | (PARTITIONS << 8);

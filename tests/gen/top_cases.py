@@ -818,6 +818,22 @@ def ack_codewords(rng, counts, numbers):
     return traffic.directions[1].slots[:len(counts)], ends
 
 
+def backward_acks(rng, lane, number):
+    """One b side codeword with four ACKs on `lane`: three going forward from
+    `number`, then one three below the first. Returns the slots and the
+    ACK end beats, as ack_codewords does."""
+    script = Script(rng, 2)
+    for step in (0, 1, 2, -3):
+        script.ack(0, 1, lane, (number + step) & 0xFFF)
+    traffic = script.build(1)
+    ends = [[]]
+    for frame in traffic.directions[1].frames:
+        if frame.start_slot != frame.end_slot:
+            raise AssertionError("an ACK left its codeword")
+        ends[0].append(end_beat(frame))
+    return traffic.directions[1].slots[:1], ends
+
+
 def replies(out, rng):
     """Disarms of a_k against b_k's ACKs, which count in a_k's UNVERIFIABLE
     since no lane of a_k has a base.
@@ -1127,8 +1143,10 @@ def rearm_replies(out, rng):
     that a_k has not based by beat 17 and drops valid after beat 20 for
     `pause` cycles. ARM is written 0 and then 1 during the pause, so that
     a_k is disarmed for `disarmed` cycles, while b_k sees no start beat
-    until ARM is 1 again. Every ACK is due in a_k's UNVERIFIABLE. In the
-    last segment the codeword ends before a_k is armed again.
+    until ARM is 1 again. Every ACK is due in a_k's UNVERIFIABLE. In
+    segment 2 the codeword ends before a_k is armed again. In segment 3 the
+    four ACKs share one lane and the last goes backwards, which is due in
+    ACK_ERRORS against the numbers of the three before it.
     """
     case = TopCase("top_rearm")
     streams = case.streams
@@ -1139,8 +1157,10 @@ def rearm_replies(out, rng):
         ((700, 820, 950, 1200), (200, 221, 243, 260), (2, 7, 13, 19)),
         ((1100, 760, 1030, 880), (260, 237, 208, 249), (17, 3, 11, 5)),
         ((140, 150, 160, 170), (230, 245, 215, 260), (4, 9, 14, 19)),
+        ((900, 1000, 780, 1150), (215, 250, 233, 204), (6, 15, 3, 10)),
     ]
-    control = len(segments) - 1
+    control = 2
+    backwards = 3
     timing = []
 
     def send(n, slot, **options):
@@ -1163,7 +1183,10 @@ def rearm_replies(out, rng):
             a_arm = a_disarm + disarmed
             b_start = disarm_landing - 22 - delay // 4
             numbers = [rng.randrange(4096) for _ in range(8)]
-            slots, ends = ack_codewords(rng, [4], numbers)
+            if segment == backwards:
+                slots, ends = backward_acks(rng, rng.randrange(8), numbers[0])
+            else:
+                slots, ends = ack_codewords(rng, [4], numbers)
             b_resume = b_start + 21 + pause
             b_end = b_resume + rs.BEATS - 22
             b_next = max(b_end + 1, arm_landing + 40)
@@ -1214,7 +1237,8 @@ def rearm_replies(out, rng):
         if (min(taken) > arm_taken) == (segment == control):
             raise AssertionError(f"top_rearm: segment {segment} link {k}: ACKs reach the tracker at {taken}, "
                                  f"the arming at {arm_taken}")
-        for n, address, count in ((k, unverifiable, 4), (k, ack_errors, 0)):
+        due = (3, 1) if segment == backwards else (4, 0)
+        for n, address, count in ((k, unverifiable, due[0]), (k, ack_errors, due[1])):
             if values[(segment, (n << 12) | address)] != count:
                 raise AssertionError(f"top_rearm: segment {segment} link {k}: the model gives "
                                      f"{values[(segment, (n << 12) | address)]} at 0x{address:02x}, the rules {count}")
