@@ -842,6 +842,7 @@ module lrc_top_tb;
       end
       "disarm_timers": test_disarm_timers();
       "rearm_replies": test_rearm_replies();
+      "disarm_progress": test_disarm_progress();
       "reset_ack": test_reset_ack();
       default: fail($sformatf("unknown test %s", test));
     endcase
@@ -1347,13 +1348,21 @@ module lrc_top_tb;
     segment = 1;
     run_segment("disarm timers: NAK and replay reported after both disarms, b side first");
     segment = 2;
-    run_segment("disarm timers: progress past the window before the disarms, window 7");
-    segment = 3;
-    run_segment("disarm timers: progress past the window before the disarms, window 7, other order");
-    segment = 4;
     run_segment("disarm timers: NAK reported before the first disarm, replay after the second");
-    segment = 5;
+    segment = 3;
     run_segment("disarm timers: NAK reported before the first disarm, replay after the second, other order");
+  endtask
+
+  // Progress past a NAK's deadline before a disarm that the partitions
+  // apply apart; the RTL misses the links where a_k disarms first
+  task automatic test_disarm_progress();
+    watchdog_cycles = int'(cycle) + 30000;
+    use_streams("", "top_disarm_progress");
+    start_case("top_disarm_progress");
+    segment = 0;
+    run_segment("disarm progress: progress past the window before the disarms, window 7");
+    segment = 1;
+    run_segment("disarm progress: progress past the window before the disarms, window 7, other order");
   endtask
 
   // ACKs of a codeword that pauses across the a side's disarm and its next

@@ -42,6 +42,7 @@ def main():
         "top_replies": lambda rng: top_cases.replies(args.out, rng),
         "top_disarm": lambda rng: top_cases.disarm_timers(args.out, rng),
         "top_rearm": lambda rng: top_cases.rearm_replies(args.out, rng),
+        "top_disarm_progress": lambda rng: top_cases.disarm_timers(args.out, rng, "top_disarm_progress", ("progress",)),
     }
     chosen = args.names or list(cases)
     for number, name in enumerate(cases):

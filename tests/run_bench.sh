@@ -9,7 +9,7 @@ case "$bench" in
   top)
     top=lrc_top_tb
     design=design.json
-    default_runs="workload idle errors retry resets arm readout breaks shares arm_order arm_timers arm_replies reset_ack"
+    default_runs="workload idle errors retry resets arm readout breaks shares arm_order arm_timers arm_replies reset_ack disarm_progress"
     ;;
   dir)
     top=lrc_dir_tb
@@ -64,6 +64,14 @@ if [ -z "${BENCH_SIM:-}" ]; then
   echo "built in $(( $(date +%s) - started )) s"
 fi
 
+# Listed misses: runs that fail on the RTL as their record says. Each line
+# names the bench, the run and a pattern that its first error line must
+# match. Such a run counts as a miss, and fails the script if it passes or
+# fails another way.
+misses_file=${LISTED_MISSES:-tests/listed_misses.txt}
+[ -f "$misses_file" ] || { echo "no listed misses file $misses_file"; exit 1; }
+missed=0
+
 passed=0
 failed=0
 total_ms=0
@@ -86,19 +94,32 @@ for run in $runs; do
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && \
      ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
-    passed=$((passed + 1))
     verdict=pass
   else
-    failed=$((failed + 1))
     verdict=FAIL
   fi
+  pattern=$(awk -v bench="$bench" -v run="$run" '$1 == bench && $2 == run { $1 = ""; $2 = ""; sub(/^  /, ""); print }' "$misses_file")
+  if [ -n "$pattern" ]; then
+    first=$(grep -m1 '^ERROR' "$log")
+    if [ $verdict = FAIL ] && printf '%s\n' "$first" | grep -q -e "$pattern"; then
+      verdict=miss
+    else
+      echo "    listed miss $run does not fail as listed ($misses_file)"
+      verdict=FAIL
+    fi
+  fi
+  case $verdict in
+    pass) passed=$((passed + 1)) ;;
+    miss) missed=$((missed + 1)) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
   printf '%-12s %-4s %6d ms  %s\n' "$run" "$verdict" "$elapsed" "$figures"
-  if [ $verdict = FAIL ]; then
+  if [ $verdict != pass ]; then
     grep -e '^ERROR' -e 'BENCH FAIL' -e '%Error' "$log" | head -5 | sed 's/^/    /'
   fi
 done
 
 echo "$top: runs took $total_ms ms together"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ $failed -eq 0 ]

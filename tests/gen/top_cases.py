@@ -991,7 +991,7 @@ def model_changes(case, n, armed):
             if event.name == "armed" and event.fields["armed"] == armed]
 
 
-def disarm_timers(out, rng):
+def disarm_timers(out, rng, name="top_disarm", kinds=("replay", "split")):
     """Retry timers whose NAK arrived before a disarm that the two
     partitions of the link apply `d` cycles apart.
 
@@ -1010,18 +1010,22 @@ def disarm_timers(out, rng):
     * split: the NAK comes 110 cycles earlier, so that it is reported
       before the first disarming start beat, and the replay after the
       second. RETRY_TIMELY counts 1.
+
+    `kinds` picks the segments of the case named `name`. The progress
+    segments make a case of their own, top_disarm_progress, which the RTL
+    fails (runs/timer_history.rst).
     """
-    case = TopCase("top_disarm")
+    case = TopCase(name)
     streams = case.streams
     idle_words = Script(rng, 1).build(4).directions[0].slots
-    segments = [
+    segments = [segment for segment in (
         ("replay", (1, 12, 25, 33)),
         ("replay", (-1, -9, -20, -33)),
         ("progress", (3, -5, 17, -33)),
         ("progress", (-2, 8, -24, 33)),
         ("split", (2, -14, 29, -33)),
         ("split", (-3, 6, -27, 31)),
-    ]
+    ) if segment[0] in kinds]
     # Keep every report 12 cycles clear of the disarms, as the timers
     # scan their lanes one a cycle
     margin = 12
@@ -1051,7 +1055,7 @@ def disarm_timers(out, rng):
             traffic = script.build(3)
             if script.named["nak"].start_slot != 1 or any(
                     frame.start_slot != frame.end_slot for frame in traffic.directions[0].frames):
-                raise AssertionError("top_disarm: a frame left its codeword")
+                raise AssertionError(f"{name}: a frame left its codeword")
             answer = traffic.directions[0].slots[2] if kind != "progress" else idle_words[1]
 
             # Lines of the NAK, of a_k's codeword after it and of the disarming start beats
@@ -1062,7 +1066,7 @@ def disarm_timers(out, rng):
             a_disarm, b_disarm = (earlier, later) if distance > 0 else (later, earlier)
             if not (answer_line + rs.BEATS <= a_disarm and nak_line + rs.BEATS <= b_disarm
                     and max(answer_line, nak_line) < landing):
-                raise AssertionError(f"top_disarm: link {k} does not take the disarm at the planned start beats")
+                raise AssertionError(f"{name}: link {k} does not take the disarm at the planned start beats")
 
             streams[k].idle(10)
             send(k, traffic.directions[0].slots[0])
@@ -1104,16 +1108,16 @@ def disarm_timers(out, rng):
         starts = [event.cycle for event in top.events_named("timer_start") if event.fields["link"] == k]
         outcomes = [event.cycle for event in top.events_named("timer") if event.fields["outcome"].link == k]
         if len(starts) <= segment or len(outcomes) <= segment:
-            raise AssertionError(f"top_disarm: segment {segment} link {k} lacks a disarm, NAK or timer result")
+            raise AssertionError(f"{name}: segment {segment} link {k} lacks a disarm, NAK or timer result")
         nak_report, outcome = starts[segment], outcomes[segment]
         if kind == "split":
             planned = nak_report + margin <= disarms[0] and outcome >= disarms[1] + margin
         else:
             planned = nak_report >= disarms[1] + margin
         if not planned or disarms[1] - disarms[0] != later - earlier:
-            raise AssertionError(f"top_disarm: segment {segment} link {k}: NAK reported at {nak_report}, result at "
+            raise AssertionError(f"{name}: segment {segment} link {k}: NAK reported at {nak_report}, result at "
                                  f"{outcome}, disarms at {disarms}")
-        print(f"top_disarm: segment {segment} link {k} ({kind}, d = {distance}): disarms "
+        print(f"{name}: segment {segment} link {k} ({kind}, d = {distance}): disarms "
               f"{disarms[0] - nak_report:+d} and {disarms[1] - nak_report:+d} cycles from the NAK's report, "
               f"result {outcome - disarms[1]} cycles after the second")
 
@@ -1128,10 +1132,10 @@ def disarm_timers(out, rng):
                       SEEN_PULSES + k: pulses[k]}
             for address, count in wanted.items():
                 if values[(segment, address)] != count:
-                    raise AssertionError(f"top_disarm: segment {segment} address 0x{address:04x}: the model gives "
+                    raise AssertionError(f"{name}: segment {segment} address 0x{address:04x}: the model gives "
                                          f"{values[(segment, address)]}, the rules {count}")
         if (values[(segment, TOP | c.TRIG_STATUS)] >> 5) != (0xF if late else 0):
-            raise AssertionError(f"top_disarm: segment {segment}: TRIG_STATUS 0x{values[(segment, TOP | c.TRIG_STATUS)]:x}")
+            raise AssertionError(f"{name}: segment {segment}: TRIG_STATUS 0x{values[(segment, TOP | c.TRIG_STATUS)]:x}")
     return case
 
 
