@@ -91,3 +91,25 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 90,lrc_dir,line_order.rst,signoff,+89.8,0,+10.7,0,0,95228,14187,whole sign-off of 337129f's partition (flow setup +81.5 ps at SS): SIGNOFF PASS (28 checks); IR 0.474%; mutants 96.7% and 95.0%
 91,lrc_top,line_order.rst,final,+28.2,0,+13.6,,0,50421,,flow of 337129f over run 90's views: hold +38.8 ps at SS; logic 23929 clock 2788 hold 11742 repeaters 10166 port buffers 1796
 92,lrc_top,line_order.rst,signoff,+36.8,0,+7.1,0,0,50421,7535,whole sign-off of run 91 in the same make signoff: SIGNOFF PASS (29 checks); port skew 34.5 ps; IR 0.751%; mutants 93.3% and 80.0%; make measure-top fails at SS (pins 33.2 ps; port registers -34.0 ps)
+93,lrc_dir,timer_history.rst,signoff,+92.4,0,+11.6,0,,,,flow on ffc95af's tracker (rows start 49.7% full); its first whole sign-off stopped with the simulator builds of gatesim and mutants killed from outside
+94,lrc_dir,timer_history.rst,signoff,+104.3,0,+10.9,0,0,,14501,whole sign-off of run 93: SIGNOFF PASS (28 checks); IR 0.474%; mutants 93.3% and 95.0%; coverage 99.46% and 98.92%; synthesis 81544 cells
+95,lrc_top,timer_history.rst,global,,,,,,,,link pair 838 um2 (clear time of 18 bits a timer): global route GRT-0116 at the spine's west mouth (171%)
+96,lrc_top,timer_history.rst,global,-403.5,,,,,,,link pair 713 um2 (four-change history): 14265 repair buffers; GRT-0232 at the mouth of columns 0 and 1
+97,lrc_top,timer_history.rst,global,-430.8,,,,,,,713 um2 with link pairs last in the clusters' hand-off: GRT-0232 (4462 nets over 3089 tracks)
+98,lrc_top,timer_history.rst,global,-381.7,,,,,,,713 um2 with clusters over the channels' halves and three-row lanes: failed global route
+99,lrc_top,timer_history.rst,global,-273.2,,,,,,,link pair 662 um2 (judging registers cut) on run 98's floorplan: after repair; repair buffers kept out of the clusters ran up and down channel 0 to 1
+100,lrc_top,timer_history.rst,global,,,,,,,,662 um2 with three-row lanes and link pairs last: GRT-0232 (3744 nets)
+101,lrc_top,timer_history.rst,final,+38.6,0,+14.8,,0,51330,,662 um2 on run 91's floorplan (84659ac): global route -19.3 ps after repair; logic 26044 clock 2465 hold 10453 repeaters 10572 port buffers 1796; the layout kept
+102,lrc_top,timer_history.rst,global,-105.9,,,,,,,progress hold (666 um2; one-cycle judges): readout chain after repair; stopped before detailed route
+103,lrc_top,timer_history.rst,global,-101.6,,,,,,,progress hold with the retry counters in the west block: link pair judges after repair
+104,lrc_top,timer_history.rst,global,-249.0,,,,,,,progress hold judging by the held progress's side of each change: column 3's partition resets after repair
+105,lrc_top,timer_history.rst,global,-398.6,,,,,,,progress hold 688 um2 with the retry counters in the west block: column 3's resets and the retry window after repair
+106,lrc_top,timer_history.rst,global,,,,,,,,688 um2 with three-row lanes: GRT-0232 at the mouth of columns 1 and 2 (2429 nets)
+107,lrc_top,timer_history.rst,global,-1267.9,,,,,,,688 um2 on run 91's floorplan: the register read mux after repair
+108,lrc_top,timer_history.rst,global,-648.2,,,,,,,688 um2 with link pairs placed by name: readout chain after repair
+109,lrc_top,timer_history.rst,global,,,,,,,,688 um2 with link pairs by name and three-row lanes: GRT-0232 (2252 nets at columns 0 and 1)
+110,lrc_top,timer_history.rst,global,,,,,,,,as run 109 with clusters at 50%: GRT-0232 (2141 nets at columns 0 and 1)
+111,lrc_top,timer_history.rst,global,,,,,,,,688 um2 with the cfg fabric in a taller west block: GRT-0232 (3518 nets)
+112,lrc_top,timer_history.rst,global,,,,,,,,688 um2 with link pairs readout stages and resets placed by name: GRT-0116 at the spine's west mouth (2245 nets)
+113,lrc_top,timer_history.rst,global,,,,,,,,as run 112 with three-row lanes: GRT-0116 (287% at the west mouth)
+114,lrc_top,timer_history.rst,global,-882.8,,,,,,,as run 112 with the surplus handed east first: GRT-0232 before repair
