@@ -337,3 +337,27 @@ hand to a copy of the tree, and the named runs of ``tests/run_bench.sh`` were ru
 
 76da91e adds ``arm_order``, ``arm_timers`` and ``arm_replies`` to sign-off's top bench, so its next run
 meets the first three. No sign-off run has been made with that bench.
+
+After the third pass
+--------------------
+
+Sign-off's partition run 94 (``runs/timer_history.rst``) caught 28 of 30 mutants and 19 of 20 in
+control. Its three survivors were applied by hand to copies of the tree at 7837f5c, and the top bench's
+``arm_replies`` run, which plays ``top_rearm`` after its own case, was built and run on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Run on the mutated copy
+   * - ``retry_tracker.v`` line 721, ``a1_from_prior[11]`` stuck at 0 (the backward check against the
+       copy of the lanes)
+     - fails in segment 3 of ``top_rearm``, added for it: ``register 0x0019 reads 0x00000000, expected
+       0x00000001`` and ``register 0x001d reads 0x00000004, expected 0x00000003``
+   * - ``retry_tracker.v`` line 618, ``prior_until_recent`` stuck at 0 (control)
+     - fails in segments 0 and 1: ``register 0x001d reads 0x00000000, expected 0x00000004``
+   * - ``frame_parser.v`` line 165
+     - fails segment 3 of ``top_replies``, as in the section above
+
+The partition bench never takes a reply after a re-arming, so sign-off's partition run still counts
+the first two. The top's sign-off run 115 measured no mutants, since a bench run failed.
