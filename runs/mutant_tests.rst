@@ -361,3 +361,11 @@ control. Its three survivors were applied by hand to copies of the tree at 7837f
 
 The partition bench never takes a reply after a re-arming, so sign-off's partition run still counts
 the first two. The top's sign-off run 115 measured no mutants, since a bench run failed.
+
+CI's sign-off step on e13354c, with the top bench of 12 runs, caught 29 of 30 top mutants and 16 of 20
+in control. Its survivors are the two clock-gate enables (``dir_input.v`` line 96, ``rs_chien_forney.v``
+line 129), the two proved ones (``rs_delay_buffer.v`` line 81, ``frame_parser.v`` line 365) and
+``retry_tracker.v`` line 562 with ``line_change_level`` inverted in ``u_dir_b3`` alone. The line-order
+runs check the trackers of the a side, which take the b side's replies, so no run reaches b3's reply
+bounds; the same change in every copy fails ``arm_replies`` (the section above, at line 561 then). No
+run that gives a b-side tracker replies across an arm change has been written.

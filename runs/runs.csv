@@ -113,3 +113,5 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 112,lrc_top,timer_history.rst,global,,,,,,,,688 um2 with link pairs readout stages and resets placed by name: GRT-0116 at the spine's west mouth (2245 nets)
 113,lrc_top,timer_history.rst,global,,,,,,,,as run 112 with three-row lanes: GRT-0116 (287% at the west mouth)
 114,lrc_top,timer_history.rst,global,-882.8,,,,,,,as run 112 with the surplus handed east first: GRT-0232 before repair
+115,lrc_top,timer_history.rst,signoff,+54.9,0,+13.6,0,0,51330,7685,whole sign-off of run 101: SIGNOFF FAIL (design: 14 bench runs against 12; bench and gatesim: disarm_timers; coverage and mutants not measured; levels: partition GDS streamed again after run 94); every physical check passes; port skew 19.8 ps; IR 0.272%
+116,lrc_dir,timer_history.rst,signoff,+104.3,0,+10.9,0,0,,14501,whole sign-off of the present partition GDS (same DEF as run 94): SIGNOFF PASS (28 checks); figures as run 94

@@ -25,7 +25,7 @@ hold +38.0 ps at SS, +20.5 ps at TT, +13.6 ps at FF in both modes; port-register
 drop 0.272%; DRC 0 markers, LVS passes; 51,330 cells (logic 26,044, clock 2,465, hold 10,453, repeaters
 10,572, port buffers 1,796). Run 115 ends in `SIGNOFF FAIL lrc_top`: its bench held 14 runs against
 sign-off's 12 and the run that failed then, so bench, coverage, mutants and gate-level simulation fail,
-and its `levels` check found the partition's GDS streamed again after run 94 (`signoff/pending`). The
+and its `levels` check found the partition's GDS streamed again after run 94 (`signoff/pending`); the partition's run 116 signs off that GDS (`SIGNOFF PASS lrc_dir`, the figures of run 94). The
 bench now holds 12 runs, and `disarm_progress` runs in `make bench` only. The flow's own checks and the
 other items that remain open stand in `signoff/pending` with their figures and causes.
 
@@ -72,7 +72,7 @@ miss that stands in `signoff/pending`.
 | nets over the partitions (`doc/plan.rst`, Crossings) | a net that crosses a partition is split so that each segment ends at a repeater site | met with no crossing: no top net's wire reaches two opposite edges of a partition; the most wire of one net over one partition is 152.9 um, and none reaches more than 33.1 um into one; open as built: the fixed sites every 114.48 um are not built, since they would split no net | `make measure-wires`, run 101, `top_lanes.rst`; `signoff/pending` |
 | CI on a clean clone | aim 20 minutes (limit 180) | 19 min 16 s on all 15 cores, 14 of 14 steps (15 min 30 s on b28a70f, before the three new top runs) | `.ci/run` on 684a81c, `ci_flow.rst` |
 | coverage, lines and branches | 90% each | partition 99.46% and 98.92% (the copy's write-through at arming and the break queue's points missed, `timer_history.rst`); top not measured in sign-off run 115, since a bench run failed | sign-off's coverage, run 94 |
-| mutants caught | 85% of all, 70% in control | partition 93.3% (28 of 30) and 95.0% (19 of 20); of its three survivors the two at the copy of the lanes fail the top's `arm_replies` run and the parser's fold fails it as before (`mutant_tests.rst`); top not measured in sign-off run 115, since a bench run failed | sign-off's mutants, run 94; `make bench` on mutated copies |
+| mutants caught | 85% of all, 70% in control | partition 93.3% (28 of 30) and 95.0% (19 of 20); of its three survivors the two at the copy of the lanes fail the top's `arm_replies` run and the parser's fold fails it as before (`mutant_tests.rst`); top 96.7% (29 of 30) and 80.0% (16 of 20) in CI's sign-off step on e13354c, with the bench of 12 runs; of its five survivors two are proved to change no output, two are the clock-gate enables that only the idle checks catch, and `rtl/retry_tracker.v` line 562 lands in u_dir_b3, whose tracker no line-order run gives replies (`mutant_tests.rst`) | sign-off's mutants, run 94 and CI on e13354c; `make bench` on mutated copies |
 | scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 785 or 786 flops, top 7 chains of 1,182 and one of 84 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top`, runs 93 and 101; `scan-shift-case` |
 
 The 256x64 and 128x64 memories have typical timing views only, so every figure that includes them is an
