@@ -129,9 +129,10 @@ estimate, with the 10% derate that sign-off applies.
 - Sign-off's mutants: the partition's run 94 has three survivors. Two sit in the tracker's copy of
   the lanes (`rtl/retry_tracker.v` line 721, the copy's backward check stuck at 0, and line 618, the
   copy's bound held old, control), which the partition bench never reaches; on mutated copies the top's
-  `arm_replies` run fails on both (segment 3, added for the first, and segments 0 and 1). The top's
-  mutants were last counted on runs 90 and 92 (six survivors), since run 115's bench failed. Each of the
-  following was run by hand on a mutated copy of the tree.
+  `arm_replies` run fails on both (segment 3, added for the first, and segments 0 and 1). CI's sign-off
+  step on e13354c leaves five survivors at the top; one is new: `rtl/retry_tracker.v` line 562 inverted
+  in u_dir_b3 alone, whose tracker no line-order run gives replies, and no such run has been written.
+  Each of the following was run by hand on a mutated copy of the tree.
   - `rtl/frame_parser.v` line 165 at the partition (an arm change folded into the break queue in the
     cycle in which the oldest break is applied does not set the drop flag): the arm change's reply
     bounds are then never applied, and segment 3 of the top's `arm_replies` run fails on it (62 of 67
