@@ -64,7 +64,7 @@ miss that stands in `signoff/pending`.
 | static IR drop, partition | 0.6% per rail | 0.474% (3.31 mV) | sign-off run 94 |
 | static IR drop, top | 1.4% per rail | 0.272% (1.90 mV) on the worse rail | sign-off run 115 |
 | DRC, LVS, routing | clean | clean at both levels: no router violation, LVS passes, DRC judges no marker in the windows that sign-off samples | sign-off runs 94 and 115 |
-| idle power, standard cells | at most 15% of full load | partition 3.25% (1.261 of 38.825 mW); the eight partitions 3.22%; chip 4.83% (15.609 of 322.929 mW); the top's own cells 47.11% (5.601 of 11.889 mW), not bounded (see below) | `make power-ratio`, runs 90 and 91 |
+| idle power, standard cells | at most 15% of full load | partition 3.35% (1.276 of 38.042 mW); the eight partitions 3.32% (10.128 of 304.766 mW); chip 4.85% (15.292 of 315.554 mW); the top's own cells 47.86% (5.163 of 10.789 mW), not bounded (see below) | `make power-ratio`, runs 93 and 101 |
 | testbench, partition and top | every run passes | open: `disarm_progress` fails in `make bench` (a listed miss); the other 13 top runs pass in `tests/run_bench.sh top` on 7837f5c; in sign-off every partition run passes (run 94), and run 115's top bench failed its `disarm_timers` run, which held the failing segments then | `make bench`; sign-off's bench, runs 94 and 115 |
 | sign-off with the release bars | nothing open | open: not judged, since the release runs were not run on these layouts; on the layouts before the repairs `SIGNOFF PASS lrc_top` (30 checks) and `SIGNOFF PASS lrc_dir` (29 checks) | release runs 71 and 72, `top_signoff.rst`; `signoff/pending` |
 | top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 121.5 ps at SS (797.6 to 919.1 ps); trials of a trim at the tree stage on run 70's files left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 101; trials 1 to 9 on run 70, `top_clock.rst`; `signoff/pending` |
@@ -120,12 +120,12 @@ estimate, with the 10% derate that sign-off applies.
   change that brought a crossing would need the sites, and the check would then fail.
   The partition routes 18 nets over 175 um (at most 195.0 um, run 93's layout); the plan's bound is the
   top's, and sign-off finds no slew violation in the partition.
-- The top's own cells draw 47.11% of their full-load power when idle (5.601 of 11.889 mW on run 91;
+- The top's own cells draw 47.86% of their full-load power when idle (5.163 of 10.789 mW on run 101;
   on run 48, 3.320 of 5.216 mW was in the clock trees), from the trunk and the synthesized clock gates
   on the free-running clock and the trigger combiner's 98 flops. The bound applies to the whole block,
-  whose ratio is 4.83% (`doc/plan.rst`, Clock gating and idle).
-- The memories' clock pins arrive 20.4 to 68.0 ps after the mean of the partition's flops at FF
-  (run 90's layout); they are reported, not bounded.
+  whose ratio is 4.85% (`doc/plan.rst`, Clock gating and idle).
+- The memories' clock pins arrive 21.9 to 68.1 ps after the mean of the partition's flops at FF
+  (run 93's layout); they are reported, not bounded.
 - Sign-off's mutants: the partition's run 94 has three survivors. Two sit in the tracker's copy of
   the lanes (`rtl/retry_tracker.v` line 721, the copy's backward check stuck at 0, and line 618, the
   copy's bound held old, control), which the partition bench never reaches; on mutated copies the top's
