@@ -278,3 +278,12 @@ the earlier ones on the previous machine did not.
 ``.ci/run`` on a clean clone of 684a81c, with an empty HOME, passed all 14 steps in 19 min 16 s (1,156 s
 in CI's own count, on 15 threads), inside the 20-minute aim. No other run shared the machine.
 ``bench-gates`` (1,153 s) was the critical path, with the three new top runs; ``signoff-top`` took 920 s.
+
+``.ci/run`` on a clean clone of e13354c (the third line-order pass, with the bench of 12 sign-off runs
+and the listed miss), started with ``env -i PATH="$PATH" HOME= CI_THREADS=7`` while the partition's
+and the top's whole sign-off runs used the other cores, passed all 14 steps in 63 min 46 s (3,826 s in
+CI's own count, on 7 threads). ``bench-gates`` (2,548 s) was the critical path: each Verilator build of
+the top bench took about 38 minutes beside the sign-off runs, against 10 to 18 on an idle machine;
+``signoff-top`` took 1,276 s. ``bench-gates`` counted 13 top runs passed and ``disarm_progress`` as a
+listed miss, and 10 partition runs passed. The 20-minute aim was not met on this run, which shared the
+machine; no idle-machine run was made on this commit.
