@@ -115,3 +115,4 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 114,lrc_top,timer_history.rst,global,-882.8,,,,,,,as run 112 with the surplus handed east first: GRT-0232 before repair
 115,lrc_top,timer_history.rst,signoff,+54.9,0,+13.6,0,0,51330,7685,whole sign-off of run 101: SIGNOFF FAIL (design: 14 bench runs against 12; bench and gatesim: disarm_timers; coverage and mutants not measured; levels: partition GDS streamed again after run 94); every physical check passes; port skew 19.8 ps; IR 0.272%
 116,lrc_dir,timer_history.rst,signoff,+104.3,0,+10.9,0,0,,14501,whole sign-off of the present partition GDS (same DEF as run 94): SIGNOFF PASS (28 checks); figures as run 94
+117,lrc_top,timer_history.rst,signoff,+54.9,0,+13.6,0,0,51330,7685,whole sign-off of run 101 with 7837f5c's bench of 12 runs and run 116's partition GDS: SIGNOFF PASS (29 checks); IR 0.745%; mutants 96.7% and 80.0%; coverage 99.78% and 99.72%

@@ -169,3 +169,8 @@ The project's own checks (``make signoff-checks``) on runs 93 and 101 pass: part
 ps apart at SS (25 allowed), port registers -17.3 to +10.6 ps of the top's mean, the top's mean -4.4
 ps from the partitions' flops, flat setup +38.6 ps and hold +11.6 ps at FF, gated flops 98.8% and
 93.3%, scan chains shifted at both levels, no top net crossing a partition and the longest 166.4 um.
+
+A second whole run (run 117) on the same layout, with 7837f5c's bench of 12 runs and the partition's
+GDS signed off again (run 116), gave ``SIGNOFF PASS lrc_top`` (29 checks): the same slack, IR drop
+0.745%, mutants 96.7% (29 of 30) and 80.0% (16 of 20), coverage 99.78% of lines and 99.72% of
+branches. ``disarm_progress`` is outside sign-off's bench, so the pass does not judge it.

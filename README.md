@@ -18,22 +18,23 @@ of the retry timers still fails in the top bench (`disarm_progress`, a listed mi
 window by a cycle, the timers sample that progress too late and drop the timer without its late result.
 The mend that was built for it grew the link pair so that no top layout closed, and it is backed out.
 
-The partition passes its whole sign-off: `SIGNOFF PASS lrc_dir` (run 94, 28 checks) on the layout of
-ffc95af's RTL (run 93). The top layout of 10bb63f's link pair and ef8062c's files (run 101) meets every
-physical check in its whole sign-off run 115: setup +54.9 ps at SS, +240.8 ps at TT, +327.6 ps at FF;
-hold +38.0 ps at SS, +20.5 ps at TT, +13.6 ps at FF in both modes; port-register skew 19.8 ps; static IR
-drop 0.272%; DRC 0 markers, LVS passes; 51,330 cells (logic 26,044, clock 2,465, hold 10,453, repeaters
-10,572, port buffers 1,796). Run 115 ends in `SIGNOFF FAIL lrc_top`: its bench held 14 runs against
-sign-off's 12 and the run that failed then, so bench, coverage, mutants and gate-level simulation fail,
-and its `levels` check found the partition's GDS streamed again after run 94 (`signoff/pending`); the partition's run 116 signs off that GDS (`SIGNOFF PASS lrc_dir`, the figures of run 94). The
-bench now holds 12 runs, and `disarm_progress` runs in `make bench` only. The flow's own checks and the
-other items that remain open stand in `signoff/pending` with their figures and causes.
+Both levels pass their whole sign-off: `SIGNOFF PASS lrc_dir` (runs 94 and 116, 28 checks) on the
+layout of ffc95af's RTL (run 93), and `SIGNOFF PASS lrc_top` (run 117, 29 checks) on the top layout of
+10bb63f's link pair and ef8062c's files (run 101), with the bench of 7837f5c. On the top: setup +54.9 ps
+at SS, +240.8 ps at TT, +327.6 ps at FF; hold +38.0 ps at SS, +20.5 ps at TT, +13.6 ps at FF in both
+modes; port-register skew 19.8 ps; static IR drop 0.745%; DRC 0 markers, LVS passes; 51,330 cells
+(logic 26,044, clock 2,465, hold 10,453, repeaters 10,572, port buffers 1,796). Sign-off's bench holds
+12 runs, the most it takes, and `disarm_progress` runs in `make bench` only, so the sign-off passes
+while that case fails; the design is not signed off until it passes. An earlier whole run of the same
+layout (run 115) failed on a bench of 14 runs, the failing run then, and the partition's GDS streamed
+again after run 94. The flow's own checks pass; the items that remain open stand in `signoff/pending`
+with their figures and causes.
 
 ## Targets and results
 
 Each figure names its run record under `runs/` (the table of runs is `runs/runs.csv`) and the commit
 whose files made it. Run 93 is the partition's layout of ffc95af's RTL and run 94 its whole sign-off.
-Run 101 is the top's layout of 10bb63f's link pair, built again from the files of ef8062c, and run 115
+Run 101 is the top's layout of 10bb63f's link pair, built again from the files of ef8062c, and run 117
 its whole sign-off (`runs/timer_history.rst`). `make signoff-checks` on those layouts gave the rows that
 name `make measure-*`, `flat-timing`, `power-ratio` and the other own checks. A row marked open is a
 miss that stands in `signoff/pending`.
@@ -42,37 +43,37 @@ miss that stands in `signoff/pending`.
 |---|---|---|---|
 | setup at SS, partition | 800 MHz, slack >= 0 | +104.3 ps (+248.9 ps at TT, +329.9 ps at FF) | sign-off run 94, `timer_history.rst`; flow +92.4 ps, run 93 |
 | hold, partition | slack >= 0 | +10.9 ps at FF, +20.0 ps at TT, +29.8 ps at SS | sign-off run 94 |
-| setup at SS, top | 800 MHz, slack >= 0 | +54.9 ps (+240.8 ps at TT, +327.6 ps at FF) | sign-off run 115; flow +38.6 ps, run 101 |
-| hold, top | slack >= 0 | +38.0 ps at SS, +20.5 ps at TT, +13.6 ps at FF, in both modes | sign-off run 115; flow +40.7 ps at SS, +14.8 ps at FF, run 101 |
-| slew, capacitance, port buffers, top | slew 320 ps; every port buffered | met in every mode and corner | sign-off run 115 |
-| port-register skew, top | 62.5 ps | 19.8 ps | sign-off run 115 |
+| setup at SS, top | 800 MHz, slack >= 0 | +54.9 ps (+240.8 ps at TT, +327.6 ps at FF) | sign-off run 117; flow +38.6 ps, run 101 |
+| hold, top | slack >= 0 | +38.0 ps at SS, +20.5 ps at TT, +13.6 ps at FF, in both modes | sign-off run 117; flow +40.7 ps at SS, +14.8 ps at FF, run 101 |
+| slew, capacitance, port buffers, top | slew 320 ps; every port buffered | met in every mode and corner | sign-off run 117 |
+| port-register skew, top | 62.5 ps | 19.8 ps | sign-off run 117 |
 | flow against sign-off, port slack by group | within a few ps | open, measured on the layout before (run 91 against sign-off run 92; not run again on run 101): outputs 22.5 to 88.1 ps more slack in sign-off at SS and 11.1 to 54.0 ps at FF (the flow the stricter); inputs up to 23.2 ps less hold slack in sign-off at SS and 9.6 ps at FF (the flow the more optimistic) and up to 31.9 ps more setup slack | `make port-compare` on run 91 and sign-off run 92; trials 10 and 13 on run 70, `top_clock.rst`; `signoff/pending` |
 | partition clock pins, top | within 25 ps of each other | 17.4 ps at SS, 14.0 ps at TT, 12.5 ps at FF | `make measure-top`, run 101 |
 | top's port registers about the top's mean | within 30 ps | -17.3 to +10.6 ps at SS, -9.9 to +16.1 ps at TT, -6.6 to +16.5 ps at FF | `make measure-top`, run 101 |
 | top's mean about the partitions' flops | within 15 ps | -4.4 ps at SS, +0.6 ps at TT, +2.6 ps at FF | `make flat-timing`, run 101 |
 | flat timing across both levels, both modes | setup and hold met at SS, TT and FF | func setup +38.6 ps and hold +27.8 ps at SS, setup +234.8 and hold +19.2 at TT, setup +324.7 and hold +11.6 at FF; shift met at every corner | `make flat-timing`, run 101 |
-| decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload`, runs 94 and 115 |
-| codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload`, runs 94 and 115 |
+| decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload`, runs 94 and 117 |
+| codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload`, runs 94 and 117 |
 | partition size | about 28,000 instances, 8 SRAMs | 81,544 cells at synthesis, 97,278 placed, 8 memories | sign-off run 94, `make measure-dir` |
-| top size | about 14,000 instances, no SRAM | 26,518 cells at synthesis, 51,330 routed (logic 26,044, clock 2,465, hold 10,453, repeaters 10,572, port buffers 1,796) | sign-off run 115, flow run 101 |
-| outlines | goals `die_area_um2` 32,515 and 304,811 um2 | 32,514.6 um2 (218.16 x 149.04 um) and 304,810.6 um2 (943.92 x 322.92 um); the partition's rows start 49.7% full in the outline fixed at RTL freeze | sign-off runs 94 and 115 |
+| top size | about 14,000 instances, no SRAM | 26,518 cells at synthesis, 51,330 routed (logic 26,044, clock 2,465, hold 10,453, repeaters 10,572, port buffers 1,796) | sign-off run 117, flow run 101 |
+| outlines | goals `die_area_um2` 32,515 and 304,811 um2 | 32,514.6 um2 (218.16 x 149.04 um) and 304,810.6 um2 (943.92 x 322.92 um); the partition's rows start 49.7% full in the outline fixed at RTL freeze | sign-off runs 94 and 117 |
 | partition utilization | 48% at the start | 49.7% of the rows at the floorplan, 54.9% at the end (`make measure-dir`'s count) | `flow/dir_floorplan.tcl` and `make measure-dir`, run 93 |
 | top utilization | 58% for top logic at the start | at the floorplan west block 46.9%, spine clusters 48%, 48%, 48% and 42% of their fences; at the end west block 55.0%, spine clusters 62.6%, 63.7%, 63.8% and 55.5% (at most 68%), no logic cell outside its fence | `make check-floorplan` and `make measure-top`, run 101 |
 | channels and spine | at most 12 um | channels 10.8 um, spine 11.88 um | `make measure-top`, run 101 |
 | flops behind clock gates | at least 92% | partition 98.8% (12,416 of 12,566), top 93.3% (7,810 of 8,374) | `make check-gating`, runs 93 and 101 |
 | SLVT instances | zero at every level | zero in every netlist, parasitics file and library list that a step read | `make check-slvt`, runs 93 and 101 |
 | static IR drop, partition | 0.6% per rail | 0.474% (3.31 mV) | sign-off run 94 |
-| static IR drop, top | 1.4% per rail | 0.272% (1.90 mV) on the worse rail | sign-off run 115 |
-| DRC, LVS, routing | clean | clean at both levels: no router violation, LVS passes, DRC judges no marker in the windows that sign-off samples | sign-off runs 94 and 115 |
+| static IR drop, top | 1.4% per rail | 0.745% on the worse rail (0.272% in run 115 of the same layout) | sign-off run 117 |
+| DRC, LVS, routing | clean | clean at both levels: no router violation, LVS passes, DRC judges no marker in the windows that sign-off samples | sign-off runs 94 and 117 |
 | idle power, standard cells | at most 15% of full load | partition 3.35% (1.276 of 38.042 mW); the eight partitions 3.32% (10.128 of 304.766 mW); chip 4.85% (15.292 of 315.554 mW); the top's own cells 47.86% (5.163 of 10.789 mW), not bounded (see below) | `make power-ratio`, runs 93 and 101 |
-| testbench, partition and top | every run passes | open: `disarm_progress` fails in `make bench` (a listed miss); the other 13 top runs pass in `tests/run_bench.sh top` on 7837f5c; in sign-off every partition run passes (run 94), and run 115's top bench failed its `disarm_timers` run, which held the failing segments then | `make bench`; sign-off's bench, runs 94 and 115 |
+| testbench, partition and top | every run passes | open: `disarm_progress` fails in `make bench` (a listed miss); the other 13 top runs pass in `tests/run_bench.sh top` on 7837f5c; in sign-off every run of both benches passes (runs 94 and 117); run 115's top bench failed its `disarm_timers` run, which held the failing segments then | `make bench`; sign-off's bench, runs 94, 115 and 117 |
 | sign-off with the release bars | nothing open | open: not judged, since the release runs were not run on these layouts; on the layouts before the repairs `SIGNOFF PASS lrc_top` (30 checks) and `SIGNOFF PASS lrc_dir` (29 checks) | release runs 71 and 72, `top_signoff.rst`; `signoff/pending` |
 | top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 121.5 ps at SS (797.6 to 919.1 ps); trials of a trim at the tree stage on run 70's files left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 101; trials 1 to 9 on run 70, `top_clock.rst`; `signoff/pending` |
 | longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 166.4 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 18 nets over 175 um, at most 195.0 um | `make measure-wires`, runs 93 and 101 |
 | nets over the partitions (`doc/plan.rst`, Crossings) | a net that crosses a partition is split so that each segment ends at a repeater site | met with no crossing: no top net's wire reaches two opposite edges of a partition; the most wire of one net over one partition is 152.9 um, and none reaches more than 33.1 um into one; open as built: the fixed sites every 114.48 um are not built, since they would split no net | `make measure-wires`, run 101, `top_lanes.rst`; `signoff/pending` |
 | CI on a clean clone | aim 20 minutes (limit 180) | 63 min 46 s on 7 threads beside both whole sign-off runs, 14 of 14 steps; 19 min 16 s on all 15 idle cores on 684a81c | `.ci/run` on e13354c and 684a81c, `ci_flow.rst` |
-| coverage, lines and branches | 90% each | partition 99.46% and 98.92% (the copy's write-through at arming and the break queue's points missed, `timer_history.rst`); top 99.78% and 99.72% in CI's coverage step on e13354c (the copy's write-through at arming and the break queue's full case missed) | sign-off's coverage, run 94 and CI on e13354c |
-| mutants caught | 85% of all, 70% in control | partition 93.3% (28 of 30) and 95.0% (19 of 20); of its three survivors the two at the copy of the lanes fail the top's `arm_replies` run and the parser's fold fails it as before (`mutant_tests.rst`); top 96.7% (29 of 30) and 80.0% (16 of 20) in CI's sign-off step on e13354c, with the bench of 12 runs; of its five survivors two are proved to change no output, two are the clock-gate enables that only the idle checks catch, and `rtl/retry_tracker.v` line 562 lands in u_dir_b3, whose tracker no line-order run gives replies (`mutant_tests.rst`) | sign-off's mutants, run 94 and CI on e13354c; `make bench` on mutated copies |
+| coverage, lines and branches | 90% each | partition 99.46% and 98.92% (the copy's write-through at arming and the break queue's points missed, `timer_history.rst`); top 99.78% and 99.72% (the copy's write-through at arming and the break queue's full case missed) | sign-off's coverage, runs 94 and 117 |
+| mutants caught | 85% of all, 70% in control | partition 93.3% (28 of 30) and 95.0% (19 of 20); of its three survivors the two at the copy of the lanes fail the top's `arm_replies` run and the parser's fold fails it as before (`mutant_tests.rst`); top 96.7% (29 of 30) and 80.0% (16 of 20) in run 117 and in CI's sign-off step on e13354c; of its five survivors two are proved to change no output, two are the clock-gate enables that only the idle checks catch, and `rtl/retry_tracker.v` line 562 lands in u_dir_b3, whose tracker no line-order run gives replies (`mutant_tests.rst`) | sign-off's mutants, run 94 and CI on e13354c; `make bench` on mutated copies |
 | scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 785 or 786 flops, top 7 chains of 1,182 and one of 84 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top`, runs 93 and 101; `scan-shift-case` |
 
 The 256x64 and 128x64 memories have typical timing views only, so every figure that includes them is an
