@@ -174,3 +174,8 @@ A second whole run (run 117) on the same layout, with 7837f5c's bench of 12 runs
 GDS signed off again (run 116), gave ``SIGNOFF PASS lrc_top`` (29 checks): the same slack, IR drop
 0.745%, mutants 96.7% (29 of 30) and 80.0% (16 of 20), coverage 99.78% of lines and 99.72% of
 branches. ``disarm_progress`` is outside sign-off's bench, so the pass does not judge it.
+
+The generators' checks of the rule counts were seen to fail on bad models: with fc21f73's model both
+``top_disarm`` and ``top_rearm`` stop (no timer results; UNVERIFIABLE 0 for 4), and with the model's
+backward check of replies left out, ``top_rearm`` stops at its segment 3: ``AssertionError: top_rearm:
+segment 3 link 0: the model gives 4 at 0x1d, the rules 3``.

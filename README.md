@@ -73,7 +73,7 @@ miss that stands in `signoff/pending`.
 | nets over the partitions (`doc/plan.rst`, Crossings) | a net that crosses a partition is split so that each segment ends at a repeater site | met with no crossing: no top net's wire reaches two opposite edges of a partition; the most wire of one net over one partition is 152.9 um, and none reaches more than 33.1 um into one; open as built: the fixed sites every 114.48 um are not built, since they would split no net | `make measure-wires`, run 101, `top_lanes.rst`; `signoff/pending` |
 | CI on a clean clone | aim 20 minutes (limit 180) | 63 min 46 s on 7 threads beside both whole sign-off runs, 14 of 14 steps; 19 min 16 s on all 15 idle cores on 684a81c | `.ci/run` on e13354c and 684a81c, `ci_flow.rst` |
 | coverage, lines and branches | 90% each | partition 99.46% and 98.92% (the copy's write-through at arming and the break queue's points missed, `timer_history.rst`); top 99.78% and 99.72% (the copy's write-through at arming and the break queue's full case missed) | sign-off's coverage, runs 94 and 117 |
-| mutants caught | 85% of all, 70% in control | partition 93.3% (28 of 30) and 95.0% (19 of 20); of its three survivors the two at the copy of the lanes fail the top's `arm_replies` run and the parser's fold fails it as before (`mutant_tests.rst`); top 96.7% (29 of 30) and 80.0% (16 of 20) in run 117 and in CI's sign-off step on e13354c; of its five survivors two are proved to change no output, two are the clock-gate enables that only the idle checks catch, and `rtl/retry_tracker.v` line 562 lands in u_dir_b3, whose tracker no line-order run gives replies (`mutant_tests.rst`) | sign-off's mutants, run 94 and CI on e13354c; `make bench` on mutated copies |
+| mutants caught | 85% of all, 70% in control | partition 93.3% (28 of 30) and 95.0% (19 of 20); of its three survivors the two at the copy of the lanes fail the top's `arm_replies` run and the parser's fold fails it as before (`mutant_tests.rst`); top 96.7% (29 of 30) and 80.0% (16 of 20) in run 117 and in CI's sign-off step on e13354c; of its five survivors two are proved to change no output, two are the clock-gate enables that only the idle checks catch, and `rtl/retry_tracker.v` line 562 lands in u_dir_b3, whose tracker no line-order run gives replies; open: no run tests it (`mutant_tests.rst`, `signoff/pending`) | sign-off's mutants, run 94 and CI on e13354c; `make bench` on mutated copies |
 | scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 785 or 786 flops, top 7 chains of 1,182 and one of 84 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top`, runs 93 and 101; `scan-shift-case` |
 
 The 256x64 and 128x64 memories have typical timing views only, so every figure that includes them is an
