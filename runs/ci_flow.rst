@@ -287,3 +287,12 @@ the top bench took about 38 minutes beside the sign-off runs, against 10 to 18 o
 ``signoff-top`` took 1,276 s. ``bench-gates`` counted 13 top runs passed and ``disarm_progress`` as a
 listed miss, and 10 partition runs passed. The 20-minute aim was not met on this run, which shared the
 machine; no idle-machine run was made on this commit.
+
+``.ci/run`` on a clean clone of 1742c38 with an empty HOME, on all 15 cores of an otherwise idle machine,
+passed all 14 steps in 44 min 9 s (2,649 s in CI's own count). ``bench-gates`` (2,647 s) was the whole
+critical path; ``signoff-top`` took 1,023 s, ``signoff-dir`` 442 s, ``coverage`` 333 s and ``flow``
+270 s. The top bench's build compiles one generated file of 79 MB (``Vlrc_top_tb___024root__0.cpp``)
+in about 38 minutes on one core, against 1,153 s for the whole step on 684a81c. A trial build with
+Verilator's ``--output-split 20000 --output-split-cfuncs 2000`` wrote 112 files but left that one file
+as large, and was stopped after 12 minutes of compiling it; it is not in the tree. The 20-minute aim is
+missed by about 24 minutes; the 180-minute limit is met.

@@ -71,7 +71,7 @@ miss that stands in `signoff/pending`.
 | top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 121.5 ps at SS (797.6 to 919.1 ps); trials of a trim at the tree stage on run 70's files left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 101; trials 1 to 9 on run 70, `top_clock.rst`; `signoff/pending` |
 | longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 166.4 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 18 nets over 175 um, at most 195.0 um | `make measure-wires`, runs 93 and 101 |
 | nets over the partitions (`doc/plan.rst`, Crossings) | a net that crosses a partition is split so that each segment ends at a repeater site | met with no crossing: no top net's wire reaches two opposite edges of a partition; the most wire of one net over one partition is 152.9 um, and none reaches more than 33.1 um into one; open as built: the fixed sites every 114.48 um are not built, since they would split no net | `make measure-wires`, run 101, `top_lanes.rst`; `signoff/pending` |
-| CI on a clean clone | aim 20 minutes (limit 180) | 63 min 46 s on 7 threads beside both whole sign-off runs, 14 of 14 steps; 19 min 16 s on all 15 idle cores on 684a81c | `.ci/run` on e13354c and 684a81c, `ci_flow.rst` |
+| CI on a clean clone | aim 20 minutes (limit 180) | open on the aim: 44 min 9 s on all 15 idle cores, 14 of 14 steps; the top bench's build (one generated file of 79 MB, about 38 minutes on one core) is the critical path | `.ci/run` on 1742c38, `ci_flow.rst` |
 | coverage, lines and branches | 90% each | partition 99.46% and 98.92% (the copy's write-through at arming and the break queue's points missed, `timer_history.rst`); top 99.78% and 99.72% (the copy's write-through at arming and the break queue's full case missed) | sign-off's coverage, runs 94 and 117 |
 | mutants caught | 85% of all, 70% in control | partition 93.3% (28 of 30) and 95.0% (19 of 20); of its three survivors the two at the copy of the lanes fail the top's `arm_replies` run and the parser's fold fails it as before (`mutant_tests.rst`); top 96.7% (29 of 30) and 80.0% (16 of 20) in run 117 and in CI's sign-off step on e13354c; of its five survivors two are proved to change no output, two are the clock-gate enables that only the idle checks catch, and `rtl/retry_tracker.v` line 562 lands in u_dir_b3, whose tracker no line-order run gives replies; open: no run tests it (`mutant_tests.rst`, `signoff/pending`) | sign-off's mutants, run 94 and CI on e13354c; `make bench` on mutated copies |
 | scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 785 or 786 flops, top 7 chains of 1,182 and one of 84 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top`, runs 93 and 101; `scan-shift-case` |
@@ -183,10 +183,10 @@ estimate, with the 10% derate that sign-off applies.
   a missing replay on a quiet armed link is flagged only once its NAK is 2^17 cycles old. The top's
   retry run takes such a flag either soon after the NAK's window or exactly at that age, but its
   expected pulse counts per segment come from the model, which flags it by age alone.
-- CI's time depends on the machine and on what shares it. A clean clone of 684a81c passed in 19 min
-  16 s on all 15 idle cores, within the 20-minute aim; e13354c passed in 63 min 46 s on 7 threads beside
-  both whole sign-off runs (`runs/ci_flow.rst`). The critical path is `bench-gates`, both benches with the
-  project's clock-gate model, whose Verilator builds slow down most on a shared machine.
+- CI misses its 20-minute aim: a clean clone of 1742c38 passed in 44 min 9 s on all 15 idle cores
+  (19 min 16 s on 684a81c). The critical path is `bench-gates`, whose top bench build compiles one
+  generated file of 79 MB for about 38 minutes on one core; Verilator's output splitting left that file
+  whole (`runs/ci_flow.rst`). The 180-minute limit is met.
 
 ## RTL freeze
 
