@@ -17,6 +17,8 @@ module frame_parser (
   input  wire         abort,
   input  wire         armed,
   input  wire [17:0]  line_time,
+  input  wire         mark_valid,
+  input  wire [17:0]  mark_time,
   input  wire [15:0]  retry_ethertype,
   output reg          frm_valid,
   output reg          frm_intact,
@@ -44,7 +46,9 @@ module frame_parser (
   output reg          line_armed,
   output reg          line_change,
   output reg          line_change_level,
-  output reg  [17:0]  line_change_time
+  output reg  [17:0]  line_change_time,
+  output reg          line_change_beat,
+  output reg  [17:0]  line_change_until
 );
 
   localparam [7:0] TYPE_START = 8'h78;
@@ -108,11 +112,57 @@ module frame_parser (
     end
   end
 
+  // Beats of the opposite line in each armed period at the pins. In the
+  // cycles without a reply, mark_time gives the arrival time of the opposite
+  // partition's latest accepted beat, four cycles after that beat. Two cycles
+  // after a disarm is seen here it covers every beat before the disarm's
+  // start beat. A reply in that cycle delays the sample, which can only add
+  // beats after the disarm, so the period then counts as one with a beat.
+  reg [17:0] period_from;
+  reg        period_recent;
+  reg [1:0]  sample_wait;
+  reg        sampled;
+  reg        period_beat;
+  wire       push_beat;
+  wire [17:0] period_age;
+  wire [17:0] mark_offset;
+
+  assign period_age = line_time - period_from;
+  assign mark_offset = mark_time - period_from;
+  assign push_beat = ~sampled | period_beat;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      period_recent <= 1'b0;
+      sample_wait <= 2'd0;
+      sampled <= 1'b0;
+      period_beat <= 1'b1;
+    end else if (arm_change & armed) begin
+      period_from <= line_time - 18'd1;
+      period_recent <= 1'b1;
+      sample_wait <= 2'd0;
+      sampled <= 1'b0;
+    end else begin
+      period_recent <= period_recent & ~period_age[17];
+      if (arm_change) begin
+        sample_wait <= 2'd2;
+      end else if (sample_wait == 2'd2) begin
+        sample_wait <= 2'd1;
+      end else if (sample_wait == 2'd1 && mark_valid) begin
+        sample_wait <= 2'd0;
+        sampled <= 1'b1;
+        period_beat <= ~period_recent | ~mark_offset[17];
+      end
+    end
+  end
+
   reg [2:0]  break_count;
+  reg        break_beat [0:3];
   reg        break_drop [0:3];
   reg        break_damage [0:3];
   reg        break_level [0:3];
   reg        break_low [0:3];
+  reg [17:0] break_until [0:3];
   reg [7:0]  break_age [0:3];
   reg [17:0] break_time [0:3];
 
@@ -156,27 +206,51 @@ module frame_parser (
     for (i = 0; i < 4; i = i + 1) begin
       if (break_write & ({29'd0, break_slot} == i)) begin
         break_drop[i] <= arm_change;
+        break_beat[i] <= push_beat;
         break_damage[i] <= abort;
         break_level[i] <= armed;
         break_low[i] <= ~armed;
+        break_until[i] <= line_time - 18'd1;
         break_age[i] <= 8'd0;
         break_time[i] <= line_time - 18'd1;
       end else if (break_due & (i < 3)) begin
         break_drop[i] <= break_drop[(i + 1) % 4] | (break_merge & ({29'd0, newest_slot} == i) & arm_change);
+        break_beat[i] <= (break_merge & arm_change & ({29'd0, newest_slot} == i)) ? push_beat : break_beat[(i + 1) % 4];
         break_damage[i] <= break_damage[(i + 1) % 4] | (break_merge & ({29'd0, newest_slot} == i) & abort);
         break_level[i] <= (break_merge & ({29'd0, newest_slot} == i)) ? armed : break_level[(i + 1) % 4];
         break_low[i] <= break_low[(i + 1) % 4] | (break_merge & ({29'd0, newest_slot} == i) & ~armed);
+        break_until[i] <= (break_merge & ~armed & ~break_low[(i + 1) % 4] & ({29'd0, newest_slot} == i)) ?
+                          line_time - 18'd1 : break_until[(i + 1) % 4];
         break_age[i] <= break_age[(i + 1) % 4] + 8'd1;
         break_time[i] <= (break_merge & arm_change & ({29'd0, newest_slot} == i)) ? line_time - 18'd1 : break_time[(i + 1) % 4];
       end else begin
         break_drop[i] <= break_drop[i] | (break_merge & ({29'd0, newest_slot} == i) & arm_change);
+        if (break_merge & arm_change & ({29'd0, newest_slot} == i))
+          break_beat[i] <= push_beat;
         break_damage[i] <= break_damage[i] | (break_merge & ({29'd0, newest_slot} == i) & abort);
         break_level[i] <= (break_merge & ({29'd0, newest_slot} == i)) ? armed : break_level[i];
         break_low[i] <= break_low[i] | (break_merge & ({29'd0, newest_slot} == i) & ~armed);
+        if (break_merge & ~armed & ~break_low[i] & ({29'd0, newest_slot} == i))
+          break_until[i] <= line_time - 18'd1;
         break_age[i] <= break_age[i] + 8'd1;
         if (break_merge & arm_change & ({29'd0, newest_slot} == i))
           break_time[i] <= line_time - 18'd1;
       end
+    end
+  end
+
+  // Times and flags of the break in the pipeline below
+  // Breaks are applied at least 33 cycles apart and take five cycles to the
+  // tracker, so one register holds them.
+  reg [17:0] flight_time;
+  reg [17:0] flight_until;
+  reg        flight_beat;
+
+  always @(posedge gated_clk) begin
+    if (break_due) begin
+      flight_time <= break_time[0];
+      flight_until <= break_until[0];
+      flight_beat <= break_beat[0];
     end
   end
 
@@ -188,7 +262,6 @@ module frame_parser (
   reg         p1_break_damage;
   reg         p1_break_level;
   reg         p1_break_low;
-  reg [17:0]  p1_break_time;
   reg [3:0]   p1_start;
   reg [3:0]   p1_term;
   reg [3:0]   p1_bytes;
@@ -254,7 +327,6 @@ module frame_parser (
     p1_break_damage <= break_damage[0];
     p1_break_level <= break_level[0];
     p1_break_low <= break_low[0];
-    p1_break_time <= break_time[0];
     if (blk_valid) begin
       p1_start <= class_start;
       p1_term <= class_term;
@@ -443,7 +515,6 @@ module frame_parser (
   reg         p2_level;
   reg         p2_low;
   reg         p2_change;
-  reg [17:0]  p2_change_time;
   reg         p2_damage_before;
   reg         p2_damage_after;
   reg         p2_progress;
@@ -492,7 +563,6 @@ module frame_parser (
       p2_level <= p1_break_level;
       p2_low <= p1_break_low;
       p2_change <= p1_break_drop;
-      p2_change_time <= p1_break_time;
       p2_damage_before <= damage_before;
       p2_damage_after <= damage_after;
       p2_progress <= p1_valid & p1_last;
@@ -620,7 +690,6 @@ module frame_parser (
   reg         p3_level;
   reg         p3_low;
   reg         p3_change;
-  reg [17:0]  p3_change_time;
   reg         p3_damage_before;
   reg         p3_damage_after;
   reg         p3_progress;
@@ -666,7 +735,6 @@ module frame_parser (
       p3_level <= p2_level;
       p3_low <= p2_low;
       p3_change <= p2_change;
-      p3_change_time <= p2_change_time;
       p3_damage_before <= p2_damage_before;
       p3_damage_after <= p2_damage_after;
       p3_progress <= p2_progress;
@@ -728,7 +796,6 @@ module frame_parser (
   reg         p4_level;
   reg         p4_low;
   reg         p4_change;
-  reg [17:0]  p4_change_time;
   reg         p4_damage_before;
   reg         p4_damage_after;
   reg         p4_progress;
@@ -765,7 +832,6 @@ module frame_parser (
       p4_level <= p3_level;
       p4_low <= p3_low;
       p4_change <= p3_change;
-      p4_change_time <= p3_change_time;
       p4_damage_before <= p3_damage_before;
       p4_damage_after <= p3_damage_after;
       p4_progress <= p3_progress;
@@ -809,7 +875,6 @@ module frame_parser (
   reg         p5_level;
   reg         p5_low;
   reg         p5_change;
-  reg [17:0]  p5_change_time;
   reg         p5_damage_before;
   reg         p5_damage_after;
   reg         p5_progress;
@@ -844,7 +909,6 @@ module frame_parser (
       p5_level <= p4_level;
       p5_low <= p4_low;
       p5_change <= p4_change;
-      p5_change_time <= p4_change_time;
       p5_damage_before <= p4_damage_before;
       p5_damage_after <= p4_damage_after;
       p5_progress <= p4_progress;
@@ -928,7 +992,9 @@ module frame_parser (
   always @(posedge gated_clk) begin
     if (p5_valid & p5_break & p5_change) begin
       line_change_level <= p5_level;
-      line_change_time <= p5_change_time;
+      line_change_time <= flight_time;
+      line_change_beat <= flight_beat;
+      line_change_until <= flight_until;
     end
   end
 

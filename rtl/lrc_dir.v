@@ -200,7 +200,35 @@ module lrc_dir (
   wire        line_change;
   wire        line_change_level;
   wire [17:0] line_change_time;
+  wire        line_change_beat;
+  wire [17:0] line_change_until;
+  wire [17:0] parser_ack_end_time;
   wire [17:0] parser_progress_time;
+
+  reg        ack_valid_in;
+  reg [17:0] ack_end_time_in;
+
+  // Line mark: arrival time of the latest accepted beat, which the opposite
+  // partition's tracker reads between replies
+  reg  [17:0] line_mark;
+  wire        mark_clk;
+
+  clock_gate u_mark_gate (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mark_clk)
+  );
+
+  always @(posedge mark_clk) begin
+    if (!core_rst_n)
+      line_mark <= 18'd0;
+    else
+      line_mark <= line_time - 18'd1;
+  end
+
+  assign ack_out_end_time = ack_out_valid ? parser_ack_end_time : line_mark;
 
   frame_parser u_parser (
     .core_clk        (core_clk),
@@ -217,6 +245,8 @@ module lrc_dir (
     .abort           (beat_abort),
     .armed           (armed),
     .line_time       (line_time),
+    .mark_valid      (~ack_valid_in),
+    .mark_time       (ack_end_time_in),
     .retry_ethertype (retry_ethertype),
     .frm_valid       (frm_valid),
     .frm_intact      (frm_intact),
@@ -233,7 +263,7 @@ module lrc_dir (
     .ack_lane        (ack_out_lane),
     .ack_seq         (ack_out_seq),
     .ack_time        (ack_out_time),
-    .ack_end_time    (ack_out_end_time),
+    .ack_end_time    (parser_ack_end_time),
     .crc_event       (crc_event),
     .nak_event       (nak_event),
     .frames_ended    (frames_ended),
@@ -244,15 +274,15 @@ module lrc_dir (
     .line_armed        (line_armed),
     .line_change       (line_change),
     .line_change_level (line_change_level),
-    .line_change_time  (line_change_time)
+    .line_change_time  (line_change_time),
+    .line_change_beat  (line_change_beat),
+    .line_change_until (line_change_until)
   );
 
   // Register the ACKs and NAKs of the opposite direction
-  reg        ack_valid_in;
   reg        ack_nak_in;
   reg [2:0]  ack_lane_in;
   reg [11:0] ack_seq_in;
-  reg [17:0] ack_end_time_in;
   wire       ack_clk;
 
   clock_gate u_ack_gate (
@@ -275,6 +305,10 @@ module lrc_dir (
     ack_nak_in <= ack_in_nak;
     ack_lane_in <= ack_in_lane;
     ack_seq_in <= ack_in_seq;
+  end
+
+  // Between replies the end time carries the opposite line's mark
+  always @(posedge core_clk) begin
     ack_end_time_in <= ack_in_end_time;
   end
 
@@ -297,6 +331,8 @@ module lrc_dir (
     .line_change          (line_change),
     .line_change_level    (line_change_level),
     .line_change_time     (line_change_time),
+    .line_change_beat     (line_change_beat),
+    .line_change_until    (line_change_until),
     .line_time            (line_time),
     .lane_share           (lane_share),
     .frm_valid            (frm_valid),

@@ -10,6 +10,8 @@ module retry_tracker (
   input  wire                      line_change,
   input  wire                      line_change_level,
   input  wire [`LRC_TIME_BITS-1:0] line_change_time,
+  input  wire                      line_change_beat,
+  input  wire [`LRC_TIME_BITS-1:0] line_change_until,
   input  wire [`LRC_TIME_BITS-1:0] line_time,
   input  wire [103:0]              lane_share,
 
@@ -67,29 +69,33 @@ module retry_tracker (
   integer stage;
   genvar lane;
 
-  // Clock gate, open while armed and for one cycle after, and while a reply
-  // from before a disarm is taken
-  wire gated_clk;
-  reg  armed_q;
-  wire arm_start;
-  wire reply_take;
-  reg  a2_valid;
-  reg  a3_valid;
+  // Clock gate, open while armed and for REPORT_DELAY cycles after, and
+  // while a reply from before a disarm is taken. The cycles after a disarm
+  // carry the progress time of the last armed codewords out to the timers.
+  wire                  gated_clk;
+  reg  [REPORT_DELAY:1] armed_tail;
+  wire                  armed_q;
+  wire                  arm_start;
+  wire                  reply_take;
+  reg                   a2_valid;
+  reg                   a3_valid;
 
   clock_gate u_clock_gate (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .enable      (armed | armed_q | line_change | reply_take | a2_valid | a3_valid),
+    .enable      (armed | (|armed_tail) | line_change | reply_take | a2_valid | a3_valid),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
   always @(posedge gated_clk) begin
     if (!core_rst_n)
-      armed_q <= 1'b0;
+      armed_tail <= {REPORT_DELAY{1'b0}};
     else
-      armed_q <= armed;
+      armed_tail <= {armed_tail[REPORT_DELAY-1:1], armed};
   end
+
+  assign armed_q = armed_tail[1];
 
   assign arm_start = armed & ~armed_q;
 
@@ -602,13 +608,35 @@ module retry_tracker (
 
   assign arming = line_change & line_change_level;
 
+  // An arming moves the copy to the period that it closes only if the
+  // opposite line carried a beat in that period; otherwise no reply can have
+  // ended there, and the copy stays on the period before, whose replies may
+  // still be on their way. An arming that the parser folded with the disarm
+  // before it comes while the tracker is still armed, and brings that
+  // disarm's start beat as the period's end.
+  wire                 prior_move = arming & line_change_beat;
+  wire                 folded = arming & armed_q;
+  wire [TIME_BITS-1:0] closed_until = folded ? line_change_until : reply_until;
+  wire                 closed_window = folded | reply_window;
+  wire                 closed_until_recent = folded | until_recent;
+  wire                 fold_move = folded & line_change_beat;
+  reg                  copy_move;
+  wire copy_start;
+
+  always @(posedge gated_clk) begin
+    if (arming)
+      copy_move <= line_change_beat;
+  end
+
+  assign copy_start = arm_start & (arming ? line_change_beat : copy_move);
+
   always @(posedge gated_clk) begin
     if (!core_rst_n) begin
       prior_window <= 1'b0;
-    end else if (arming) begin
+    end else if (prior_move) begin
       prior_from <= reply_from;
-      prior_until <= reply_until;
-      prior_window <= reply_window;
+      prior_until <= closed_until;
+      prior_window <= closed_window;
     end
   end
 
@@ -619,9 +647,9 @@ module retry_tracker (
     if (!core_rst_n) begin
       prior_from_recent <= 1'b0;
       prior_until_recent <= 1'b0;
-    end else if (arming) begin
+    end else if (prior_move) begin
       prior_from_recent <= from_recent;
-      prior_until_recent <= until_recent;
+      prior_until_recent <= closed_until_recent;
     end else begin
       prior_from_recent <= prior_from_recent & ~prior_from_age[TIME_BITS-1];
       prior_until_recent <= prior_until_recent & ~prior_until_age[TIME_BITS-1];
@@ -664,11 +692,11 @@ module retry_tracker (
   assign reply_before_until = until_recent_now & reply_until_offset[TIME_BITS-1];
   assign current_take = reply_after_from & (armed | (window_now & reply_before_until));
 
-  assign prior_from_now = arming ? reply_from : prior_from;
-  assign prior_until_now = arming ? reply_until : prior_until;
-  assign prior_from_recent_now = arming ? from_recent : prior_from_recent;
-  assign prior_until_recent_now = arming ? until_recent : prior_until_recent;
-  assign prior_window_now = arming ? reply_window : prior_window;
+  assign prior_from_now = prior_move ? reply_from : prior_from;
+  assign prior_until_now = prior_move ? closed_until : prior_until;
+  assign prior_from_recent_now = prior_move ? from_recent : prior_from_recent;
+  assign prior_until_recent_now = prior_move ? closed_until_recent : prior_until_recent;
+  assign prior_window_now = prior_move ? closed_window : prior_window;
   assign prior_from_offset = ack_in_end_time - prior_from_now;
   assign prior_until_offset = ack_in_end_time - prior_until_now;
   assign prior_take = prior_window_now & (~prior_from_recent_now | ~prior_from_offset[TIME_BITS-1])
@@ -690,7 +718,7 @@ module retry_tracker (
   generate
     for (lane = 0; lane < 8; lane = lane + 1) begin : g_prior
       always @(posedge gated_clk) begin
-        if (arm_start) begin
+        if (copy_start) begin
           prior_based[lane] <= lane_based[lane];
           prior_unsure[lane] <= lane_unsure[lane];
           prior_low[lane] <= lane_low[lane];
@@ -712,14 +740,15 @@ module retry_tracker (
 
   // Reply S1: compare with the last reply. In the cycle of arming the lanes
   // are being cleared, so a reply of the new armed period sees none, and one
-  // of the armed period before it still reads them.
+  // of the armed period before it still reads them, as it does in the cycle
+  // of a folded arming.
   wire [11:0] a1_from_acked;
   wire [11:0] a1_from_prior;
   wire        a1_backwards;
 
   assign a1_from_acked = ack_in_seq - lane_acked[ack_in_lane];
   assign a1_from_prior = ack_in_seq - prior_acked[ack_in_lane];
-  assign a1_backwards = (prior_take & ~arm_start) ? prior_seen[ack_in_lane] & a1_from_prior[11] :
+  assign a1_backwards = (prior_take & ~copy_start & ~fold_move) ? prior_seen[ack_in_lane] & a1_from_prior[11] :
                         (prior_take | ~arm_start) & lane_reply_seen[ack_in_lane] & a1_from_acked[11];
 
   // Reply S2: registers
@@ -741,7 +770,7 @@ module retry_tracker (
     a2_lane <= ack_in_lane;
     a2_seq <= ack_in_seq;
     a2_plus1 <= ack_in_seq + 12'd1;
-    a2_prior <= prior_take & ~current_take;
+    a2_prior <= prior_take & ~current_take & ~fold_move;
     a2_backwards <= a1_backwards;
   end
 
