@@ -163,14 +163,12 @@ module link_pair (
             a_route_lane <= a_ack_out_lane;
             a_route_seq <= a_ack_out_seq;
             a_route_time <= a_ack_out_time;
-            a_route_end_time <= a_ack_out_end_time;
         end
         if (b_ack_out_valid) begin
             b_route_nak <= b_ack_out_nak;
             b_route_lane <= b_ack_out_lane;
             b_route_seq <= b_ack_out_seq;
             b_route_time <= b_ack_out_time;
-            b_route_end_time <= b_ack_out_end_time;
         end
         if (a_evt_replay_valid) begin
             a_replay_lane <= a_evt_replay_lane;
@@ -182,6 +180,11 @@ module link_pair (
             b_replay_seq <= b_evt_replay_seq;
             b_replay_time <= b_evt_replay_time;
         end
+    end
+
+    always @(posedge core_clk) begin
+        a_route_end_time <= a_ack_out_end_time;
+        b_route_end_time <= b_ack_out_end_time;
     end
 
     // Route each ACK and NAK to the opposite partition through its port register
