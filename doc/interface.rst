@@ -166,7 +166,8 @@ the synchronized reset that the top distributes, and every flop of the partition
    * - ``ack_out_end_time``
      - out
      - 18
-     - arrival time of the beat that holds the end of the frame's last 257b block
+     - arrival time of the beat that holds the end of the frame's last 257b block; while
+       ``ack_out_valid`` is low, arrival time of the partition's latest accepted beat
    * - ``ack_in_valid``, ``ack_in_nak``, ``ack_in_lane``, ``ack_in_seq``, ``ack_in_end_time``
      - in
      - 1, 1, 3, 12, 18
@@ -741,24 +742,29 @@ in ``RETRY_LATE`` and is a trigger source of its link.
 A timer whose NAK arrived before an arm change of its link is judged against the first change after
 that arrival, its clear time, whenever the NAK is reported. It still meets a replay that arrived before
 its clear time, and fires late by progress from before it. Progress at or after its clear time or the
-NAK's age ends it without a result. The link keeps its last four arm changes, each for 2^17 cycles. A
-stale timer is dropped without a result when its clear time leaves them, at the fourth change after it,
-and a NAK that arrived before all four kept changes starts no timer. One disarm and one arming bring at
-most four changes. The timers judge each lane against the progress time once in eight cycles, so a
-stale timer whose direction's ``evt_progress_time`` passes its deadline and reaches its clear time
-within one such round is dropped without a result.
+NAK's age ends it without a result. The progress time of every codeword that a partition accepted
+while armed reaches the timers, also after the partition's disarm.
+
+The link keeps its last four arm changes, each for 2^17 cycles. A stale timer is dropped without a
+result when its clear time leaves them, at the fourth change after it, and a NAK that arrived before
+all four kept changes starts no timer. One disarm and one arming bring at most four changes.
 
 Each partition's tracker takes a reply of the opposite partition by its position on the line, the
 arrival time of the beat that holds the end of the reply (``ack_in_end_time``), whatever the gaps in
 either direction. While armed, it takes the replies that end at or after the start beat of the arming.
 While disarmed, it takes the replies that end before the start beat of the disarm and at or after that
-of the arming before it, and applies them to the lane state that the disarm left. At each arming the
+of the arming before it, and applies them to the lane state that the disarm left. At an arming the
 tracker keeps a copy of that lane state with the bounds of its armed period, and a reply of that period
-that reaches the tracker after the arming is taken against the copy. The copy holds one armed period,
-so a reply that reaches the tracker after a second arming since its period is dropped. A disarm and an
-arming that the parser folds into one break (which it does only with its break queue full) leave no
-bounds for the period before them, and its replies that reach the tracker after the break are dropped
-as well.
+that reaches the tracker after the arming is taken against the copy. The partition learns from the
+opposite partition's ``ack_out_end_time`` between replies whether that line carried a beat in the
+period. If it carried none, no reply can end there, and the copy stays on the period before, however
+many such armings follow. A disarm and an arming that the parser folds into one break keep the
+disarm's start beat as the end of the period before them.
+
+The copy holds one armed period. A reply is therefore dropped only when, before it reaches the
+tracker, a later arming closes another armed period in which the opposite line carried a beat. This
+takes a codeword of the opposite direction that carries beats in two armed periods of this partition,
+with a disarm and an arming between them, before its last beat.
 
 Where requests meet
 -------------------

@@ -144,6 +144,13 @@ that a frame and a reply of the same line cycle reach it together. The count hol
 before the tracker. Within one line cycle the tracker applies the reply first, then the damage, then
 the frame. It has no other stall or bypass.
 
+Between replies, ``ack_in_end_time`` carries the arrival time of the opposite partition's latest
+accepted beat, four cycles after that beat. Two cycles after the parser sees a disarm at the pins, it
+compares that time with the start beat of the arming before, and so learns whether the opposite line
+carried a beat in the armed period. The break of the next arming brings the answer to the tracker,
+which moves its copy of the lanes to that period only if the line did. A reply in the sampling cycle
+delays the sample, which can only count the period as one with a beat.
+
 
 Lane state
 ----------
@@ -426,7 +433,9 @@ bypass. A NAK of the next line cycle writes P in the same cycle in which a frame
 the NAK wins. Frames in the pipeline are dropped when the tracker is disarmed. A reply is taken or
 dropped once, in S1, by the line time of its end against the start beats of the arm changes
 (doc/interface.rst, Retry timers), so a reply from before a disarm is still applied after it. The
-state is cleared at arming, and the clock is gated while the tracker is disarmed and takes no reply.
+state is cleared at arming. The clock is gated while the tracker is disarmed and takes no reply, and
+it runs on after a disarm for as many cycles as the progress delay holds, so that the progress time of
+the last armed codewords reaches ``evt_progress_time``.
 
 No path chains more than one 12-bit subtraction and comparison within a cycle. The span of a new gap
 is compared in S1 and joined to the range in S2, because the lane's next frame reads the range no
