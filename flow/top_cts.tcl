@@ -30,6 +30,101 @@ source $kit(rc)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
+# Split each clock gate of synthesis whose few flops lie far apart
+# A gate that enables a handful of flops at both ends of the spine left its
+# far branch over 200 ps late on a 250 um run. Each group of its flops that
+# lies more than split_gap um from the next along the spine gets a copy of
+# the gate beside it, on the same clock, enable and test enable.
+set split_gap 50.0
+set split_count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match {*clockgate$*} [$inst getName]]} {
+        continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+    }
+    set sinks [lsort -real -index 0 $sinks]
+    set clusters {}
+    set cluster {}
+    set last_x {}
+    foreach sink $sinks {
+        if {$last_x ne "" && [lindex $sink 0] - $last_x > $split_gap} {
+            lappend clusters $cluster
+            set cluster {}
+        }
+        lappend cluster $sink
+        set last_x [lindex $sink 0]
+    }
+    lappend clusters $cluster
+    if {[llength $clusters] < 2} {
+        continue
+    }
+
+    # The gate keeps the group nearest to it
+    lassign [$inst getLocation] gate_x gate_y
+    set gate_x [ord::dbu_to_microns $gate_x]
+    set keep 0
+    set best {}
+    set index 0
+    foreach cluster $clusters {
+        set xs {}
+        foreach sink $cluster {
+            lappend xs [lindex $sink 0]
+        }
+        set distance [expr {abs([tcl::mathop::+ {*}$xs] / [llength $xs] - $gate_x)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set keep $index
+        }
+        incr index
+    }
+    set index 0
+    foreach cluster $clusters {
+        if {$index == $keep} {
+            incr index
+            continue
+        }
+        set name "[$inst getName]_split$index"
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        set xs {}
+        set ys {}
+        foreach sink $cluster {
+            lassign $sink x y iterm
+            lappend xs $x
+            lappend ys $y
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] / 0.054) * 0.054}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] / 0.27) * 0.27}]
+        $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $copy setPlacementStatus PLACED
+        set group [[[lindex $cluster 0 2] getInst] getGroup]
+        if {$group ne "NULL"} {
+            $group addInst $copy
+        }
+        incr split_count
+        incr index
+    }
+}
+puts "cts: $split_count clock gate copies for flops far from their gate"
+
 # Give each clock gate with a wide fan-out a stronger cell
 # An x1 gate that drives a whole unit's gates left 480 ps edges on its
 # output before the tree's first buffer.
