@@ -81,18 +81,23 @@ module link_pair (
         .time_now     (time_now)
     );
 
-    // Keep the start-beat times of the last four arm changes of the link,
-    // each for two to the 17 cycles. armed_change comes two cycles after the
+    // Keep the start-beat times of the link's arm changes, each for two to
+    // the 17 cycles, newest first. armed_change comes two cycles after the
     // start beat, and the partitions count time from the same reset as
-    // time_now.
+    // time_now. A new change drops the oldest kept one, unless a running
+    // stale timer is judged against that: it then drops the one before, so
+    // the oldest clear time stays however many changes follow.
     localparam HISTORY = 4;
-    localparam [1:0] OLDEST = 2'd3;
 
     wire        armed_change = armed != armed_before;
     wire [17:0] change_now = time_now - 18'd2;
     reg  [17:0] change_time [0:HISTORY-1];
     reg  [HISTORY-1:0] change_recent;
     wire [HISTORY-1:0] change_old;
+    wire [HISTORY-1:0] referenced [0:1];
+    wire [HISTORY-1:0] needed;
+    reg  [1:0]  drop_index;
+    wire [HISTORY-1:0] shift;
 
     // Clock the history while a change comes in or a kept one is recent
     wire        history_clk;
@@ -105,35 +110,50 @@ module link_pair (
         .gated_clk   (history_clk)
     );
 
+    assign needed = change_recent & (referenced[0] | referenced[1]);
+
+    always @(*) begin
+        drop_index = needed[3] ? 2'd2 : 2'd3;
+    end
+
     genvar h;
 
     for (h = 0; h < HISTORY; h = h + 1) begin : g_history
         wire [17:0] age = time_now - change_time[h];
-        wire        recent_in;
-        wire [17:0] time_in;
 
         assign change_old[h] = age[17];
+        assign shift[h] = armed_change && h <= drop_index;
 
         if (h == 0) begin : g_newest
-            assign recent_in = 1'b1;
-            assign time_in = change_now;
+            always @(posedge history_clk) begin
+                if (!core_reset_n) begin
+                    change_recent[h] <= 1'b0;
+                end else if (shift[h]) begin
+                    change_recent[h] <= 1'b1;
+                end else begin
+                    change_recent[h] <= change_recent[h] && !change_old[h];
+                end
+            end
+
+            always @(posedge history_clk) begin
+                if (shift[h])
+                    change_time[h] <= change_now;
+            end
         end else begin : g_older
-            assign recent_in = change_recent[h - 1] && !change_old[h - 1];
-            assign time_in = change_time[h - 1];
-        end
+            always @(posedge history_clk) begin
+                if (!core_reset_n) begin
+                    change_recent[h] <= 1'b0;
+                end else if (shift[h]) begin
+                    change_recent[h] <= change_recent[h - 1] && !change_old[h - 1];
+                end else begin
+                    change_recent[h] <= change_recent[h] && !change_old[h];
+                end
+            end
 
-        always @(posedge history_clk) begin
-            if (!core_reset_n)
-                change_recent[h] <= 1'b0;
-            else if (armed_change)
-                change_recent[h] <= recent_in;
-            else
-                change_recent[h] <= change_recent[h] && !change_old[h];
-        end
-
-        always @(posedge history_clk) begin
-            if (armed_change)
-                change_time[h] <= time_in;
+            always @(posedge history_clk) begin
+                if (shift[h])
+                    change_time[h] <= change_time[h - 1];
+            end
         end
     end
 
@@ -182,6 +202,7 @@ module link_pair (
         end
     end
 
+    // The end time also carries each partition's line mark between replies
     always @(posedge core_clk) begin
         a_route_end_time <= a_ack_out_end_time;
         b_route_end_time <= b_ack_out_end_time;
@@ -272,13 +293,11 @@ module link_pair (
 
         // A timer whose NAK arrived before an arm change is stale: the first
         // change after the NAK's arrival cleared it, and the timer keeps that
-        // change's place in the history as its clear time. A later change
-        // neither ends it nor moves its clear time until the change leaves
-        // the history, and the timer is then dropped without a result. A NAK
-        // that arrived before the oldest kept change starts no timer, since
-        // its clear time is not known.
+        // change's place in the history as its clear time. Later changes move
+        // the place up to the oldest, where it stays while the timer runs. A
+        // NAK that arrived before the oldest kept change starts no timer,
+        // since its clear time is not known.
         wire        nak_stale = nak_before_change[0];
-        wire        nak_taken = nak_valid && !nak_before_change[HISTORY-1];
         reg  [1:0]  nak_index;
 
         integer k;
@@ -290,8 +309,12 @@ module link_pair (
                     nak_index = k[1:0];
         end
 
-        // A change in the same cycle moves every kept place one step older
-        wire [1:0]  nak_index_in = armed_change ? (nak_stale ? nak_index + 2'd1 : 2'd0) : nak_index;
+        // A change in the same cycle moves the kept places up to the dropped one
+        wire        nak_lost = armed_change && nak_stale && nak_index == drop_index;
+        wire        nak_taken = nak_valid && !nak_lost && !nak_before_change[HISTORY-1];
+        wire [1:0]  nak_index_in = !armed_change ? nak_index :
+                                   !nak_stale ? 2'd0 :
+                                   nak_index < drop_index ? nak_index + 2'd1 : nak_index;
 
         reg  [7:0]  running;
         reg  [7:0]  stale;
@@ -379,12 +402,25 @@ module link_pair (
                 if (start_mask[lane])
                     clear_index[lane] <= nak_index_in;
                 else if (armed_change)
-                    clear_index[lane] <= stale[lane] ? clear_index[lane] + 2'd1 : 2'd0;
+                    clear_index[lane] <= !stale[lane] ? 2'd0 :
+                                         clear_index[lane] < drop_index ? clear_index[lane] + 2'd1 :
+                                         clear_index[lane];
             end
         end
 
+        // A stale timer is dropped with its change
         for (v = 0; v < 8; v = v + 1) begin : g_drop
-            assign history_drop[v] = armed_change && stale[v] && clear_index[v] == OLDEST;
+            assign history_drop[v] = armed_change && stale[v] && clear_index[v] == drop_index;
+        end
+
+        for (h = 0; h < HISTORY; h = h + 1) begin : g_referenced
+            wire [7:0] lanes_here;
+
+            for (v = 0; v < 8; v = v + 1) begin : g_lane_here
+                assign lanes_here[v] = running[v] && stale[v] && clear_index[v] == h;
+            end
+
+            assign referenced[d][h] = lanes_here != 8'd0;
         end
 
         // An arm change restarts the scan, since it may change the state of
