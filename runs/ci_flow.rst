@@ -296,3 +296,65 @@ in about 38 minutes on one core, against 1,153 s for the whole step on 684a81c. 
 Verilator's ``--output-split 20000 --output-split-cfuncs 2000`` wrote 112 files but left that one file
 as large, and was stopped after 12 minutes of compiling it; it is not in the tree. The 20-minute aim is
 missed by about 24 minutes; the 180-minute limit is met.
+
+Top bench build
+---------------
+
+The top bench's Verilator build is what held CI at 44 minutes on 1742c38. Verilator turns the initial
+blocks of ``lrc_top_tb`` into one C++ coroutine of 902,000 lines
+(``_eval_initial__TOP__Vtiming__3__1`` in ``Vlrc_top_tb___024root__0.cpp``, 78.9 MB), because every
+task and function that they call is inlined, and each ``src_*`` helper expands into eight copies of its
+``pcs_source`` function. A coroutine can't be split into smaller functions, so output splitting leaves
+it whole, and the compiler spends nearly the whole build optimizing it at ``-Os`` on one core.
+
+``tests/run_bench.sh`` now verilates and compiles in two steps. Every generated file over 20 MB is
+moved from Verilator's fast classes to its slow ones, which are compiled without optimization and with
+their own precompiled header, and the design's evaluation code keeps ``-Os``. Only the top bench has such
+a file, and the partition bench's compile commands are unchanged. The script prints the file that it
+moves.
+
+.. code-block:: text
+
+   building lrc_top_tb in Verilator
+   verilated in 63 s
+   compiling Vlrc_top_tb___024root__0.cpp without optimization
+   built in 210 s
+
+Both builds ran on the 15-core machine under ``taskset`` on 3 cores with Verilator's ``-j 3``. Another
+checkout's build of the same bench shared the machine during both, and a second build after the change
+ran at a load average of about 16.
+
+.. list-table:: Top bench build, ``-j 3`` on 3 of 15 cores
+   :header-rows: 1
+
+   * - Build
+     - Time
+     - 14 top runs, script's total
+   * - before, ``--binary`` with the default ``-Os``
+     - 2,475 s
+     - 19,589 ms
+   * - after, the 78.9 MB file without optimization
+     - 210 s and 235 s
+     - 23,618 ms
+
+The other ways were tried on the same files first. With ``--output-split 20000 --output-split-cfuncs
+2000`` the file stayed at 78.9 MB, and with ``-fno-inline-funcs-eager`` or ``--unroll-count 1`` at
+78.6 MB. With ``-fno-inline-funcs`` verilation fails (``IMPURE``), because the bench's helpers reach
+the PCS sources by hierarchical reference. Compiled alone, the file took 2 min 42 s at ``-O0`` (5 GB
+peak memory) and was still compiling at ``-O1`` after 37 minutes, when it was stopped. ``-CFLAGS -O0``
+for the whole model built in 239 s on 2 jobs, but ``arm_order`` then ran for 20.4 s against 5.3 s. The
+X settings were not tried, since the file holds no design code.
+
+Every run of both benches (``bash tests/run_bench.sh top`` and ``dir``) gave the same verdicts before
+and after: 13 top runs pass and ``disarm_progress`` fails as its listed miss, and 10 partition runs
+pass. Each run's log is identical apart from Verilator's closing walltime and speed lines, so the
+FIGURE lines match too (top ``workload`` and ``idle`` ``power_from_ns 376 power_to_ns 6758``,
+``workload`` ``codeword_cycles 34 decode_latency_cycles 72``, and at the partition 18 and 7674 ns with
+the same cycles). The top runs take a few seconds longer, as the test sequence now runs unoptimized.
+Run back to back on one core, twice, the 14 runs took 19.4 and 27.1 s before and 21.0 and 29.9 s
+after. The partition bench built in 59 s before and 75 s after on the same commands, which only the
+machine's load separates.
+
+No CI run was made with the change, so its effect on the 44 minutes of 1742c38 is not measured. The
+sign-off command's own bench builds (bench, mutants, coverage) do not use this script and were not
+changed, and ``make bench-sim`` was not run.

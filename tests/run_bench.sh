@@ -54,12 +54,44 @@ files="$rtl tb/models/*.v $helpers tb/$top.sv"
 if [ -z "${BENCH_SIM:-}" ]; then
   echo "building $top in Verilator"
   started=$(date +%s)
-  if ! verilator --binary --timing -j 3 --top-module "$top" -Irtl -Wno-fatal -Wno-lint -Wno-style \
-       -Mdir "$out/obj" -o "$top" $files > "$out/build.log" 2>&1; then
+  build_failed() {
     tail -20 "$out/build.log"
     echo "build of $top failed"
     echo "0 passed, $(echo $runs | wc -w) failed"
     exit 1
+  }
+
+  obj=$out/obj
+  if ! verilator --cc --exe --main --timing -j 3 --top-module "$top" -Irtl -Wno-fatal -Wno-lint -Wno-style \
+       -Mdir "$obj" -o "$top" $files > "$out/build.log" 2>&1; then
+    build_failed
+  fi
+  echo "verilated in $(( $(date +%s) - started )) s"
+
+  # Sort the generated classes by optimization
+  # The initial blocks of the top bench become one C++ coroutine of about
+  # 80 MB, which output splitting can't divide and which the compiler takes
+  # about 40 minutes to optimize on one core. Every file over 20 MB is
+  # therefore compiled with the unoptimized classes, in about 3 minutes,
+  # and the design's own evaluation code keeps -Os.
+  classes() {
+    sed -n "/^$1 +=/,/^\$/p" "$obj/V${top}_classes.mk" | awk 'NR > 1 && NF && $1 != "\\" { print $1 }'
+  }
+  fast=
+  slow=$(classes VM_CLASSES_SLOW)
+  for name in $(classes VM_CLASSES_FAST); do
+    if [ -n "$(find "$obj/$name.cpp" -size +20M)" ]; then
+      echo "compiling $name.cpp without optimization"
+      slow="$slow $name"
+    else
+      fast="$fast $name"
+    fi
+  done
+
+  # Compile and link
+  if ! make -C "$obj" -f "V$top.mk" -j 3 VM_CLASSES_FAST="$(echo $fast)" VM_CLASSES_SLOW="$(echo $slow)" \
+       >> "$out/build.log" 2>&1; then
+    build_failed
   fi
   echo "built in $(( $(date +%s) - started )) s"
 fi

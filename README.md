@@ -183,10 +183,11 @@ estimate, with the 10% derate that sign-off applies.
   a missing replay on a quiet armed link is flagged only once its NAK is 2^17 cycles old. The top's
   retry run takes such a flag either soon after the NAK's window or exactly at that age, but its
   expected pulse counts per segment come from the model, which flags it by age alone.
-- CI misses its 20-minute aim: a clean clone of 1742c38 passed in 44 min 9 s on all 15 idle cores
-  (19 min 16 s on 684a81c). The critical path is `bench-gates`, whose top bench build compiles one
-  generated file of 79 MB for about 38 minutes on one core; Verilator's output splitting left that file
-  whole (`runs/ci_flow.rst`). The 180-minute limit is met.
+- CI missed its 20-minute aim on a clean clone of 1742c38, which passed in 44 min 9 s on all 15 idle
+  cores (19 min 16 s on 684a81c). Its critical path was `bench-gates`, whose top bench build spent about
+  38 minutes compiling one generated file of 79 MB. The bench script now compiles that file without
+  optimization, and the build takes about 4 minutes on 3 cores instead of 41. No CI run has been made
+  since (`runs/ci_flow.rst`). The 180-minute limit is met.
 
 ## RTL freeze
 
