@@ -12,6 +12,9 @@ KIT := build/kit
 DIR := build/lrc_dir
 TOP := build/lrc_top
 RTL := $(wildcard rtl/*.v rtl/*.vh)
+# The partition rebuilds on its own RTL only, as its description lists it
+DIR_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/lrc_dir.json'))['files']))") \
+	$(wildcard rtl/*.vh)
 OPENROAD := openroad -no_init -exit
 CHECK_LOG := tclsh scripts/check_log.tcl
 
@@ -44,7 +47,7 @@ $(TOP)/files.f: design.json scripts/file_list.tcl
 
 # Partition: synthesis, floorplan, placement, views, equivalence
 synth-dir: $(DIR)/synth/lrc_dir.v
-$(DIR)/synth/lrc_dir.v: $(KIT)/kit.tcl $(DIR)/files.f $(RTL) constraints/lrc_dir.func.sdc tools/synth.tcl
+$(DIR)/synth/lrc_dir.v: $(KIT)/kit.tcl $(DIR)/files.f $(DIR_RTL) constraints/lrc_dir.func.sdc tools/synth.tcl
 	@mkdir -p $(DIR)/logs
 	$(call synthesize,lrc_dir,$(DIR)/files.f,constraints/lrc_dir.func.sdc,$(DIR)/synth,core_rst_n,) 2>&1 | tee $(DIR)/logs/1_synth.log
 

@@ -63,9 +63,11 @@ if missing:
     print(f"def_to_gds: no layout for {len(missing)} cells, such as {' '.join(missing[:5])}")
     sys.exit(1)
 
-# Write the design's own cell tree alone
+# Write the design's own cell tree alone, without dates, so that a stream
+# of the same DEF gives the same file
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(out, save)
 print(f"def_to_gds: wrote {out}, top cell {top.name}, {len(used)} cells below it")
