@@ -48,7 +48,6 @@ class Timer:
     started: int
     stale: bool = False
     clear_time: int = 0
-    clear_index: int = 0
 
 
 @dataclass
@@ -77,16 +76,15 @@ class RetryTimers:
     An arm change of either partition clears the timers in line order, at
     the arrival time of its start beat. A timer whose NAK arrived before a
     change turns stale and keeps the time of the first change after the NAK
-    as its clear time: it still meets the replays that arrived before that
-    time and fires by progress from before it, and is dropped without a
-    result once the progress passes that time, or by age. The last four
-    changes are kept, each for 2^17 cycles. Later changes leave a stale
-    timer as it is until its own change leaves the history, which drops it
-    without a result. A NAK that arrived before all four starts no timer.
+    as its clear time, however many changes follow: it still meets the
+    replays that arrived before that time and fires by progress from before
+    it, and is dropped without a result once the progress passes that time,
+    or by age. Every change is kept for 2^17 cycles, so a NAK reported after
+    any number of changes since its arrival starts a stale timer against
+    the first of them.
     """
 
     AGE_LIMIT = 1 << (c.TIME_BITS - 1)
-    HISTORY = 4
 
     def __init__(self, link):
         self.link = link
@@ -101,32 +99,27 @@ class RetryTimers:
         if self.changes and self.changes[0][1] == cycle:
             return
         time = arrival_time & c.TIME_MASK
-        for key, timer in list(self.timers.items()):
+        for timer in self.timers.values():
             if not timer.stale:
                 timer.stale = True
                 timer.clear_time = time
-                timer.clear_index = 0
-            elif timer.clear_index == self.HISTORY - 1:
-                del self.timers[key]
-            else:
-                timer.clear_index += 1
         self.changes.insert(0, (time, cycle))
-        del self.changes[self.HISTORY:]
+        while cycle - self.changes[-1][1] >= self.AGE_LIMIT:
+            self.changes.pop()
 
-    def _recent(self, index, cycle):
-        return index < len(self.changes) and cycle - self.changes[index][1] < self.AGE_LIMIT
+    def _kept(self, cycle):
+        return [time for time, made in self.changes if cycle - made < self.AGE_LIMIT]
 
-    def _before(self, arrival_time, index, cycle):
-        return self._recent(index, cycle) and c.time_difference(arrival_time, self.changes[index][0]) < 0
+    def _before_last_change(self, arrival_time, cycle):
+        kept = self._kept(cycle)
+        return bool(kept) and c.time_difference(arrival_time, kept[0]) < 0
 
     def _first_change_after(self, arrival_time, cycle):
-        """(taken, stale, clear_time, clear_index) of a NAK that arrived at arrival_time."""
-        if self._before(arrival_time, self.HISTORY - 1, cycle):
-            return False, False, 0, 0
-        if not self._before(arrival_time, 0, cycle):
-            return True, False, 0, 0
-        index = max(i for i in range(self.HISTORY) if self._before(arrival_time, i, cycle))
-        return True, True, self.changes[index][0], index
+        """(stale, clear_time) of a NAK that arrived at arrival_time."""
+        later = [time for time in self._kept(cycle) if c.time_difference(arrival_time, time) < 0]
+        if not later:
+            return False, 0
+        return True, later[-1]
 
     def _overdue(self, timer, direction, window, now_time, cycle=None):
         progress = self.progress_time[direction]
@@ -145,16 +138,14 @@ class RetryTimers:
 
     def nak(self, cycle, direction, lane, seq, nak_time, window=c.RETRY_WINDOW_RESET, now_time=None):
         fired = []
-        taken, stale, clear_time, clear_index = self._first_change_after(nak_time, cycle)
-        if not taken:
-            return fired
+        stale, clear_time = self._first_change_after(nak_time, cycle)
         old = self.timers.get((direction, lane))
         if old is not None:
             cause = self._overdue(old, direction, window, now_time, cycle)
             if cause in ("progress", "age"):
                 fired.append(TimerOutcome(cycle, self.link, direction, lane, False, old.nak_time, old.seq,
                                           None, cause))
-        self.timers[(direction, lane)] = Timer(nak_time, seq, cycle, stale, clear_time, clear_index)
+        self.timers[(direction, lane)] = Timer(nak_time, seq, cycle, stale, clear_time)
         return fired
 
     def replay(self, cycle, direction, lane, seq, replay_time, window):
@@ -164,7 +155,7 @@ class RetryTimers:
         if timer.stale:
             if c.time_difference(replay_time, timer.clear_time) >= 0:
                 return []
-        elif self._before(replay_time, 0, cycle):
+        elif self._before_last_change(replay_time, cycle):
             return []
         del self.timers[(direction, lane)]
         timely = c.time_difference(replay_time, timer.nak_time) <= window
@@ -205,6 +196,7 @@ class TopEvent:
 class Top:
     """Eight partitions with the link pairing, timers, triggers and readout.
 
+    Each partition asks its opposite one for the beats that it accepted.
     Register accesses are applied in the core domain at once, without the
     register-port crossing. Verdicts and the monitored trig_out pulses of a
     verdict are cycle exact. Timer outcomes, triggers, freezes and the
@@ -216,6 +208,8 @@ class Top:
         self.chien_positions = chien_positions
         self.partitions = [Partition(n, chien_positions, tracker_factory, follow_codeword)
                            for n in range(c.PARTITIONS)]
+        for n, partition in enumerate(self.partitions):
+            partition.opposite = self.partitions[opposite(n)]
         self.decode_latency = self.partitions[0].decode_latency
         self.reset()
 

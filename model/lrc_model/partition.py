@@ -3,6 +3,7 @@
 import copy
 import heapq
 import itertools
+from collections import deque
 from dataclasses import dataclass, field
 
 from . import constants as c
@@ -126,9 +127,14 @@ class Partition:
     It takes a reply of the opposite partition by the reply's arrival time:
     one that arrived in the current armed period, and while disarmed one
     that arrived in the last armed period, before the disarm's start beat,
-    against the lanes. One that arrived in the armed period before the
-    current one, before the start beat of the disarm that closed it, is
-    taken against a copy of the lanes as the next arming found them.
+    against the lanes. At each arming the lanes are copied with the bounds
+    of the armed period that the arming closes, if the opposite partition
+    accepted a beat in that period. Otherwise the copy stays on the period
+    before, since a period without an opposite beat holds no reply. A reply
+    that arrived in the copy's period is taken against the copy, however
+    many armings came since. `opposite` is the partition whose beats are
+    asked for; it is the partition itself where ack_out is looped back to
+    ack_in.
     """
 
     def __init__(self, index=0, chien_positions=c.CHIEN_POSITIONS, tracker_factory=None,
@@ -138,6 +144,7 @@ class Partition:
         self.decode_latency = c.decode_latency(chien_positions)
         self.tracker_factory = tracker_factory
         self.follow_codeword = follow_codeword
+        self.opposite = self
         self.reset()
 
     # Reset and registers
@@ -165,6 +172,7 @@ class Partition:
         self.prior_from = None
         self.prior_until = None
         self.prior_window = False
+        self.beat_runs = deque()
         self.events = []
         self.busy_until = -1
         self.in_flight = 0
@@ -275,6 +283,7 @@ class Partition:
             return
         self.open_codeword["beats"].append(data)
         self.open_codeword["beat_cycles"].append(now)
+        self._accepted(now)
         if len(self.open_codeword["beats"]) == rs.BEATS:
             job = dict(self.open_codeword, last_cycle=now)
             self.open_codeword = None
@@ -377,6 +386,24 @@ class Partition:
         heapq.heappush(self.tracker_queue,
                        (stamp + c.ACK_ROUTE_CYCLES, 0, next(self.sequence), "arm", (armed, now)))
 
+    def _accepted(self, now):
+        if self.beat_runs and self.beat_runs[-1][1] == now - 1:
+            self.beat_runs[-1][1] = now
+        else:
+            self.beat_runs.append([now, now])
+        while now - self.beat_runs[0][1] >= REPLY_AGE_LIMIT:
+            self.beat_runs.popleft()
+
+    def carried_beat(self, first, end):
+        """Whether a beat of an accepted codeword was at the pins in a cycle
+        from `first` up to but not including `end`."""
+        for run_first, run_last in reversed(self.beat_runs):
+            if run_last < first:
+                return False
+            if run_first < end:
+                return True
+        return False
+
     def _bound_recent(self, bound, now):
         return bound is not None and now - bound[1] < REPLY_AGE_LIMIT
 
@@ -395,6 +422,13 @@ class Partition:
     def _prior_reply_taken(self, arrival_time, now):
         return self.prior_window and self._in_period(arrival_time, now, self.prior_from, self.prior_until)
 
+    def _closed_period_replied(self):
+        # An armed period in which the opposite line carried no beat holds no
+        # reply, so the copy stays on the period before it
+        if not self.reply_window:
+            return True
+        return self.opposite.carried_beat(self.reply_from[1], self.reply_until[1])
+
     def _run_tracker(self, now):
         while self.tracker_queue and self.tracker_queue[0][0] <= now:
             due, _, _, kind, payload = heapq.heappop(self.tracker_queue)
@@ -402,9 +436,11 @@ class Partition:
                 armed, start = payload
                 bound = (start & c.TIME_MASK, start)
                 if armed:
-                    self.prior_from = self.reply_from
-                    self.prior_until = self.reply_until
-                    self.prior_window = self.reply_window
+                    keep = self._closed_period_replied()
+                    if keep:
+                        self.prior_from = self.reply_from
+                        self.prior_until = self.reply_until
+                        self.prior_window = self.reply_window
                     self.reply_from = bound
                     self.reply_window = False
                 else:
@@ -412,7 +448,8 @@ class Partition:
                     self.reply_window = self.tracker_armed
                 self.tracker_armed = armed
                 if armed and self.tracker is not None:
-                    self.prior_tracker = copy.copy(self.tracker)
+                    if keep:
+                        self.prior_tracker = copy.copy(self.tracker)
                     self.tracker.arm(list(self.lane_share))
                 continue
             if self.tracker is None:

@@ -89,21 +89,31 @@ class TimerTest(unittest.TestCase):
         self.assertEqual(self.timers.progress(3530, 0, 3497, 20000), [])
         self.assertEqual(self.timers.timers, {})
 
-    def test_nak_before_four_changes_starts_no_timer(self):
-        for cycle in (100, 200, 300, 400):
+    def test_nak_after_six_changes_clears_at_the_first(self):
+        for cycle in (100, 200, 300, 400, 500, 600):
             self.timers.arm_change(cycle, cycle)
-        self.assertEqual(self.timers.nak(500, 0, 1, 3, 99), [])
-        self.assertEqual(self.timers.timers, {})
-        self.timers.nak(501, 0, 1, 3, 150)
-        self.assertEqual(self.timers.timers[(0, 1)].clear_time, 200)
+        self.timers.nak(700, 0, 1, 3, 50)
+        self.assertEqual(self.timers.timers[(0, 1)].clear_time, 100)
+        self.timers.nak(701, 0, 2, 7, 150)
+        self.assertEqual(self.timers.timers[(0, 2)].clear_time, 200)
+        [outcome] = self.timers.progress(710, 0, 80, 20)
+        self.assertEqual((outcome.lane, outcome.timely, outcome.cause), (1, False, "progress"))
+        self.assertEqual(list(self.timers.timers), [(0, 2)])
 
-    def test_stale_timer_leaves_with_its_change(self):
+    def test_stale_timer_keeps_its_change(self):
         self.timers.nak(90, 1, 4, 3, 50)
-        for cycle in (100, 200, 300, 400):
+        for cycle in (100, 200, 300, 400, 500, 600, 700, 800):
             self.timers.arm_change(cycle, cycle)
-        self.assertIn((1, 4), self.timers.timers)
-        self.timers.arm_change(500, 500)
-        self.assertEqual(self.timers.timers, {})
+        self.assertEqual(self.timers.timers[(1, 4)].clear_time, 100)
+        self.assertEqual(self.timers.replay(900, 1, 4, 4, 120, 20000), [])
+        [outcome] = self.timers.replay(901, 1, 4, 4, 59, 20000)
+        self.assertTrue(outcome.timely)
+
+    def test_changes_are_kept_for_the_age_limit(self):
+        self.timers.arm_change(100, 100)
+        self.timers.arm_change(300, 300)
+        self.timers.arm_change(100 + link.RetryTimers.AGE_LIMIT, 100 + link.RetryTimers.AGE_LIMIT)
+        self.assertEqual([cycle for _, cycle in self.timers.changes], [100 + link.RetryTimers.AGE_LIMIT, 300])
 
 
 class TopTest(unittest.TestCase):

@@ -240,6 +240,52 @@ class ArmTest(unittest.TestCase):
         self.assertGreater(max(event.cycle for event in ended), 4 * 34 + dut.decode_latency)
         self.assertEqual(len(dut.tracker.frames), len(ended))
 
+    def test_accepted_beats_are_kept_as_runs(self):
+        _, codewords = line(30)
+        dut = partition.Partition()
+        pins = list(partition.schedule([codewords[0].beats], lead=10))
+        pins += [(True, False, 0)] * 5 + [(False, False, 0)] * 20
+        pins += list(partition.schedule([codewords[1].beats], gap_chance=0.2, rng=random.Random(3)))
+        for valid, start, data in pins:
+            dut.step(valid, start, data, arm=True)
+        self.assertEqual(list(dut.beat_runs)[0], [10, 43])
+        self.assertTrue(dut.carried_beat(0, 11))
+        self.assertFalse(dut.carried_beat(44, 69))
+        self.assertTrue(dut.carried_beat(44, 70))
+        self.assertFalse(dut.carried_beat(0, 10))
+
+    def test_copy_stays_on_a_period_with_replies(self):
+        class Lanes:
+            def arm(self, shares):
+                pass
+
+            def apply_frame(self, record):
+                return []
+
+            def apply_damage(self):
+                return []
+
+        _, codewords = line(30)
+        dut = partition.Partition(tracker_factory=Lanes)
+        beats = codewords[0].beats
+        pins = [(True, True, beats[0], True)] + [(True, False, beat, True) for beat in beats[1:]]
+        for arm, at in ((False, 100), (True, 200), (False, 300), (True, 400)):
+            pins += [(False, False, 0, arm)] * (at - len(pins))
+            pins += [(True, True, beats[0], arm)] + [(True, False, beat, arm) for beat in beats[1:]]
+        pins += [(False, False, 0, True)] * 300
+
+        # Opposite beats in the first armed period only keep the copy there,
+        # and one in the second moves it
+        for beats_at, bounds in (((10, 11), (0, 100)), ((10, 11, 250), (200, 300))):
+            other = partition.Partition()
+            dut = partition.Partition(tracker_factory=Lanes)
+            dut.opposite = other
+            for cycle, (valid, start, data, arm) in enumerate(pins):
+                dut.step(valid, start, data, arm=arm)
+                other.step(cycle in beats_at, cycle in beats_at[::2], beats[0], arm=True)
+            self.assertEqual((dut.prior_from[1], dut.prior_until[1]), bounds)
+            self.assertEqual(dut._prior_reply_taken(20, dut.cycle), bounds[0] == 0)
+
     def test_arming_discards_a_stopped_capture(self):
         _, codewords = line(30)
         dut = partition.Partition()
