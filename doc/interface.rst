@@ -740,25 +740,29 @@ in ``RETRY_LATE`` and is a trigger source of its link.
 
 A timer whose NAK arrived before an arm change of its link is judged against the first change after
 that arrival, its clear time, whenever the NAK is reported. It still meets a replay that arrived before
-its clear time, and fires late by progress from before it. Progress at or after its clear time or the
-NAK's age ends it without a result. The link keeps its last four arm changes, each for 2^17 cycles. A
-stale timer is dropped without a result when its clear time leaves them, at the fourth change after it,
-and a NAK that arrived before all four kept changes starts no timer. One disarm and one arming bring at
-most four changes. The timers judge each lane against the progress time once in eight cycles, so a
-stale timer whose direction's ``evt_progress_time`` passes its deadline and reaches its clear time
-within one such round is dropped without a result.
+its clear time, and fires late by progress from before it, up to 11 cycles after that progress, also
+when the start beat of the change follows the codeword's last beat in the next cycle. Progress at or
+after its clear time or the NAK's age ends it without a result. The link keeps the start-beat time of
+every arm change for 2^17 cycles. A stale timer keeps its clear time however many changes follow, and a
+NAK that is reported after any number of changes since its arrival starts a stale timer against the
+first of them. Each partition applies each ``ARM`` write at its next start beat, and nothing limits how
+many writes come in a row.
 
 Each partition's tracker takes a reply of the opposite partition by its position on the line, the
 arrival time of the beat that holds the end of the reply (``ack_in_end_time``), whatever the gaps in
 either direction. While armed, it takes the replies that end at or after the start beat of the arming.
 While disarmed, it takes the replies that end before the start beat of the disarm and at or after that
 of the arming before it, and applies them to the lane state that the disarm left. At each arming the
-tracker keeps a copy of that lane state with the bounds of its armed period, and a reply of that period
-that reaches the tracker after the arming is taken against the copy. The copy holds one armed period,
-so a reply that reaches the tracker after a second arming since its period is dropped. A disarm and an
-arming that the parser folds into one break (which it does only with its break queue full) leave no
-bounds for the period before them, and its replies that reach the tracker after the break are dropped
-as well.
+tracker keeps a copy of that lane state with the bounds of the armed period that the arming closes, if
+the opposite partition accepted at least one beat (of a codeword opened while that partition was armed)
+at or after the period's arming start beat and before its disarm start beat. Otherwise the copy and its
+bounds stay on the earlier period, because no reply can end in a period in which the opposite line
+carried no beat. A reply that ended in the copy's period is taken against the copy, however many
+armings come before it reaches the tracker. A reply of an earlier period is dropped, which happens only
+when the opposite line carried a beat in a later armed period before the reply reached the tracker. A
+disarm and an arming that the parser folds into one break (which it does only with its break queue
+full) leave no bounds for the period before them, and its replies that reach the tracker after the
+break are dropped as well.
 
 Where requests meet
 -------------------
