@@ -54,6 +54,7 @@ module lrc_top_tb;
   localparam int SEEN_PULSES = 16'h9100;
   localparam int READOUT_CHECK = 16'h9110;
   localparam int PULSE_AFTER_AGE = 16'h9120;
+  localparam int PULSE_AFTER_LINE = 16'h9130;
 
   // A NAK that no replay answers must be flagged late, either soon after its
   // window or else exactly at this age. The lane scan and the trigger path
@@ -565,6 +566,12 @@ module lrc_top_tb;
           src_hold_at(n, u_case.action_line(i));
     action_next = 0;
     verdict_given.delete();
+
+    // Count trig_out pulses from the start of each case
+    for (int j = 0; j < 4; j++) begin
+      pulses[j] = 0;
+      pulse_cycles[j].delete();
+    end
   endtask
 
   task automatic apply_setup(int which);
@@ -606,6 +613,21 @@ module lrc_top_tb;
         check(found, $sformatf("%s segment %0d: no pulse on trig_out[%0d] from the unanswered NAK's timer in cycles %0d to %0d or %0d to %0d",
                                what, which, address - PULSE_AFTER_AGE, window_end + 1, window_end + ON_TIME_SLACK,
                                deadline, deadline + AGE_SLACK));
+      end else if (address >= PULSE_AFTER_LINE && address < PULSE_AFTER_LINE + 4) begin
+        int earliest;
+        int latest;
+        bit found;
+        earliest = g_source[0].u_source.line_cycle[value] + DECODE_LATENCY;
+        latest = g_source[0].u_source.line_cycle[value] + ON_TIME_SLACK;
+        found = 1'b0;
+        foreach (pulse_cycles[address - PULSE_AFTER_LINE][k]) begin
+          int at;
+          at = pulse_cycles[address - PULSE_AFTER_LINE][k];
+          if (at >= earliest && at <= latest)
+            found = 1'b1;
+        end
+        check(found, $sformatf("%s segment %0d: no pulse on trig_out[%0d] from the progress of the codeword that ends at line %0d, in cycles %0d to %0d",
+                               what, which, address - PULSE_AFTER_LINE, value, earliest, latest));
       end else if (address >= SEEN_PULSES && address < SEEN_PULSES + 4) begin
         check(pulses[address - SEEN_PULSES] == int'(value),
               $sformatf("%s segment %0d: %0d pulses on trig_out[%0d], expected %0d", what, which,
@@ -835,14 +857,21 @@ module lrc_top_tb;
       "arm_timers": begin
         test_arm_timers();
         test_disarm_timers();
+        test_disarm_progress();
+        test_late_progress();
+        test_stale_timers();
       end
       "arm_replies": begin
         test_arm_replies();
         test_rearm_replies();
+        test_paused_replies();
       end
       "disarm_timers": test_disarm_timers();
       "rearm_replies": test_rearm_replies();
       "disarm_progress": test_disarm_progress();
+      "late_progress": test_late_progress();
+      "stale_timers": test_stale_timers();
+      "paused_replies": test_paused_replies();
       "reset_ack": test_reset_ack();
       default: fail($sformatf("unknown test %s", test));
     endcase
@@ -1379,6 +1408,48 @@ module lrc_top_tb;
     run_segment("rearm replies: codeword ends before the arming");
     segment = 3;
     run_segment("rearm replies: the last ACK of the paused codeword goes backwards");
+  endtask
+
+  // A NAK's deadline passed by a_k's codeword whose last beat is followed
+  // in the next cycle by a_k's disarming start beat; the result must come
+  // while the link is disarmed, and nothing more after the next arming
+  task automatic test_late_progress();
+    watchdog_cycles = int'(cycle) + 60000;
+    use_streams("", "top_late_progress");
+    start_case("top_late_progress");
+    segment = 0;
+    run_segment("late progress: a side disarms in the cycle after its codeword's last beat, window 6, disarmed");
+    segment = 1;
+    run_segment("late progress: armed again after the a side first disarm");
+    segment = 2;
+    run_segment("late progress: b side disarms during the a side codeword's pause, window 6, disarmed");
+    segment = 3;
+    run_segment("late progress: armed again after the b side first disarm");
+  endtask
+
+  // Stale timers across more than four arm changes of one partition
+  task automatic test_stale_timers();
+    watchdog_cycles = int'(cycle) + 60000;
+    use_streams("", "top_stale_timers");
+    start_case("top_stale_timers");
+    segment = 0;
+    run_segment("stale timers: replay paused across six or eight changes of the b side, window 20000");
+    segment = 1;
+    run_segment("stale timers: NAK paused across six or eight changes of the a side, window 6");
+  endtask
+
+  // ACKs of a codeword that pauses across two or three armings of the a
+  // side, with no beat of the b side in the armed periods between
+  task automatic test_paused_replies();
+    watchdog_cycles = int'(cycle) + 60000;
+    use_streams("", "top_paused_replies");
+    start_case("top_paused_replies");
+    segment = 0;
+    run_segment("paused replies: pause 1600 to 2400 across two armings of the a side");
+    segment = 1;
+    run_segment("paused replies: pause 1600 to 2400 across three armings of the a side");
+    segment = 2;
+    run_segment("paused replies: the last ACK goes backwards, across two armings of the a side");
   endtask
 
   localparam logic [31:0] TOP_INFO_VALUE = DECODE_LATENCY | (PARTITIONS << 8);

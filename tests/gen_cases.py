@@ -43,6 +43,9 @@ def main():
         "top_disarm": lambda rng: top_cases.disarm_timers(args.out, rng),
         "top_rearm": lambda rng: top_cases.rearm_replies(args.out, rng),
         "top_disarm_progress": lambda rng: top_cases.disarm_timers(args.out, rng, "top_disarm_progress", ("progress",)),
+        "top_late_progress": lambda rng: top_cases.late_progress(args.out, rng),
+        "top_stale_timers": lambda rng: top_cases.stale_timers(args.out, rng),
+        "top_paused_replies": lambda rng: top_cases.paused_replies(args.out, rng),
     }
     chosen = args.names or list(cases)
     for number, name in enumerate(cases):

@@ -9,7 +9,7 @@ case "$bench" in
   top)
     top=lrc_top_tb
     design=design.json
-    default_runs="workload idle errors retry resets arm readout breaks shares arm_order arm_timers arm_replies reset_ack disarm_progress"
+    default_runs="workload idle errors retry resets arm readout breaks shares arm_order arm_timers arm_replies reset_ack disarm_progress late_progress stale_timers paused_replies"
     ;;
   dir)
     top=lrc_dir_tb

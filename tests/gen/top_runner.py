@@ -13,6 +13,7 @@ TOP = 0x8000
 SEEN_PULSES = 0x9100
 READOUT_CHECK = 0x9110
 PULSE_AFTER_AGE = 0x9120
+PULSE_AFTER_LINE = 0x9130
 
 # Age at which a NAK's timer fires whatever the progress time
 AGE_LIMIT = 1 << 17
