@@ -745,9 +745,12 @@ its clear time, and fires late by progress from before it. Progress at or after 
 NAK's age ends it without a result. The progress time of every codeword that a partition accepted
 while armed reaches the timers, also after the partition's disarm.
 
-The link keeps its last four arm changes, each for 2^17 cycles. A stale timer is dropped without a
-result when its clear time leaves them, at the fourth change after it, and a NAK that arrived before
-all four kept changes starts no timer. One disarm and one arming bring at most four changes.
+The link keeps four arm changes, each for 2^17 cycles. A new change drops the oldest one, unless a
+running stale timer is judged against it, and then drops the one before. A stale timer therefore keeps
+its clear time however many changes follow. Only where stale timers with two different clear times
+hold the two oldest places is the newer of them dropped without a result at the next change. A NAK
+that arrived before all four kept changes starts no timer, so a NAK whose codeword is reported only
+after four or more changes since its arrival is lost.
 
 Each partition's tracker takes a reply of the opposite partition by its position on the line, the
 arrival time of the beat that holds the end of the reply (``ack_in_end_time``), whatever the gaps in
