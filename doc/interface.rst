@@ -745,12 +745,15 @@ its clear time, and fires late by progress from before it. Progress at or after 
 NAK's age ends it without a result. The progress time of every codeword that a partition accepted
 while armed reaches the timers, also after the partition's disarm.
 
-The link keeps four arm changes, each for 2^17 cycles. A new change drops the oldest one, unless a
-running stale timer is judged against it, and then drops the one before. A stale timer therefore keeps
-its clear time however many changes follow. Only where stale timers with two different clear times
-hold the two oldest places is the newer of them dropped without a result at the next change. A NAK
-that arrived before all four kept changes starts no timer, so a NAK whose codeword is reported only
-after four or more changes since its arrival is lost.
+The link keeps four arm changes, each for 2^17 cycles. A change is needed while a running stale timer
+is judged against it, and while it is the first change after the latest beat of a line, whose NAKs from
+before it may still be reported. A new change drops the oldest of the three older changes that is not
+needed. A stale timer therefore keeps its clear time however many changes follow, and a NAK reported
+after any number of changes since its arrival starts a stale timer. Its clear time is the oldest kept
+change after its arrival, which is the first change after it unless another change came between the
+NAK's arrival and its line's latest beat and has been dropped since. Only with all three older changes
+needed does a new change drop a needed one, and a stale timer judged against it is then dropped
+without a result.
 
 Each partition's tracker takes a reply of the opposite partition by its position on the line, the
 arrival time of the beat that holds the end of the reply (``ack_in_end_time``), whatever the gaps in

@@ -84,9 +84,11 @@ module link_pair (
     // Keep the start-beat times of the link's arm changes, each for two to
     // the 17 cycles, newest first. armed_change comes two cycles after the
     // start beat, and the partitions count time from the same reset as
-    // time_now. A new change drops the oldest kept one, unless a running
-    // stale timer is judged against that: it then drops the one before, so
-    // the oldest clear time stays however many changes follow.
+    // time_now. A kept change is needed while a running stale timer is
+    // judged against it, and while it is the first change after a line's
+    // latest beat, since NAKs of that line from before it may still come. A
+    // new change drops the oldest of the three older changes that is not
+    // needed, or the oldest if all are.
     localparam HISTORY = 4;
 
     wire        armed_change = armed != armed_before;
@@ -96,6 +98,8 @@ module link_pair (
     wire [HISTORY-1:0] change_old;
     wire [HISTORY-1:0] referenced [0:1];
     wire [HISTORY-1:0] needed;
+    reg  [HISTORY-1:0] anchor_a;
+    reg  [HISTORY-1:0] anchor_b;
     reg  [1:0]  drop_index;
     wire [HISTORY-1:0] shift;
 
@@ -110,11 +114,24 @@ module link_pair (
         .gated_clk   (history_clk)
     );
 
-    assign needed = change_recent & (referenced[0] | referenced[1]);
+    assign needed = change_recent & (referenced[0] | referenced[1] | anchor_a | anchor_b);
+
+    integer slot;
 
     always @(*) begin
-        drop_index = needed[3] ? 2'd2 : 2'd3;
+        drop_index = 2'd3;
+        for (slot = 1; slot < HISTORY; slot = slot + 1)
+            if (!needed[slot])
+                drop_index = slot[1:0];
     end
+
+    // Each line's mark lies on its route register between replies; a reply
+    // there counts as a beat. The first change after a line's latest beat
+    // is that line's anchor.
+    wire [17:0] a_mark_offset = a_route_end_time - change_time[0];
+    wire [17:0] b_mark_offset = b_route_end_time - change_time[0];
+    wire        a_beat_since = a_route_valid || !change_recent[0] || !a_mark_offset[17];
+    wire        b_beat_since = b_route_valid || !change_recent[0] || !b_mark_offset[17];
 
     genvar h;
 
@@ -153,6 +170,24 @@ module link_pair (
             always @(posedge history_clk) begin
                 if (shift[h])
                     change_time[h] <= change_time[h - 1];
+            end
+        end
+    end
+
+    // Move the anchors with their changes
+    for (h = 0; h < HISTORY; h = h + 1) begin : g_anchor
+        always @(posedge history_clk) begin
+            if (!core_reset_n) begin
+                anchor_a[h] <= 1'b0;
+                anchor_b[h] <= 1'b0;
+            end else if (armed_change) begin
+                if (h == 0) begin
+                    anchor_a[h] <= a_beat_since;
+                    anchor_b[h] <= b_beat_since;
+                end else begin
+                    anchor_a[h] <= !a_beat_since && (shift[h] ? anchor_a[(h + HISTORY - 1) % HISTORY] : anchor_a[h]);
+                    anchor_b[h] <= !b_beat_since && (shift[h] ? anchor_b[(h + HISTORY - 1) % HISTORY] : anchor_b[h]);
+                end
             end
         end
     end
@@ -294,9 +329,9 @@ module link_pair (
         // A timer whose NAK arrived before an arm change is stale: the first
         // change after the NAK's arrival cleared it, and the timer keeps that
         // change's place in the history as its clear time. Later changes move
-        // the place up to the oldest, where it stays while the timer runs. A
-        // NAK that arrived before the oldest kept change starts no timer,
-        // since its clear time is not known.
+        // the place, and the change stays while the timer runs. A NAK that
+        // arrived before every kept change takes the oldest, which is its
+        // line's anchor unless four changes are needed at once.
         wire        nak_stale = nak_before_change[0];
         reg  [1:0]  nak_index;
 
@@ -304,14 +339,14 @@ module link_pair (
 
         always @(*) begin
             nak_index = 2'd0;
-            for (k = 1; k < HISTORY - 1; k = k + 1)
+            for (k = 1; k < HISTORY; k = k + 1)
                 if (nak_before_change[k])
                     nak_index = k[1:0];
         end
 
         // A change in the same cycle moves the kept places up to the dropped one
         wire        nak_lost = armed_change && nak_stale && nak_index == drop_index;
-        wire        nak_taken = nak_valid && !nak_lost && !nak_before_change[HISTORY-1];
+        wire        nak_taken = nak_valid && !nak_lost;
         wire [1:0]  nak_index_in = !armed_change ? nak_index :
                                    !nak_stale ? 2'd0 :
                                    nak_index < drop_index ? nak_index + 2'd1 : nak_index;

@@ -859,7 +859,7 @@ module lrc_top_tb;
         test_disarm_timers();
         test_disarm_progress();
         test_late_progress();
-        test_stale_timers(0);
+        test_stale_timers();
       end
       "arm_replies": begin
         test_arm_replies();
@@ -870,7 +870,7 @@ module lrc_top_tb;
       "rearm_replies": test_rearm_replies();
       "disarm_progress": test_disarm_progress();
       "late_progress": test_late_progress();
-      "stale_timers": test_stale_timers(1);
+      "stale_timers": test_stale_timers();
       "paused_replies": test_paused_replies();
       "reset_ack": test_reset_ack();
       default: fail($sformatf("unknown test %s", test));
@@ -1427,19 +1427,15 @@ module lrc_top_tb;
     run_segment("late progress: armed again after the b side first disarm");
   endtask
 
-  // Stale timers across more than four arm changes of one partition, up to
-  // the last segment given; arm_timers stops before the NAK paused across
-  // the changes, which the RTL misses (tests/listed_misses.txt)
-  task automatic test_stale_timers(int last);
+  // Stale timers across more than four arm changes of one partition
+  task automatic test_stale_timers();
     watchdog_cycles = int'(cycle) + 60000;
     use_streams("", "top_stale_timers");
     start_case("top_stale_timers");
     segment = 0;
     run_segment("stale timers: replay paused across six or eight changes of the b side, window 20000");
-    if (last >= 1) begin
-      segment = 1;
-      run_segment("stale timers: NAK paused across six or eight changes of the a side, window 6");
-    end
+    segment = 1;
+    run_segment("stale timers: NAK paused across six or eight changes of the a side, window 6");
   endtask
 
   // ACKs of a codeword that pauses across two or three armings of the a
