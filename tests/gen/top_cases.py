@@ -1504,7 +1504,7 @@ def stale_timers(out, rng):
                     send(changer, idle_words[index % 4], stop_after=4)
                 else:
                     send(changer, idle_words[3], gaps={1: resume + 400 - start})
-            plans.append((segment, k, kind, nak_line, starts, resume))
+            plans.append((segment, k, kind))
         case.align()
         case.all("idle", 100)
         case.all("hold")
@@ -1532,7 +1532,7 @@ def stale_timers(out, rng):
     top = case.run.model
     values = {(segment, address): value for segment, address, value in case.run.expected}
     pulses = [0] * c.LINKS
-    for segment, k, kind, nak_line, starts, resume in plans:
+    for segment, k, kind in plans:
         late = int(kind == "nak")
         pulses[k] += late
         wanted = {TOP | (c.RETRY_TIMELY + k): 1 - late, TOP | (c.RETRY_LATE + k): late, SEEN_PULSES + k: pulses[k]}
@@ -1543,7 +1543,7 @@ def stale_timers(out, rng):
         if (values[(segment, TOP | c.TRIG_STATUS)] >> 5) != (0xF if late else 0):
             raise AssertionError(f"top_stale_timers: segment {segment}: TRIG_STATUS "
                                  f"0x{values[(segment, TOP | c.TRIG_STATUS)]:x}")
-    for segment, k, kind, nak_line, starts, resume in plans:
+    for segment, k, kind in plans:
         changer, steady = (k + 4, k) if kind == "replay" else (k, k + 4)
         made = sorted(model_changes(case, changer, False) + model_changes(case, changer, True))
         held = model_changes(case, steady, False) + model_changes(case, steady, True)
