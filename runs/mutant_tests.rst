@@ -369,3 +369,37 @@ line 129), the two proved ones (``rs_delay_buffer.v`` line 81, ``frame_parser.v`
 runs check the trackers of the a side, which take the b side's replies, so no run reaches b3's reply
 bounds; the same change in every copy fails ``arm_replies`` (the section above, at line 561 then). No
 run that gives a b-side tracker replies across an arm change has been written.
+
+After the fourth pass
+---------------------
+
+Sign-off's partition run 124 (``runs/retry_fourth_pass.rst``) caught 27 of 30 mutants and 18 of 20 in
+control, with five survivors. Each was applied by hand to a copy of the tree at 9a39392, and the top
+bench's runs ``arm_replies``, ``paused_replies``, ``arm_timers``, ``arm_order`` and ``retry`` were built
+and run on it. Every one fails a run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Runs that fail on the mutated copy, first error
+   * - ``retry_tracker.v`` line 750, ``a1_from_prior[11]`` stuck at 0 (the backward check against the
+       copy)
+     - ``arm_replies``, ``paused_replies``: ``rearm replies: the last ACK of the paused codeword goes
+       backwards segment 3: register 0x0019 reads 0x00000000, expected 0x00000001``
+   * - ``frame_parser.v`` line 217, the fold's term of ``break_drop`` stuck at 0
+     - ``arm_replies``: ``arm replies: disarm folded in the cycle in which an older break is applied
+       segment 3: register 0x201d reads 0x0000003e, expected 0x00000043``
+   * - ``lrc_dir.v`` line 231, ``ack_out_valid`` stuck at 0 in the mark's multiplexer (every reply
+       carries the line mark as its end time)
+     - ``arm_replies``, ``arm_timers``: ``arm replies: disarm folded into an earlier break, p 10 to 32
+       segment 0: register 0x001d reads 0x0000003d, expected 0x00000043``
+   * - ``retry_tracker.v`` line 646, ``prior_until_recent`` stuck at 0 (control)
+     - ``arm_replies``, ``paused_replies``: ``rearm replies: pause 700 to 1200, disarmed 200 to 260
+       cycles segment 0: register 0x001d reads 0x00000000, expected 0x00000004``
+   * - ``retry_tracker.v`` line 721, the copy's ``prior_seen`` inverted at ``copy_start`` (control)
+     - ``arm_replies``, ``paused_replies``: ``rearm replies: pause 700 to 1200, disarmed 200 to 260
+       cycles segment 0: register 0x0019 reads 0x00000003, expected 0x00000000``
+
+The partition bench loops a partition's replies back to itself and never takes a reply after a
+re-arming or a fold, so sign-off's partition run still counts them as survivors.

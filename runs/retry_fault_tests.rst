@@ -3,8 +3,8 @@ Retry checking, fourth pass: tests of three faults on the present RTL
 
 Three faults of the retry checking were seen on the RTL of ``runs/timer_history.rst`` (84659ac's link
 pair, ffc95af's tracker). This record gives the rules that the model now follows, the top-bench cases
-written for them, and their results on that RTL. The RTL is mended apart from these tests, and its
-results go into the last table when its commit is run.
+written for them, and their results on that RTL and on the mended RTL of 9a39392
+(``runs/retry_fourth_pass.rst``).
 
 Faults and rules
 ----------------
@@ -95,24 +95,24 @@ passes.
      - 36 errors in 224 checks. Nothing counts or pulses while disarmed in segments 0 and 2. After the
        arming RETRY_LATE counts 1 and TRIG_STATUS reads 0x1E1 (segments 1 and 3), and trig_out pulses
        once a link
-     - not run
+     - passes
    * - ``stale_timers``
      - 13 errors in 124 checks. Segment 0: RETRY_TIMELY 0 on every link. Segment 1: RETRY_LATE 0,
        TRIG_STATUS 0 and no pulse on every link
-     - not run
+     - passes (on 75c3309, whose link pair kept no anchor, segment 1 failed with 5 errors)
    * - ``paused_replies``
      - 16 errors in 138 checks. a_k's UNVERIFIABLE 0 and ACK_ERRORS 0 in every segment
-     - not run
+     - passes
    * - ``arm_timers``
      - 61 errors in 1,030 checks: those of ``disarm_progress`` (12), ``late_progress`` and
        ``stale_timers``. Its own cases and ``top_disarm`` pass
-     - not run
+     - passes
    * - ``arm_replies``
      - 16 errors in 506 checks, those of ``paused_replies``
-     - not run
+     - passes
    * - ``disarm_progress``
      - 12 errors in 124 checks, the listed miss
-     - not run
+     - passes, and leaves ``tests/listed_misses.txt``
 
 First lines of each run:
 
@@ -134,6 +134,12 @@ What is not checked
 
 The bench sees only the top's ports, so the 11 cycles from progress to a late result are not checked
 exactly. ``top_late_progress`` requires the pulse between the last beat of c plus ``DECODE_LATENCY`` and
-that plus 136 cycles, the window that the bench already allows for a result by progress. Sign-off was
-not run on this branch. With the present RTL its ``bench`` step fails on ``arm_timers`` and
-``arm_replies``, and CI's bench step with it, until the mended RTL is merged.
+that plus 136 cycles, the window that the bench already allows for a result by progress. The model
+keeps every arm change, where the RTL keeps four with each line's anchor, so a case that needs more
+than three older changes at once would tell them apart; none is written. No bench case drops a reply
+by a beat of the opposite line in a later armed period (doc/interface.rst, Retry timers); only a model
+unit test covers that rule. ``stale_timers`` segment 0 reports the NAK within -17 to +6 cycles of
+b_k's first change in the model, so it rests on both orders giving the same count.
+
+On 9a39392 ``tests/run_bench.sh top`` passed all 17 runs, with no listed miss. The same six runs on
+c8ced59's RTL with this bench, built again, all failed again.

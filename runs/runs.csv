@@ -116,3 +116,10 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 115,lrc_top,timer_history.rst,signoff,+54.9,0,+13.6,0,0,51330,7685,whole sign-off of run 101: SIGNOFF FAIL (design: 14 bench runs against 12; bench and gatesim: disarm_timers; coverage and mutants not measured; levels: partition GDS streamed again after run 94); every physical check passes; port skew 19.8 ps; IR 0.272%
 116,lrc_dir,timer_history.rst,signoff,+104.3,0,+10.9,0,0,,14501,whole sign-off of the present partition GDS (same DEF as run 94): SIGNOFF PASS (28 checks); figures as run 94
 117,lrc_top,timer_history.rst,signoff,+54.9,0,+13.6,0,0,51330,7685,whole sign-off of run 101 with 7837f5c's bench of 12 runs and run 116's partition GDS: SIGNOFF PASS (29 checks); IR 0.745%; mutants 96.7% and 80.0%; coverage 99.78% and 99.72%
+118,lrc_dir,retry_fourth_pass.rst,final,+115.4,0,+11.4,0,,,,flow on deb5fbf's RTL (rows start 49.9% full; 50.1% with the fold's end through the parser pipeline stopped the floorplan); hold +36.5 ps at SS
+119,lrc_top,retry_fourth_pass.rst,global,-192.6,,-69.3,,,,,708.6 um2 link pair; group 0 spread 353.7 ps at SS after the tree (capture-readout gates with flops 330 um apart); stopped at global route
+120,lrc_top,retry_fourth_pass.rst,global,-137.1,-4216.1,-8.5,,,52326,,as run 119 with copies of far-spread clock gates (20); groups 16 to 131 ps; 27622 logic cells; stopped at global route
+121,lrc_top,retry_fourth_pass.rst,final,+0.2,0,+11.3,0,,52072,,eab2965's link pair (mark route only) with the gate copies; hold +32.8 ps at SS
+122,lrc_top,retry_fourth_pass.rst,final,+3.0,0,+14.3,0,,50329,,75c3309's link pair (oldest change kept for a running timer); hold +34.0 ps at SS
+123,lrc_top,retry_fourth_pass.rst,final,+20.4,0,+13.5,0,,53704,,9a39392's link pair (anchors); hold +39.6 ps at SS; the layout kept
+124,lrc_dir,retry_fourth_pass.rst,signoff,+132.5,0,+10.9,0,0,,,whole sign-off of run 118: SIGNOFF PASS (28 checks); IR 0.473%; mutants 90.0% and 90.0%; coverage 99.25% and 97.75%; synthesis 81627 cells

@@ -3,18 +3,18 @@ lrc_dir,bench_codeword_cycles,34
 lrc_dir,bench_decode_latency_cycles,72
 lrc_dir,bench_power_from_ns,18
 lrc_dir,bench_power_to_ns,7674
-lrc_dir,cell_area_um2,14501.4
+lrc_dir,cell_area_um2,14577.8
 lrc_dir,core_area_um2,30946.9
 lrc_dir,die_area_um2,32514.6
 lrc_dir,excepted_endpoints,0
 lrc_dir,exceptions,2
-lrc_dir,hold_slack_ns,0.010879
+lrc_dir,hold_slack_ns,0.010864
 lrc_dir,period_ns,1.25
-lrc_dir,power_mw,84.6813
-lrc_dir,setup_slack_ns,0.104319
-lrc_dir,synth_cells,81544
-lrc_dir,timed_endpoints,54524
-lrc_dir,wire_length_um,690739
+lrc_dir,power_mw,84.9403
+lrc_dir,setup_slack_ns,0.13248
+lrc_dir,synth_cells,81627
+lrc_dir,timed_endpoints,54914
+lrc_dir,wire_length_um,690135
 lrc_top,bench_codeword_cycles,34
 lrc_top,bench_decode_latency_cycles,72
 lrc_top,bench_power_from_ns,376
