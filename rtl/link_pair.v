@@ -237,10 +237,16 @@ module link_pair (
         end
     end
 
-    // The end time also carries each partition's line mark between replies
+    // The end time also carries each partition's line mark between replies,
+    // which moves only while that partition is armed and in the cycle after
+    wire a_end_load = a_ack_out_valid || a_evt_armed || armed[0];
+    wire b_end_load = b_ack_out_valid || b_evt_armed || armed[1];
+
     always @(posedge core_clk) begin
-        a_route_end_time <= a_ack_out_end_time;
-        b_route_end_time <= b_ack_out_end_time;
+        if (a_end_load)
+            a_route_end_time <= a_ack_out_end_time;
+        if (b_end_load)
+            b_route_end_time <= b_ack_out_end_time;
     end
 
     // Route each ACK and NAK to the opposite partition through its port register
