@@ -127,10 +127,20 @@ pair was cut back to the versions above.
      - +20.4 ps
      - +39.6 / +13.5 ps
      - 53,704 (27,129)
+   * - 125
+     - as run 123, end-time route registers loaded only while their partition is armed
+     - -94.7 ps
+     - +4.2 ps
+     - +38.4 / +10.5 ps
+     - 52,889 (26,883)
 
-Run 123 is the layout kept. Runs 121 to 123 differ only in the link pair, and their setup slack
-moves by 20 ps between them, far more than the logic added: the top's placement follows small
-changes of its netlist.
+Runs 121 to 125 differ only in the link pair, and their setup slack moves by 20 ps between them, far
+more than the logic added: the top's placement follows small changes of its netlist. ``make
+check-gating`` failed on run 123: with the mark's route registers loading every cycle, 7,698 of the
+top's 8,406 flops (91.6%) stood behind a clock gate, under the 92% that the specification asks for.
+A partition's mark moves only with its accepted beats, so those registers now load only while their
+partition is armed, in the cycle after, or with a reply, and run 125 has 7,842 (93.3%). Run 125 is the
+layout kept.
 
 Partition
 ---------
