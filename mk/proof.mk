@@ -2,7 +2,7 @@
 
 .PHONY: proof-mutants
 
-# k-induction on a shadow model of the frame parser's line-365 mutant, with a
+# k-induction on a shadow model of the frame parser's line-437 mutant, with a
 # control that must be seen to differ (under a minute; CI runs it)
 proof-mutants:
 	bash tests/proof/run.sh

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Proof of the frame parser's surviving mutant
 #   tests/proof/run.sh
-# Passes only where the mutant at frame_parser.v line 365 is proved to leave
+# Passes only where the mutant at frame_parser.v line 437 is proved to leave
 # every output as it is, and a control, built the same way with an
 # observable change, is shown to differ. The models come from
 # tests/proof/shadow.py.
@@ -30,13 +30,13 @@ control=$(cut -d' ' -f1 $work/run_control/status 2>/dev/null)
 echo "proof: survivor ${survivor:-no status}, control ${control:-no status}"
 
 status=0
-if [ "$control" != FAIL ] || ! grep -q "failed assertion.*frame_parser.v:99[45]" $work/sby.log; then
+if [ "$control" != FAIL ] || ! grep -q "failed assertion.*frame_parser.v:106[01]" $work/sby.log; then
     echo "proof: FAIL, the control model was not shown to change an output"
     status=1
 fi
 if [ "$survivor" != PASS ] || ! grep -q "successful proof by k-induction" $work/sby.log; then
-    echo "proof: FAIL, the line-365 mutant is not proved to leave the outputs as they are"
+    echo "proof: FAIL, the line-437 mutant is not proved to leave the outputs as they are"
     status=1
 fi
-[ $status -eq 0 ] && echo "proof: PASS, the line-365 mutant changes no output of frame_parser"
+[ $status -eq 0 ] && echo "proof: PASS, the line-437 mutant changes no output of frame_parser"
 exit $status

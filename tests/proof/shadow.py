@@ -1,4 +1,4 @@
-"""Shadow model of the frame parser's line-365 mutant, for its proof.
+"""Shadow model of the frame parser's line-437 mutant, for its proof.
 
     python3 tests/proof/shadow.py rtl/frame_parser.v OUT_DIR
 
@@ -27,17 +27,17 @@ lines = open(source).read().split("\n")
 chain = ["second_found", "p2_second", "p3_second", "p4_second", "p5_second",
          "second_bad_crc", "crc_event", "crc_errors"]
 word = re.compile(r"\b(" + "|".join(chain) + r")\b")
-expected = [37, 41, 302, 325, 377, 462, 511, 641, 687, 747, 784, 827, 862, 873,
-            884, 894, 898, 911, 915, 966]
+expected = [39, 43, 374, 397, 449, 533, 581, 710, 755, 814, 850, 892, 926, 937,
+            948, 958, 962, 975, 979, 1032]
 found = [n + 1 for n, line in enumerate(lines) if word.search(line)]
 if found != expected:
     sys.exit("shadow: the lines that name the chain moved: %s" % found)
-if lines[364].strip() != "if (p1_term[q]) begin" or lines[368].strip() != "first_found = 1'b1;":
-    sys.exit("shadow: frame_parser.v lines 365 and 369 are not the ones that the mutant changes")
-if lines[883].strip() != "assign second_bad_crc = p5_valid & p5_second & p5_second_checked & ~p5_second_good;":
-    sys.exit("shadow: frame_parser.v line 884 is not the check of the second frame")
-if lines[968].strip() != "endmodule":
-    sys.exit("shadow: frame_parser.v does not end at line 969")
+if lines[436].strip() != "if (p1_term[q]) begin" or lines[440].strip() != "first_found = 1'b1;":
+    sys.exit("shadow: frame_parser.v lines 437 and 441 are not the ones that the mutant changes")
+if lines[947].strip() != "assign second_bad_crc = p5_valid & p5_second & p5_second_checked & ~p5_second_good;":
+    sys.exit("shadow: frame_parser.v line 948 is not the check of the second frame")
+if lines[1034].strip() != "endmodule":
+    sys.exit("shadow: frame_parser.v does not end at line 1035")
 
 
 def shadow(line):
@@ -51,21 +51,21 @@ def indent_of(line):
 def model(control):
     text = []
     for number, line in enumerate(lines, 1):
-        if number in (37, 41):
+        if number in (39, 43):
             text.append(line)
             continue
-        if number == 966 or number == 969:
-            if number == 969:
+        if number == 1032 or number == 1035:
+            if number == 1035:
                 text += ASSERTIONS
             text.append(line)
             continue
         text.append(line)
         if number in expected:
             copy = shadow(line)
-            if control and number == 884:
+            if control and number == 948:
                 copy = copy.replace(" & p5_second_checked", "")
             text.append(copy)
-        if number == 369:
+        if number == 441:
             text.append(indent_of(line) + "second_found_m = 1'b1;")
     # The outputs' copies are module registers
     at = text.index("  reg        second_found;")
