@@ -403,3 +403,12 @@ and run on it. Every one fails a run:
 
 The partition bench loops a partition's replies back to itself and never takes a reply after a
 re-arming or a fold, so sign-off's partition run still counts them as survivors.
+
+The top's sign-off run 126 caught 28 of 30 mutants and 16 of 20 in control. Its survivors are the two
+clock-gate enables (``dir_input.v`` line 96, ``rs_chien_forney.v`` line 129), the two proved ones
+(``rs_delay_buffer.v`` line 81, ``frame_parser.v`` line 437, the former line 365, whose proof
+``make proof-mutants`` now follows), ``retry_tracker.v`` line 568 (the former line 562) in
+``u_dir_b3`` alone, and bit 7 of ``u_dir_b3``'s line mark stuck at 0 (``lrc_dir.v`` line 231). b3's
+mark is read by a3's parser two cycles after each disarm of a3 and by link 3's change history at each
+arm change, and no run's counts turn on that bit at those moments. No run has been written for either
+of the two in ``u_dir_b3``.

@@ -170,3 +170,40 @@ Partition sign-off, run 124: ``SIGNOFF PASS lrc_dir`` (28 checks).
      - 99.25% / 97.75%
    * - cells at synthesis / placed
      - 81,627 / 97,163
+
+Top sign-off
+------------
+
+Run 126 is the whole sign-off of run 125 with run 124's partition GDS: ``SIGNOFF PASS lrc_top`` (29
+checks). An earlier whole run of run 123 was stopped once ``make check-gating`` had failed on that
+layout; its checks up to then had passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 126
+   * - setup at SS / TT / FF
+     - +18.2 / +230.1 / +321.9 ps (flow +4.2 ps at SS)
+   * - hold at SS / TT / FF, both modes
+     - +38.3 / +20.3 / +10.5 ps
+   * - port-register skew
+     - 15.6 ps
+   * - static IR drop
+     - 0.748% (5.23 mV)
+   * - DRC, LVS, routing
+     - 0 markers, LVS passes, 0 router violations
+   * - mutants, all / control
+     - 93.3% (28 of 30) / 80.0% (16 of 20)
+   * - coverage, lines / branches
+     - 99.79% / 99.74%
+   * - cells at synthesis / placed
+     - 27,181 / 52,889
+
+The project's own checks on runs 118 and 125 (``make signoff-checks``) pass but ``make measure-top``,
+whose spine cluster of link 1 ends 68.7% full against the plan's 68% (``signoff/pending``,
+``top_spine_fill``). Flat timing across both levels: func setup +4.2 ps and hold +36.5 ps at SS, hold
++10.5 ps at FF. The top's mutant survivors are in ``runs/mutant_tests.rst``.
+
+Not run: ``make port-compare`` on run 125 (the pending row keeps run 91's figures), the release runs,
+and a run that reaches the two survivors in ``u_dir_b3``.

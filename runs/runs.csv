@@ -124,3 +124,4 @@ run,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 123,lrc_top,retry_fourth_pass.rst,final,+20.4,0,+13.5,0,,53704,,9a39392's link pair (anchors); hold +39.6 ps at SS; the layout kept
 124,lrc_dir,retry_fourth_pass.rst,signoff,+132.5,0,+10.9,0,0,,,whole sign-off of run 118: SIGNOFF PASS (28 checks); IR 0.473%; mutants 90.0% and 90.0%; coverage 99.25% and 97.75%; synthesis 81627 cells
 125,lrc_top,retry_fourth_pass.rst,final,+4.2,0,+10.5,0,,52889,,as run 123 with the mark's route registers loaded only while their partition is armed (run 123: 91.6% of top flops gated, under 92%); hold +38.4 ps at SS; the layout kept
+126,lrc_top,retry_fourth_pass.rst,signoff,+18.2,0,+10.5,0,0,52889,,whole sign-off of run 125 with run 124's partition: SIGNOFF PASS (29 checks); port skew 15.6 ps; IR 0.748%; mutants 93.3% and 80.0%; coverage 99.79% and 99.74%; synthesis 27181 cells

@@ -19,16 +19,16 @@ lrc_top,bench_codeword_cycles,34
 lrc_top,bench_decode_latency_cycles,72
 lrc_top,bench_power_from_ns,376
 lrc_top,bench_power_to_ns,6758
-lrc_top,cell_area_um2,7684.86
+lrc_top,cell_area_um2,7893.76
 lrc_top,core_area_um2,299357
 lrc_top,die_area_um2,304811
 lrc_top,excepted_endpoints,368
 lrc_top,exceptions,14
-lrc_top,hold_slack_ns,0.01358
+lrc_top,hold_slack_ns,0.01046
 lrc_top,max_delays_ns,11.25
 lrc_top,period_ns,1.25
-lrc_top,power_mw,686.008
-lrc_top,setup_slack_ns,0.054867
-lrc_top,synth_cells,26518
-lrc_top,timed_endpoints,40648
-lrc_top,wire_length_um,761608
+lrc_top,power_mw,689.202
+lrc_top,setup_slack_ns,0.018248
+lrc_top,synth_cells,27181
+lrc_top,timed_endpoints,40846
+lrc_top,wire_length_um,897879

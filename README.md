@@ -10,71 +10,70 @@ The target is ASAP7 without SLVT at 800 MHz.
 
 ![Routed top level: eight partitions in two rows of four about the spine, the west block at the left](runs/lrc_top_route.png)
 
-The RTL mends the third pass of the arm-change repairs (`runs/timer_history.rst`): a stale retry timer
-keeps the place of its clearing change in a four-change history, and the tracker takes replies of the
-armed period before the current one against a copy of its lanes. The design is not signed off. One case
-of the retry timers still fails in the top bench (`disarm_progress`, a listed miss in
-`tests/listed_misses.txt`): where a partition's disarm follows the codeword whose progress passes a NAK's
-window by a cycle, the timers sample that progress too late and drop the timer without its late result.
-The mend that was built for it grew the link pair so that no top layout closed, and it is backed out.
+The RTL mends the fourth pass of the retry repairs (`runs/retry_fourth_pass.rst`, with the tests in
+`runs/retry_fault_tests.rst`). The tracker's clock now runs on after a disarm until the last armed
+codeword's progress has reached the timers. Each partition sends the arrival time of its latest beat
+between replies, and the opposite partition's tracker keeps its copy of the lanes on the last armed
+period in which that line carried a beat. The link pair keeps a stale timer's clear time and each
+line's first change after its latest beat in its change history. Every run of both benches passes,
+with no listed miss.
 
-Both levels pass their whole sign-off: `SIGNOFF PASS lrc_dir` (runs 94 and 116, 28 checks) on the
-layout of ffc95af's RTL (run 93), and `SIGNOFF PASS lrc_top` (run 117, 29 checks) on the top layout of
-10bb63f's link pair and ef8062c's files (run 101), with the bench of 7837f5c. On the top: setup +54.9 ps
-at SS, +240.8 ps at TT, +327.6 ps at FF; hold +38.0 ps at SS, +20.5 ps at TT, +13.6 ps at FF in both
-modes; port-register skew 19.8 ps; static IR drop 0.745%; DRC 0 markers, LVS passes; 51,330 cells
-(logic 26,044, clock 2,465, hold 10,453, repeaters 10,572, port buffers 1,796). Sign-off's bench holds
-12 runs, the most it takes, and `disarm_progress` runs in `make bench` only, so the sign-off passes
-while that case fails; the design is not signed off until it passes. An earlier whole run of the same
-layout (run 115) failed on a bench of 14 runs, the failing run then, and the partition's GDS streamed
-again after run 94. The flow's own checks pass; the items that remain open stand in `signoff/pending`
-with their figures and causes.
+Both levels pass their whole sign-off: `SIGNOFF PASS lrc_dir` (run 124, 28 checks) on the partition
+layout of deb5fbf's RTL (run 118), and `SIGNOFF PASS lrc_top` (run 126, 29 checks) on the top layout of
+8d1d494's link pair (run 125), with the bench of 12 runs that holds every retry case. On the top: setup
++18.2 ps at SS, +230.1 ps at TT, +321.9 ps at FF; hold +38.3 ps at SS, +20.3 ps at TT, +10.5 ps at FF
+in both modes; port-register skew 15.6 ps; static IR drop 0.748%; DRC 0 markers, LVS passes; 52,889
+cells (logic 26,883, clock 2,434, hold 9,841, repeaters 11,935, port buffers 1,796). The project's own
+checks pass on both layouts but one: link 1's spine cluster ends 68.7% full against the plan's 68%
+(`make measure-top`). The items that remain open stand in `signoff/pending` with their figures and
+causes.
 
 ## Targets and results
 
 Each figure names its run record under `runs/` (the table of runs is `runs/runs.csv`) and the commit
-whose files made it. Run 93 is the partition's layout of ffc95af's RTL and run 94 its whole sign-off.
-Run 101 is the top's layout of 10bb63f's link pair, built again from the files of ef8062c, and run 117
-its whole sign-off (`runs/timer_history.rst`). `make signoff-checks` on those layouts gave the rows that
-name `make measure-*`, `flat-timing`, `power-ratio` and the other own checks. A row marked open is a
-miss that stands in `signoff/pending`.
+whose files made it. Run 118 is the partition's layout of deb5fbf's RTL and run 124 its whole
+sign-off. Run 125 is the top's layout of 8d1d494's link pair and run 126 its whole sign-off
+(`runs/retry_fourth_pass.rst`). `make signoff-checks` on those layouts gave the rows that name `make
+measure-*`, `flat-timing`, `power-ratio` and the other own checks; of those, only `make measure-top`
+fails, on the fill of link 1's spine cluster. A row marked open is a miss that stands in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, partition | 800 MHz, slack >= 0 | +104.3 ps (+248.9 ps at TT, +329.9 ps at FF) | sign-off run 94, `timer_history.rst`; flow +92.4 ps, run 93 |
-| hold, partition | slack >= 0 | +10.9 ps at FF, +20.0 ps at TT, +29.8 ps at SS | sign-off run 94 |
-| setup at SS, top | 800 MHz, slack >= 0 | +54.9 ps (+240.8 ps at TT, +327.6 ps at FF) | sign-off run 117; flow +38.6 ps, run 101 |
-| hold, top | slack >= 0 | +38.0 ps at SS, +20.5 ps at TT, +13.6 ps at FF, in both modes | sign-off run 117; flow +40.7 ps at SS, +14.8 ps at FF, run 101 |
-| slew, capacitance, port buffers, top | slew 320 ps; every port buffered | met in every mode and corner | sign-off run 117 |
-| port-register skew, top | 62.5 ps | 19.8 ps | sign-off run 117 |
-| flow against sign-off, port slack by group | within a few ps | open, measured on the layout before (run 91 against sign-off run 92; not run again on run 101): outputs 22.5 to 88.1 ps more slack in sign-off at SS and 11.1 to 54.0 ps at FF (the flow the stricter); inputs up to 23.2 ps less hold slack in sign-off at SS and 9.6 ps at FF (the flow the more optimistic) and up to 31.9 ps more setup slack | `make port-compare` on run 91 and sign-off run 92; trials 10 and 13 on run 70, `top_clock.rst`; `signoff/pending` |
-| partition clock pins, top | within 25 ps of each other | 17.4 ps at SS, 14.0 ps at TT, 12.5 ps at FF | `make measure-top`, run 101 |
-| top's port registers about the top's mean | within 30 ps | -17.3 to +10.6 ps at SS, -9.9 to +16.1 ps at TT, -6.6 to +16.5 ps at FF | `make measure-top`, run 101 |
-| top's mean about the partitions' flops | within 15 ps | -4.4 ps at SS, +0.6 ps at TT, +2.6 ps at FF | `make flat-timing`, run 101 |
-| flat timing across both levels, both modes | setup and hold met at SS, TT and FF | func setup +38.6 ps and hold +27.8 ps at SS, setup +234.8 and hold +19.2 at TT, setup +324.7 and hold +11.6 at FF; shift met at every corner | `make flat-timing`, run 101 |
-| decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload`, runs 94 and 117 |
-| codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload`, runs 94 and 117 |
-| partition size | about 28,000 instances, 8 SRAMs | 81,544 cells at synthesis, 97,278 placed, 8 memories | sign-off run 94, `make measure-dir` |
-| top size | about 14,000 instances, no SRAM | 26,518 cells at synthesis, 51,330 routed (logic 26,044, clock 2,465, hold 10,453, repeaters 10,572, port buffers 1,796) | sign-off run 117, flow run 101 |
-| outlines | goals `die_area_um2` 32,515 and 304,811 um2 | 32,514.6 um2 (218.16 x 149.04 um) and 304,810.6 um2 (943.92 x 322.92 um); the partition's rows start 49.7% full in the outline fixed at RTL freeze | sign-off runs 94 and 117 |
-| partition utilization | 48% at the start | 49.7% of the rows at the floorplan, 54.9% at the end (`make measure-dir`'s count) | `flow/dir_floorplan.tcl` and `make measure-dir`, run 93 |
-| top utilization | 58% for top logic at the start | at the floorplan west block 46.9%, spine clusters 48%, 48%, 48% and 42% of their fences; at the end west block 55.0%, spine clusters 62.6%, 63.7%, 63.8% and 55.5% (at most 68%), no logic cell outside its fence | `make check-floorplan` and `make measure-top`, run 101 |
-| channels and spine | at most 12 um | channels 10.8 um, spine 11.88 um | `make measure-top`, run 101 |
-| flops behind clock gates | at least 92% | partition 98.8% (12,416 of 12,566), top 93.3% (7,810 of 8,374) | `make check-gating`, runs 93 and 101 |
-| SLVT instances | zero at every level | zero in every netlist, parasitics file and library list that a step read | `make check-slvt`, runs 93 and 101 |
-| static IR drop, partition | 0.6% per rail | 0.474% (3.31 mV) | sign-off run 94 |
-| static IR drop, top | 1.4% per rail | 0.745% on the worse rail (0.272% in run 115 of the same layout) | sign-off run 117 |
-| DRC, LVS, routing | clean | clean at both levels: no router violation, LVS passes, DRC judges no marker in the windows that sign-off samples | sign-off runs 94 and 117 |
-| idle power, standard cells | at most 15% of full load | partition 3.35% (1.276 of 38.042 mW); the eight partitions 3.32% (10.128 of 304.766 mW); chip 4.85% (15.292 of 315.554 mW); the top's own cells 47.86% (5.163 of 10.789 mW), not bounded (see below) | `make power-ratio`, runs 93 and 101 |
-| testbench, partition and top | every run passes | open: `disarm_progress` fails in `make bench` (a listed miss); the other 13 top runs pass in `tests/run_bench.sh top` on 7837f5c; in sign-off every run of both benches passes (runs 94 and 117); run 115's top bench failed its `disarm_timers` run, which held the failing segments then | `make bench`; sign-off's bench, runs 94, 115 and 117 |
+| setup at SS, partition | 800 MHz, slack >= 0 | +132.5 ps (+261.1 ps at TT, +333.7 ps at FF) | sign-off run 124, `retry_fourth_pass.rst`; flow +115.4 ps, run 118 |
+| hold, partition | slack >= 0 | +10.9 ps at FF, +22.0 ps at TT, +36.2 ps at SS | sign-off run 124 |
+| setup at SS, top | 800 MHz, slack >= 0 | +18.2 ps (+230.1 ps at TT, +321.9 ps at FF) | sign-off run 126; flow +4.2 ps, run 125 |
+| hold, top | slack >= 0 | +38.3 ps at SS, +20.3 ps at TT, +10.5 ps at FF, in both modes | sign-off run 126; flow +38.4 ps at SS, +10.5 ps at FF, run 125 |
+| slew, capacitance, port buffers, top | slew 320 ps; every port buffered | met in every mode and corner | sign-off run 126 |
+| port-register skew, top | 62.5 ps | 15.6 ps | sign-off run 126 |
+| flow against sign-off, port slack by group | within a few ps | open, measured on the layout before (run 91 against sign-off run 92; not run again on runs 101 and 125): outputs 22.5 to 88.1 ps more slack in sign-off at SS and 11.1 to 54.0 ps at FF (the flow the stricter); inputs up to 23.2 ps less hold slack in sign-off at SS and 9.6 ps at FF (the flow the more optimistic) and up to 31.9 ps more setup slack | `make port-compare` on run 91 and sign-off run 92; trials 10 and 13 on run 70, `top_clock.rst`; `signoff/pending` |
+| partition clock pins, top | within 25 ps of each other | 17.3 ps at SS, 12.9 ps at TT, 13.0 ps at FF | `make measure-top`, run 125 |
+| top's port registers about the top's mean | within 30 ps | -12.1 to +8.4 ps at SS, -2.1 to +11.9 ps at TT, +1.3 to +12.5 ps at FF | `make measure-top`, run 125 |
+| top's mean about the partitions' flops | within 15 ps | +11.7 ps at SS, +9.8 ps at TT, +7.6 ps at FF | `make flat-timing`, run 125 |
+| flat timing across both levels, both modes | setup and hold met at SS, TT and FF | func setup +4.2 ps and hold +36.5 ps at SS, setup +224.7 and hold +21.2 at TT, setup +318.5 and hold +10.5 at FF; shift met at every corner | `make flat-timing`, run 125 |
+| decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload`, runs 124 and 126 |
+| codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload`, runs 124 and 126 |
+| partition size | about 28,000 instances, 8 SRAMs | 81,627 cells at synthesis, 97,163 placed, 8 memories | sign-off run 124 |
+| top size | about 14,000 instances, no SRAM | 27,189 cells at synthesis, 52,889 routed (logic 26,883, clock 2,434, hold 9,841, repeaters 11,935, port buffers 1,796) | synthesis and flow, run 125 |
+| outlines | goals `die_area_um2` 32,515 and 304,811 um2 | 32,514.6 um2 (218.16 x 149.04 um) and 304,810.6 um2 (943.92 x 322.92 um); the partition's rows start 49.9% full in the outline fixed at RTL freeze | sign-off runs 124 and 126 |
+| partition utilization | 48% at the start | 49.9% of the rows at the floorplan, 55.2% at the end (`make measure-dir`'s count) | `flow/dir_floorplan.tcl` and `make measure-dir`, run 118 |
+| top utilization | 58% for top logic at the start | at the floorplan west block 47.1%, spine clusters 51.7%, 51.1%, 50.2% and 46.9% of their fences; at the end west block 56.3%, spine clusters 64.2%, 68.7%, 62.3% and 56.4%; open: link 1's cluster is over the plan's 68% at the end; no logic cell outside its fence | `make check-floorplan` and `make measure-top`, run 125; `signoff/pending` |
+| channels and spine | at most 12 um | channels 10.8 um, spine 11.88 um | `make measure-top`, run 125 |
+| flops behind clock gates | at least 92% | partition 98.6% (12,481 of 12,654), top 93.3% (7,842 of 8,406; 91.6% on run 123, whose mark route registers had no gate) | `make check-gating`, runs 118 and 125 |
+| SLVT instances | zero at every level | zero in every netlist, parasitics file and library list that a step read | `make check-slvt`, runs 118 and 125 |
+| static IR drop, partition | 0.6% per rail | 0.473% (3.31 mV) | sign-off run 124 |
+| static IR drop, top | 1.4% per rail | 0.748% (5.23 mV) on the worse rail | sign-off run 126 |
+| DRC, LVS, routing | clean | clean at both levels: no router violation, LVS passes, DRC judges no marker in the windows that sign-off samples | sign-off runs 124 and 126 |
+| idle power, standard cells | at most 15% of full load | partition 3.16% (1.213 of 38.368 mW); the eight partitions 3.12% (9.600 of 307.407 mW); chip 4.70% (15.017 of 319.300 mW); the top's own cells 45.54% (5.417 of 11.894 mW), not bounded (see below) | `make power-ratio`, runs 118 and 125 |
+| testbench, partition and top | every run passes | partition 10 of 10 and top 17 of 17 in `tests/run_bench.sh` on 8d1d494, with no listed miss; in sign-off every run of both benches passes (runs 124 and 126) | `tests/run_bench.sh`; sign-off's bench, runs 124 and 126 |
 | sign-off with the release bars | nothing open | open: not judged, since the release runs were not run on these layouts; on the layouts before the repairs `SIGNOFF PASS lrc_top` (30 checks) and `SIGNOFF PASS lrc_dir` (29 checks) | release runs 71 and 72, `top_signoff.rst`; `signoff/pending` |
-| top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 121.5 ps at SS (797.6 to 919.1 ps); trials of a trim at the tree stage on run 70's files left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 101; trials 1 to 9 on run 70, `top_clock.rst`; `signoff/pending` |
-| longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 166.4 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 18 nets over 175 um, at most 195.0 um | `make measure-wires`, runs 93 and 101 |
-| nets over the partitions (`doc/plan.rst`, Crossings) | a net that crosses a partition is split so that each segment ends at a repeater site | met with no crossing: no top net's wire reaches two opposite edges of a partition; the most wire of one net over one partition is 152.9 um, and none reaches more than 33.1 um into one; open as built: the fixed sites every 114.48 um are not built, since they would split no net | `make measure-wires`, run 101, `top_lanes.rst`; `signoff/pending` |
+| top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 129.4 ps at SS (831.6 to 961.0 ps); trials of a trim at the tree stage on run 70's files left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 125; trials 1 to 9 on run 70, `top_clock.rst`; `signoff/pending` |
+| longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 171.9 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 2 nets over 175 um, at most 201.1 um | `make measure-wires`, runs 118 and 125 |
+| nets over the partitions (`doc/plan.rst`, Crossings) | a net that crosses a partition is split so that each segment ends at a repeater site | met with no crossing: no top net's wire reaches two opposite edges of a partition; the most wire of one net over one partition is 160.0 um, and none reaches more than 42.9 um into one; open as built: the fixed sites every 114.48 um are not built, since they would split no net | `make measure-wires`, run 125, `top_lanes.rst`; `signoff/pending` |
 | CI on a clean clone | aim 20 minutes (limit 180) | open on the aim: 44 min 9 s on all 15 idle cores, 14 of 14 steps; the top bench's build (one generated file of 79 MB, about 38 minutes on one core) is the critical path | `.ci/run` on 1742c38, `ci_flow.rst` |
-| coverage, lines and branches | 90% each | partition 99.46% and 98.92% (the copy's write-through at arming and the break queue's points missed, `timer_history.rst`); top 99.78% and 99.72% (the copy's write-through at arming and the break queue's full case missed) | sign-off's coverage, runs 94 and 117 |
-| mutants caught | 85% of all, 70% in control | partition 93.3% (28 of 30) and 95.0% (19 of 20); of its three survivors the two at the copy of the lanes fail the top's `arm_replies` run and the parser's fold fails it as before (`mutant_tests.rst`); top 96.7% (29 of 30) and 80.0% (16 of 20) in run 117 and in CI's sign-off step on e13354c; of its five survivors two are proved to change no output, two are the clock-gate enables that only the idle checks catch, and `rtl/retry_tracker.v` line 562 lands in u_dir_b3, whose tracker no line-order run gives replies; open: no run tests it (`mutant_tests.rst`, `signoff/pending`) | sign-off's mutants, run 94 and CI on e13354c; `make bench` on mutated copies |
-| scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 785 or 786 flops, top 7 chains of 1,182 and one of 84 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top`, runs 93 and 101; `scan-shift-case` |
+| coverage, lines and branches | 90% each | partition 99.25% and 97.75%; top 99.79% and 99.74% | sign-off's coverage, runs 124 and 126 |
+| mutants caught | 85% of all, 70% in control | partition 90.0% (27 of 30) and 90.0% (18 of 20); each of its five survivors fails the top bench on a mutated copy (`mutant_tests.rst`); top 93.3% (28 of 30) and 80.0% (16 of 20); of its six survivors two are proved to change no output, two are clock-gate enables that only the idle checks catch, and two sit in u_dir_b3 alone (`rtl/retry_tracker.v` line 568, and bit 7 of the line mark at `rtl/lrc_dir.v` line 231), on which no run's counts turn; open: no run tests them (`mutant_tests.rst`, `signoff/pending`) | sign-off's mutants, runs 124 and 126; `tests/run_bench.sh top` on mutated copies |
+| scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 790 or 791 flops, top 7 chains of 1,186 or 1,187 and one of 84 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top`, runs 118 and 125; `scan-shift-case` |
 
 The 256x64 and 128x64 memories have typical timing views only, so every figure that includes them is an
 estimate, with the 10% derate that sign-off applies.
@@ -88,9 +87,9 @@ estimate, with the 10% derate that sign-off applies.
   feed ends more than 5 ps after the latest feed with no such stage, or after the earliest feed where
   every feed has one. The ECO stage also puts a buffer ahead of the clock pin of each port register that
   stands more than 20 ps before the top's mean at SS, and stops where the pins still spread over 25 ps,
-  or a port register stands over 30 ps from the mean, at SS or FF (`make eco-trim-case`). On run 101 the
-  trim moved the stages of a3 and b3 (28.2 ps of spread at SS before it, 18.1 ps after), and `make
-  measure-top` reads 17.4 ps.
+  or a port register stands over 30 ps from the mean, at SS or FF (`make eco-trim-case`). On run 125 the
+  pins spread 15.6 ps at SS before the trim, which moved nothing, and `make measure-top` reads
+  17.3 ps.
 - The flow's port timing does not agree with sign-off's (`make port-compare` on the layout before, run 91 against sign-off
   run 92; the causes were found on run 70, `runs/top_clock.rst`). On outputs the flow is 22.5 to 88.1 ps
   stricter at SS, from the way its timer takes the budgets' reference register. On input hold it is up
@@ -104,10 +103,12 @@ estimate, with the 10% derate that sign-off applies.
   by 87 ps (runs 48 and 51), and a link pair 26 um2 larger than run 101's (the progress hold) left no
   floorplan variant within 100 ps of setup at global route (runs 102 to 114, `runs/timer_history.rst`).
   The spine clusters hold 48% of their rows, and what a full cluster hands west lengthens the readout
-  chain and fills the spine's mouths. Each run repeats exactly at a fixed thread count, but a new
-  change can lose the closure.
+  chain and fills the spine's mouths. In the fourth pass the kept layouts of link pairs a few um2
+  apart ended between +0.2 and +20.4 ps of setup at SS (runs 121 to 125), and a link pair 48 um2
+  larger stopped at global route (runs 119 and 120, `runs/retry_fourth_pass.rst`). Each run repeats
+  exactly at a fixed thread count, but a new change can lose the closure.
 - Only the top's port registers and the groups' means are balanced: the top's own flops spread over
-  121.5 ps at SS (797.6 to 919.1 ps, run 101). The trim of each leaf's spread above 20 ps (design review R13) is not
+  129.4 ps at SS (831.6 to 961.0 ps, run 125). The trim of each leaf's spread above 20 ps (design review R13) is not
   built. The spread follows the clock gates' own clock pins (`make measure-gates`). Trims tried at the
   tree stage on run 70's files, outside any signed-off layout, brought every top register within -22.7 to +21.3 ps of the
   top's mean at SS, with the groups still spreading up to 40.4 ps (`make cts-top LEAF_TRIM=leaf
@@ -116,23 +117,29 @@ estimate, with the 10% derate that sign-off applies.
   65.4 ps); sizing the leaf drivers widened them. Sign-off has not judged a layout with the trim.
 - The fixed repeater sites and the splitting of nets over the partitions that `doc/plan.rst` derives
   are not built; the repeater lanes in the spine stand in for them. No top net crosses a partition, so
-  they would split none, and the longest routed top signal net is 166.4 um against the plan's 175 um
-  (`make measure-wires`, run 101); no slew limit is broken. A floorplan or router
+  they would split none, and the longest routed top signal net is 171.9 um against the plan's 175 um
+  (`make measure-wires`, run 125); no slew limit is broken. A floorplan or router
   change that brought a crossing would need the sites, and the check would then fail.
-  The partition routes 18 nets over 175 um (at most 195.0 um, run 93's layout); the plan's bound is the
+  The partition routes 2 nets over 175 um (at most 201.1 um, run 118's layout); the plan's bound is the
   top's, and sign-off finds no slew violation in the partition.
-- The top's own cells draw 47.86% of their full-load power when idle (5.163 of 10.789 mW on run 101;
+- The top's own cells draw 45.54% of their full-load power when idle (5.417 of 11.894 mW on run 125;
   on run 48, 3.320 of 5.216 mW was in the clock trees), from the trunk and the synthesized clock gates
   on the free-running clock and the trigger combiner's 98 flops. The bound applies to the whole block,
-  whose ratio is 4.85% (`doc/plan.rst`, Clock gating and idle).
-- The memories' clock pins arrive 21.9 to 68.1 ps after the mean of the partition's flops at FF
-  (run 93's layout); they are reported, not bounded.
-- Sign-off's mutants: the partition's run 94 has three survivors. Two sit in the tracker's copy of
-  the lanes (`rtl/retry_tracker.v` line 721, the copy's backward check stuck at 0, and line 618, the
-  copy's bound held old, control), which the partition bench never reaches; on mutated copies the top's
-  `arm_replies` run fails on both (segment 3, added for the first, and segments 0 and 1). CI's sign-off
-  step on e13354c leaves five survivors at the top; one is new: `rtl/retry_tracker.v` line 562 inverted
-  in u_dir_b3 alone, whose tracker no line-order run gives replies, and no such run has been written.
+  whose ratio is 4.70% (`doc/plan.rst`, Clock gating and idle).
+- The memories' clock pins arrive 20.5 to 69.5 ps after the mean of the partition's flops at FF
+  (run 118's layout); they are reported, not bounded.
+- Sign-off's mutants: the partition's run 124 has five survivors, all at the tracker's copy of the
+  lanes, the parser's fold and the line mark's multiplexer (`rtl/retry_tracker.v` lines 646, 721 and
+  750, `rtl/frame_parser.v` line 217, `rtl/lrc_dir.v` line 231), which the partition bench, looping a
+  partition's replies back to itself, never reaches. On mutated copies every one fails the top's
+  `arm_replies` run, and some also `paused_replies` or `arm_timers` (`runs/mutant_tests.rst`).
+  The top's run 126 has six survivors: the clock-gate enables of `rtl/dir_input.v` line 96 and
+  `rtl/rs_chien_forney.v` line 129, the two proved ones (`rtl/rs_delay_buffer.v` line 81,
+  `rtl/frame_parser.v` line 437), and two in u_dir_b3 alone: `rtl/retry_tracker.v` line 568 with
+  `line_change_level` inverted, and bit 7 of the line mark stuck at 0 (`rtl/lrc_dir.v` line 231).
+  The line-order runs give replies across arm changes to the a side's trackers only, so no run
+  reaches b3's reply bounds, and no run's counts turn on bit 7 of b3's mark; no run for either has
+  been written.
   Each of the following was run by hand on a mutated copy of the tree.
   - `rtl/frame_parser.v` line 165 at the partition (an arm change folded into the break queue in the
     cycle in which the oldest break is applied does not set the drop flag): the arm change's reply
@@ -149,7 +156,7 @@ estimate, with the 10% derate that sign-off applies.
     `bench-gates` step, and sign-off still counts them as survivors.
   - `issue_beat[0]` stuck at 0 in `rtl/rs_delay_buffer.v` line 81 changes no output from any state that
     reset reaches, which an induction proof shows, so no test can catch it.
-  - `rtl/frame_parser.v` line 365 (a second frame found at a block's first terminate) leaves that
+  - `rtl/frame_parser.v` line 437 (a second frame found at a block's first terminate) leaves that
     frame's block, begin and count at zero, so the frame is never checked and no output changes. A
     k-induction proof on a shadow model of the parser shows it (`make proof-mutants`, in CI; a control
     model with an observable change fails it), so no test can catch it; sign-off, whose own proof
@@ -163,19 +170,20 @@ estimate, with the 10% derate that sign-off applies.
   last armed codeword, and the partition's resets run paused before each disarm to avoid it. The model
   now takes arm changes in line order, the run disarms right after codewords that end replayed frames,
   and the RTL agrees.
-- The retry timers judge each lane against the progress time once in eight cycles. Where a partition's
-  disarming start beat follows, within that round, the codeword whose progress passes a stale timer's
-  deadline, the timer is dropped without its late result: the top bench's `disarm_progress` run fails
-  on the links where a_k disarms first (RETRY_LATE, TRIG_STATUS and the timer output miss the link),
-  and stays in `make bench` as a listed miss (`tests/listed_misses.txt`, `signoff/pending`). A hold of
-  the progress before it passes a kept change mends it in the link pair (6fefe05 to ae88321), but no top
-  layout closed with it, so 10bb63f backs it out. The hold was not run in the top bench.
-- The link keeps its last four arm changes: a stale timer is dropped without a result at the fourth
-  change after its own, and a NAK that arrived before all four starts no timer. The tracker keeps the
-  lanes of one earlier armed period: a reply that reaches it after a second arming since its period, or
-  after a disarm and an arming that the parser folded into one break (only with its break queue full),
-  is dropped. A timer that a disarm made stale ends only at the 2^17-cycle age while its direction stays
-  disarmed, with its clock running and no result.
+- The link keeps four arm changes: the newest, those that a running stale timer is judged against,
+  and each line's anchor, the first change after its latest beat. Only when all three older changes
+  are needed at once does a new change drop one of them, and a stale timer judged against it is then
+  dropped without a result. A NAK that arrived before every kept change takes the oldest as its clear
+  time, which is its line's anchor unless another change came between the NAK's arrival and its
+  line's latest beat. The model keeps every change, so a case that needs more than three older changes
+  would tell them apart; none is written (`runs/retry_fault_tests.rst`).
+- The tracker keeps the lanes of one earlier armed period, and moves that copy at an arming only if
+  the opposite line carried a beat in the period that the arming closes. A reply is dropped only
+  when, before it reaches the tracker, a later armed period with a beat of the opposite line has
+  closed: a codeword of the opposite direction whose beats fall in two armed periods of this
+  partition. No bench case covers that drop; a model unit test does. A timer that a disarm made stale
+  ends only at the 2^17-cycle age while its direction stays disarmed, with its clock running and no
+  result.
 - An ACK or NAK that is damaged at the tap alone is lost to the tracker but reaches the sender, so the
   tracker can count a false window or replay order error (`doc/interface.rst`, Known limitations). No
   test covers it, since the case generators' senders drop damaged replies too.
@@ -191,13 +199,10 @@ estimate, with the 10% derate that sign-off applies.
 
 ## RTL freeze
 
-The RTL is frozen at 10bb63f, the last commit that changed `rtl/`. It takes the third pass of the
-arm-change repairs (`runs/timer_history.rst`): the link pair keeps a stale timer's clearing change in a
-four-change history, and the tracker takes replies of the armed period before the current one against
-a copy of its lanes. 10bb63f backs out the progress hold of 6fefe05 to ae88321, with which no top
-layout closed. From here on an RTL change needs a reason from a report, a review or a failing test. The
-one open RTL miss is the timers' sampling of progress (`disarm_progress`); the other misses come from the
-layout and the flow.
+The RTL is frozen at 8d1d494, the last commit that changed `rtl/`. It takes the fourth pass of the
+retry repairs (`runs/retry_fourth_pass.rst`). From here on an RTL change needs a reason from a report,
+a review or a failing test. No RTL miss is open in the benches; the limits that remain are the rules
+of `doc/interface.rst`, Retry timers, and the weaknesses above.
 
 ## Using the repository
 
@@ -207,7 +212,7 @@ and Python 3 are used as installed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it): model self-test, unit benches, four-state checks, sign-off's lock, design, bench and coverage checks at both levels with mutants, both benches with the project's clock-gate model, the proof of the line-365 mutant, and the partition flow through placement with its equivalence, scan-shift, early and floorplan checks |
+| `make ci` | the test command (CI runs it): model self-test, unit benches, four-state checks, sign-off's lock, design, bench and coverage checks at both levels with mutants, both benches with the project's clock-gate model, the proof of the line-437 mutant, and the partition flow through placement with its equivalence, scan-shift, early and floorplan checks |
 | `make` | every result from the committed files: both levels synthesized and placed, views, equivalence and the project's checks |
 | `make signoff` | both levels from the committed files to GDS and hand-off views, the whole sign-off of each level one after the other (about 36 GB each), then the project's own checks |
 | `make gds-dir abstract-dir` | the partition routed, streamed to GDS, and its LEF and Liberty views at SS, TT and FF |
@@ -228,7 +233,7 @@ and Python 3 are used as installed.
 | `make coverage` | sign-off's line and branch coverage of both benches |
 | `make bench bench-sim` | every run of both benches in Verilator, then in the simulator, with the gated-clock checks that sign-off's runs leave out; a run listed in `tests/listed_misses.txt` must fail with its listed first error and counts as a listed miss |
 | `make model` | the Murphi models of the retry protocol (outside CI) |
-| `make proof-mutants` | the proof that the frame parser's line-365 mutant changes no output, with a control that must fail (under a minute; CI's `proof` step) |
+| `make proof-mutants` | the proof that the frame parser's line-437 mutant changes no output, with a control that must fail (under a minute; CI's `proof` step) |
 | `make -C tests/decoder test-positions` | the decoder bench at every `CHIEN_POSITIONS` from 16 to 20 |
 
 Each own check is seen to fail on a bad input: `make eco-port-case` (the ECO stage's port slack reader on a top without constraints), `make eco-trim-case` (the ECO stage's stops on the final top with a feed two stages late and a port register three buffers late), `make measure-case`, `measure-gates-case`, `measure-wires-case`, `port-compare-case`, `gds-compare-case`, `power-case`,
