@@ -358,3 +358,27 @@ machine's load separates.
 No CI run was made with the change, so its effect on the 44 minutes of 1742c38 is not measured. The
 sign-off command's own bench builds (bench, mutants, coverage) do not use this script and were not
 changed, and ``make bench-sim`` was not run.
+
+CI after the fourth pass
+------------------------
+
+A clean clone of 7f853bd (``git clone``, then ``env -i PATH=$PATH HOME= .ci/run``) passed 14 of 14
+steps in 25 min 7 s on the idle machine (15 threads). ``bench-gates``, which builds the top bench
+through ``tests/run_bench.sh``, took 582 s; it took 1,174 s in a run on 4a1233a that shared the machine
+with the top's sign-off. The longest step is now ``signoff-top`` at 1,504 s: sign-off's bench,
+coverage and mutant checks of the top build their own simulations, so the bench script's change does
+not reach them. The aim of 20 minutes is missed by 5 minutes.
+
+.. code-block:: text
+
+   ci:   signoff-top     passed   1504 s
+   ci:   signoff-dir     passed    689 s
+   ci:   coverage        passed    591 s
+   ci:   bench-gates     passed    582 s
+   ci:   flow            passed    369 s
+   ci: 1507 s in all, on 15 threads
+   14 passed, 0 failed
+
+The run on 4a1233a failed its ``proof`` step in 0 s: the guard of ``tests/proof/shadow.py`` found the
+lines that name the parser's second-frame chain moved by the fourth pass, and stopped. 7f853bd's
+parent follows the new lines, and the proof passed in 17 s.

@@ -70,7 +70,7 @@ fails, on the fill of link 1's spine cluster. A row marked open is a miss that s
 | top flops per leaf (design review R13) | each leaf's spread within 20 ps | open: the top's flops spread over 129.4 ps at SS (831.6 to 961.0 ps); trials of a trim at the tree stage on run 70's files left groups at 17.5 to 40.4 ps at the tree stage and the top's flops within 79.3 ps at SS on a final layout that sign-off did not judge | `make measure-top`, run 125; trials 1 to 9 on run 70, `top_clock.rst`; `signoff/pending` |
 | longest unbuffered top wire (`doc/plan.rst`, Repeater pitch) | 175 um | 171.9 um (routed length of the longest top signal net); the partition, which the bound does not cover, has 2 nets over 175 um, at most 201.1 um | `make measure-wires`, runs 118 and 125 |
 | nets over the partitions (`doc/plan.rst`, Crossings) | a net that crosses a partition is split so that each segment ends at a repeater site | met with no crossing: no top net's wire reaches two opposite edges of a partition; the most wire of one net over one partition is 160.0 um, and none reaches more than 42.9 um into one; open as built: the fixed sites every 114.48 um are not built, since they would split no net | `make measure-wires`, run 125, `top_lanes.rst`; `signoff/pending` |
-| CI on a clean clone | aim 20 minutes (limit 180) | open on the aim: 44 min 9 s on all 15 idle cores, 14 of 14 steps; the top bench's build (one generated file of 79 MB, about 38 minutes on one core) is the critical path | `.ci/run` on 1742c38, `ci_flow.rst` |
+| CI on a clean clone | aim 20 minutes (limit 180) | open on the aim: 25 min 7 s on all 15 idle cores, 14 of 14 steps; the critical path is now sign-off's own checks of the top (bench, coverage and mutants, 1,504 s), which build their own simulations | `.ci/run` on 7f853bd, `ci_flow.rst` |
 | coverage, lines and branches | 90% each | partition 99.25% and 97.75%; top 99.79% and 99.74% | sign-off's coverage, runs 124 and 126 |
 | mutants caught | 85% of all, 70% in control | partition 90.0% (27 of 30) and 90.0% (18 of 20); each of its five survivors fails the top bench on a mutated copy (`mutant_tests.rst`); top 93.3% (28 of 30) and 80.0% (16 of 20); of its six survivors two are proved to change no output, two are clock-gate enables that only the idle checks catch, and two sit in u_dir_b3 alone (`rtl/retry_tracker.v` line 568, and bit 7 of the line mark at `rtl/lrc_dir.v` line 231), on which no run's counts turn; open: no run tests them (`mutant_tests.rst`, `signoff/pending`) | sign-off's mutants, runs 124 and 126; `tests/run_bench.sh top` on mutated copies |
 | scan chains | 16 per partition and 7 + 1 at the top, balanced within one flop, shifted in simulation | partition 16 chains of 790 or 791 flops, top 7 chains of 1,186 or 1,187 and one of 84 on `reg_clk`; both shift and a cut chain fails | `make scan-shift-dir scan-shift-top`, runs 118 and 125; `scan-shift-case` |
@@ -191,11 +191,12 @@ estimate, with the 10% derate that sign-off applies.
   a missing replay on a quiet armed link is flagged only once its NAK is 2^17 cycles old. The top's
   retry run takes such a flag either soon after the NAK's window or exactly at that age, but its
   expected pulse counts per segment come from the model, which flags it by age alone.
-- CI missed its 20-minute aim on a clean clone of 1742c38, which passed in 44 min 9 s on all 15 idle
-  cores (19 min 16 s on 684a81c). Its critical path was `bench-gates`, whose top bench build spent about
-  38 minutes compiling one generated file of 79 MB. The bench script now compiles that file without
-  optimization, and the build takes about 4 minutes on 3 cores instead of 41. No CI run has been made
-  since (`runs/ci_flow.rst`). The 180-minute limit is met.
+- CI misses its 20-minute aim: a clean clone of 7f853bd passed its 14 steps in 25 min 7 s on all 15
+  idle cores (44 min 9 s on 1742c38). The bench script now compiles the top bench's one 79 MB
+  generated file without optimization, and `bench-gates` took 582 s instead of about 40 minutes. The
+  critical path is now the `signoff-top` step (1,504 s), whose bench, coverage and mutant checks build
+  their own simulations, which the script does not reach (`runs/ci_flow.rst`). The 180-minute limit is
+  met.
 
 ## RTL freeze
 
