@@ -141,5 +141,12 @@ by a beat of the opposite line in a later armed period (doc/interface.rst, Retry
 unit test covers that rule. ``stale_timers`` segment 0 reports the NAK within -17 to +6 cycles of
 b_k's first change in the model, so it rests on both orders giving the same count.
 
+The pulse-window check that ``top_late_progress`` adds (check code 0x9130) was seen to fail on
+c8ced59's RTL, in the run ``late_progress`` alone, built again on 7f853bd's bench:
+
+.. code-block:: text
+
+   ERROR at 7415000 ps: late progress: a side disarms in the cycle after its codeword's last beat, window 6, disarmed segment 0: no pulse on trig_out[0] from the progress of the codeword that ends at line 309, in cycles 1403 to 1539
+
 On 9a39392 ``tests/run_bench.sh top`` passed all 17 runs, with no listed miss. The same six runs on
 c8ced59's RTL with this bench, built again, all failed again.

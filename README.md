@@ -35,8 +35,9 @@ whose files made it. Run 118 is the partition's layout of deb5fbf's RTL and run 
 sign-off. Run 125 is the top's layout of 8d1d494's link pair and run 126 its whole sign-off
 (`runs/retry_fourth_pass.rst`). `make signoff-checks` on those layouts gave the rows that name `make
 measure-*`, `flat-timing`, `power-ratio` and the other own checks; of those, only `make measure-top`
-fails, on the fill of link 1's spine cluster. A row marked open is a miss that stands in
-`signoff/pending`.
+fails, on the fill of link 1's spine cluster. Rows that name earlier runs (70 to 92, and the release
+runs 71 and 72) were not measured again on these layouts; those runs' records name their commits. A
+row marked open is a miss that stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,7 +55,7 @@ fails, on the fill of link 1's spine cluster. A row marked open is a miss that s
 | decode latency, last beat to verdict | at most 80 cycles, equal in all partitions | 72 cycles at P = 16, in every partition | sign-off's bench `test=workload`, runs 124 and 126 |
 | codeword acceptance | one codeword every 34 cycles | 34 cycles | sign-off's bench `test=workload`, runs 124 and 126 |
 | partition size | about 28,000 instances, 8 SRAMs | 81,627 cells at synthesis, 97,163 placed, 8 memories | sign-off run 124 |
-| top size | about 14,000 instances, no SRAM | 27,189 cells at synthesis, 52,889 routed (logic 26,883, clock 2,434, hold 9,841, repeaters 11,935, port buffers 1,796) | synthesis and flow, run 125 |
+| top size | about 14,000 instances, no SRAM | 27,181 cells at synthesis, 52,889 routed (logic 26,883, clock 2,434, hold 9,841, repeaters 11,935, port buffers 1,796) | sign-off run 126, flow run 125 |
 | outlines | goals `die_area_um2` 32,515 and 304,811 um2 | 32,514.6 um2 (218.16 x 149.04 um) and 304,810.6 um2 (943.92 x 322.92 um); the partition's rows start 49.9% full in the outline fixed at RTL freeze | sign-off runs 124 and 126 |
 | partition utilization | 48% at the start | 49.9% of the rows at the floorplan, 55.2% at the end (`make measure-dir`'s count) | `flow/dir_floorplan.tcl` and `make measure-dir`, run 118 |
 | top utilization | 58% for top logic at the start | at the floorplan west block 47.1%, spine clusters 51.7%, 51.1%, 50.2% and 46.9% of their fences; at the end west block 56.3%, spine clusters 64.2%, 68.7%, 62.3% and 56.4%; open: link 1's cluster is over the plan's 68% at the end; no logic cell outside its fence | `make check-floorplan` and `make measure-top`, run 125; `signoff/pending` |
